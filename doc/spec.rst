@@ -69,6 +69,49 @@ No port accepts a transfer while the logic behind it is in reset: the AHB
 slave answers nothing while ``ahb_rst_n`` is low, and the injector fills no
 granted part and requests no lease while the PHY domain is in reset.
 
+Clock gating
+------------
+
+Gating follows the data flow, and every gate is an ASAP7 ICG behind the
+``brt_clkgate`` wrapper. Every gate hangs directly on its domain's root clock
+(the clock port at the top, the ``clk`` pin in a partition), and the
+hierarchy is carried by the enables: a unit's enable includes its channel's,
+and a channel's includes the partition's. Every flop therefore sits behind
+exactly one gate. This keeps the tree's sinks at one depth, and RTL
+simulation free of races between gate levels. Groups that never stop sit
+behind a gate whose functional enable is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enabled while
+   * - Partition always-on group
+     - Always. Holds the command registers, the lease entries and
+       acknowledgements, the bank open bits and the link endpoints.
+   * - Channel
+     - The channel probes, holds or requests a lease, has reads returning
+       or counts to write, or its edge finder runs
+   * - Monitor register
+     - A read of the channel returns in this cycle
+   * - Checker and accumulators
+     - A burst is in flight through them, or a buffer is being written
+   * - Edge finder
+     - It runs
+   * - Error-count RAM
+     - The RAM is accessed (on the free-running clock, beside the channel
+       gate), so a window read of an idle channel completes
+   * - Top always-on group
+     - Always (registers, sequencer idle state, link endpoints)
+   * - Sequencer slots, DQ state path, delay-code serialiser
+     - Probing runs, results are pending or frames are queued
+   * - DQ state RAMs
+     - The RAM is accessed
+
+Every enable is forced to 1 while its domain's synchronised reset is
+asserted, so every flop sees the synchronous reset. Every gate's test enable
+is ``scan_en``.
+
 Top-level ports
 ---------------
 
@@ -449,8 +492,8 @@ done with a point once it has sent ``DWELL.BURSTS`` reads that belong to the
 point. The sequencer ends a point when every probing channel is done or when
 ``DWELL.TIMEOUT`` cycles (default 512) have passed since the point began. It
 announces the end to the partitions at once, and the probe frame of the next
-point reaches ``dcb_data`` exactly ``DRAM.MON_LAT`` + 2 cycles after the
-announcement reaches the partitions. Reads sent up to 2 cycles after the
+point reaches ``dcb_data`` exactly ``DRAM.MON_LAT`` + 4 cycles after the
+announcement reaches the partitions. Reads sent up to 4 cycles after the
 announcement therefore still belong to the ending point, and the next point
 needs no gap. With every slot part granted, each checker checks one burst
 every cycle across point, sweep and lease boundaries. A read never returns
@@ -551,8 +594,10 @@ consecutive cycles, and frames never interleave.
      - Contents
    * - Mask
      - 3
-     - byte 0 = ``8'hC0``, byte 1 = channels 7 to 0, byte 2 = channels 15 to
-       8. Stored in the PHY; takes effect with the next probe frame.
+     - byte 0 = ``{4'hC, PROBE_BASE[3:0]}``, byte 1 = channels 7 to 0,
+       byte 2 = channels 15 to 8. Stored in the PHY. Takes effect with the
+       next probe frame. Sent right before the first probe frame of every
+       sweep.
    * - Probe
      - 1
      - ``{2'b10, pc, edge, k[3:0]}``. Sets the point of every masked
@@ -716,7 +761,7 @@ below are at the partition's pins.
      - in
      - One-cycle announcement in cycle ``A`` that the current point ends.
        The probe frame of the next point is on ``dcb_data`` in cycle
-       ``A + MON_LAT + 2``. Reads on ``phy_cmd`` up to cycle ``A + 2``
+       ``A + MON_LAT + 4``. Reads on ``phy_cmd`` up to cycle ``A + 4``
        belong to the ending point.
    * - ``seq_next_point``, ``seq_next_probe``
      - 6, 4

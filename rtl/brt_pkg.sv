@@ -63,7 +63,7 @@ package brt_pkg;
   localparam int LEASE_MARGIN = 48;
 
   // Probe frame leads the partitions' announcement by MON_LAT plus this
-  localparam int APPLY_LEAD = 2;
+  localparam int APPLY_LEAD = 4;
 
   // Pattern row generator start
   localparam logic [8:0] PRBS_SEED_LOW = 9'h1A5;

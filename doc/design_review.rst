@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was checked by working concrete cases through it: ordinary
+operation, limits, errors and mode changes, and the area, timing and power
+budgets. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. Rows DR-1 to
+DR-13 come from the first review of the plan. Rows SR-1 to SR-6 come from a
+second reading of the plan and the requirements.
+
+The status column says what has been run. "Bench" names a run of the
+top-level testbench (``+test=NAME``). A row whose covering run has not been
+made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ASAP7's M7 is vertical only, so a west-to-east through-bus on M7 breaks
+       M7.W.2 and M7.AUX.3.
+     - High
+     - West-to-east top nets use M6 in a band over each partition's macro
+       row, which the partition keeps free and shows free in its abstract.
+     - Top global route with no overflow in the band, and sign-off routing
+       and DRC at the top (not run yet).
+   * - DR-2
+     - One leased bank allows a read only every tCCDL, so a checker gets at
+       most 50 bursts per 100 cycles.
+     - High
+     - A channel reads from a pair of leased banks in different bank groups,
+       alternating, and each slot has separate row and column parts.
+     - Bench ``workload`` (``burst_rate_pct``) and the pipeline model.
+   * - DR-3
+     - A channel whose gate opens while its pseudo-channel is idle never sees
+       a PRE, so no bank becomes eligible.
+     - High
+     - Always-on open bits per bank, decoded from every slot, and a
+       register-set wait after the gate opens.
+     - Bench ``gate_open``.
+   * - DR-4
+     - A held lease blocks refresh.
+     - High
+     - Every lease is bounded below tREFI, and the controller can ask for a
+       release, answered within a stated bound.
+     - Message model (refresh and release) and bench ``refresh``.
+   * - DR-5
+     - Per-channel probe frames and a send, wait and dwell sequence starve the
+       checkers.
+     - High
+     - One broadcast probe frame per point with a staged channel mask,
+       scheduled ahead so that reads in flight still count, and
+       double-buffered accumulators.
+     - Bench ``workload`` over a window that spans point and sweep
+       boundaries.
+   * - DR-6
+     - A window read of an idle channel's error counts hangs the bus,
+       because the RAM sits under the closed channel gate.
+     - High
+     - Each RAM's gate hangs on the partition's free-running clock and opens
+       only while the RAM is accessed.
+     - Bench ``window``.
+   * - DR-7
+     - Gated flops miss the synchronous reset and start from random state.
+     - High
+     - Every gate's enable is forced to 1 while its domain's reset is
+       asserted.
+     - Sign-off gate-level simulation from random starts, and bench
+       ``load_change`` (probing right after reset).
+   * - DR-8
+     - A lease outlives its injector after a PHY-domain reset or a gate
+       closing.
+     - High
+     - The controller precharges a bank whose lease ended without a PRE
+       before its own use. The channel gate stays open while a lease is
+       held, reads return or counts wait. Leaving channels end their leases
+       with PREs.
+     - Message model (reset in mid-lease), bench ``phy_reset`` and
+       ``load_change``.
+   * - DR-9
+     - An AHB-domain reset clears or tears the PHY domain's configuration.
+     - High
+     - Every register the PHY domain uses lives in the PHY domain, and an AHB
+       reset never tears a transfer in flight.
+     - Bench ``ahb_reset``.
+   * - DR-10
+     - Clock gates with a tied test pin block scan shift.
+     - Medium
+     - Every gate's test enable is driven by ``scan_en``, and the floorplan
+       check fails on a tied or open test pin.
+     - Floorplan and scan check in CI, and the scan-shift simulation (not
+       run yet).
+   * - DR-11
+     - Point sources at the bumps read about 4% IR drop against the top's
+       share.
+     - High
+     - Sources spread over each bump's pad, M8 and M9 straps under every bump,
+       split 1.9% top and 0.5% partition, revisited after the first IR run.
+     - Sign-off ``ir`` at both levels (not run yet).
+   * - DR-12
+     - The macro row's M5 straps are fed from one end only.
+     - Medium
+     - An M6 strap pair along the partition's north edge.
+     - Sign-off ``ir`` at the partition (not run yet).
+   * - DR-13
+     - An outline sized from the scan netlist has no room for growth.
+     - Medium
+     - The core is sized from the routed estimate and set again from the
+       first placement. RAM clock pins hang early on the register tree
+       instead of hold buffers.
+     - Floorplan check of utilisation on the placed partition.
+   * - SR-1
+     - A channel with no granted read slots either stores zero errors, read
+       as an open eye, or stalls every other channel.
+     - High
+     - Bursts are counted per channel and point. A point ends when every
+       probing channel is done or at a timeout, and a channel with a short
+       point has its sweep discarded and counted.
+     - Bench ``short``.
+   * - SR-2
+     - A reset that asserts asynchronously reaches synchronous-reset flops
+       at different edges and can send a torn command.
+     - High
+     - Each reset synchroniser ends in two plain flops, so the domain's reset
+       asserts and releases on a clock edge.
+     - Reset structure check in CI (a netlist query), bench ``phy_reset``.
+   * - SR-3
+     - After a PHY-domain reset, banks that are open appear closed and are
+       activated again.
+     - High
+     - Open bits reset to open, and a bank counts as closed only after a PRE,
+       PREab or REFab is seen.
+     - Bench ``phy_reset`` and the message model.
+   * - SR-4
+     - A lease takes effect before the controller can have seen it, so a
+       controller ACT already in its pipeline meets a retrainer ACT.
+     - High
+     - A lease entry is a request until the controller acknowledges it in the
+       slot.
+     - Message and pipeline models, bench ``contract``.
+   * - SR-5
+     - Two lease entries cannot keep one burst per cycle across a
+       pseudo-channel change.
+     - High
+     - Four entries per channel, so the next pair is activated while the
+       current pair is read. ``ctl_lease`` is 16 x 4 x 6 bits.
+     - Bench ``workload`` over a window that spans sweep boundaries.
+   * - SR-6
+     - Moves after a sweep that shifts every DQ cannot all be sent before the
+       same DQs are probed again.
+     - High
+     - A code frame carries 2-bit steps for all 32 DQs of a channel and
+       pseudo-channel (9 bytes), and a sweep starts only once its
+       pseudo-channel's earlier moves are sent.
+     - Bench ``workload`` (frames checked against the reference model).

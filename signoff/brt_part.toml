@@ -1,0 +1,80 @@
+# Retrainer partition sign-off
+include = "signoff/brt_part.limits.toml"
+design = "designs/brt_part.json"
+
+[vars]
+results = "build/part/results/asap7/brt_part/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/brt_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/brt_part.sdc"]
+
+# Port budgets: the top's budget plus 60 ps of strip buffer and wire
+[[timing.port]]
+name = ["ctl_cmd*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["ctl_lease*"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["phy_cmd*"]
+modes = ["func"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = ["mon_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.46]
+
+# Links and configuration, registered on both sides
+[[timing.port]]
+name = ["rst_n", "cfg_*", "seq_*", "res_ready", "win_req", "win_addr*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["part_*", "res_valid", "res_channel*", "res_pc", "res_pair*", "res_edges*", "win_ack", "win_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+# Every pin in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Buffers in the top's strips
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Memories
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "test=workload"

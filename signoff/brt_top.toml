@@ -1,0 +1,72 @@
+# Retrainer top sign-off
+include = "signoff/brt_top.limits.toml"
+design = "designs/brt_top.json"
+patience = 3
+
+[vars]
+results = "build/top/results/asap7/brt_top/base"
+part = "build/part/results/asap7/brt_part/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/brt_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/brt_top.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# Hardened partition
+[[macro]]
+name = "brt_part"
+lef = "$part/brt_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/brt_part_slow.lib", typical = "$part/brt_part_typical.lib", fast = "$part/brt_part_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n", "ahb_rst_n"]
+modes = ["func"]
+reason = "outside pins, each taken into its domain by brt_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["phy_rst_n", "ahb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so the tester drives every reset directly"
+
+# AHB to PHY handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.ack", "u_cdc.ready"]
+reason = "request, acknowledge and PHY_READY of the crossing, each through brt_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.addr_hold", "u_cdc.write_hold", "u_cdc.wdata_hold", "u_regs.rdata"]
+reason = "held stable while the request or the acknowledge is pending, and taken only after its synchronised edge"
+
+[power]
+workload = "test=workload"
