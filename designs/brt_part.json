@@ -46,7 +46,7 @@
       "tb/brt_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_part[0].u_part",
+    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
       "+test=idle",
@@ -60,10 +60,12 @@
       "+test=load_change",
       "+test=limits",
       "+test=short"
-    ]
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 60
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/brt_tb_phy.sv",
   "platform": "asap7",
   "goal": {
     "figure": "bench_burst_rate_pct",

@@ -71,10 +71,12 @@
       "+test=load_change",
       "+test=limits",
       "+test=short"
-    ]
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 60
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/brt_tb_phy.sv",
   "platform": "asap7",
   "goal": {
     "figure": "bench_burst_rate_pct",

@@ -69,6 +69,11 @@ load_ff = 5.0
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The top's DQ state memory, simulated where the partition stands in the top's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
