@@ -4,12 +4,16 @@ module brt_dcb (
   input  logic        rst_n,
   input  logic        test_enable,
 
+  // Activity of the probe path, and this block's share of it
+  input  logic        active,
+  output logic        busy,
+
   // Announcements from the sequencer
   input  logic        announce,
   input  logic [5:0]  next_point,
   input  logic [3:0]  next_probe,
-  input  logic        next_mask,
   input  logic [5:0]  mon_lat,
+  input  logic [3:0]  probe_base,
 
   // Code frames waiting in the DQ state memory
   input  logic [15:0] frame_ready,
@@ -54,18 +58,19 @@ module brt_dcb (
 
   brt_clkgate u_gate (
     .clk         (clk),
-    .enable      (1'b1),
+    .enable      (active | ~rst_n),
     .test_enable (test_enable),
     .gated_clock (bus_clock)
   );
 
   // Queue a probe frame for MON_LAT + 4 cycles after the partitions see the
-  // announcement, which is one cycle after this block does
+  // announcement, which is one cycle after this block does. The first point
+  // of every sweep also takes a mask frame.
   always_ff @(posedge bus_clock) begin
     if (announce && (next_probe != 4'd0)) begin
       due[write_ptr] <= now + 7'(mon_lat) + LEAD;
       point[write_ptr] <= next_point;
-      mask[write_ptr] <= next_mask;
+      mask[write_ptr] <= (next_point[4:0] == 5'd0);
       probe[write_ptr] <= next_probe;
     end
   end
@@ -79,6 +84,7 @@ module brt_dcb (
   assign code_fits = ~head_valid | (head_until >= (mask[read_ptr] ? MASK_ROOM : CODE_ROOM));
   assign code_start = (frame_ready != 16'd0) & ~code_active & ~mask_active & ~probe_now & ~mask_now & code_fits;
   assign code_sent = code_active & (code_index == 3'd7);
+  assign busy = head_valid | mask_active | code_active | dcb_valid;
 
   always_comb begin
     first_ready = 4'd0;
@@ -116,7 +122,7 @@ module brt_dcb (
         mask_left <= mask_left - 2'd1;
         mask_active <= (mask_left != 2'd1);
       end else if (mask_now) begin
-        dcb_data <= brt_pkg::FRAME_MASK;
+        dcb_data <= {brt_pkg::FRAME_MASK[7:4], probe_base};
         mask_active <= 1'b1;
         mask_left <= 2'd2;
       end else if (code_active) begin

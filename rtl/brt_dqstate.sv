@@ -4,6 +4,10 @@ module brt_dqstate (
   input  logic         rst_n,
   input  logic         test_enable,
 
+  // Activity of the probe path, and this block's share of it
+  input  logic         active,
+  output logic         busy,
+
   // Result beats, registered at the top
   input  logic [3:0]   res_valid,
   input  logic [7:0]   res_channel,
@@ -125,10 +129,14 @@ module brt_dqstate (
 
   brt_clkgate u_gate (
     .clk         (clk),
-    .enable      (1'b1),
+    .enable      (active | ~rst_n),
     .test_enable (test_enable),
     .gated_clock (state_clock)
   );
+
+  // Keep the path clocked while beats, window accesses or frames are open
+  assign busy = (|res_valid) | (|res_ready_pin) | (|ready_seen) | (|buffer_valid) | (|read_valid) | (|write_valid)
+              | dq_req | (|resolved) | (|frame_ready);
 
   // Ask for a beat with an empty buffer. The request is one cycle long and
   // never repeated before its beat is seen, so a beat is never taken twice.

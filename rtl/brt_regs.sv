@@ -16,6 +16,7 @@ module brt_regs (
   output logic         enable,
   output logic [2:0]   load,
   output logic [15:0]  timeout,
+  output logic [3:0]   probe_base,
   output logic [7:0]   cfg_bursts,
   output logic [7:0]   cfg_thresh,
   output logic [15:0]  cfg_rsv_row,
@@ -55,7 +56,6 @@ module brt_regs (
   logic reg_clock;
 
   logic [7:0]  bursts;
-  logic [3:0]  probe_base;
   logic [5:0]  mon_lat;
   logic [15:0] violations;
   logic [4:0]  viol_sum;

@@ -9,6 +9,10 @@ module brt_seq (
   input  logic [2:0]  load,
   input  logic [15:0] timeout,
 
+  // Activity of the probe path, and this block's share of it
+  input  logic        active,
+  output logic        busy,
+
   // Partition status, registered at the top
   input  logic [15:0] done,
   input  logic [15:0] short,
@@ -20,7 +24,6 @@ module brt_seq (
   output logic        announce,
   output logic [5:0]  next_point,
   output logic [3:0]  next_probe,
-  output logic        next_mask,
   output logic [3:0]  sweep_probe,
   output logic        sweep_pc,
 
@@ -34,6 +37,7 @@ module brt_seq (
   localparam logic [2:0] SETTLED = 3'd7;
 
   logic seq_clock;
+  logic sweep_clock;
 
   // Sweep in force
   logic        running;
@@ -65,8 +69,6 @@ module brt_seq (
   logic [31:0] pending;
   logic [15:0] latest_pc;
   logic [15:0] early_short;
-  logic [3:0]  last_mask;
-  logic        mask_valid;
 
   logic [4:0]  short_sum;
   logic [4:0]  short_total;
@@ -87,6 +89,14 @@ module brt_seq (
     .enable      (1'b1),
     .test_enable (test_enable),
     .gated_clock (seq_clock)
+  );
+
+  // Per-sweep state stops while nothing probes
+  brt_clkgate u_sweep_gate (
+    .clk         (clk),
+    .enable      (active | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clock (sweep_clock)
   );
 
   // Pick the sweep that follows
@@ -128,68 +138,70 @@ module brt_seq (
   assign continue_sweep = sweep_end & upcoming_ok & upcoming_clear;
   assign begin_sweep = start_sweep | continue_sweep;
   assign fire = point_end | start_sweep;
+  assign busy = running | start_sweep | announce;
 
   // Collect the done flags of the probing channels
-  always_ff @(posedge seq_clock) begin
+  always_ff @(posedge sweep_clock) begin
     all_done <= &(done | ~{4{set}});
   end
 
-  // Step through points and sweeps
+  // Keep the rotation and the point spacing while idle
   always_ff @(posedge seq_clock) begin
     if (!rst_n) begin
       running <= 1'b0;
-      index <= 5'd0;
       pc <= 1'b0;
       start <= 2'd0;
-      sweep_load <= 2'd0;
-      set <= 4'd0;
       settle <= SETTLED;
-      remaining <= 16'd0;
-      announce <= 1'b0;
-      next_point <= 6'd0;
-      next_probe <= 4'd0;
-      next_mask <= 1'b0;
-      last_mask <= 4'd0;
-      mask_valid <= 1'b0;
       sweeps <= 32'd0;
     end else begin
-      announce <= fire;
       if (fire) begin
         settle <= 3'd0;
-        remaining <= timeout;
-      end else begin
-        if (!settled) begin
-          settle <= settle + 3'd1;
-        end
-        if (remaining != 16'd0) begin
-          remaining <= remaining - 16'd1;
-        end
+      end else if (!settled) begin
+        settle <= settle + 3'd1;
       end
       if (sweep_end) begin
         sweeps <= sweeps + 32'd1;
       end
       if (begin_sweep) begin
         running <= 1'b1;
-        index <= 5'd0;
         pc <= upcoming_pc;
         start <= upcoming_start;
-        sweep_load <= upcoming_load;
-        set <= upcoming_set;
-        next_point <= {upcoming_pc, 5'd0};
-        next_probe <= upcoming_set;
-        next_mask <= ~mask_valid | (upcoming_set != last_mask);
-        last_mask <= upcoming_set;
-        mask_valid <= 1'b1;
       end else if (sweep_end) begin
         running <= 1'b0;
         pc <= upcoming_pc;
         start <= upcoming_start;
+      end
+    end
+  end
+
+  // Step through points and sweeps
+  always_ff @(posedge sweep_clock) begin
+    if (!rst_n) begin
+      index <= 5'd0;
+      sweep_load <= 2'd0;
+      set <= 4'd0;
+      remaining <= 16'd0;
+      announce <= 1'b0;
+      next_point <= 6'd0;
+      next_probe <= 4'd0;
+    end else begin
+      announce <= fire;
+      if (fire) begin
+        remaining <= timeout;
+      end else if (remaining != 16'd0) begin
+        remaining <= remaining - 16'd1;
+      end
+      if (begin_sweep) begin
+        index <= 5'd0;
+        sweep_load <= upcoming_load;
+        set <= upcoming_set;
+        next_point <= {upcoming_pc, 5'd0};
+        next_probe <= upcoming_set;
+      end else if (sweep_end) begin
         next_probe <= 4'd0;
-        next_mask <= 1'b0;
       end else if (point_end) begin
         index <= index + 5'd1;
         next_point <= {pc, index + 5'd1};
-        next_mask <= 1'b0;
       end
     end
   end

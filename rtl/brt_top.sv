@@ -55,6 +55,7 @@ module brt_top (
   logic        enable;
   logic [2:0]  load;
   logic [15:0] timeout;
+  logic [3:0]  probe_base;
   logic [7:0]  cfg_bursts;
   logic [7:0]  cfg_thresh;
   logic [15:0] cfg_rsv_row;
@@ -63,10 +64,13 @@ module brt_top (
   logic [11:0] cfg_open_wait;
 
   // Sequencer
+  logic        active;
+  logic        seq_busy;
+  logic        state_busy;
+  logic        bus_busy;
   logic        announce;
   logic [5:0]  next_point;
   logic [3:0]  next_probe;
-  logic        next_mask;
   logic [3:0]  sweep_probe;
   logic        sweep_pc;
   logic        short_clear;
@@ -203,6 +207,7 @@ module brt_top (
     .enable        (enable),
     .load          (load),
     .timeout       (timeout),
+    .probe_base    (probe_base),
     .cfg_bursts    (cfg_bursts),
     .cfg_thresh    (cfg_thresh),
     .cfg_rsv_row   (cfg_rsv_row),
@@ -225,6 +230,9 @@ module brt_top (
     .win_rdata     (win_rdata_q)
   );
 
+  // Open the probe path while any of its blocks has work
+  assign active = seq_busy | state_busy | bus_busy;
+
   // Probing
   brt_seq u_seq (
     .clk         (phy_clk),
@@ -233,13 +241,14 @@ module brt_top (
     .enable      (enable),
     .load        (load),
     .timeout     (timeout),
+    .active      (active),
+    .busy        (seq_busy),
     .done        (done_q),
     .short       (short_q),
     .resolved    (resolved),
     .announce    (announce),
     .next_point  (next_point),
     .next_probe  (next_probe),
-    .next_mask   (next_mask),
     .sweep_probe (sweep_probe),
     .sweep_pc    (sweep_pc),
     .short_clear (short_clear),
@@ -251,6 +260,8 @@ module brt_top (
     .clk           (phy_clk),
     .rst_n         (phy_reset_n),
     .test_enable   (scan_en),
+    .active        (active),
+    .busy          (state_busy),
     .res_valid     (res_valid_q),
     .res_channel   (res_channel_q),
     .res_pc        (res_pc_q),
@@ -277,11 +288,13 @@ module brt_top (
     .clk          (phy_clk),
     .rst_n        (phy_reset_n),
     .test_enable  (scan_en),
+    .active       (active),
+    .busy         (bus_busy),
     .announce     (announce),
     .next_point   (next_point),
     .next_probe   (next_probe),
-    .next_mask    (next_mask),
     .mon_lat      (cfg_mon_lat),
+    .probe_base   (probe_base),
     .frame_ready  (frame_ready),
     .frame_pc     (frame_pc),
     .frame_byte   (frame_byte),
