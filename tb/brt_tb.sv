@@ -1,0 +1,1055 @@
+// Retrainer top-level testbench
+`timescale 1ns / 1ps
+
+module brt_tb;
+  import brt_pkg::*;
+  import brt_tb_pkg::*;
+
+  // Clocks and resets
+  real phy_period = 1.0;
+  real ahb_period = 2.5;
+  logic phy_clk = 1'b0;
+  logic ahb_clk = 1'b0;
+  logic phy_rst_n = 1'b0;
+  logic ahb_rst_n = 1'b0;
+
+  // Design ports
+  logic [CHANNELS*SLOT_BITS-1:0] ctl_cmd;
+  logic [CHANNELS*24-1:0] ctl_lease;
+  logic [CHANNELS*SLOT_BITS-1:0] phy_cmd;
+  logic [CHANNELS*MON_BITS-1:0] mon_data;
+  logic dcb_valid;
+  logic [7:0] dcb_data;
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [WDB_BITS-1:0] wdb_in;
+  logic [WDB_BITS-1:0] wdb_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+  logic [CHANNELS*32-1:0] bank_act_ok;
+  logic [CHANNELS*32-1:0] bank_rd_ok;
+
+  // Single-slave fabric
+  assign ahb_hready = ahb_hreadyout;
+
+  brt_top dut (
+    .phy_clk       (phy_clk),
+    .phy_rst_n     (phy_rst_n),
+    .ahb_clk       (ahb_clk),
+    .ahb_rst_n     (ahb_rst_n),
+    .ctl_cmd       (ctl_cmd),
+    .ctl_lease     (ctl_lease),
+    .phy_cmd       (phy_cmd),
+    .mon_data      (mon_data),
+    .dcb_valid     (dcb_valid),
+    .dcb_data      (dcb_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .wdb_in        (wdb_in),
+    .wdb_out       (wdb_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  brt_tb_ctl u_ctl (
+    .clk         (phy_clk),
+    .phy_rst_n   (phy_rst_n),
+    .ctl_lease   (ctl_lease),
+    .bank_act_ok (bank_act_ok),
+    .bank_rd_ok  (bank_rd_ok),
+    .ctl_cmd     (ctl_cmd)
+  );
+
+  brt_tb_phy u_phy (
+    .clk         (phy_clk),
+    .phy_rst_n   (phy_rst_n),
+    .ctl_cmd     (ctl_cmd),
+    .phy_cmd     (phy_cmd),
+    .ctl_lease   (ctl_lease),
+    .dcb_valid   (dcb_valid),
+    .dcb_data    (dcb_data),
+    .mon_data    (mon_data),
+    .bank_act_ok (bank_act_ok),
+    .bank_rd_ok  (bank_rd_ok)
+  );
+
+  brt_tb_wdb u_wdb (
+    .clk     (phy_clk),
+    .wdb_out (wdb_out),
+    .wdb_in  (wdb_in)
+  );
+
+  // ---------------------------------------------------------------------
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", phy_period)) phy_period = 1.0;
+    forever #(phy_period / 2.0) phy_clk = ~phy_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(ahb_period / 2.0) ahb_clk = ~ahb_clk;
+  end
+
+  // ---------------------------------------------------------------------
+  // Failures of the sequence and the bus master
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 25) $display("BENCH FAIL cycle %0d: %s", u_phy.cycle, text);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_phy.errors + u_ctl.errors + u_wdb.errors;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // AHB-Lite master: one transfer at a time, next address phase in the
+  // last data-phase cycle of the previous one
+  typedef struct {
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [2:0] size;
+    bit must_pass;
+    int id;
+  } ahb_req_t;
+
+  localparam int RESP_SLOTS = 4096;
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_RESET = 2;
+
+  ahb_req_t ahb_queue [$];
+  int ahb_issued = 0;
+  int ahb_done = 0;
+  int resp_id [RESP_SLOTS];
+  int resp_kind [RESP_SLOTS];
+  logic [31:0] resp_rdata [RESP_SLOTS];
+  bit dp_valid = 0;
+  ahb_req_t dp;
+  bit err_first = 0;
+  bit wdata_apply = 0;
+  logic [31:0] wdata_next;
+  int dp_wait = 0;
+  int ahb_ready_cycles = 0;
+  int ahb_accesses = 0;
+  int ahb_wait_total = 0;
+  int ahb_phase_seen = 0;
+
+  initial begin
+    /*verilator unroll_disable*/ for (int i = 0; i < RESP_SLOTS; i++) resp_id[i] = -1;
+  end
+
+  task automatic ahb_finish(input int kind, input logic [31:0] rdata);
+    resp_kind[dp.id % RESP_SLOTS] = kind;
+    resp_rdata[dp.id % RESP_SLOTS] = rdata;
+    resp_id[dp.id % RESP_SLOTS] = dp.id;
+    if (dp.must_pass && kind != RESP_OKAY)
+      fail($sformatf("AHB %s of %h: %s response", dp.write ? "write" : "read", dp.addr,
+                     kind == RESP_ERROR ? "ERROR" : "no"));
+    dp_valid = 0;
+    ahb_done++;
+    ahb_accesses++;
+  endtask
+
+  always @(negedge ahb_clk) begin
+    if (wdata_apply) begin
+      ahb_hwdata <= wdata_next;
+      wdata_apply = 0;
+    end
+    if (!ahb_rst_n) begin
+      if (dp_valid) ahb_finish(RESP_RESET, '0);
+      err_first = 0;
+      ahb_ready_cycles = 0;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+    end else begin
+      ahb_ready_cycles++;
+      ahb_phase_seen = 0;
+      if (dp_valid) begin
+        dp_wait++;
+        if (ahb_hreadyout === 1'b1) begin
+          ahb_phase_seen = 2;
+          ahb_wait_total += dp_wait;
+          if (ahb_hresp === 1'b1) begin
+            if (!err_first) fail($sformatf("AHB %h: ERROR response without its first cycle", dp.addr));
+            ahb_finish(RESP_ERROR, '0);
+          end else begin
+            if (err_first) fail($sformatf("AHB %h: ERROR response not completed", dp.addr));
+            ahb_finish(RESP_OKAY, ahb_hrdata);
+          end
+          err_first = 0;
+        end else begin
+          ahb_phase_seen = 1;
+          if (ahb_hresp === 1'b1) begin
+            if (err_first) fail($sformatf("AHB %h: first ERROR cycle repeated", dp.addr));
+            err_first = 1;
+          end else if (err_first) begin
+            fail($sformatf("AHB %h: ERROR response withdrawn", dp.addr));
+            err_first = 0;
+          end
+          if (dp_wait > 400) begin
+            fail($sformatf("AHB %h: no response within 400 cycles", dp.addr));
+            ahb_finish(RESP_RESET, '0);
+          end
+        end
+      end else if (ahb_ready_cycles > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("AHB slave not idle and OKAY without a transfer (hreadyout %b hresp %b)", ahb_hreadyout,
+                       ahb_hresp));
+      end
+      if (!dp_valid && ahb_queue.size() > 0) begin
+        dp = ahb_queue.pop_front();
+        dp_valid = 1;
+        dp_wait = 0;
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= dp.addr;
+        ahb_hwrite <= dp.write;
+        ahb_hsize <= dp.size;
+        wdata_next = dp.write ? dp.data : $urandom;
+        wdata_apply = 1;
+      end else begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_haddr <= $urandom;
+      end
+    end
+  end
+
+  task automatic ahb_post(input bit write, input logic [15:0] addr, input logic [31:0] data, input logic [2:0] size,
+                          input bit must_pass, output int id);
+    ahb_req_t r;
+    r.write = write;
+    r.addr = addr;
+    r.data = data;
+    r.size = size;
+    r.must_pass = must_pass;
+    r.id = ahb_issued;
+    id = ahb_issued;
+    ahb_issued++;
+    ahb_queue.push_back(r);
+  endtask
+
+  task automatic ahb_wait(input int id, output int kind, output logic [31:0] rdata);
+    wait (resp_id[id % RESP_SLOTS] == id);
+    kind = resp_kind[id % RESP_SLOTS];
+    rdata = resp_rdata[id % RESP_SLOTS];
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [15:0] addr, input logic [31:0] data, output int kind,
+                            output logic [31:0] rdata);
+    int id;
+    ahb_post(write, addr, data, 3'd2, 0, id);
+    ahb_wait(id, kind, rdata);
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    int id;
+    int kind;
+    logic [31:0] rdata;
+    ahb_post(1, addr, data, 3'd2, 1, id);
+    ahb_wait(id, kind, rdata);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    int id;
+    int kind;
+    ahb_post(0, addr, '0, 3'd2, 1, id);
+    ahb_wait(id, kind, data);
+  endtask
+
+  task automatic reg_check(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) fail($sformatf("%s: read %h, expected %h", what, data, expected));
+  endtask
+
+  task automatic ahb_drain();
+    wait (ahb_done == ahb_issued);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run settings
+  string test_name;
+  string test_parts [$];
+  int cfg_bursts = 8;
+  int cfg_timeout = 512;
+  int cfg_thresh = 16;
+  int cfg_base = 4;
+  int cfg_mon_lat = 24;
+  int cfg_lease_max = 3000;
+  int cfg_open_wait = 100;
+  int figure = -1;
+  int watchdog_cycles = 40000;
+
+  function automatic bit has(input string name);
+    foreach (test_parts[i]) if (test_parts[i] == name) return 1;
+    return 0;
+  endfunction
+
+  task automatic split_test();
+    string part;
+    part = "";
+    /*verilator unroll_disable*/ for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        test_parts.push_back(part);
+        part = "";
+      end else begin
+        part = {part, string'(test_name[i])};
+      end
+    end
+    test_parts.push_back(part);
+  endtask
+
+  task automatic phy_cycles(input int n);
+    repeat (n) @(posedge phy_clk);
+  endtask
+
+  task automatic wait_phy_until(input int target);
+    while (u_phy.cycle < target) @(posedge phy_clk);
+  endtask
+
+  // Controller settings of every channel
+  task automatic controllers(input bit grants, input int traffic_pct);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      u_ctl.grant_row[c] = grants;
+      u_ctl.grant_col[c] = grants;
+      u_ctl.traffic[c] = traffic_pct;
+    end
+  endtask
+
+  // Close every bank once the PHY domain runs, so the shadows see them closed
+  task automatic precharge_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_ctl.preab_req[c][0] = 1;
+      u_ctl.preab_req[c][1] = 1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+  task automatic power_on();
+    phy_rst_n = 1'b0;
+    ahb_rst_n = 1'b0;
+    phy_cycles(12);
+    u_phy.checks_on = 1;
+    u_wdb.checks_on = 1;
+    for (int c = 0; c < CHANNELS; c++) u_ctl.run[c] = 1;
+    @(negedge ahb_clk);
+    ahb_rst_n <= 1'b1;
+    @(negedge phy_clk);
+    phy_rst_n <= 1'b1;
+    u_phy.reset_rise = u_phy.cycle;
+    wait_phy_ready();
+    precharge_all();
+  endtask
+
+  task automatic wait_phy_ready();
+    logic [31:0] status;
+    int kind;
+    int tries;
+    repeat (6) @(posedge ahb_clk);
+    tries = 0;
+    do begin
+      ahb_access(0, A_STATUS, '0, kind, status);
+      tries++;
+      if (tries > 200) begin
+        fail("STATUS.PHY_READY never set");
+        return;
+      end
+    end while (kind != RESP_OKAY || status[0] !== 1'b1);
+  endtask
+
+  // Reset of the PHY domain alone for some cycles, then an access in the
+  // first AHB cycle after the domain leaves reset
+  task automatic pulse_phy_reset(input int low_cycles, input logic [15:0] addr, input logic [31:0] expected,
+                                 input bit check_data);
+    int kind;
+    int id;
+    logic [31:0] rdata;
+    $display("[%0d] PHY reset asserted", u_phy.cycle);
+    @(negedge phy_clk);
+    phy_rst_n <= 1'b0;
+    u_phy.reset_fall = u_phy.cycle;
+    phy_cycles(low_cycles);
+    @(negedge phy_clk);
+    phy_rst_n <= 1'b1;
+    u_phy.reset_rise = u_phy.cycle;
+    repeat (4) @(posedge phy_clk);
+    $display("[%0d] PHY domain out of reset", u_phy.cycle);
+    @(posedge ahb_clk);
+    ahb_post(0, addr, '0, 3'd2, 0, id);
+    ahb_wait(id, kind, rdata);
+    if (kind == RESP_OKAY && check_data && rdata !== expected)
+      fail($sformatf("read of %h in the first cycle after PHY reset: %h, expected %h", addr, rdata, expected));
+    if (kind == RESP_RESET) fail("access after PHY reset got no response");
+    $display("[%0d] access to %h after PHY reset: %s", u_phy.cycle, addr, kind == RESP_OKAY ? "OKAY" : "ERROR");
+    wait_phy_ready();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Configuration and records
+  task automatic configure();
+    reg_write(A_DWELL, {8'h0, cfg_timeout[15:0], cfg_bursts[7:0]});
+    reg_write(A_EDGE, {20'h0, cfg_base[3:0], cfg_thresh[7:0]});
+    u_phy.base_expected = cfg_base;
+    reg_write(A_DRAM, {10'h0, cfg_mon_lat[5:0], DEF_RSV_ROW});
+    reg_write(A_LEASE, {4'h0, cfg_open_wait[11:0], 4'h0, cfg_lease_max[11:0]});
+    u_phy.cfg_bursts = cfg_bursts;
+    u_phy.cfg_thresh = cfg_thresh;
+    u_phy.cfg_probe_base = cfg_base;
+    u_phy.cfg_mon_lat = (cfg_mon_lat < 8) ? 8 : cfg_mon_lat;
+    u_phy.cfg_lease_max = cfg_lease_max;
+    u_phy.cfg_rsv_row = DEF_RSV_ROW;
+    u_phy.cfg_timeout = cfg_timeout;
+    u_phy.cfg_changed = u_phy.cycle;
+  endtask
+
+  // Records of one channel and pseudo-channel, main codes as in the PHY
+  task automatic init_records(input int c, input int p);
+    int id;
+    /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) begin
+      logic [31:0] value;
+      int vote;
+      vote = u_phy.init_vote[c][p][d];
+      value = make_record(u_phy.main_code[c][p][d], 0, 0, vote, 100 + d);
+      u_phy.set_record(c, p, d, value);
+      ahb_post(1, A_RECORDS + 16'(4 * (64 * c + 32 * p + d)), value, 3'd2, 1, id);
+    end
+    u_phy.tracked[c][p] = 1;
+  endtask
+
+  task automatic set_probe(input bit enable, input int load);
+    reg_write(A_CTRL, {28'h0, load[2:0], enable});
+    $display("[%0d] CTRL enable %0d load %0d", u_phy.cycle, enable, load);
+  endtask
+
+  task automatic wait_sweeps(input int n, input int limit);
+    int start;
+    start = u_phy.cycle;
+    while (u_phy.sweeps_seen < n) begin
+      @(posedge phy_clk);
+      if (u_phy.cycle - start > limit) begin
+        fail($sformatf("only %0d sweeps in %0d cycles", u_phy.sweeps_seen, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_first_return(input int limit);
+    int start;
+    start = u_phy.cycle;
+    while (u_phy.returns.sum() == 0) begin
+      @(posedge phy_clk);
+      if (u_phy.cycle - start > limit) begin
+        fail("no retrainer read returned");
+        return;
+      end
+    end
+  endtask
+
+  // Stop probing and wait until leases, reads and frames are over
+  task automatic stop_and_drain();
+    int quiet;
+    int start;
+    set_probe(0, 0);
+    start = u_phy.cycle;
+    quiet = 0;
+    while (quiet < cfg_timeout + 100) begin
+      @(posedge phy_clk);
+      if (ctl_lease == '0 && dcb_valid !== 1'b1) quiet++;
+      else quiet = 0;
+      if (u_phy.cycle - start > 8000) begin
+        fail("probing did not stop within 8000 cycles");
+        break;
+      end
+    end
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) u_phy.flush_channel(c);
+    $display("[%0d] probing stopped", u_phy.cycle);
+  endtask
+
+  // Burst rate of the probing channels over a window
+  task automatic measure_rate(input int length, input bit [CHANNELS-1:0] channels, output int least);
+    int at_start [CHANNELS];
+    int start;
+    start = u_phy.cycle;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) at_start[c] = u_phy.returns[c];
+    phy_cycles(length);
+    least = 1000;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (channels[c]) begin
+        int rate;
+        rate = (u_phy.returns[c] - at_start[c]) * 100 / (u_phy.cycle - start);
+        if (rate < least) least = rate;
+      end
+    end
+    $display("[%0d] bursts per 100 cycles over %0d cycles: least %0d", u_phy.cycle, u_phy.cycle - start, least);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Final comparisons against the reference model
+  task automatic check_records();
+    int checked;
+    checked = 0;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      /*verilator unroll_disable*/ for (int p = 0; p < 2; p++) begin
+        if (!u_phy.tracked[c][p]) continue;
+        /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) begin
+          logic [31:0] data;
+          reg_read(A_RECORDS + 16'(4 * (64 * c + 32 * p + d)), data);
+          if (data !== u_phy.rec[c][p][d])
+            fail($sformatf("record of channel %0d pc %0d DQ %0d: read %h, model %h", c, p, d, data,
+                           u_phy.rec[c][p][d]));
+          checked++;
+        end
+      end
+    end
+    $display("[%0d] %0d records compared", u_phy.cycle, checked);
+  endtask
+
+  task automatic check_count_word(input int c, input int word, input int lane);
+    logic [31:0] data;
+    logic [31:0] expected;
+    reg_read(A_COUNTS + 16'(16'h800 * c + 16'h20 * word + 4 * lane), data);
+    if (!u_phy.exp_known[c][word]) return;
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) expected[8 * i +: 8] = u_phy.exp_mem[c][word][4 * lane + i];
+    if (data !== expected)
+      fail($sformatf("error counts of channel %0d word %0d lane %0d: read %h, model %h", c, word, lane, data,
+                     expected));
+  endtask
+
+  // DQ 31 counts every burst of a point, so its lane shows a probe frame
+  // that is a cycle early or late against the returning reads
+  task automatic check_point_bounds(input int c, input int p);
+    int checked;
+    checked = 0;
+    /*verilator unroll_disable*/ for (int w = 32 * p; w < 32 * p + 32; w++) begin
+      if (!u_phy.exp_known[c][w]) continue;
+      check_count_word(c, w, 7);
+      checked++;
+    end
+    if (checked == 0) fail($sformatf("channel %0d pc %0d: no point measured for the point-boundary check", c, p));
+    $display("[%0d] channel %0d pc %0d: %0d point counts of DQ 31 compared", u_phy.cycle, c, p, checked);
+  endtask
+
+  task automatic check_counts(input bit [CHANNELS-1:0] channels, input int per_channel);
+    int checked;
+    checked = 0;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (!channels[c]) continue;
+      /*verilator unroll_disable*/ for (int n = 0; n < per_channel; n++) begin
+        int word;
+        word = (n * 13 + c * 5) % 64;
+        /*verilator unroll_disable*/ for (int w = 0; w < 64 && !u_phy.exp_known[c][word]; w++) word = (word + 1) % 64;
+        check_count_word(c, word, (n + c) % 8);
+        checked++;
+      end
+    end
+    $display("[%0d] %0d error-count lanes compared", u_phy.cycle, checked);
+  endtask
+
+  task automatic check_events();
+    logic [31:0] events;
+    logic [31:0] sweeps;
+    reg_read(A_EVENTS, events);
+    reg_read(A_SWEEPS, sweeps);
+    if (events[15:0] != u_phy.viol_expected[15:0])
+      fail($sformatf("EVENTS.VIOLATIONS %0d, model %0d", events[15:0], u_phy.viol_expected));
+    if (events[31:16] != u_phy.short_expected[15:0])
+      fail($sformatf("EVENTS.SHORT %0d, model %0d", events[31:16], u_phy.short_expected));
+    if (sweeps != u_phy.sweeps_seen)
+      fail($sformatf("SWEEPS %0d, model %0d", sweeps, u_phy.sweeps_seen));
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      /*verilator unroll_disable*/ for (int p = 0; p < 2; p++) begin
+        if (u_phy.exq_count[c][p] != 0)
+          fail($sformatf("channel %0d pc %0d: %0d expected code frames never sent", c, p, u_phy.exq_count[c][p]));
+      end
+    end
+    $display("[%0d] events: violations %0d short %0d, sweeps %0d", u_phy.cycle, events[15:0], events[31:16], sweeps);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Disturbances that any probing run can carry
+  task automatic disturbances();
+    if (has("contract")) begin
+      u_phy.want_bank_state[3] = 1;
+      u_phy.want_bank_state[6] = 1;
+      u_ctl.violate_req[3] = 1;
+      u_ctl.withdraw_req[6] = 1;
+    end
+    if (has("refresh")) begin
+      /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+        u_ctl.refresh_on[c] = 1;
+        u_ctl.refresh_at[c] = u_phy.cycle + 150 + 40 * c;
+      end
+    end
+    if (has("short")) begin
+      u_ctl.col_block_from[5] = u_phy.cycle + 100;
+      u_ctl.col_block_until[5] = u_phy.cycle + 500;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+  task automatic run_workload();
+    int least;
+    controllers(1, 0);
+    power_on();
+    configure();
+    init_records(0, 0);
+    init_records(5, 0);
+    init_records(10, 0);
+    init_records(13, 0);
+    init_records(6, 1);
+    ahb_drain();
+    set_probe(1, 4);
+    wait_first_return(2000);
+    phy_cycles(100);
+    disturbances();
+    measure_rate(1200, '1, least);
+    figure = least;
+    $display("FIGURE burst_rate_pct %0d", least);
+    wait_sweeps(3, 6000);
+    stop_and_drain();
+    if (u_phy.moves_seen == 0) fail("no code moved in two sweeps of a pseudo-channel");
+    check_records();
+    check_point_bounds(10, 0);
+    check_counts('1, 2);
+    check_events();
+  endtask
+
+  task automatic run_idle();
+    controllers(1, 0);
+    power_on();
+    configure();
+    u_phy.quiet_dcb = 1;
+    u_phy.quiet_lease = 1;
+    set_probe(1, 0);
+    phy_cycles(1500);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (u_phy.injected[c] != 0) fail($sformatf("channel %0d: retrainer commands with load 0", c));
+    end
+    check_events();
+  endtask
+
+  task automatic run_partial();
+    controllers(1, 10);
+    power_on();
+    configure();
+    init_records(0, 0);
+    init_records(0, 1);
+    init_records(4, 0);
+    init_records(9, 1);
+    ahb_drain();
+    set_probe(1, 1);
+    wait_first_return(2000);
+    disturbances();
+    wait_sweeps(3, 8000);
+    stop_and_drain();
+    check_records();
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  task automatic run_phy_reset();
+    logic [31:0] data;
+    cfg_lease_max = 300;
+    controllers(1, 0);
+    /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) u_ctl.traffic[c] = 10;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) u_ctl.ack_hold[c] = 1;
+    power_on();
+    configure();
+    init_records(1, 0);
+    ahb_drain();
+    set_probe(1, 4);
+    wait_first_return(2000);
+    phy_cycles(300);
+    pulse_phy_reset(10, A_CTRL, RESET_CTRL, 1);
+    reg_check(A_DWELL, RESET_DWELL, "DWELL after PHY reset");
+    reg_check(A_LEASE, RESET_LEASE, "LEASE after PHY reset");
+    reg_check(A_SWEEPS, 32'h0, "SWEEPS after PHY reset");
+    phy_cycles(200);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      u_ctl.refresh_on[c] = 1;
+      u_ctl.refresh_at[c] = u_phy.cycle + 10 * c;
+    end
+    configure();
+    set_probe(1, 4);
+    wait_first_return(3000);
+    wait_sweeps(1, 4000);
+    stop_and_drain();
+    $display("acknowledgements held past their entry %0d, requests of their bank meanwhile %0d, waits %0d",
+             u_ctl.holds_done.sum(), u_phy.same_bank_requests, u_ctl.same_bank_waits.sum());
+    check_records();
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  // AHB reset in one phase of a PHY-register write
+  task automatic ahb_reset_during(input int phase, input logic [15:0] addr, input logic [31:0] old_value,
+                                  input logic [31:0] new_value, input logic [15:0] first_addr,
+                                  input logic [31:0] first_value);
+    int id;
+    int kind;
+    logic [31:0] data;
+    string names [3] = '{"address phase", "waiting", "completing"};
+    @(posedge ahb_clk);
+    ahb_post(1, addr, new_value, 3'd2, 0, id);
+    case (phase)
+      0: begin
+        @(negedge ahb_clk);
+        ahb_rst_n <= 1'b0;
+      end
+      1: begin
+        do @(negedge ahb_clk); while (ahb_phase_seen != 1);
+        @(negedge ahb_clk);
+        ahb_rst_n <= 1'b0;
+      end
+      default: begin
+        do @(negedge ahb_clk); while (ahb_phase_seen != 2 && resp_id[id % RESP_SLOTS] != id);
+        if (resp_id[id % RESP_SLOTS] == id) ahb_rst_n <= 1'b0;
+      end
+    endcase
+    if (phase == 2 && ahb_rst_n !== 1'b0) begin
+      @(negedge ahb_clk);
+      ahb_rst_n <= 1'b0;
+    end
+    repeat (3) @(negedge ahb_clk);
+    ahb_rst_n <= 1'b1;
+    repeat (4) @(posedge ahb_clk);
+    ahb_post(0, first_addr, '0, 3'd2, 0, id);
+    ahb_wait(id, kind, data);
+    if (kind == RESP_RESET) fail("access in the first cycle after AHB reset got no response");
+    else if (kind == RESP_OKAY && data !== first_value)
+      fail($sformatf("read of %h in the first cycle after AHB reset: %h, expected %h", first_addr, data,
+                     first_value));
+    $display("[%0d] AHB reset in the %s: first access %s", u_phy.cycle, names[phase],
+             kind == RESP_OKAY ? "OKAY" : "ERROR");
+    wait_phy_ready();
+    reg_read(addr, data);
+    if (phase == 0) begin
+      if (data !== old_value && data !== new_value)
+        fail($sformatf("register %h torn by AHB reset in the address phase: %h (old %h, new %h)", addr, data,
+                       old_value, new_value));
+    end else if (data !== new_value) begin
+      fail($sformatf("register %h after AHB reset in the %s: %h, expected %h", addr, names[phase], data, new_value));
+    end
+  endtask
+
+  task automatic run_ahb_reset();
+    logic [31:0] data;
+    int id;
+    int kind;
+    controllers(1, 10);
+    power_on();
+    ahb_reset_during(0, A_DWELL, RESET_DWELL, 32'h00FE_AADF, A_ID, ID_VALUE);
+    ahb_reset_during(1, A_LEASE, RESET_LEASE, 32'h0A5B_0C3E, A_EDGE, RESET_EDGE);
+    ahb_reset_during(2, A_EDGE, RESET_EDGE, 32'h0000_0B2D, A_LEASE, 32'h0A5B_0C3E);
+    // Read in flight discarded by the reset
+    @(posedge ahb_clk);
+    ahb_post(0, A_DWELL, '0, 3'd2, 0, id);
+    do @(negedge ahb_clk); while (ahb_phase_seen != 1 && resp_id[id % RESP_SLOTS] != id);
+    ahb_rst_n <= 1'b0;
+    repeat (2) @(negedge ahb_clk);
+    ahb_rst_n <= 1'b1;
+    repeat (4) @(posedge ahb_clk);
+    ahb_post(0, A_EDGE, '0, 3'd2, 0, id);
+    ahb_wait(id, kind, data);
+    if (kind == RESP_OKAY && data !== 32'h0000_0B2D)
+      fail($sformatf("read after a discarded read returned %h, expected EDGE %h", data, 32'h0000_0B2D));
+    wait_phy_ready();
+    reg_check(A_EDGE, 32'h0000_0B2D, "EDGE after a discarded read");
+    reg_check(A_ID, ID_VALUE, "ID");
+    reg_check(A_STATUS, 32'h1, "STATUS");
+    // Illegal accesses
+    ahb_access(1, A_ID, 32'h1, kind, data);
+    if (kind != RESP_ERROR) fail("write to ID not answered with ERROR");
+    ahb_access(0, 16'h0030, '0, kind, data);
+    if (kind != RESP_ERROR) fail("read of unmapped 0x0030 not answered with ERROR");
+    begin
+      ahb_post(0, A_CTRL, '0, 3'd1, 0, id);
+      ahb_wait(id, kind, data);
+      if (kind != RESP_ERROR) fail("halfword read not answered with ERROR");
+    end
+    ahb_access(1, A_SWEEPS, 32'h5, kind, data);
+    if (kind != RESP_ERROR) fail("write to SWEEPS not answered with ERROR");
+    ahb_access(1, A_COUNTS, 32'h5, kind, data);
+    if (kind != RESP_ERROR) fail("write to the error-count window not answered with ERROR");
+  endtask
+
+  task automatic run_refresh();
+    controllers(1, 0);
+    power_on();
+    configure();
+    init_records(2, 0);
+    ahb_drain();
+    set_probe(1, 4);
+    wait_first_return(2000);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      u_ctl.refresh_on[c] = 1;
+      u_ctl.refresh_at[c] = u_phy.cycle + 100 + 45 * c;
+    end
+    wait_sweeps(2, 8000);
+    stop_and_drain();
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (u_ctl.refreshes_done[c] == 0) fail($sformatf("channel %0d: no refresh done", c));
+      $display("channel %0d: release answered in %0d cycles at most", c, u_phy.release_max[c]);
+    end
+    check_records();
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  task automatic run_contract();
+    controllers(1, 0);
+    u_ctl.traffic[6] = 5;
+    power_on();
+    configure();
+    init_records(3, 0);
+    init_records(3, 1);
+    ahb_drain();
+    set_probe(1, 4);
+    wait_first_return(2000);
+    phy_cycles(200);
+    u_phy.want_bank_state[3] = 1;
+    u_phy.want_bank_state[6] = 1;
+    u_ctl.violate_req[3] = 1;
+    u_ctl.withdraw_req[6] = 1;
+    u_phy.want_bank_state[9] = 1;
+    u_ctl.trap_pc[9] = 1;
+    u_ctl.trap_req[9] = 1;
+    wait_sweeps(2, 8000);
+    stop_and_drain();
+    if (u_ctl.traps_done[9] == 0)
+      fail($sformatf("no ACT in the slot after a request on channel 9 (%0d requests came too early)",
+                     u_ctl.traps_missed[9]));
+    if (u_ctl.violations_done[3] != 1) fail("the contract violation was not made");
+    if (u_phy.viol_expected == 0) fail("no contract violation seen on phy_cmd");
+    $display("withdrawn requests %0d (controller ACTs %0d)", u_phy.withdrawals, u_ctl.withdrawals_done[6]);
+    check_records();
+    check_counts('1, 1);
+    check_events();
+    // Clear the events by writing ones
+    reg_write(A_EVENTS, 32'hFFFF_FFFF);
+    reg_check(A_EVENTS, 32'h0, "EVENTS after write 1 to clear");
+  endtask
+
+  task automatic run_gate_open();
+    int start;
+    int done;
+    int first;
+    cfg_open_wait = DEF_OPEN_WAIT;
+    controllers(1, 5);
+    power_on();
+    configure();
+
+    // Start well after the gate has closed at the end of the first wait
+    u_phy.quiet_lease = 1;
+    wait_phy_until(u_phy.reset_rise + cfg_open_wait + 300);
+    u_phy.quiet_lease = 0;
+    start = u_phy.cycle;
+    set_probe(1, 1);
+    done = u_phy.cycle;
+    while (u_phy.requests.sum() == 0 && u_phy.cycle - start < 2000) @(posedge phy_clk);
+    first = u_phy.cycle;
+    $display("[%0d] first lease request %0d cycles after the CTRL write started, %0d after it completed",
+             u_phy.cycle, first - start, first - done);
+    if (first - start < cfg_open_wait) fail($sformatf("lease requested %0d cycles after the gate opened",
+                                                      first - start));
+    if (first - done > cfg_open_wait + 40)
+      fail($sformatf("first lease request %0d cycles after the gate opened, bound %0d", first - done,
+                     cfg_open_wait + 40));
+    wait_sweeps(2, 8000);
+    stop_and_drain();
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  task automatic run_window();
+    logic [31:0] data;
+    int id;
+    int kind;
+    controllers(1, 0);
+    power_on();
+    configure();
+    set_probe(1, 4);
+    wait_sweeps(1, 4000);
+    stop_and_drain();
+    check_counts('1, 3);
+    // Every channel's counts after a PHY reset, first access in the first cycle
+    pulse_phy_reset(6, A_COUNTS + 16'h0800 * 3, {u_phy.exp_mem[3][0][3], u_phy.exp_mem[3][0][2],
+                    u_phy.exp_mem[3][0][1], u_phy.exp_mem[3][0][0]}, u_phy.exp_known[3][0]);
+    check_counts('1, 1);
+    // AHB reset, then a window read in the first cycle
+    @(negedge ahb_clk);
+    ahb_rst_n <= 1'b0;
+    repeat (3) @(negedge ahb_clk);
+    ahb_rst_n <= 1'b1;
+    repeat (4) @(posedge ahb_clk);
+    ahb_post(0, A_COUNTS + 16'h0800 * 9 + 16'h20 * 7 + 4 * 2, '0, 3'd2, 0, id);
+    ahb_wait(id, kind, data);
+    if (kind == RESP_RESET) fail("window read after AHB reset got no response");
+    if (kind == RESP_OKAY && u_phy.exp_known[9][7] &&
+        data !== {u_phy.exp_mem[9][7][11], u_phy.exp_mem[9][7][10], u_phy.exp_mem[9][7][9], u_phy.exp_mem[9][7][8]})
+      fail($sformatf("window read after AHB reset: %h", data));
+    $display("[%0d] window read after AHB reset: %s", u_phy.cycle, kind == RESP_OKAY ? "OKAY" : "ERROR");
+    wait_phy_ready();
+    check_counts('1, 1);
+  endtask
+
+  task automatic run_load_change();
+    controllers(1, 0);
+    power_on();
+    set_probe(1, 4);
+    configure();
+    wait_first_return(2000);
+    phy_cycles(300);
+    set_probe(1, 2);
+    wait_sweeps(3, 9000);
+    stop_and_drain();
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  // Eyes at the ends of the code range on channel 2, pseudo-channel 0
+  task automatic run_limits();
+    cfg_bursts = 32;
+    cfg_base = 15;
+    controllers(1, 0);
+    u_phy.set_eye(2, 0, 0, 0, 0, 20, 0);
+    u_phy.init_vote[2][0][0] = -1;
+    u_phy.set_eye(2, 0, 1, 255, 235, 255, 0);
+    u_phy.init_vote[2][0][1] = 1;
+    u_phy.set_eye(2, 0, 2, 1, 0, 18, 0);
+    u_phy.init_vote[2][0][2] = -1;
+    u_phy.set_eye(2, 0, 3, 254, 237, 255, 0);
+    u_phy.init_vote[2][0][3] = 1;
+    u_phy.set_eye(2, 0, 4, 128, 200, 100, 0);
+    u_phy.set_eye(2, 0, 5, 3, 0, 60, 1);
+    u_phy.set_eye(2, 0, 6, 252, 190, 255, 1);
+    u_phy.set_eye(2, 0, 7, 20, 30, 240, 0);
+    power_on();
+    configure();
+    init_records(2, 0);
+    ahb_drain();
+    set_probe(1, 4);
+    wait_first_return(2000);
+    set_probe(0, 4);
+    wait_sweeps(1, 4000);
+    stop_and_drain();
+    check_records();
+    check_count_word(2, 0, 1);
+    check_count_word(2, 31, 1);
+    if (u_phy.exp_mem[2][0][4] != 8'd255) fail("closed eye did not saturate in the model");
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  task automatic run_short();
+    int least;
+    cfg_timeout = 64;
+    controllers(1, 0);
+    power_on();
+    configure();
+    init_records(5, 0);
+    init_records(6, 0);
+    ahb_drain();
+    set_probe(1, 4);
+    wait_first_return(2000);
+    wait_sweeps(1, 4000);
+    phy_cycles(150);
+    u_ctl.col_block_from[5] = u_phy.cycle + 20;
+    u_ctl.col_block_until[5] = u_phy.cycle + 420;
+    phy_cycles(40);
+    measure_rate(360, 16'hFFDF, least);
+    if (least < 90) fail($sformatf("other channels fell to %0d bursts per 100 cycles while one was short", least));
+    wait_sweeps(3, 8000);
+    stop_and_drain();
+    if (u_phy.sweeps_short[5] <= u_phy.sweeps_short[4]) fail("the blocked channel had no sweep of its own discarded");
+    if (u_phy.sweeps_valid[4][0] + u_phy.sweeps_valid[4][1] < 1) fail("the other channels kept no sweep");
+    if (u_phy.timed_out_points == 0) fail("no point timed out while a channel was blocked");
+    check_records();
+    check_point_bounds(5, u_phy.mon_pc[5]);
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Watchdog
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog=%d", limit)) limit = watchdog_cycles;
+    #(phy_period * limit);
+    $display("BENCH FAIL watchdog: run did not end within %0d cycles", limit);
+    $finish;
+  end
+
+  // Stop early once failures pile up
+  always @(posedge phy_clk) begin
+    if (total_errors() > 40 && !$test$plusargs("keep_going")) begin
+      $display("BENCH FAIL stopped after %0d failures", total_errors());
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Sequence
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($test$plusargs("spoil_model")) u_phy.cfg_thresh_offset = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_test();
+    u_phy.setup_eyes(0);
+    $display("run %s, PHY clock %0.3f ns, AHB clock %0.3f ns", test_name, phy_period, ahb_period);
+    case (test_parts[0])
+      "workload": run_workload();
+      "idle": run_idle();
+      "partial": run_partial();
+      "phy_reset": run_phy_reset();
+      "ahb_reset": run_ahb_reset();
+      "refresh": run_refresh();
+      "contract": run_contract();
+      "gate_open": run_gate_open();
+      "window": run_window();
+      "load_change": run_load_change();
+      "limits": run_limits();
+      "short": run_short();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    phy_cycles(20);
+    $display("summary: %0d cycles, %0d AHB accesses (%0d wait cycles), %0d probe frames, %0d mask frames, %0d code frames (%0d compared), %0d moves",
+             u_phy.cycle, ahb_accesses, ahb_wait_total, u_phy.probe_frames, u_phy.mask_frames, u_phy.code_frames,
+             u_phy.code_frames_checked, u_phy.moves_seen);
+    $display("summary: %0d through-bus words checked, longest lease %0d cycles, contract violations %0d",
+             u_wdb.checked, u_phy.lease_max_seen, u_phy.viol_expected);
+    $display("summary: %0d point lengths checked (%0d timed out), %0d acknowledgements checked, %0d withdrawals",
+             u_phy.probe_gaps_checked, u_phy.timed_out_points, u_phy.ack_checks, u_phy.withdrawals);
+    if (total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", total_errors());
+    $finish;
+  end
+
+endmodule
