@@ -253,7 +253,10 @@ The controller's obligations, in short:
   holds names. Both rules come from the lease protocol model, whose
   counterexamples otherwise end in an ACT to an open bank.
 * It counts tRP for its own next ACT to a bank from the cycle in which it
-  sees the bank's entry clear.
+  sees the bank's entry clear. When the entry cleared without a retrainer
+  PRE (PHY-domain reset, violation, bound), it also waits tRAS from that
+  cycle before its own PRE to the bank, because the retrainer's last ACT or
+  RD to it can be that recent.
 * It counts every granted row part as an ACT for its own tRRD and tFAW, and
   every granted column part as a read for its own later commands.
 * It grants a column part only where a read to any bank would meet tCCDS and

@@ -1,0 +1,4 @@
+all:
+	sh run.sh
+
+.PHONY: all
