@@ -1,0 +1,4 @@
+# Scan chains by location
+
+source flow/common/scan.tcl
+scan::stitch
