@@ -231,7 +231,9 @@ An entry is a request until the controller acknowledges it. The handshake:
    of its own to that bank in flight. From slot ``s`` on it sends no command
    to the bank while ``ctl_lease`` shows the entry valid. The injector's first
    command to the bank is in slot ``s + 3`` at the earliest, and its first
-   ACT comes at least tRP after the entry became valid.
+   ACT comes at least tRP after the last PRE, PREab or REFab to the bank and
+   at least 13 cycles after the entry became valid (its tRP count starts as
+   if a PRE had gone in the slot before the request).
 3. The injector clears the entry, normally after its own PRE to the bank.
 4. If ``ctl_lease`` shows entry ``i`` invalid in cycle ``t``, the controller
    holds ``lease_ack[i]`` at 0 in slot ``t + 2`` and after, until it

@@ -168,7 +168,10 @@ The sequencer announces the end of every point to the partitions in a cycle
 is on ``dcb_data`` in cycle ``A + MON_LAT + 4``, so reads that leave on
 ``phy_cmd`` up to cycle ``A + 4`` belong to the ending point and the next
 point needs no gap. With every slot part granted, each checker checks one
-burst every cycle across point, sweep and lease boundaries.
+burst every cycle across point, sweep and lease boundaries. The one exception
+is a sweep that must wait for the code frames of the previous sweep of its
+pseudo-channel, which happens only when points are shorter than a code
+frame's share of the bus.
 
 A channel is done with a point once it has sent ``DWELL.BURSTS`` reads that
 belong to the point. The sequencer ends a point when every probing channel is

@@ -441,6 +441,25 @@ module brt_tb;
     u_phy.tracked[c][p] = 1;
   endtask
 
+  // Votes that agree with each eye's offset, so the first sweep moves codes
+  task automatic votes_toward_centre(input int c, input int p);
+    /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) begin
+      int shift;
+      shift = u_phy.eye_lo[c][p][d] + u_phy.eye_hi[c][p][d] - 2 * u_phy.main_code[c][p][d];
+      u_phy.init_vote[c][p][d] = (shift > 0) ? 1 : (shift < 0) ? -1 : 0;
+    end
+  endtask
+
+  // Eyes centred on the main code, so a pseudo-channel's sweeps move nothing
+  task automatic centre_eyes(input int c, input int p);
+    /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) begin
+      int half;
+      half = 11 + ((c + d) % 4);
+      u_phy.set_eye(c, p, d, u_phy.main_code[c][p][d], u_phy.main_code[c][p][d] - half,
+                    u_phy.main_code[c][p][d] + half, 0);
+    end
+  endtask
+
   task automatic set_probe(input bit enable, input int load);
     reg_write(A_CTRL, {28'h0, load[2:0], enable});
     $display("[%0d] CTRL enable %0d load %0d", u_phy.cycle, enable, load);
@@ -510,13 +529,13 @@ module brt_tb;
 
   // ---------------------------------------------------------------------
   // Final comparisons against the reference model
-  task automatic check_records();
+  task automatic check_records(input int stride = 1);
     int checked;
     checked = 0;
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
       /*verilator unroll_disable*/ for (int p = 0; p < 2; p++) begin
         if (!u_phy.tracked[c][p]) continue;
-        /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) begin
+        /*verilator unroll_disable*/ for (int d = (c + p) % stride; d < DQS; d += stride) begin
           logic [31:0] data;
           reg_read(A_RECORDS + 16'(4 * (64 * c + 32 * p + d)), data);
           if (data !== u_phy.rec[c][p][d])
@@ -538,6 +557,18 @@ module brt_tb;
     if (data !== expected)
       fail($sformatf("error counts of channel %0d word %0d lane %0d: read %h, model %h", c, word, lane, data,
                      expected));
+  endtask
+
+  task automatic check_word_lanes(input bit [CHANNELS-1:0] channels, input int word);
+    int checked;
+    checked = 0;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (!channels[c] || !u_phy.exp_known[c][word]) continue;
+      /*verilator unroll_disable*/ for (int lane = 0; lane < 8; lane++) check_count_word(c, word, lane);
+      checked++;
+    end
+    if (checked == 0) fail($sformatf("no channel measured word %0d", word));
+    $display("[%0d] every lane of word %0d compared in %0d channels", u_phy.cycle, word, checked);
   endtask
 
   // DQ 31 counts every burst of a point, so its lane shows a probe frame
@@ -616,14 +647,17 @@ module brt_tb;
   task automatic run_workload();
     int least;
     controllers(1, 0);
+    // Votes on pseudo-channel 1 only: its frames then go out during the
+    // next pseudo-channel 0 sweep, and no sweep in the rate window waits
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) votes_toward_centre(c, 1);
     power_on();
     configure();
-    init_records(0, 0);
-    init_records(5, 0);
-    init_records(10, 0);
-    init_records(13, 0);
-    init_records(6, 1);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      init_records(c, 0);
+      init_records(c, 1);
+    end
     ahb_drain();
+    $display("[%0d] every record written", u_phy.cycle);
     set_probe(1, 4);
     wait_first_return(2000);
     phy_cycles(100);
@@ -631,11 +665,15 @@ module brt_tb;
     measure_rate(1200, '1, least);
     figure = least;
     $display("FIGURE burst_rate_pct %0d", least);
+    if (least < 100) fail($sformatf("a channel checked %0d bursts per 100 cycles with every part granted", least));
     wait_sweeps(3, 6000);
     stop_and_drain();
     if (u_phy.moves_seen == 0) fail("no code moved in two sweeps of a pseudo-channel");
-    check_records();
+    if (u_phy.code_frames_checked < 2 * CHANNELS)
+      fail($sformatf("only %0d code frames compared with the model", u_phy.code_frames_checked));
+    check_records(8);
     check_point_bounds(10, 0);
+    check_word_lanes('1, point_word(0, 0, 15));
     check_counts('1, 2);
     check_events();
   endtask
@@ -666,6 +704,12 @@ module brt_tb;
     set_probe(1, 1);
     wait_first_return(2000);
     disturbances();
+    wait_sweeps(2, 6000);
+    // Read counts of the channels whose edge finders now run
+    /*verilator unroll_disable*/ for (int w = 0; w < 24; w++) begin
+      /*verilator unroll_disable*/ for (int part = 0; part < 4; part++) check_count_word(4 * part, w, w % 8);
+    end
+    $display("[%0d] counts read while the edge finders ran", u_phy.cycle);
     wait_sweeps(3, 8000);
     stop_and_drain();
     check_records();
@@ -797,6 +841,65 @@ module brt_tb;
     if (kind != RESP_ERROR) fail("write to SWEEPS not answered with ERROR");
     ahb_access(1, A_COUNTS, 32'h5, kind, data);
     if (kind != RESP_ERROR) fail("write to the error-count window not answered with ERROR");
+    register_walk();
+    test_mode_reset();
+  endtask
+
+  // Write every writable bit of the PHY-domain registers and read it back,
+  // at both phases of the AHB clock against the PHY clock
+  task automatic register_walk();
+    logic [15:0] addrs [5] = '{A_CTRL, A_DWELL, A_EDGE, A_DRAM, A_LEASE};
+    logic [31:0] masks [5] = '{32'h0000_000F, 32'h00FF_FFFF, 32'h0000_0FFF, 32'h003F_FFFF, 32'h0FFF_0FFF};
+    logic [31:0] restore [5] = '{RESET_CTRL, RESET_DWELL, RESET_EDGE, RESET_DRAM, RESET_LEASE};
+    int checked;
+    checked = 0;
+    // Let the AHB clock drift against the PHY clock, so the crossing takes
+    // the held data at every phase
+    ahb_period = 2.52;
+    /*verilator unroll_disable*/ for (int r = 0; r < 5; r++) begin
+      /*verilator unroll_disable*/ for (int n = 0; n < 10; n++) begin
+        logic [31:0] value;
+        case (n)
+          0, 1: value = 32'hFFFF_FFFF;
+          2, 3: value = 32'h0;
+          4, 5: value = 32'hAAAA_AAAA;
+          6, 7: value = 32'h5555_5555;
+          default: value = $urandom;
+        endcase
+        // Keep probing stopped
+        if (r == 0 && value[3:1] != 3'd0) value[0] = 1'b0;
+        repeat (n % 2) @(posedge ahb_clk);
+        reg_write(addrs[r], value);
+        repeat ((n / 2) % 2) @(posedge ahb_clk);
+        reg_check(addrs[r], value & masks[r], $sformatf("register %h after writing %h", addrs[r], value));
+        checked++;
+      end
+      reg_write(addrs[r], restore[r]);
+    end
+    ahb_period = 2.5;
+    $display("[%0d] %0d register values written and read back", u_phy.cycle, checked);
+  endtask
+
+  // With test_mode high the AHB reset port resets the slave on the next edge
+  task automatic test_mode_reset();
+    int id;
+    @(posedge ahb_clk);
+    ahb_post(0, A_DWELL, '0, 3'd2, 0, id);
+    do @(negedge ahb_clk); while (ahb_phase_seen != 1 && resp_id[id % RESP_SLOTS] != id);
+    if (resp_id[id % RESP_SLOTS] == id) fail("PHY-domain read completed without a wait state");
+    test_mode = 1'b1;
+    ahb_rst_n <= 1'b0;
+    @(negedge ahb_clk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("test mode: AHB reset not in effect one edge after the port fell (hreadyout %b hresp %b)",
+                     ahb_hreadyout, ahb_hresp));
+    $display("[%0d] test mode: AHB reset took effect on the first edge", u_phy.cycle);
+    repeat (2) @(negedge ahb_clk);
+    ahb_rst_n <= 1'b1;
+    repeat (6) @(negedge ahb_clk);
+    test_mode = 1'b0;
+    wait_phy_ready();
+    reg_check(A_ID, ID_VALUE, "ID after the test-mode reset");
   endtask
 
   task automatic run_refresh();
@@ -891,12 +994,23 @@ module brt_tb;
     logic [31:0] data;
     int id;
     int kind;
+    // Only channel 14 moves, on pseudo-channel 1, so its frames are compared alone
+    cfg_bursts = 4;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      centre_eyes(c, 0);
+      if (c != 14) centre_eyes(c, 1);
+    end
+    votes_toward_centre(14, 1);
     controllers(1, 0);
     power_on();
     configure();
+    init_records(14, 1);
+    ahb_drain();
     set_probe(1, 4);
-    wait_sweeps(1, 4000);
+    wait_sweeps(4, 6000);
     stop_and_drain();
+    if (u_phy.code_frames_checked == 0) fail("channel 14 sent no code frame");
+    check_records();
     check_counts('1, 3);
     // Every channel's counts after a PHY reset, first access in the first cycle
     pulse_phy_reset(6, A_COUNTS + 16'h0800 * 3, {u_phy.exp_mem[3][0][3], u_phy.exp_mem[3][0][2],
@@ -985,9 +1099,17 @@ module brt_tb;
     phy_cycles(40);
     measure_rate(360, 16'hFFDF, least);
     if (least < 90) fail($sformatf("other channels fell to %0d bursts per 100 cycles while one was short", least));
+
+    // Starve channels 0 and 6 partly: a few reads per point, fewer than DWELL.BURSTS
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c += 6) begin
+      u_ctl.col_every[c] = 11;
+      u_ctl.col_every_until[c] = u_phy.cycle + 700;
+    end
     wait_sweeps(3, 8000);
     stop_and_drain();
     if (u_phy.sweeps_short[5] <= u_phy.sweeps_short[4]) fail("the blocked channel had no sweep of its own discarded");
+    if (u_phy.sweeps_short[0] <= u_phy.sweeps_short[4] || u_phy.sweeps_short[6] <= u_phy.sweeps_short[4])
+      fail("the partly starved channels had no sweep of their own discarded");
     if (u_phy.sweeps_valid[4][0] + u_phy.sweeps_valid[4][1] < 1) fail("the other channels kept no sweep");
     if (u_phy.timed_out_points == 0) fail("no point timed out while a channel was blocked");
     check_records();
@@ -1000,7 +1122,7 @@ module brt_tb;
   // Watchdog
   initial begin
     int limit;
-    if (!$value$plusargs("watchdog=%d", limit)) limit = watchdog_cycles;
+    if (!$value$plusargs("watchdog=%d", limit)) limit = $test$plusargs("test=workload") ? 90000 : watchdog_cycles;
     #(phy_period * limit);
     $display("BENCH FAIL watchdog: run did not end within %0d cycles", limit);
     $finish;

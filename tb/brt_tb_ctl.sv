@@ -26,6 +26,8 @@ module brt_tb_ctl
   int refresh_at [CHANNELS];
   int col_block_from [CHANNELS];
   int col_block_until [CHANNELS];
+  int col_every [CHANNELS];
+  int col_every_until [CHANNELS];
   bit violate_req [CHANNELS];
   bit withdraw_req [CHANNELS];
   bit release_req [CHANNELS];
@@ -84,6 +86,10 @@ module brt_tb_ctl
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
       refresh_at[c] = T_REFI;
       withdraw_entry[c] = -1;
+      own_open[c] = '0;
+      dirty[c] = '0;
+      row_hist[c] = '0;
+      lease_seen[c] = '0;
       /*verilator unroll_disable*/ for (int p = 0; p < 2; p++) begin
         t_ref[c][p] = NEVER;
         /*verilator unroll_disable*/ for (int b = 0; b < BANKS; b++) begin
@@ -235,6 +241,9 @@ module brt_tb_ctl
 
     // Empty parts carry random payload that must pass unchanged
     s = {$urandom, $urandom};
+    // Name bank 0 in half of the empty row parts, the bank an injector most
+    // often requests, so a decode of an empty part as a command shows
+    if ($urandom % 2) s[ROW_BANK_LSB +: 4] = 4'd0;
     s[ROW_VALID] = 1'b0;
     s[COL_VALID] = 1'b0;
     s[47:41] = '0;
@@ -496,7 +505,8 @@ module brt_tb_ctl
       end
     endcase
     if (run[c] && grant_col[c] && !col_used && !hold_col_grant &&
-        !(cycle >= col_block_from[c] && cycle < col_block_until[c]))
+        !(cycle >= col_block_from[c] && cycle < col_block_until[c]) &&
+        !(cycle < col_every_until[c] && col_every[c] > 1 && cycle % col_every[c] != 0))
       s[COL_GRANT] = 1'b1;
 
     // Lease field

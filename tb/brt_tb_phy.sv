@@ -107,6 +107,9 @@ module brt_tb_phy
   int moves_seen = 0;
   int release_max [CHANNELS];
   int lease_max_seen = 0;
+  int act_after_request = 1000000;
+  int picks_checked = 0;
+  slot_t out_prev [CHANNELS];
 
   // Reset tracking: the bench sets these where it drives the port, so edge n
   // of the domain clock after a change comes at reset_fall + n or reset_rise + n
@@ -192,6 +195,12 @@ module brt_tb_phy
       rel_first[c] = -1;
       first_request[c] = -1;
       shadow_open[c] = '1;
+      shadow_prev[c] = '1;
+      shadow_prev2[c] = '1;
+      out_prev[c] = '0;
+      lease_prev[c] = '0;
+      lease_prev2[c] = '0;
+      ack_prev[c] = '0;
     end
     mon_data = '0;
   end
@@ -597,6 +606,21 @@ module brt_tb_phy
     endcase
   endfunction
 
+  // Lowest bank of a pseudo-channel that the shadow shows closed, without
+  // the bank of an ACT in the slot just sent and the partner's bank group
+  function automatic int lowest_closed(input int c, input int p, input bit partner_valid, input logic [1:0] group,
+                                       input logic [31:0] shadow, input bit skip_act);
+    /*verilator unroll_disable*/ for (int b = 0; b < BANKS; b++) begin
+      if (shadow[p * 16 + b]) continue;
+      if (skip_act && out_prev[c][ROW_VALID] && out_prev[c][ROW_OP_LSB +: 2] == OP_ACT && int'(out_prev[c][ROW_PC]) == p &&
+          int'(out_prev[c][ROW_BANK_LSB +: 4]) == b)
+        continue;
+      if (partner_valid && b / 4 == int'(group)) continue;
+      return b;
+    end
+    return -1;
+  endfunction
+
   // Entry of a valid lease naming a bank, or -1
   function automatic int lease_of(input logic [23:0] lease, input int p, input int b);
     /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
@@ -645,6 +669,13 @@ module brt_tb_phy
       fail($sformatf("channel %0d: retrainer command to bank %0d/%0d earlier the acknowledgement was seen", c, p, b));
     if (ent_viol[c][i] >= 0 && ent_viol[c][i] <= cycle - 1)
       fail($sformatf("channel %0d: retrainer command to bank %0d/%0d after a contract violation", c, p, b));
+    // Count tRP from the request, the cycle before the entry shows valid
+    if (row_part && s[ROW_OP_LSB +: 2] == OP_ACT) begin
+      if (cycle - ent_since[c][i] < act_after_request) act_after_request = cycle - ent_since[c][i];
+      if (cycle - ent_since[c][i] < T_RP - 1)
+        fail($sformatf("channel %0d: retrainer ACT to bank %0d/%0d %0d cycles after its entry became valid", c, p, b,
+                       cycle - ent_since[c][i]));
+    end
     if (act_or_read && rel_first[c] >= 0 && rel_first[c] <= cycle - 2)
       fail($sformatf("channel %0d: retrainer ACT or RD to bank %0d/%0d after a release request", c, p, b));
   endtask
@@ -732,8 +763,10 @@ module brt_tb_phy
     shadow_prev2[c] = shadow_prev[c];
     shadow_prev[c] = shadow_open[c];
     shadow_apply(c, out);
-    if (quiet || reset_low) shadow_open[c] = '1;
+    // The injector's shadow resets with the domain, not with the port
+    if (quiet) shadow_open[c] = '1;
     slot_prev[c] = sent;
+    out_prev[c] = out;
   endtask
 
   // ---------------------------------------------------------------------
@@ -805,6 +838,20 @@ module brt_tb_phy
         ent_viol_deadline[c][i] = -1;
         if (shadow_prev[c][p * 16 + b] && shadow_prev2[c][p * 16 + b])
           fail($sformatf("channel %0d: lease entry %0d requests bank %0d/%0d that is not closed", c, i, p, b));
+        if (!quiet && !reset_low && cycle - reset_rise > 8) begin
+          int lowest;
+          int lowest_later;
+          int lowest_earlier;
+          // Controller row commands in the last slots may fall either side
+          // of the decision, so either view of the shadow is accepted
+          lowest = lowest_closed(c, p, earlier[6 * (i ^ 1) + 5], earlier[6 * (i ^ 1) + 2 +: 2], shadow_prev2[c], 1);
+          lowest_later = lowest_closed(c, p, earlier[6 * (i ^ 1) + 5], earlier[6 * (i ^ 1) + 2 +: 2], shadow_prev[c], 0);
+          lowest_earlier = lowest_closed(c, p, earlier[6 * (i ^ 1) + 5], earlier[6 * (i ^ 1) + 2 +: 2], shadow_prev2[c], 0);
+          picks_checked++;
+          if (lowest != b && lowest_later != b && lowest_earlier != b)
+            fail($sformatf("channel %0d: lease entry %0d requests bank %0d/%0d, lowest closed bank is %0d", c, i, p, b,
+                           lowest));
+        end
         if (sent[LEASE_ACK_LSB + i])
           fail($sformatf("channel %0d: lease entry %0d requested while its acknowledgement is high", c, i));
         /*verilator unroll_disable*/ for (int j = 0; j < 4; j++) begin

@@ -15,21 +15,28 @@ def fail(message):
     sys.exit(1)
 
 
-def load(files, top):
+def load(files, top, sync_module):
     work = tempfile.mkdtemp(prefix="reset_check_")
-    netlist = os.path.join(work, "design.json")
+    netlist = os.path.join(work, "sync.json")
+    listing = os.path.join(work, "async.txt")
     stub = os.path.join(work, "cells.sv")
     with open(stub, "w") as handle:
         handle.write("(* blackbox *) module ICGx1_ASAP7_75t_R(input CLK, input ENA, input SE, output GCLK); endmodule\n")
+    types = " ".join(f"t:{name}" for name in sorted(ASYNC_TYPES))
     script = (
         f"read_slang --keep-hierarchy {stub} {' '.join(files)} --top {top}; "
-        f"hierarchy -top {top}; proc; opt_clean; write_json {netlist}"
+        f"hierarchy -top {top}; proc; opt_clean; "
+        f"tee -q -o {listing} select -list {types}; "
+        f"select -none; write_json -selected {netlist}; "
+        f"select {sync_module} {sync_module}$*; write_json -selected {netlist}"
     )
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(netlist):
+    if result.returncode != 0 or not os.path.exists(netlist) or not os.path.exists(listing):
         fail(f"yosys could not read the design:\n{result.stderr[-2000:]}")
+    with open(listing) as handle:
+        asynchronous = [line.strip() for line in handle if "/" in line]
     with open(netlist) as handle:
-        return json.load(handle)["modules"]
+        return asynchronous, json.load(handle)["modules"]
 
 
 def drivers(module):
@@ -47,17 +54,16 @@ def main():
     if len(sys.argv) < 4:
         fail("usage: reset_check.py TOP SYNC_MODULE FILE...")
     top, sync_module, files = sys.argv[1], sys.argv[2], sys.argv[3:]
-    modules = load(files, top)
+    asynchronous, modules = load(files, top, sync_module)
     synchronisers = [name for name in modules if name.split("$")[0] == sync_module]
     if not synchronisers:
         fail(f"module {sync_module} not found")
 
     # Find every flop with an asynchronous reset
-    print(f"reset check: looking for asynchronous flops in {len(modules)} modules")
-    for name, module in modules.items():
-        for cell_name, cell in module["cells"].items():
-            if cell["type"] in ASYNC_TYPES and name not in synchronisers:
-                fail(f"{name}.{cell_name} has an asynchronous reset outside {sync_module}")
+    print(f"reset check: {len(asynchronous)} asynchronous flop cells in the design")
+    for entry in asynchronous:
+        if entry.split("/")[0] not in synchronisers:
+            fail(f"{entry} has an asynchronous reset outside {sync_module}")
 
     # Walk from each synchroniser's output back to its asynchronous stage
     for name in synchronisers:
