@@ -57,6 +57,34 @@ part-gp: part-floorplan
 part-place: part-floorplan
 	$(call part_stage,place,$(PART_PLACE_INPUTS),clean_place,place)
 
+# Abstract of the partition for the top: a LEF and one timing view a corner,
+# each corner in a session of its own so that no view takes another's
+# clock-to-output
+PART_ABSTRACT = $(PART_WORK)/abstract
+PART_ABSTRACT_SOURCE ?= 3_place
+PART_ABSTRACT_CORNERS = slow typical fast
+PART_ABSTRACT_INPUTS = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb $(PART_SDC) flow/top/part_abstract.tcl
+part_abstract_sum = { echo '$(PART_ABSTRACT_SOURCE) $(PART_ABSTRACT_CORNERS)'; sha256sum $(PART_ABSTRACT_INPUTS); } \
+  | sha256sum | cut -d' ' -f1
+
+.PHONY: part-abstract
+part-abstract: part-place
+	@mkdir -p $(PART_ABSTRACT) $(PART_STAMPS)
+	@sum=$$($(part_abstract_sum)); \
+	if [ "$$sum" != "$$(cat $(PART_STAMPS)/abstract 2>/dev/null)" ]; then \
+	  rm -f $(PART_STAMPS)/abstract; \
+	  for corner in $(PART_ABSTRACT_CORNERS); do \
+	    echo "part: writing the $$corner view from $(PART_ABSTRACT_SOURCE)"; \
+	    ABSTRACT_ODB=$(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(PART_SDC) \
+	      ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(PART_ABSTRACT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	      openroad -no_splash -no_init -threads 4 -exit flow/top/part_abstract.tcl \
+	      > $(PART_ABSTRACT)/$$corner.log 2>&1 || { echo "part: $$corner view failed, see $(PART_ABSTRACT)/$$corner.log"; exit 1; }; \
+	  done; \
+	  if [ "$$sum" = "$$($(part_abstract_sum))" ]; then echo $$sum > $(PART_STAMPS)/abstract; fi; \
+	else \
+	  echo "part: abstract is up to date"; \
+	fi
+
 # Picture of the placed partition
 .PHONY: part-image
 part-image: part-place
@@ -94,3 +122,14 @@ check-floorplan-selftest: part-gp
 
 # Top level
 -include flow/top/top.mk
+
+# Lease protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Continuous integration: function at both levels, the partition through
+# global placement, early sign-off of both levels and the project's checks
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -6,6 +6,7 @@ patience = 3
 [vars]
 results = "build/top/results/asap7/brt_top/base"
 part = "build/part/results/asap7/brt_part/base"
+abstract = "build/part/abstract"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -33,9 +34,16 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # Hardened partition
 [[macro]]
 name = "brt_part"
-lef = "$part/brt_part.lef"
+lef = "$abstract/brt_part.lef"
 gds = "$part/6_final.gds"
-lib = { slow = "$part/brt_part_slow.lib", typical = "$part/brt_part_typical.lib", fast = "$part/brt_part_fast.lib" }
+lib = { slow = "$abstract/brt_part_slow.lib", typical = "$abstract/brt_part_typical.lib", fast = "$abstract/brt_part_fast.lib" }
+
+# Scan inputs in functional mode: never captured with scan_en low, so only
+# their hold is timed, against the tester's shift budget
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
 
 # Scan
 [[inserted]]

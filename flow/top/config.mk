@@ -1,4 +1,4 @@
-# Retrainer top flow settings
+# Retrainer top brt_top
 
 TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
@@ -7,52 +7,81 @@ export DESIGN_NAME = brt_top
 export DESIGN_NICKNAME = brt_top
 export PLATFORM = asap7
 
-# Sources: the whole RTL, the partition read as a black box
-export VERILOG_FILES = $(TOP_ROOT)/rtl/brt_pkg.sv $(filter-out %/brt_pkg.sv,$(wildcard $(TOP_ROOT)/rtl/*.sv))
+# Sources: the top's own files and the two it shares with the partition,
+# which is known by its timing view alone. Its RAM has no view here.
+TOP_FILES_SCRIPT = import json; \
+  top = json.load(open('$(TOP_ROOT)/designs/brt_top.json'))['files']; \
+  part = json.load(open('$(TOP_ROOT)/designs/brt_part.json'))['files']; \
+  shared = ['rtl/brt_pkg.sv', 'rtl/brt_clkgate.sv']; \
+  print(' '.join(f for f in top if f not in part or f in shared))
+export VERILOG_FILES := $(addprefix $(TOP_ROOT)/,$(shell python3 -c "$(TOP_FILES_SCRIPT)"))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = brt_part
+export SIGNOFF_MODE ?= func
 export SDC_FILE = $(TOP_ROOT)/flow/constraints/brt_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Partition views from its own flow
-export PART_VIEWS ?= $(TOP_ROOT)/build/part/results/asap7/brt_part/base
-export SYNTH_BLACKBOXES = brt_part
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PART_VIEWS)/brt_part.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PART_VIEWS)/brt_part_slow.lib
+# Partition views from its abstract
+export PART_VIEWS ?= $(TOP_ROOT)/build/part/abstract
 
-# Library
+# Cells and corners
+# The DQ state RAM has a typical view only, and the clock gate of the RTL is
+# the RVT ICGx1, so the RVT sequential library comes along for that cell.
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+TOP_RAM = fakeram_256x64
+TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(TOP_RAM).lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(PART_VIEWS)/brt_part_slow.lib
+TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(TOP_RAM).lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+  $(PART_VIEWS)/brt_part_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FAST_LIBS)
+export ADDITIONAL_LIBS = $(TOP_SLOW_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(TOP_RAM).lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PART_VIEWS)/brt_part.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SKIP_REPORT_METRICS = 1
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/strips.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
-export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/strips.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+export TOP_PART_MASTER = brt_part
+export TOP_RAM_MASTER = $(TOP_RAM)
 
 # Outline in um
-export TOP_REGION_WIDTH ?= 90
-export CHANNEL_WIDTH ?= 8
-export EAST_STRIP_WIDTH ?= 6
-export SOUTH_STRIP_HEIGHT ?= 8
-export NORTH_STRIP_HEIGHT ?= 12
+export TOP_ASPECT = 7
+export CHANNEL_WIDTH = 8.1
+export EAST_STRIP_WIDTH = 10.8
+export SOUTH_STRIP_HEIGHT = 10.8
+export NORTH_STRIP_HEIGHT = 10.8
+export WEST_STRIP_WIDTH = 10.8
+
+# Pins
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
-# Timing-driven global placement starts with remove_buffers, which would take out the port buffers again.
-export GPL_TIMING_DRIVEN = 0
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# Weigh nets by timing but keep no repair from global placement, whose
+# buffers on the long top nets would land over the partitions
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/unfence.tcl
 
 # Routing layers: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5

@@ -1,57 +1,67 @@
 # Top outline from the partition's size
 
-# Return the outline, the partitions' and strips' places and the RAM slots in um
+# Round up to a grid in um
+proc top_snap { value step } {
+  return [expr { round(ceil($value / $step - 1e-6)) * $step }]
+}
+
+# Round down to a grid in um
+proc top_snap_down { value step } {
+  return [expr { round(floor($value / $step + 1e-6)) * $step }]
+}
+
+# Return the outline, the places of partitions and strips, and the RAMs, in um
 proc top_geometry {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
 
-    # Find the partitions and RAMs by their masters
-    set parts {}
-    set rams {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} continue
-        if {[string match fakeram* [$master getName]]} {
-            lappend rams $inst
-        } else {
-            lappend parts $inst
-        }
+  # Find the partitions and RAMs by their masters
+  set parts {}
+  set rams {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if { $name eq $::env(TOP_PART_MASTER) } {
+      lappend parts [list [$inst getName] $inst]
+    } elseif { $name eq $::env(TOP_RAM_MASTER) } {
+      lappend rams [list [$inst getName] $inst]
     }
-    if {[llength $parts] != 4} {
-        error "top_geometry: found [llength $parts] partitions, expected 4"
-    }
-    set parts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $parts]
-    set rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams]
+  }
+  if { [llength $parts] != 4 } {
+    utl::error FLW 920 "Found [llength $parts] $::env(TOP_PART_MASTER) instances, expected 4."
+  }
+  set parts [lmap entry [lsort -dictionary -index 0 $parts] { lindex $entry 1 }]
+  set rams [lmap entry [lsort -dictionary -index 0 $rams] { lindex $entry 1 }]
 
-    # Round to the placement grid
-    set site_x 0.054
-    set row_y 0.270
-    set snap_x [list apply {{value step} {expr {round(ceil($value / $step - 1e-6)) * $step}}}]
+  # Partition pins sit on the M4 and M5 tracks (pitch 0.048 um), so every
+  # partition corner lies on a grid common to tracks, sites and rows.
+  set grid_x 0.432
+  set grid_y 2.16
+  set site_x 0.054
+  set margin 1.08
 
-    set master [[lindex $parts 0] getMaster]
-    set part_w [expr {double([$master getWidth]) / $dbu}]
-    set part_h [expr {double([$master getHeight]) / $dbu}]
-    set margin [{*}$snap_x 1.0 $row_y]
-    set top_w [{*}$snap_x $::env(TOP_REGION_WIDTH) $site_x]
-    set channel [{*}$snap_x $::env(CHANNEL_WIDTH) $site_x]
-    set east_w [{*}$snap_x $::env(EAST_STRIP_WIDTH) $site_x]
-    set south_h [{*}$snap_x $::env(SOUTH_STRIP_HEIGHT) $row_y]
-    set north_h [{*}$snap_x $::env(NORTH_STRIP_HEIGHT) $row_y]
-    set part_pitch [{*}$snap_x [expr {$part_w + $channel}] $site_x]
+  set master [[lindex $parts 0] getMaster]
+  set part_w [expr { double([$master getWidth]) / $dbu }]
+  set part_h [expr { double([$master getHeight]) / $dbu }]
+  set south_h [top_snap $::env(SOUTH_STRIP_HEIGHT) $grid_y]
+  set north_h [top_snap $::env(NORTH_STRIP_HEIGHT) $grid_y]
+  set part_pitch [top_snap [expr { $part_w + $::env(CHANNEL_WIDTH) }] $grid_x]
+  set channel [expr { $part_pitch - $part_w }]
 
-    set die_w [expr {$top_w + 3 * $part_pitch + $part_w + $east_w}]
-    set die_w [{*}$snap_x $die_w $site_x]
-    set die_h [{*}$snap_x [expr {$south_h + $part_h + $north_h}] $row_y]
+  # The die's aspect ratio sets its width, and the top region takes what the
+  # partitions, channels and east strip leave
+  set die_h [expr { $south_h + $part_h + $north_h }]
+  set die_w [top_snap [expr { $::env(TOP_ASPECT) * $die_h }] $site_x]
+  set top_w [top_snap_down [expr { $die_w - 3 * $part_pitch - $part_w - $::env(EAST_STRIP_WIDTH) }] $grid_x]
+  set east_x [expr { $top_w + 3 * $part_pitch + $part_w }]
 
-    # Partitions west to east, sitting on the south strip
-    set places {}
-    for {set i 0} {$i < 4} {incr i} {
-        lappend places [list [lindex $parts $i] [expr {$top_w + $i * $part_pitch}] $south_h]
-    }
-    set east_x [expr {$top_w + 3 * $part_pitch + $part_w}]
+  # Partitions west to east on the south strip
+  set places {}
+  for { set index 0 } { $index < 4 } { incr index } {
+    lappend places [list [lindex $parts $index] [expr { $top_w + $index * $part_pitch }] $south_h]
+  }
 
-    return [dict create dbu $dbu die [list 0 0 $die_w $die_h] \
-        core [list $margin $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}]] \
-        part_w $part_w part_h $part_h parts $places rams $rams top_w $top_w \
-        south_h $south_h north_h $north_h east_x $east_x]
+  return [dict create dbu $dbu die [list 0 0 $die_w $die_h] \
+    core [list $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]] \
+    part_w $part_w part_h $part_h channel $channel parts $places rams $rams top_w $top_w \
+    south_h $south_h north_h $north_h east_x $east_x]
 }

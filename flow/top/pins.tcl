@@ -2,21 +2,37 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 set geometry [top_geometry]
-lassign [dict get $geometry die] x0 y0 die_w die_h
 set top_w [dict get $geometry top_w]
 set east_x [dict get $geometry east_x]
+set part_w [dict get $geometry part_w]
 
-# Fabric port, clocks and resets over the top region
-set_io_pin_constraint -region top:0-$top_w -pin_names {phy_clk phy_rst_n ahb_clk ahb_rst_n ahb_*}
+# Return the bits of a bus from lsb, as pin names
+proc top_bus_slice { bus lsb width } {
+  set names {}
+  for { set bit $lsb } { $bit < $lsb + $width } { incr bit } {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
 
-# Controller side over the partitions
-set_io_pin_constraint -region top:$top_w-$east_x -pin_names {ctl_cmd* ctl_lease*}
+# Put each partition's controller and PHY bits over and under it
+foreach place [dict get $geometry parts] {
+  lassign $place inst x y
+  set index [lsearch -exact [lmap entry [dict get $geometry parts] { lindex $entry 0 }] $inst]
+  set span [format "%.3f-%.3f" $x [expr { $x + $part_w }]]
+  set north [concat [top_bus_slice ctl_cmd [expr { 192 * $index }] 192] \
+    [top_bus_slice ctl_lease [expr { 96 * $index }] 96]]
+  set south [concat [top_bus_slice mon_data [expr { 1024 * $index }] 1024] \
+    [top_bus_slice phy_cmd [expr { 192 * $index }] 192]]
+  set_io_pin_constraint -region top:$span -pin_names $north
+  set_io_pin_constraint -region bottom:$span -pin_names $south
+}
 
-# Scan controls and chains
-set_io_pin_constraint -region top:* -pin_names {scan_en test_mode scan_in* scan_out*}
+# Fabric port, clocks, resets and scan over the top region
+set_io_pin_constraint -region top:0-$top_w -pin_names {phy_clk phy_rst_n ahb_clk ahb_rst_n ahb_* \
+  scan_en test_mode scan_in* scan_out*}
 
-# PHY side under the partitions, delay-code bus under the top region
-set_io_pin_constraint -region bottom:$top_w-$east_x -pin_names {phy_cmd* mon_data*}
+# Delay-code bus under the top region
 set_io_pin_constraint -region bottom:0-$top_w -pin_names {dcb_valid dcb_data*}
 
 # Through-bus from west to east

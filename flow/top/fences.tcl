@@ -1,0 +1,136 @@
+# Fences for logic that spans the partitions
+
+# A cell whose nets run from the top region to a partition's west pins, or
+# across the die, has its best place anywhere on that line, over the
+# partitions. Global placement holds fixed blocks at the target density and
+# cannot push cells out of a block's interior, so such cells stall it. The
+# through-bus stages and the far partitions' link registers get fences at
+# the ends of their wires instead. The fences guide global placement only.
+
+source [file join [file dirname [info script]] geometry.tcl]
+set geometry [top_geometry]
+set dbu [dict get $geometry dbu]
+set block [ord::get_db_block]
+lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
+set south_h [dict get $geometry south_h]
+set north_h [dict get $geometry north_h]
+set die_h [lindex [dict get $geometry die] 3]
+set part_w [dict get $geometry part_w]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# Make a fence from a box in um
+proc top_fence { block name dbu box } {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  set group [odb::dbGroup_create $region $name]
+  return $group
+}
+
+# Tell a port buffer by its kept port net
+proc top_is_port_buffer { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net isDoNotTouch] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the standard cells on a net, port buffers aside
+proc top_net_cells { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getType] eq "CORE" && ![top_is_port_buffer $inst] } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Put the through-bus's first stage at the west edge and its second in the
+# east strip, beside their ports
+set west_w [top_snap $::env(WEST_STRIP_WIDTH) 0.432]
+set east_x [dict get $geometry east_x]
+set west [top_fence $block west_stage $dbu [list $core_x0 [expr { $south_h + $halo }] \
+  $west_w [expr { $die_h - $north_h - $halo }]]]
+set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
+  $core_x1 [expr { $die_h - $north_h - $halo }]]]
+set counts [dict create west_stage 0 east_stage 0]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match wdb_* $name] } {
+    continue
+  }
+  # Step through the port buffer to the stage register, and fence the
+  # buffer with it
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    set region [$buffer getRegion]
+    if { $region ne "NULL" } {
+      $region removeInst $buffer
+    }
+    if { [string match wdb_in* $name] } {
+      $west addInst $buffer
+    } else {
+      $east addInst $buffer
+    }
+    foreach other [$buffer getITerms] {
+      if { [$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL" || [$other getNet] eq [$bterm getNet] } {
+        continue
+      }
+      foreach inst [top_net_cells [$other getNet]] {
+        if { [string match wdb_in* $name] } {
+          $west addInst $inst
+          dict incr counts west_stage
+        } else {
+          $east addInst $inst
+          dict incr counts east_stage
+        }
+      }
+    }
+  }
+}
+
+# Put each far partition's link registers into the channel at its west pins
+foreach place [lrange [dict get $geometry parts] 1 end] {
+  lassign $place part x y
+  set name [string map {. _} channel_[$part getName]]
+  set group [top_fence $block $name $dbu [list [expr { $x - [dict get $geometry channel] + $halo }] \
+    [expr { $y + $halo }] [expr { $x - $halo }] [expr { $y + [dict get $geometry part_h] - $halo }]]]
+  dict set counts $name 0
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set cells [top_net_cells $net]
+    set parts 0
+    foreach other [$net getITerms] {
+      if { [[[$other getInst] getMaster] getType] eq "BLOCK" } {
+        incr parts
+      }
+    }
+    if { $parts == 1 && [llength $cells] == 1 && [[lindex $cells 0] getGroup] eq "NULL" } {
+      $group addInst [lindex $cells 0]
+      dict incr counts $name
+    }
+  }
+}
+# Keep the top's own logic in the top region. Global placement starts every
+# cell at the core's centre, which lies inside a partition.
+set top_w [dict get $geometry top_w]
+set group [top_fence $block top_region $dbu [list $west_w $south_h [expr { $top_w - $halo }] \
+  [expr { $die_h - $north_h }]]]
+dict set counts top_region 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL" && ![top_is_port_buffer $inst] } {
+    $group addInst $inst
+    dict incr counts top_region
+  }
+}
+puts "Fenced cells: $counts"

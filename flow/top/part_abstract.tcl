@@ -1,0 +1,80 @@
+# Partition abstract for the top
+
+read_db $::env(ABSTRACT_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set corner $::env(ABSTRACT_CORNER)
+
+# Read the cell, clock gate and RAM views of one corner
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT SLVT} {
+    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_*.lib]
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# Open the enables of the always-on gates. OpenSTA passes no clock edge
+# through an ICG whose ENA is held at 1, and a generated clock on its
+# output, as the flow uses, gives no arcs in the view, which only traces
+# clocks from the clk pin. The session is not saved.
+set opened 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  if { [sta::pin_sim_logic_value $enable] eq "1" } {
+    [[sta::sta_to_db_inst $cell] findITerm ENA] disconnect
+    incr opened
+  }
+}
+puts "Opened the enables of $opened always-on clock gates"
+
+# Constrain without drivers
+set ::env(TIMING_VIEWS) 1
+read_sdc $::env(ABSTRACT_SDC)
+
+# Estimate wires from the placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view without the clock's source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name brt_part_$corner -cell_name brt_part \
+  $::env(ABSTRACT_DIR)/brt_part_$corner.lib
+puts "Wrote the $corner timing view"
+
+# Write the layout view once, from the first corner's session
+if { $corner ne "slow" } {
+  exit
+}
+
+# Replace the partition's own M6 keep-outs by what it will occupy. The
+# keep-outs steer the partition's router; in the abstract they would close
+# the band over the RAM row that the top routes its through-bus in.
+set m6 [$tech findLayer M6]
+set band_bottom [$block getDieArea]
+set band_bottom [$band_bottom yMax]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box getTechLayer] eq $m6 } {
+    set band_bottom [expr { min($band_bottom, [$box yMin]) }]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# Reserve M1 to M5 over the core and M6 below the band. Pins lie in the
+# margin between core and die, so they stay open to the top.
+foreach name {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $name] \
+    [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+}
+odb::dbObstruction_create $block $m6 [$core xMin] [$core yMin] [$core xMax] $band_bottom
+set dbu [$block getDbUnitsPerMicron]
+puts [format "M6 open to the top above y %.3f um" [expr { double($band_bottom) / $dbu }]]
+
+write_abstract_lef -bloat_factor 0 $::env(ABSTRACT_DIR)/brt_part.lef
+puts "Wrote the layout view"
