@@ -216,10 +216,13 @@ Each channel has four lease entries on ``ctl_lease``. Entry ``i`` of channel
    * - [5]
      - Valid
 
-Entries 0 and 1 serve pseudo-channel 0 and entries 2 and 3 pseudo-channel 1.
-While an entry is invalid its bank and pseudo-channel bits read 0. While it is
-valid they stay fixed. The two entries of a pseudo-channel never name banks of
-the same bank group.
+Entries 0 and 1 form one pair and entries 2 and 3 the other. A pair takes the
+pseudo-channel of its first request, made while both of its entries are clear,
+and both of its entries serve that pseudo-channel until they are clear again.
+The two pairs never serve the same pseudo-channel at once, and which pair
+serves which can change from sweep to sweep. While an entry is invalid its
+bank and pseudo-channel bits read 0. While it is valid they stay fixed. The
+two entries of a pair never name banks of the same bank group.
 
 An entry is a request until the controller acknowledges it. The handshake:
 

@@ -88,6 +88,8 @@ module brt_inj
   logic [11:0]        limit_close;
   logic [11:0]        limit_end;
   logic [ENTRIES-1:0] pending;
+  logic [1:0]         pair_pc;
+  logic [1:0]         held;
 
   logic               row_cand_valid;
   logic               row_cand_act;
@@ -114,9 +116,13 @@ module brt_inj
   // Lease entries on the port
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      ctl_lease[LEASE_BITS*i +: LEASE_BITS] = {valid[i], valid[i] & (i >= 2), bank[i] & {4{valid[i]}}};
+      ctl_lease[LEASE_BITS*i +: LEASE_BITS] = {valid[i], valid[i] & pair_pc[i / 2], bank[i] & {4{valid[i]}}};
     end
   end
+
+  // Pairs in use
+  assign held[0] = valid[0] | valid[1];
+  assign held[1] = valid[2] | valid[3];
 
   // Wait after the gate opens
   assign counting = ~waited;
@@ -145,7 +151,7 @@ module brt_inj
     for (int i = 0; i < ENTRIES; i++) begin
       logic pc;
       logic foreign;
-      pc = (i >= 2);
+      pc = pair_pc[i / 2];
       c1_row_names[i] = c1_row_valid & (c1_row_pc == pc) & (c1_row_op[1] | (c1_row_bank == bank[i]));
       c1_col_names[i] = c1_col_valid & (c1_col_pc == pc) & (c1_col_bank == bank[i]);
       // Judge the slot in C1 against the entries as they were when it was sent
@@ -174,8 +180,11 @@ module brt_inj
   end
 
   // Choose the next request: one entry per cycle, two banks of a pair in
-  // different bank groups, lowest eligible bank first
+  // different bank groups, lowest eligible bank first. A pseudo-channel that
+  // no pair holds takes the lowest free pair.
   logic [ENTRIES-1:0] free;
+  logic [1:0]         pair_free;
+  logic [15:0]        taken [2];
   logic [1:0]         have;
   logic [1:0]         target [2];
   logic [3:0]         pick [2];
@@ -187,25 +196,48 @@ module brt_inj
     for (int i = 0; i < ENTRIES; i++) begin
       free[i] = ~valid[i] & ~c1_ack[i] & (rest[i] == REST_SLOTS);
     end
+    for (int q = 0; q < 2; q++) begin
+      pair_free[q] = free[2*q] & free[2*q + 1];
+    end
+
+    // Bank groups that the valid entries of each pair name
+    for (int q = 0; q < 2; q++) begin
+      taken[q] = 16'd0;
+      for (int e = 2*q; e < 2*q + 2; e++) begin
+        if (valid[e]) begin
+          taken[q][4*bank[e][3:2] +: 4] = 4'hF;
+        end
+      end
+    end
+
     for (int p = 0; p < 2; p++) begin
       logic [15:0] eligible;
-      logic [1:0]  partner;
-      target[p] = free[2*p] ? 2'(2*p) : 2'(2*p + 1);
-      partner = target[p] ^ 2'd1;
-      eligible = ~open[16*p +: 16];
+      logic [1:0]  holder;
+      logic [6:0]  half;
+      logic [2:0]  quarter;
+      logic        pair;
+      logic        room;
+
+      // Use the pair that holds p, else the lowest free pair
+      for (int q = 0; q < 2; q++) begin
+        holder[q] = held[q] & (pair_pc[q] == p[0]);
+      end
+      pair = ~holder[0] & (holder[1] | ~pair_free[0]);
+      room = (|holder) ? (free[{pair, 1'b0}] | free[{pair, 1'b1}]) : pair_free[pair];
+      target[p] = free[{pair, 1'b0}] ? {pair, 1'b0} : {pair, 1'b1};
+
+      // A free pair names no bank, so the holder's groups are the partner's
+      eligible = ~open[16*p +: 16] & ~({16{holder[0]}} & taken[0]) & ~({16{holder[1]}} & taken[1]);
       if (c1_row_act & (c1_row_pc == p[0])) begin
         eligible[c1_row_bank] = 1'b0;
       end
-      if (valid[partner]) begin
-        eligible[4*bank[partner][3:2] +: 4] = 4'd0;
-      end
-      have[p] = wanted[p] & (free[2*p] | free[2*p + 1]) & (|eligible);
-      pick[p] = 4'd0;
-      for (int b = 15; b >= 0; b--) begin
-        if (eligible[b]) begin
-          pick[p] = 4'(b);
-        end
-      end
+      have[p] = wanted[p] & room & (|eligible);
+
+      // Find the lowest eligible bank by halves to keep the path short. The
+      // top bit of each half is only needed as the last one left.
+      half = (|eligible[7:0]) ? eligible[6:0] : eligible[14:8];
+      quarter = (|half[3:0]) ? half[2:0] : half[6:4];
+      pick[p] = {~(|eligible[7:0]), ~(|half[3:0]), ~(|quarter[1:0]), ~quarter[0] & (quarter[1] | ~quarter[2])};
     end
     request_any = channel_enable & settled & ~c1_release & (|have);
     request_pc = ~have[0];
@@ -245,6 +277,14 @@ module brt_inj
   assign fill_row = row_ready & ctl_cmd[ROW_GRANT] & ~ctl_cmd[ROW_VALID]
                   & ~(ctl_cmd[COL_VALID] & (ctl_cmd[COL_PC] == row_cand_pc)
                       & (ctl_cmd[COL_BANK_LSB +: 4] == row_cand_bank));
+
+  // Read from the pair that holds the probed pseudo-channel
+  logic [1:0] reading;
+  logic       read_pair;
+
+  assign reading[0] = pair_pc[0] == probe_pc;
+  assign reading[1] = pair_pc[1] == probe_pc;
+  assign read_pair = held[1] & reading[1];
 
   // Fill the column part: the pair's bank that C1 leaves free, alternating
   logic [1:0] col_use;
@@ -307,8 +347,8 @@ module brt_inj
         last_second <= col_second;
       end
       row_cand_valid <= row_next_valid;
-      col_ok[0] <= probe & read_ok[{probe_pc, 1'b0}] & ~violate[{probe_pc, 1'b0}];
-      col_ok[1] <= probe & read_ok[{probe_pc, 1'b1}] & ~violate[{probe_pc, 1'b1}];
+      col_ok[0] <= probe & reading[read_pair] & read_ok[{read_pair, 1'b0}] & ~violate[{read_pair, 1'b0}];
+      col_ok[1] <= probe & reading[read_pair] & read_ok[{read_pair, 1'b1}] & ~violate[{read_pair, 1'b1}];
 
       // Decode the slot on phy_cmd into the open bits
       if (c1_row_valid) begin
@@ -322,10 +362,10 @@ module brt_inj
     row_cand_act <= row_next_act;
     row_cand_entry <= row_next_entry;
     row_cand_bank <= bank[row_next_entry];
-    row_cand_pc <= row_next_entry[1];
+    row_cand_pc <= pair_pc[row_next_entry[1]];
     col_pc <= probe_pc;
-    col_bank[0] <= bank[{probe_pc, 1'b0}];
-    col_bank[1] <= bank[{probe_pc, 1'b1}];
+    col_bank[0] <= bank[{read_pair, 1'b0}];
+    col_bank[1] <= bank[{read_pair, 1'b1}];
   end
 
   // Lease entries
@@ -347,7 +387,7 @@ module brt_inj
       for (int i = 0; i < ENTRIES; i++) begin
         if (request[i]) begin
           valid[i] <= 1'b1;
-          bank[i] <= pick[i / 2];
+          bank[i] <= pick[request_pc];
           bank_open[i] <= 1'b0;
           owned[i] <= 1'b0;
           closing[i] <= 1'b0;
@@ -365,6 +405,13 @@ module brt_inj
           rest[i] <= 3'd0;
         end else if (rest[i] != REST_SLOTS) begin
           rest[i] <= rest[i] + 3'd1;
+        end
+      end
+
+      // Give a pair the pseudo-channel of its request
+      for (int q = 0; q < 2; q++) begin
+        if (request[2*q] | request[2*q + 1]) begin
+          pair_pc[q] <= request_pc;
         end
       end
 
