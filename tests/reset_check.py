@@ -2,6 +2,7 @@
 # Reset structure check
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -15,6 +16,18 @@ def fail(message):
     sys.exit(1)
 
 
+def module_of(path):
+    with open(path) as source:
+        match = re.search(r"^\s*module\s+(\w+)", source.read(), re.MULTILINE)
+    return match.group(1) if match else os.path.basename(path)
+
+
+def yosys(script):
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys could not read the design:\n{result.stderr[-2000:]}")
+
+
 def load(files, top, sync_module):
     work = tempfile.mkdtemp(prefix="reset_check_")
     netlist = os.path.join(work, "sync.json")
@@ -22,17 +35,21 @@ def load(files, top, sync_module):
     stub = os.path.join(work, "cells.sv")
     with open(stub, "w") as handle:
         handle.write("(* blackbox *) module ICGx1_ASAP7_75t_R(input CLK, input ENA, input SE, output GCLK); endmodule\n")
-    types = " ".join(f"t:{name}" for name in sorted(ASYNC_TYPES))
-    script = (
-        f"read_slang --keep-hierarchy {stub} {' '.join(files)} --top {top}; "
-        f"hierarchy -top {top}; proc; opt_clean; "
-        f"tee -q -o {listing} select -list {types}; "
-        f"select -none; write_json -selected {netlist}; "
-        f"select {sync_module} {sync_module}$*; write_json -selected {netlist}"
-    )
-    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(netlist) or not os.path.exists(listing):
-        fail(f"yosys could not read the design:\n{result.stderr[-2000:]}")
+    sources = f"{stub} {' '.join(files)}"
+
+    # List the processes with a second event, which is how an asynchronous reset is written
+    with open(listing, "w") as handle:
+        for path in files:
+            with open(path) as source:
+                for number, line in enumerate(source, 1):
+                    if re.search(r"always_ff\s*@\s*\([^)]*\bor\b", line) or re.search(r"always\s*@\s*\([^)]*edge[^)]*,", line):
+                        handle.write(f"{module_of(path)}/{os.path.basename(path)}:{number}\n")
+
+    # Elaborate the synchroniser alone for the walk
+    yosys(f"read_slang {sources} --top {sync_module}; hierarchy -top {sync_module}; proc; opt_clean; "
+          f"write_json {netlist}")
+    if not os.path.exists(netlist) or not os.path.exists(listing):
+        fail("yosys wrote no result")
     with open(listing) as handle:
         asynchronous = [line.strip() for line in handle if "/" in line]
     with open(netlist) as handle:
@@ -60,9 +77,9 @@ def main():
         fail(f"module {sync_module} not found")
 
     # Find every flop with an asynchronous reset
-    print(f"reset check: {len(asynchronous)} asynchronous flop cells in the design")
+    print(f"reset check: {len(asynchronous)} processes with an asynchronous event in {len(files)} files")
     for entry in asynchronous:
-        if entry.split("/")[0] not in synchronisers:
+        if entry.split("/")[0].split("$")[0] != sync_module:
             fail(f"{entry} has an asynchronous reset outside {sync_module}")
 
     # Walk from each synchroniser's output back to its asynchronous stage
@@ -80,9 +97,11 @@ def check_synchroniser(name, module):
     reached = False
     while frontier:
         bit, stages = frontier.pop()
-        if (bit, stages) in seen or not isinstance(bit, int) or bit not in driver_of:
+        if bit in seen or not isinstance(bit, int) or bit not in driver_of:
             continue
-        seen.add((bit, stages))
+        seen.add(bit)
+        if stages > 8:
+            fail(f"{name}.rst_n passes more than 8 plain stages without reaching an asynchronous one")
         cell_name, cell = driver_of[bit]
         if cell["type"] in ASYNC_TYPES:
             if stages < 2:
