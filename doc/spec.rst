@@ -284,6 +284,86 @@ cycle and sends the mask frame in the three cycles before the first probe
 frame of every sweep. Probe frames have priority, and a code frame starts
 only where its 9 bytes end before the next queued mask or probe frame.
 
+Floorplan
+---------
+
+The partition is a 3:2 rectangle, long side south on the PHY edge. The four
+error-count RAMs form a row along the north edge, one per channel slice from
+west to east, mirrored in pairs (channel 0 MY, channel 1 R0, channel 2 MY,
+channel 3 R0) so that the pin edges of each pair face a shared column of
+23.95 um. That column holds both channels' accumulators, RAM interface and
+edge finders beside the RAM pins. The lower 74 um holds the injectors,
+pattern generators and checkers. Pins are placed by script and fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - South, under each channel's slice
+     - M5, 0.144 um pitch
+     - ``mon_data`` then ``phy_cmd``
+   * - North, above each channel's slice
+     - M5, 0.48 um pitch
+     - ``ctl_cmd`` then ``ctl_lease``
+   * - West, below the RAM row
+     - M4, 0.192 um pitch
+     - clock, reset, configuration, link and scan pins
+
+Commands enter on the north edge, cross the RAM row on M5, which the RAMs
+leave free, to the command register placed midway, and leave on the south
+edge.
+
+The top is a strip of 1005.48 x 143.64 um (7.0:1) along the south die edge.
+From west to east it holds the top's own region (237 um wide: AHB slave,
+crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
+with pins facing west, the delay-code serialiser and through-bus stage 1),
+the four partitions with 8.3 um channels between them, and an 11.1 um east
+strip for through-bus stage 2 and the ``wdb_out`` buffers. Strips of 10.8 um
+along the north and south edges hold a BUFx4 for every top port (7,176 in
+all), since no top port may meet a partition pin directly. The link registers
+of partitions 1 to 3 sit in the channel at each partition's west pins.
+Partition corners sit on a 0.432 um grid in x and 2.16 um in y so that their
+pins land on the top's M4 and M5 tracks.
+
+Layers
+------
+
+Signals use M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9
+carry power only. ASAP7's M7 is vertical only, so the top routes its
+west-to-east nets (the through-bus above all) on M6 in a band over each
+partition's RAM row. The partition keeps M6 free there except a VDD and VSS
+strap pair along its north edge, and its abstract is written with exact
+obstructions so that the band shows free to the top.
+
+Power grid
+----------
+
+The partition's grid has M1 and M2 followpins, M5 vertical straps and M6
+horizontal straps over the logic region, and one M6 strap pair in a 0.96 um
+band along the north edge. Over the RAM row only M5 straps run, fed from both
+ends. The top's grid has M7 vertical straps (0.288 um on a 5.4 um pitch, so
+every channel gets both supplies), M8 horizontal and M9 vertical straps (1.6
+um on a 12.5 um pitch) and the followpins of its own rows. It joins the
+partitions' M6 straps from M7. The bumps sit on a 50 um pitch per rail, VDD
+at (2.8 + 50i, 2.8 + 50j) um and VSS at (34.05 + 50i, 34.05 + 50j) um, and
+land on M9. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and
+between M8 and M9 0.114 um, because the stock via arrays break the deck's
+cut spacing there.
+
+Scan
+----
+
+Every flop except the reset synchronisers' is an SDFH scan flop, swapped and
+stitched by the project's own script after floorplan and global placement,
+because OpenROAD's scan insertion fails on this kit. A partition has four
+chains of about 1,270 flops, in horizontal bands that run east and back west
+so both ends lie near the west pins, ending on ``scan_in[3:0]`` and
+``scan_out[3:0]``. The top stitches its ``phy_clk`` flops into chain 16 and
+its ``ahb_clk`` flops into chain 17. SDFH has only an inverted output, so the
+chains invert. Every clock gate's test enable is ``scan_en``.
+
 Partition ports
 ---------------
 
@@ -392,7 +472,11 @@ routed design add about 23%, which gives 6,400 um2 of cells. The four
 error-count RAMs (33.25 x 46.8 um each) add 6,224 um2, so the partition holds
 about 12,620 um2. At 54% utilisation after routing this needs 23,370 um2,
 which at an aspect ratio of 3:2 is about 187 x 125 um. The final outline is
-set from the first placement and will be filled in later.
+set from the first placement. That placement (core 187.38 x 124.20 um) held
+47.0% with 32,700 cells, 26% over the estimate, so the core was set to
+180.90 x 119.88 um (die 183.06 x 122.04 um), which reaches 54% after the
+expected 15% growth from placement to routing. The core height puts the
+north edge, and with it the RAM pins, on the M4 track grid.
 
 Delay-code bus. A sweep sends 32 probe bytes and one 3-byte mask frame, 35
 bytes in all. At the default dwell of 32 bursts a point lasts at least 32
