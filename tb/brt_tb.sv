@@ -340,9 +340,13 @@ module brt_tb;
     end
   endtask
 
-  // Close every bank once the PHY domain runs, so the shadows see them closed
+  // Close every bank once the PHY domain runs, so the shadows see them
+  // closed, except in the channels that a run keeps open
+  bit [CHANNELS-1:0] keep_open = '0;
+
   task automatic precharge_all();
     for (int c = 0; c < CHANNELS; c++) begin
+      if (keep_open[c]) continue;
       u_ctl.preab_req[c][0] = 1;
       u_ctl.preab_req[c][1] = 1;
     end
@@ -693,11 +697,15 @@ module brt_tb;
   endtask
 
   task automatic run_partial();
+    // Set the threshold above 31, among the counts of the soft edges
+    cfg_thresh = 40;
     controllers(1, 10);
     power_on();
     configure();
     init_records(0, 0);
     init_records(0, 1);
+    init_records(1, 0);
+    init_records(1, 1);
     init_records(4, 0);
     init_records(9, 1);
     ahb_drain();
@@ -705,12 +713,17 @@ module brt_tb;
     wait_first_return(2000);
     disturbances();
     wait_sweeps(2, 6000);
-    // Read counts of the channels whose edge finders now run
-    /*verilator unroll_disable*/ for (int w = 0; w < 24; w++) begin
+    // Read counts of the channels whose edge finders now run, until the
+    // next set's first sweep ends
+    /*verilator unroll_disable*/ for (int w = 0; w < 24 && u_phy.sweeps_seen < 3; w++) begin
       /*verilator unroll_disable*/ for (int part = 0; part < 4; part++) check_count_word(4 * part, w, w % 8);
     end
-    $display("[%0d] counts read while the edge finders ran", u_phy.cycle);
+    $display("[%0d] counts of channel 0 read while its edge finders ran", u_phy.cycle);
     wait_sweeps(3, 8000);
+    /*verilator unroll_disable*/ for (int w = 0; w < 12; w++) begin
+      /*verilator unroll_disable*/ for (int part = 0; part < 4; part++) check_count_word(4 * part + 1, w, w % 8);
+    end
+    $display("[%0d] counts of channel 1 read while its edge finders ran", u_phy.cycle);
     stop_and_drain();
     check_records();
     check_counts('1, 1);
@@ -729,7 +742,14 @@ module brt_tb;
     ahb_drain();
     set_probe(1, 4);
     wait_first_return(2000);
-    phy_cycles(300);
+    // Withhold the row parts of channels 0 to 3 across a lease bound, so
+    // their open banks stay leased until the bound clears the entries
+    /*verilator unroll_disable*/ for (int c = 0; c < 4; c++) begin
+      u_ctl.row_block_from[c] = u_phy.cycle + 60;
+      u_ctl.row_block_until[c] = u_phy.cycle + 400;
+    end
+    phy_cycles(420);
+    if (u_phy.bound_clears == 0) fail("no lease reached its bound with the bank open");
     pulse_phy_reset(10, A_CTRL, RESET_CTRL, 1);
     reg_check(A_DWELL, RESET_DWELL, "DWELL after PHY reset");
     reg_check(A_LEASE, RESET_LEASE, "LEASE after PHY reset");
@@ -904,6 +924,8 @@ module brt_tb;
 
   task automatic run_refresh();
     controllers(1, 0);
+    // Leave channel 3 without a closed bank until its refresh, so it must not lease
+    keep_open[3] = 1;
     power_on();
     configure();
     init_records(2, 0);
@@ -939,7 +961,16 @@ module brt_tb;
     u_phy.want_bank_state[3] = 1;
     u_phy.want_bank_state[6] = 1;
     u_ctl.violate_req[3] = 1;
+    // Violate on the second entry of a pair and hold the acknowledgement
+    // late, so the entry's request again meets the acknowledgement rest
+    u_ctl.violate_mask[3] = 4'b1010;
+    u_ctl.ack_hold[3] = 1;
     u_ctl.withdraw_req[6] = 1;
+    u_phy.want_bank_state[1] = 1;
+    u_ctl.withdraw_req[1] = 1;
+    // Withdraw the second entry of each pair on channel 3
+    u_ctl.withdraw_req[3] = 2;
+    u_ctl.withdraw_mask[3] = 4'b1010;
     u_phy.want_bank_state[9] = 1;
     u_ctl.trap_pc[9] = 1;
     u_ctl.trap_req[9] = 1;
@@ -973,7 +1004,7 @@ module brt_tb;
     wait_phy_until(u_phy.reset_rise + cfg_open_wait + 300);
     u_phy.quiet_lease = 0;
     start = u_phy.cycle;
-    set_probe(1, 1);
+    set_probe(1, 4);
     done = u_phy.cycle;
     while (u_phy.requests.sum() == 0 && u_phy.cycle - start < 2000) @(posedge phy_clk);
     first = u_phy.cycle;
@@ -986,8 +1017,42 @@ module brt_tb;
                      cfg_open_wait + 40));
     wait_sweeps(2, 8000);
     stop_and_drain();
+
+    // Start again once the gates have closed, so every channel waits anew
+    phy_cycles(200);
+    restart_wait();
+    stop_and_drain();
     check_counts('1, 1);
     check_events();
+  endtask
+
+  // First lease request of every channel after a start with load 4
+  task automatic restart_wait();
+    int at_start [CHANNELS];
+    int first [CHANNELS];
+    int start;
+    int waiting;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      at_start[c] = u_phy.requests[c];
+      first[c] = -1;
+    end
+    start = u_phy.cycle;
+    set_probe(1, 4);
+    waiting = CHANNELS;
+    while (waiting > 0 && u_phy.cycle - start < cfg_open_wait + 1000) begin
+      @(posedge phy_clk);
+      /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+        if (first[c] < 0 && u_phy.requests[c] != at_start[c]) begin
+          first[c] = u_phy.cycle;
+          waiting--;
+          if (first[c] - start < cfg_open_wait)
+            fail($sformatf("channel %0d: lease requested %0d cycles after a restart, OPEN_WAIT %0d", c,
+                           first[c] - start, cfg_open_wait));
+        end
+      end
+    end
+    if (waiting > 0) fail($sformatf("%0d channels requested no lease after a restart", waiting));
+    $display("[%0d] every channel requested a lease after the restart", u_phy.cycle);
   endtask
 
   task automatic run_window();
@@ -1169,6 +1234,8 @@ module brt_tb;
              u_wdb.checked, u_phy.lease_max_seen, u_phy.viol_expected);
     $display("summary: %0d point lengths checked (%0d timed out), %0d acknowledgements checked, %0d withdrawals",
              u_phy.probe_gaps_checked, u_phy.timed_out_points, u_phy.ack_checks, u_phy.withdrawals);
+    $display("summary: %0d lease requests checked against the acknowledgement rest, %0d entries cleared at the bound",
+             u_phy.rerequests_checked, u_phy.bound_clears);
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", total_errors());
     $finish;

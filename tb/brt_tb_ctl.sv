@@ -24,12 +24,16 @@ module brt_tb_ctl
   int traffic [CHANNELS];
   bit refresh_on [CHANNELS];
   int refresh_at [CHANNELS];
+  int row_block_from [CHANNELS];
+  int row_block_until [CHANNELS];
   int col_block_from [CHANNELS];
   int col_block_until [CHANNELS];
   int col_every [CHANNELS];
   int col_every_until [CHANNELS];
   bit violate_req [CHANNELS];
-  bit withdraw_req [CHANNELS];
+  logic [3:0] violate_mask [CHANNELS];
+  int withdraw_req [CHANNELS];
+  logic [3:0] withdraw_mask [CHANNELS];
   bit release_req [CHANNELS];
   bit preab_req [CHANNELS][2];
   bit ack_hold [CHANNELS];
@@ -69,6 +73,7 @@ module brt_tb_ctl
   bit ack_ending [CHANNELS][4];
   int trap_state [CHANNELS];
   int withdraw_entry [CHANNELS];
+  int withdraw_last [CHANNELS];
 
   // Refresh and column sequencing
   int refresh_state [CHANNELS];
@@ -86,6 +91,9 @@ module brt_tb_ctl
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
       refresh_at[c] = T_REFI;
       withdraw_entry[c] = -1;
+      withdraw_last[c] = -1;
+      withdraw_mask[c] = 4'hF;
+      violate_mask[c] = 4'hF;
       own_open[c] = '0;
       dirty[c] = '0;
       row_hist[c] = '0;
@@ -336,18 +344,22 @@ module brt_tb_ctl
       p = entry_bank[c][i][4];
       b = entry_bank[c][i][3:0];
       if (lease_seen[c][6 * i + 5] && !ack[c][i]) begin
-        if (withdraw_req[c] && withdraw_entry[c] < 0 && !own_open[c][p * 16 + b]) withdraw_entry[c] = i;
+        // Take each withdrawal from another entry than the last one
+        if (withdraw_req[c] > 0 && withdraw_entry[c] < 0 && withdraw_mask[c][i] && withdraw_last[c] != i &&
+            !own_open[c][p * 16 + b])
+          withdraw_entry[c] = i;
         if (withdraw_entry[c] == i) begin
           // Take the requested bank back with an ACT before acknowledging
           hold_row_grant = 1;
-          if (withdraw_req[c] && !row_used && act_window_ok(c) && bank_act_ok[c * 32 + p * 16 + b] && stable[c][i] >= 2 &&
+          if (withdraw_req[c] > 0 && !row_used && act_window_ok(c) && bank_act_ok[c * 32 + p * 16 + b] && stable[c][i] >= 2 &&
               cycle - t_ref[c][p] > T_RFC) begin
             s = row_command(s, OP_ACT, p, b, $urandom);
             row_used = 1;
             own_open[c][p * 16 + b] = 1;
             t_act[c][p][b] = cycle;
             t_used[c][p][b] = cycle;
-            withdraw_req[c] = 0;
+            withdraw_req[c]--;
+            withdraw_last[c] = i;
             withdrawals_done[c]++;
             $display("[%0d] channel %0d: controller ACT to requested bank %0d/%0d", cycle, c, p, b);
           end
@@ -435,7 +447,9 @@ module brt_tb_ctl
     end
 
     // Row grant
-    if (run[c] && grant_row[c] && !row_used && !hold_row_grant) s[ROW_GRANT] = 1'b1;
+    if (run[c] && grant_row[c] && !row_used && !hold_row_grant &&
+        !(cycle >= row_block_from[c] && cycle < row_block_until[c]))
+      s[ROW_GRANT] = 1'b1;
     row_hist[c][0] = (row_used && s[ROW_OP_LSB +: 2] == OP_ACT) || s[ROW_GRANT];
     if (row_used) own_commands[c]++;
 
@@ -450,7 +464,7 @@ module brt_tb_ctl
             int b;
             p = entry_bank[c][i][4];
             b = entry_bank[c][i][3:0];
-            if (lease_seen[c][6 * i + 5] && ack[c][i] && bank_rd_ok[c * 32 + p * 16 + b]) begin
+            if (lease_seen[c][6 * i + 5] && ack[c][i] && violate_mask[c][i] && bank_rd_ok[c * 32 + p * 16 + b]) begin
               s[COL_LSB +: 6] = $urandom;
               s[COL_BANK_LSB +: 4] = b[3:0];
               s[COL_PC] = p[0];
@@ -492,7 +506,7 @@ module brt_tb_ctl
         want_violation = 0;
         if (violate_req[c]) begin
           /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
-            if (lease_seen[c][6 * i + 5] && ack[c][i] && cycle - ack_since[c][i] > 40 &&
+            if (lease_seen[c][6 * i + 5] && ack[c][i] && violate_mask[c][i] && cycle - ack_since[c][i] > 40 &&
                 bank_rd_ok[c * 32 + entry_bank[c][i][4] * 16 + entry_bank[c][i][3:0]])
               want_violation = 1;
           end

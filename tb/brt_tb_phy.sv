@@ -95,6 +95,9 @@ module brt_tb_phy
   logic [3:0] ack_prev [CHANNELS];
   logic [23:0] lease_prev2 [CHANNELS];
   int ack_checks = 0;
+  int ack_low_run [CHANNELS][4];
+  int rerequests_checked = 0;
+  int bound_clears = 0;
   int same_bank_requests = 0;
   int viol_expected = 0;
   int withdrawals = 0;
@@ -191,6 +194,7 @@ module brt_tb_phy
         ent_ack[c][i] = -1;
         ent_viol[c][i] = -1;
         ent_viol_deadline[c][i] = -1;
+        ack_low_run[c][i] = 1000;
       end
       rel_first[c] = -1;
       first_request[c] = -1;
@@ -854,6 +858,14 @@ module brt_tb_phy
         end
         if (sent[LEASE_ACK_LSB + i])
           fail($sformatf("channel %0d: lease entry %0d requested while its acknowledgement is high", c, i));
+        // Count the slots up to the previous one, because this cycle's slot
+        // reached the injector after its decision
+        if (!quiet && !reset_low && cycle - reset_rise > 8) begin
+          rerequests_checked++;
+          if (ack_low_run[c][i] < 4)
+            fail($sformatf("channel %0d: lease entry %0d requested after only %0d slots with its acknowledgement low",
+                           c, i, ack_low_run[c][i]));
+        end
         /*verilator unroll_disable*/ for (int j = 0; j < 4; j++) begin
           if (j != i && !now[6 * j + 5] && sent[LEASE_ACK_LSB + j] && ack_bank[c][j] == now[6 * i +: 5])
             same_bank_requests++;
@@ -877,8 +889,14 @@ module brt_tb_phy
         bb = earlier[6 * i +: 4];
         held = cycle - ent_since[c][i];
         if (held > lease_max_seen) lease_max_seen = held;
-        if (ent_ack[c][i] >= 0 && ent_viol[c][i] < 0 && !quiet && !reset_low && dram_open[c][bp][bb])
-          fail($sformatf("channel %0d: lease entry %0d of bank %0d/%0d cleared with the bank open", c, i, bp, bb));
+        // Only the lease bound clears an acknowledged entry with its bank
+        // open, and at most 2 cycles before LEASE.MAX
+        if (ent_ack[c][i] >= 0 && ent_viol[c][i] < 0 && !quiet && !reset_low && dram_open[c][bp][bb]) begin
+          if (held < cfg_lease_max - 2)
+            fail($sformatf("channel %0d: lease entry %0d of bank %0d/%0d cleared with the bank open after %0d cycles",
+                           c, i, bp, bb, held));
+          else bound_clears++;
+        end
         ent_ack[c][i] = -1;
       end
 
@@ -887,8 +905,27 @@ module brt_tb_phy
         fail($sformatf("channel %0d: lease entry %0d still valid %0d cycles after the release request", c, i,
                        cycle - rel_first[c]));
     end
+    // Check the pseudo-channels and bank groups of the pairs
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/ for (int j = i + 1; j < 4; j++) begin
+        if (!now[6 * i + 5] || !now[6 * j + 5]) continue;
+        if (j == (i ^ 1) && now[6 * i + 4] != now[6 * j + 4])
+          fail($sformatf("channel %0d: lease entries %0d and %0d of one pair name pseudo-channels %0d and %0d", c, i,
+                         j, now[6 * i + 4], now[6 * j + 4]));
+        if (j == (i ^ 1) && now[6 * i + 2 +: 2] == now[6 * j + 2 +: 2])
+          fail($sformatf("channel %0d: lease entries %0d and %0d of one pair name bank group %0d", c, i, j,
+                         now[6 * i + 2 +: 2]));
+        if (j != (i ^ 1) && now[6 * i + 4] == now[6 * j + 4])
+          fail($sformatf("channel %0d: lease entries %0d and %0d of both pairs serve pseudo-channel %0d", c, i, j,
+                         now[6 * i + 4]));
+      end
+    end
     if (rel_first[c] >= 0 && now == '0 && earlier != '0) begin
       if (cycle - rel_first[c] > release_max[c]) release_max[c] = cycle - rel_first[c];
+    end
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
+      if (sent[LEASE_ACK_LSB + i]) ack_low_run[c][i] = 0;
+      else if (ack_low_run[c][i] < 1000) ack_low_run[c][i]++;
     end
     lease_prev2[c] = earlier;
     lease_prev[c] = now;
