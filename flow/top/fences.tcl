@@ -87,9 +87,28 @@ foreach bterm [$block getBTerms] {
         if { [string match wdb_in* $name] } {
           $west addInst $inst
           dict incr counts west_stage
-        } else {
-          $east addInst $inst
-          dict incr counts east_stage
+          continue
+        }
+        $east addInst $inst
+        dict incr counts east_stage
+
+        # The stage flop has QN alone, so an inverter stands between it and
+        # the port buffer. Fence the flop with its inverter.
+        if { [string match DFF* [[$inst getMaster] getName]] || [string match SDF* [[$inst getMaster] getName]] } {
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if { ![$input isInputSignal] || [$input getNet] eq "NULL" } {
+            continue
+          }
+          foreach driver [[$input getNet] getITerms] {
+            set flop [$driver getInst]
+            if { [$driver isOutputSignal] && [$flop getGroup] eq "NULL"
+              && [regexp {^(DFF|SDF)} [[$flop getMaster] getName]] } {
+              $east addInst $flop
+              dict incr counts east_stage
+            }
+          }
         }
       }
     }

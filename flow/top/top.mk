@@ -15,11 +15,15 @@ TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 TOP_VIEWS = $(PART_ABSTRACT)/brt_part.lef $(foreach corner,$(PART_ABSTRACT_CORNERS),$(PART_ABSTRACT)/brt_part_$(corner).lib)
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) flow/top/config.mk
 TOP_FLOORPLAN_INPUTS = flow/top/config.mk $(TOP_VIEWS) flow/top/geometry.tcl flow/top/outline.tcl \
-  flow/top/macros.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/set_rc.tcl
-TOP_PLACE_INPUTS = flow/top/config.mk flow/top/pins.tcl flow/top/unfence.tcl
+  flow/top/macros.tcl flow/top/post_floorplan.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/pins.tcl \
+  flow/top/pdn.tcl flow/top/set_rc.tcl flow/top/gate_clocks.tcl flow/top/domains.tcl flow/common/scan.tcl
+TOP_GP_INPUTS = flow/top/config.mk flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/unfence.tcl \
+  flow/top/scan_stitch.tcl flow/top/domains.tcl flow/common/scan.tcl
+TOP_PLACE_INPUTS = flow/top/config.mk flow/top/repeaters.tcl flow/top/repair_timing.tcl
 
 # Stages start afresh when their inputs' content changes, as the
 # partition's do
+# $(1) stamp, $(2) inputs, $(3) clean command, $(4) ORFS target
 top_sum = { echo '$(TOP_ORFS_ARGS)'; sha256sum $(1); } | sha256sum | cut -d' ' -f1
 
 define top_stage
@@ -28,7 +32,7 @@ define top_stage
 	if [ "$$sum" != "$$(cat $(TOP_WORK)/stamps/$(1) 2>/dev/null)" ]; then \
 	  echo "top: inputs of $(1) changed, starting it afresh"; \
 	  rm -f $(TOP_WORK)/stamps/$(1); \
-	  $(TOP_ORFS) $(3) || exit 1; \
+	  $(3) || exit 1; \
 	fi; \
 	$(TOP_ORFS) $(4) || exit 1; \
 	if [ "$$sum" = "$$($(call top_sum,$(2)))" ]; then echo $$sum > $(TOP_WORK)/stamps/$(1); fi
@@ -36,16 +40,35 @@ endef
 
 .PHONY: top-synth top-floorplan top-gp top-place top-image
 top-synth:
-	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),clean_synth,synth)
+	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_ORFS) clean_synth,synth)
 
-top-floorplan: top-synth part-abstract
-	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),clean_floorplan,floorplan)
+# Set TOP_ABSTRACT_TARGET empty to build against the abstract as it stands,
+# while the partition's own sources are in change
+TOP_ABSTRACT_TARGET ?= part-abstract
+top-floorplan: top-synth $(TOP_ABSTRACT_TARGET)
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS) clean_floorplan,floorplan)
 
 top-gp: top-floorplan
-	$(call top_stage,place,$(TOP_PLACE_INPUTS),clean_place,3_3_place_gp)
+	$(call top_stage,gp,$(TOP_GP_INPUTS),$(TOP_ORFS) clean_place,3_3_place_gp)
 
-top-place: top-floorplan
-	$(call top_stage,place,$(TOP_PLACE_INPUTS),clean_place,place)
+# Repair and detailed placement keep a stamp of their own, so that a change
+# to them leaves global placement standing
+TOP_CLEAN_REPAIR = rm -f $(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/3_5_place_dp.odb \
+  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+
+top-place: top-gp
+	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_CLEAN_REPAIR),place)
+
+# Setup timing of the placed top by domain, in both modes
+.PHONY: top-timing
+top-timing:
+	@for mode in func shift; do \
+	  echo "top: placed timing in $$mode mode"; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PART_VIEWS=$(PART_ABSTRACT) TOP_ODB=$(TOP_RESULTS)/3_place.odb \
+	    TOP_SDC=$(TOP_SDC) SIGNOFF_MODE=$$mode openroad -no_splash -no_init -threads 4 -exit flow/top/placed_timing.tcl \
+	    > $(TOP_WORK)/placed_timing_$$mode.log 2>&1 || { echo "top: $$mode timing failed"; exit 1; }; \
+	  sed -n '/^Placed setup timing/,$$p' $(TOP_WORK)/placed_timing_$$mode.log; \
+	done
 
 # Picture of the placed top
 TOP_IMAGE_STAGE ?= 3_place

@@ -1,0 +1,182 @@
+# Repeaters across the partitions
+
+# A net that runs past a partition cannot be buffered over it: every buffer
+# that the resizer drops on the straight line would land inside a block,
+# and legalisation would scatter it far away. The top's long nets run east
+# and west in the M6 band over the partitions' RAM rows, so each such net
+# gets one repeater a segment, in the channel at the segment's west end
+# beside that band. The top region's east edge and the east strip serve as
+# the outer segments' ends. A repeater drives the loads of its own segment
+# and the next repeater. The resizer then fans out the local loads.
+
+source [file join [file dirname [info script]] geometry.tcl]
+set geometry [top_geometry]
+set dbu [dict get $geometry dbu]
+set block [ord::get_db_block]
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set part_w [dict get $geometry part_w]
+set part_h [dict get $geometry part_h]
+set south_h [dict get $geometry south_h]
+set channel [dict get $geometry channel]
+
+# Segment ends: x of each segment's repeaters, and the east bound of each
+# segment, in DBU. Segment 0 is the top region with the first partition,
+# segments 1 to 3 a channel with the partition east of it, segment 4 the
+# east strip.
+set bounds {}
+set ends [list [expr { round(([dict get $geometry top_w] - 3.0) * $dbu) }]]
+foreach place [dict get $geometry parts] {
+  lassign $place part x y
+  lappend bounds [expr { round(($x + $part_w) * $dbu) }]
+}
+foreach place [lrange [dict get $geometry parts] 1 end] {
+  lassign $place part x y
+  lappend ends [expr { round(($x - $channel / 2.0) * $dbu) }]
+}
+lappend ends [expr { round(([dict get $geometry east_x] + 1.5) * $dbu) }]
+
+# Spread the repeaters of a segment over the height of the RAM band
+set band_bottom [expr { $south_h + $part_h - 46.8 }]
+set band_top [expr { $south_h + $part_h - 2.0 }]
+set rows [expr { int(($band_top - $band_bottom) / 0.27) }]
+set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
+
+# Return the segment of an x in DBU
+proc repeater_segment { x bounds } {
+  set segment 0
+  foreach bound $bounds {
+    if { $x >= $bound } {
+      incr segment
+    }
+  }
+  return $segment
+}
+
+# Return the x of a net's pin in DBU, the pin shape's for a partition
+proc repeater_pin_x { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    set box [$iterm getBBox]
+    return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  }
+  set box [$inst getBBox]
+  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+}
+
+# Tell a clock net, which the tree builder will take
+proc repeater_is_clock { net } {
+  if { [$net getSigType] eq "CLOCK" } {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] in {phy_clk ahb_clk} } {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk GCLK} } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Collect the nets that cross a partition, with their driver's segment and
+# their loads by segment
+set crossings {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [repeater_is_clock $net] } {
+    continue
+  }
+  set driver ""
+  set loads [dict create]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set segment [repeater_segment [expr { ([$box xMin] + [$box xMax]) / 2 }] $bounds]
+    if { [$bterm getIoType] eq "INPUT" } {
+      set driver [list $segment [$box xMin]]
+    } else {
+      dict lappend loads $segment [list bterm $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set x [repeater_pin_x $iterm]
+    set segment [repeater_segment $x $bounds]
+    if { [$iterm isOutputSignal] } {
+      set driver [list $segment $x]
+    } elseif { [$iterm isInputSignal] } {
+      dict lappend loads $segment [list iterm $iterm]
+    }
+  }
+  if { $driver eq "" || [dict size $loads] == 0 } {
+    continue
+  }
+  set segments [dict keys $loads]
+  lassign $driver driver_segment driver_x
+  if { [tcl::mathfunc::min {*}$segments] == $driver_segment && [tcl::mathfunc::max {*}$segments] == $driver_segment } {
+    continue
+  }
+  lappend crossings [list $net $driver_segment $driver_x $loads]
+}
+
+# Place a repeater at a segment's end, on the next free band row
+proc repeater_create { net segment } {
+  upvar 1 block block repeater_master repeater_master ends ends dbu dbu placed_counts placed_counts \
+    band_bottom band_bottom rows rows
+  set count [dict get $placed_counts $segment]
+  dict incr placed_counts $segment
+  set name [scan::unique_name "[$net getName]_repeater_$segment"]
+  set inst [odb::dbInst_create $block $repeater_master $name]
+  set y [expr { round(($band_bottom + 0.27 * (($count * 7) % $rows)) * $dbu) }]
+  set x [expr { [lindex $ends $segment] - [$repeater_master getWidth] / 2 }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  set output [odb::dbNet_create $block [scan::unique_name "${name}_out"]]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Move a segment's loads onto a repeater's net
+proc repeater_move_loads { loads net } {
+  foreach load $loads {
+    lassign $load kind term
+    $term disconnect
+    $term connect $net
+  }
+}
+
+source [file join [file dirname [info script]] .. common scan.tcl]
+set repeaters 0
+set last_segment [llength $bounds]
+foreach crossing $crossings {
+  lassign $crossing net driver_segment driver_x loads
+  set segments [dict keys $loads]
+
+  # Reach the top region's east edge first from a driver deep in it
+  set east_net $net
+  if { $driver_segment == 0 && [tcl::mathfunc::max {*}$segments] > 0
+    && [lindex $ends 0] - $driver_x > round(25 * $dbu) } {
+    set east_net [repeater_create $net 0]
+    incr repeaters
+  }
+
+  # Chain east, then west, from the driver's segment
+  for { set segment [expr { $driver_segment + 1 }] } { $segment <= [tcl::mathfunc::max {*}$segments] } { incr segment } {
+    set east_net [repeater_create $east_net $segment]
+    incr repeaters
+    if { [dict exists $loads $segment] } {
+      repeater_move_loads [dict get $loads $segment] $east_net
+    }
+  }
+  set west_net $net
+  for { set segment [expr { $driver_segment - 1 }] } { $segment >= [tcl::mathfunc::min {*}$segments] } { incr segment -1 } {
+    set west_net [repeater_create $west_net $segment]
+    incr repeaters
+    if { [dict exists $loads $segment] } {
+      repeater_move_loads [dict get $loads $segment] $west_net
+    }
+  }
+}
+puts "Repeaters: $repeaters on [llength $crossings] nets across the partitions, by segment $placed_counts"
