@@ -8,9 +8,10 @@ specification now carries, and the test or run that covers it. Rows DR-1 to
 DR-13 come from the first review of the plan. Rows SR-1 to SR-6 come from a
 second reading of the plan and the requirements.
 
-The status column says what has been run. "Bench" names a run of the
-top-level testbench (``+test=NAME``). A row whose covering run has not been
-made yet says so.
+"Bench" names a run of the top-level testbench (``+test=NAME``), and the
+models are the lease protocol models run by ``make model``. Every bench run
+and model named below passes on the commit named in the README. A row whose
+covering run needs the routed layout says "not run yet".
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +129,8 @@ made yet says so.
      - High
      - Each reset synchroniser ends in two plain flops, so the domain's reset
        asserts and releases on a clock edge.
-     - Reset structure check in CI (a netlist query), bench ``phy_reset``.
+     - Reset structure check in CI (the sources and the elaborated
+       synchroniser), bench ``phy_reset``.
    * - SR-3
      - After a PHY-domain reset, banks that are open appear closed and are
        activated again.

@@ -58,10 +58,6 @@ check part-function signoff run signoff/brt_part.toml --only lock,design,bench,m
 check reset-structure python3 tests/reset_check.py brt_top brt_rst_sync $RTL_FILES rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
 check_fails reset-structure-bad-input python3 tests/reset_check.py brt_rst_sync brt_rst_sync tests/cases/reset_sync_one_stage.sv
 
-# Top synthesis for its early sign-off
-check top-synth make top-synth
-check top-early signoff run signoff/brt_top.toml --early build/top/results/asap7/brt_top/base/1_2_yosys.v --out build/ci/top-early
-
 # Partition flow, then its placed checks
 echo "ci: waiting for the partition flow"
 wait $flow_job
@@ -69,6 +65,11 @@ record part-gp $?
 check part-early signoff run signoff/brt_part.toml --early build/part/results/asap7/brt_part/base/3_3_place_gp.odb --out build/ci/part-early
 check floorplan make check-floorplan
 check floorplan-bad-inputs make check-floorplan-selftest
+
+# Partition views, then the top's synthesis and its early sign-off
+check part-abstract make part-abstract
+check top-synth make top-synth
+check top-early signoff run signoff/brt_top.toml --early build/top/results/asap7/brt_top/base/1_2_yosys.v --out build/ci/top-early
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
