@@ -631,6 +631,50 @@ proc run_checks { } {
   if { $misses == $before } {
     pass layers "M6 kept free over the RAM row except the north pair, $m6_logic M6 straps below it"
   }
+
+  # Supply pins of every instance
+  set before $misses
+  set supplied 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type ne "POWER" && $type ne "GROUND" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne $type } {
+        miss supply "[$inst getName] pin [[$iterm getMTerm] getName] is not on a $type net"
+        continue
+      }
+      incr supplied
+    }
+  }
+  if { $misses == $before } {
+    pass supply "$supplied supply pins on VDD and VSS"
+  }
+
+  # Macros inside the core, fixed, and apart
+  set before $misses
+  foreach entry $rams {
+    set inst [lindex $entry 1]
+    set bbox [box [$inst getBBox]]
+    if { [$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED" } {
+      miss macros "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if { [lindex $bbox 0] < [lindex $core 0] || [lindex $bbox 1] < [lindex $core 1]
+         || [lindex $bbox 2] > [lindex $core 2] || [lindex $bbox 3] > [lindex $core 3] } {
+      miss macros "[$inst getName] lies outside the core"
+    }
+    foreach other $rams {
+      set other_inst [lindex $other 1]
+      if { $other_inst ne $inst && [overlaps $bbox [box [$other_inst getBBox]]] } {
+        miss macros "[$inst getName] overlaps [$other_inst getName]"
+      }
+    }
+  }
+  if { $misses == $before } {
+    pass macros "[llength $rams] RAMs fixed inside the core with no overlap"
+  }
 }
 
 if { [catch { run_checks } message] } {

@@ -66,3 +66,4 @@ export SCAN_EXCLUDE =
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/part/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/part/post_detail_place.tcl
