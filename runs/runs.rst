@@ -39,6 +39,17 @@ without the RAMs.
      - not routed
      - 4,716
      - Partition outline
+   * - part-3
+     - brt_part
+     - Detailed placement on the RTL with role-based lease pairs, supplies
+       joined after placement
+     - 0.000 (worst slack +14.3 ps)
+     - 0.000
+     - +0.011
+     - under 0.1
+     - not routed
+     - 4,719
+     - Partition outline
    * - top-1
      - brt_top
      - Global placement, stopped at overflow 0.645
@@ -58,6 +69,27 @@ without the RAMs.
      - 0.023
      - not routed
      - 2,845
+     - Top placement
+
+   * - top-3
+     - brt_top
+     - Detailed placement with scan, repeaters and repair
+     - -0.611 (top's own phy_clk paths)
+     - -144.8
+     - not run
+     - under 0.1
+     - not routed
+     - not recorded
+     - Top placement
+   * - top-4
+     - brt_top
+     - Detailed placement, link registers fenced, M6 wire estimate
+     - -0.066 (top's own phy_clk paths)
+     - -5.3
+     - not run
+     - 0.099
+     - not routed
+     - not recorded
      - Top placement
 
 Cell counts at the first synthesis are in the cell count record.

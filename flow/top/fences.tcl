@@ -4,7 +4,7 @@
 # across the die, has its best place anywhere on that line, over the
 # partitions. Global placement holds fixed blocks at the target density and
 # cannot push cells out of a block's interior, so such cells stall it. The
-# through-bus stages and the far partitions' link registers get fences at
+# through-bus stages and the partitions' link registers get fences at
 # the ends of their wires instead. The fences guide global placement only.
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -115,11 +115,48 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Put each far partition's link registers into the channel at its west pins
-foreach place [lrange [dict get $geometry parts] 1 end] {
+# Tell a flop by its master
+proc top_is_flop { inst } {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+# Return the link register behind the gate on a partition pin's net: the
+# flop that drives the gate's inputs for a partition input, or that takes
+# its output for a partition output. Only a flop that shares its net with
+# the gate alone counts, which leaves out the reset and the shared sources.
+proc top_link_flops { gate pin_net toward_partition } {
+  set flops {}
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || $net eq $pin_net || [$iterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { $toward_partition ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+      continue
+    }
+    set cells [top_net_cells $net]
+    if { [llength $cells] != 2 } {
+      continue
+    }
+    foreach inst $cells {
+      if { $inst ne $gate && [top_is_flop $inst] && [$inst getGroup] eq "NULL" } {
+        lappend flops $inst
+      }
+    }
+  }
+  return $flops
+}
+
+# Put each partition's link registers into the channel at its west pins,
+# the first partition's into the east edge of the top region. The link
+# register itself is fenced with the gate between it and the pin (the
+# reset gate of an output, the inverter of an input), so that neither its
+# data nor its reset crosses the die.
+set channel [dict get $geometry channel]
+foreach place [dict get $geometry parts] {
   lassign $place part x y
   set name [string map {. _} channel_[$part getName]]
-  set group [top_fence $block $name $dbu [list [expr { $x - [dict get $geometry channel] + $halo }] \
+  set group [top_fence $block $name $dbu [list [expr { $x - $channel + $halo }] \
     [expr { $y + $halo }] [expr { $x - $halo }] [expr { $y + [dict get $geometry part_h] - $halo }]]]
   dict set counts $name 0
   foreach iterm [$part getITerms] {
@@ -134,16 +171,26 @@ foreach place [lrange [dict get $geometry parts] 1 end] {
         incr parts
       }
     }
-    if { $parts == 1 && [llength $cells] == 1 && [[lindex $cells 0] getGroup] eq "NULL" } {
-      $group addInst [lindex $cells 0]
+    if { $parts != 1 || [llength $cells] != 1 || [[lindex $cells 0] getGroup] ne "NULL" } {
+      continue
+    }
+    set cell [lindex $cells 0]
+    $group addInst $cell
+    dict incr counts $name
+    if { [top_is_flop $cell] } {
+      continue
+    }
+    foreach flop [top_link_flops $cell $net [$iterm isInputSignal]] {
+      $group addInst $flop
       dict incr counts $name
     }
   }
 }
+
 # Keep the top's own logic in the top region. Global placement starts every
 # cell at the core's centre, which lies inside a partition.
 set top_w [dict get $geometry top_w]
-set group [top_fence $block top_region $dbu [list $west_w $south_h [expr { $top_w - $halo }] \
+set group [top_fence $block top_region $dbu [list $west_w $south_h [expr { $top_w - $channel }] \
   [expr { $die_h - $north_h }]]]
 dict set counts top_region 0
 foreach inst [$block getInsts] {

@@ -4,11 +4,12 @@ TOP_WORK = build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/brt_top/base
 TOP_SDC = flow/constraints/brt_top.sdc
 
-# The platform sets SET_RC_TCL and DONT_USE_CELLS after the design's
-# settings, so both go on make's command line. The cells kept out are the
-# partition's.
+# The platform sets DONT_USE_CELLS after the design's settings, so it goes
+# on make's command line. The cells kept out are the partition's. The
+# stages read the layer parasitics from LAYER_PARASITICS_FILE and ignore
+# SET_RC_TCL, and detailed placement reads the platform's own file.
 TOP_ORFS_ARGS = DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
-  SET_RC_TCL=$(CURDIR)/flow/top/set_rc.tcl DONT_USE_CELLS="$(PART_DONT_USE)"
+  LAYER_PARASITICS_FILE=$(CURDIR)/flow/top/set_rc.tcl DONT_USE_CELLS="$(PART_DONT_USE)"
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TOP_ORFS_ARGS)
 
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/brt_top.json'))['files']))")
@@ -17,9 +18,10 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) flow/top/config.mk
 TOP_FLOORPLAN_INPUTS = flow/top/config.mk $(TOP_VIEWS) flow/top/geometry.tcl flow/top/outline.tcl \
   flow/top/macros.tcl flow/top/post_floorplan.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/pins.tcl \
   flow/top/pdn.tcl flow/top/set_rc.tcl flow/top/gate_clocks.tcl flow/top/domains.tcl flow/common/scan.tcl
-TOP_GP_INPUTS = flow/top/config.mk flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/unfence.tcl \
+TOP_GP_INPUTS = flow/top/config.mk flow/top/set_rc.tcl flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/unfence.tcl flow/top/blockages.tcl \
   flow/top/scan_stitch.tcl flow/top/domains.tcl flow/common/scan.tcl
-TOP_PLACE_INPUTS = flow/top/config.mk flow/top/repeaters.tcl flow/top/repair_timing.tcl
+TOP_PLACE_INPUTS = flow/top/config.mk flow/top/repeaters.tcl flow/top/repair_timing.tcl flow/top/evict.tcl \
+  flow/top/set_rc.tcl
 
 # Stages start afresh when their inputs' content changes, as the
 # partition's do
