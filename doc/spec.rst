@@ -322,8 +322,11 @@ with pins facing west, the delay-code serialiser and through-bus stage 1),
 the four partitions with 8.3 um channels between them, and an 11.1 um east
 strip for through-bus stage 2 and the ``wdb_out`` buffers. Strips of 10.8 um
 along the north and south edges hold a BUFx4 for every top port (7,176 in
-all), since no top port may meet a partition pin directly. The link registers
-of partitions 1 to 3 sit in the channel at each partition's west pins.
+all), since no top port may meet a partition pin directly. Each partition's link registers sit in the channel at its west pins, those
+of partition 0 in the east 8.3 um of the top region. Standard cells are
+never placed over a partition, and repair buffers that land on one are moved
+off before timing repair. Before routing, signal wires are estimated on M6,
+where the long west-to-east nets run.
 Partition corners sit on a 0.432 um grid in x and 2.16 um in y so that their
 pins land on the top's M4 and M5 tracks.
 

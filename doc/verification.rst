@@ -109,7 +109,7 @@ README.
    * - Mutants at the top
      - 27 of 30 caught (bar 26), 17 of 20 in control logic (bar 14)
    * - Mutants at the partition
-     - See the pending list in ``signoff/pending``
+     - 27 of 30 caught (bar 26), 18 of 20 in control logic (bar 14)
    * - Lease protocol models (``make model``)
      - Pass: three models, and two runs that must find a counterexample do
    * - Reset structure check
