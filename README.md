@@ -31,7 +31,7 @@ f9d62ed, each from the run named in `runs/`.
 | PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | WNS 0 (+14.3 ps), TNS 0, hold +11 ps after detailed placement (ideal clocks) | run part-3 |
 | PHY clock, setup at SS, top's own paths | 1.0 GHz | WNS -65.7 ps, TNS -5.3 ns after detailed placement (open) | run top-4 |
 | Fabric clock, top | 400 MHz, 75 ps uncertainty | +702 ps | run top-4 |
-| Scan shift | 100 MHz | top: all paths positive; partition alone: not timed in shift yet | run top-4 |
+| Scan shift | 100 MHz | partition +6.6 ns setup, +17 ps hold; top: all paths positive | runs part-3, top-4 |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload`, `signoff run --only bench` |
 | Partition cells | at most 52,000 | 32,754 after synthesis (estimate 26,000) | cell count record |
 | Top own cells | at most 24,000 | 14,256 after synthesis (estimate 12,000); 27,336 after placement in run top-3 with 3,333 repeaters and 3,404 repair buffers, fewer repair buffers in top-4 (not counted) | cell count record, top placement record |
