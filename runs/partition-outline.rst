@@ -41,7 +41,7 @@ row's shared columns narrowed from 27 to 23.95 um.
      - 
      - 19.7%
 
-The placement picture (``part_placed.png``) shows the cells packed along the
+The placement picture (``part_placed.png``, from run part-3) shows the cells packed along the
 south edge, where the monitor data enter, and in the two columns beside the
 RAM pins, with a sparse band between them at the placement density of 0.60.
 The 0.4 ps left after detailed placement means that the clock tree and
