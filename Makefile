@@ -15,15 +15,21 @@ PART_SDC = flow/constraints/brt_part.sdc
 # DFFHQx4 has no scan twin, and only SDFH serves as scan flop. The platform
 # sets DONT_USE_CELLS with '=', so the list goes on make's command line.
 PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
-PART_ORFS_ARGS = DESIGN_CONFIG=flow/part/config.mk WORK_HOME=$(PART_WORK) NUM_CORES=4 \
+PART_ORFS_ARGS = DESIGN_CONFIG=flow/part/config.mk WORK_HOME=$(PART_WORK) NUM_CORES=8 \
   DONT_USE_CELLS="$(PART_DONT_USE)"
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(PART_ORFS_ARGS)
 
 PART_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/brt_part.json'))['files']))")
 PART_SYNTH_INPUTS = $(PART_RTL) $(PART_SDC) flow/part/config.mk
-PART_FLOORPLAN_INPUTS = flow/part/config.mk flow/part/macros.tcl flow/part/pins.tcl \
+PART_FLOORPLAN_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/macros.tcl flow/part/pins.tcl \
   flow/part/pdn.tcl flow/part/post_floorplan.tcl flow/common/scan.tcl flow/common/gate_clocks.tcl
-PART_PLACE_INPUTS = flow/part/config.mk flow/part/scan_stitch.tcl flow/part/post_detail_place.tcl flow/common/scan.tcl
+PART_PLACE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/scan_stitch.tcl flow/part/post_detail_place.tcl \
+  flow/common/scan.tcl
+PART_CTS_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/pre_cts.tcl \
+  flow/part/post_cts.tcl flow/common/tree_gate_clocks.tcl flow/common/open_gates.tcl \
+  flow/common/balance_gates.tcl $(PART_SDC)
+PART_ROUTE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk
+PART_FINAL_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk
 
 # ORFS judges its stages by date. A stamp of the inputs' content starts a
 # stage afresh when it differs, so that an edit with an old date, or a
@@ -44,6 +50,15 @@ define part_stage
 	if [ "$$sum" = "$$($(call part_sum,$(2)))" ]; then echo $$sum > $(PART_STAMPS)/$(1); fi
 endef
 
+# The always-on clock gates have stand-in clocks up to placement. The tree
+# stage must not load them: it times those gates through the port's clock,
+# and the timer keeps a pin blocked once a clock was defined on it, even
+# after delete_generated_clock, which also leaves the clock in write_sdc.
+# $(1) SDC file
+drop_stand_in_clocks = if grep -q '^create_generated_clock -name [a-z_]*_on_[0-9]* ' $(1); then \
+  echo "dropping the always-on gates' stand-in clocks from $(1)"; \
+  sed -i '/^create_generated_clock -name [a-z_]*_on_[0-9]* /d' $(1); fi
+
 .PHONY: part-synth part-floorplan part-gp part-place
 part-synth:
 	$(call part_stage,synth,$(PART_SYNTH_INPUTS),clean_synth,synth)
@@ -56,19 +71,35 @@ part-gp: part-floorplan
 
 part-place: part-floorplan
 	$(call part_stage,place,$(PART_PLACE_INPUTS),clean_place,place)
+	@$(call drop_stand_in_clocks,$(PART_RESULTS)/3_place.sdc)
+
+.PHONY: part-cts part-route part-final
+part-cts: part-place
+	$(call part_stage,cts,$(PART_CTS_INPUTS),clean_cts,cts)
+
+part-route: part-cts
+	$(call part_stage,route,$(PART_ROUTE_INPUTS),clean_route,route)
+
+# Final report, netlist, extracted parasitics and GDS
+part-final: part-route
+	$(call part_stage,final,$(PART_FINAL_INPUTS),clean_finish,finish)
 
 # Abstract of the partition for the top: a LEF and one timing view a corner,
 # each corner in a session of its own so that no view takes another's
 # clock-to-output
 PART_ABSTRACT = $(PART_WORK)/abstract
-PART_ABSTRACT_SOURCE ?= 3_place
+PART_ABSTRACT_SOURCE ?= 6_final
+PART_ABSTRACT_STAGE = $(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),part-final,part-place)
 PART_ABSTRACT_CORNERS = slow typical fast
-PART_ABSTRACT_INPUTS = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb $(PART_SDC) flow/top/part_abstract.tcl
+# Read when the recipe runs, after the source stage has written it
+PART_ABSTRACT_SPEF = $(wildcard $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).spef)
+PART_ABSTRACT_INPUTS = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb $(PART_ABSTRACT_SPEF) $(PART_SDC) \
+  flow/top/part_abstract.tcl flow/common/gate_clocks.tcl
 part_abstract_sum = { echo '$(PART_ABSTRACT_SOURCE) $(PART_ABSTRACT_CORNERS)'; sha256sum $(PART_ABSTRACT_INPUTS); } \
   | sha256sum | cut -d' ' -f1
 
 .PHONY: part-abstract
-part-abstract: part-place
+part-abstract: $(PART_ABSTRACT_STAGE)
 	@mkdir -p $(PART_ABSTRACT) $(PART_STAMPS)
 	@sum=$$($(part_abstract_sum)); \
 	if [ "$$sum" != "$$(cat $(PART_STAMPS)/abstract 2>/dev/null)" ]; then \
@@ -76,6 +107,7 @@ part-abstract: part-place
 	  for corner in $(PART_ABSTRACT_CORNERS); do \
 	    echo "part: writing the $$corner view from $(PART_ABSTRACT_SOURCE)"; \
 	    ABSTRACT_ODB=$(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(PART_SDC) \
+	      ABSTRACT_SPEF="$(PART_ABSTRACT_SPEF)" \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(PART_ABSTRACT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	      openroad -no_splash -no_init -threads 4 -exit flow/top/part_abstract.tcl \
 	      > $(PART_ABSTRACT)/$$corner.log 2>&1 || { echo "part: $$corner view failed, see $(PART_ABSTRACT)/$$corner.log"; exit 1; }; \
@@ -122,6 +154,46 @@ check-floorplan-selftest: part-gp
 
 # Top level
 -include flow/top/top.mk
+
+# Project checks beside sign-off
+-include flow/common/scan_shift.mk
+-include tests/xcheck.mk
+-include tests/targets.mk
+
+# Full sign-off from a clean checkout: both levels to GDS, the partition's
+# views, the command at each level, then the project's own checks. Every
+# step runs even when an earlier one fails, and the summary lists them.
+SIGNOFF_STEPS = part-final part-abstract top-final
+SIGNOFF_CHECKS = signoff-part signoff-top check-scan-part check-scan-top check-xprop \
+  check-targets-part check-targets-top
+
+.PHONY: signoff signoff-part signoff-top
+signoff:
+	@mkdir -p build/make-signoff
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: building $$step"; \
+	  $(MAKE) --no-print-directory $$step > build/make-signoff/$$step.log 2>&1 \
+	    || { echo "signoff: $$step failed, see build/make-signoff/$$step.log"; exit 1; }; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: running $$check"; \
+	  if $(MAKE) --no-print-directory $$check > build/make-signoff/$$check.log 2>&1; then \
+	    echo "signoff: $$check passed"; \
+	  else \
+	    echo "signoff: $$check FAILED, see build/make-signoff/$$check.log"; failed="$$failed $$check"; \
+	  fi; \
+	  tail -1 build/make-signoff/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The command's verdict: OPEN (exit 0) while every miss is listed in signoff/pending
+signoff-part:
+	signoff run signoff/brt_part.toml
+
+signoff-top:
+	signoff run signoff/brt_top.toml
 
 # Lease protocol models, outside CI
 .PHONY: model

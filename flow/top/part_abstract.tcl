@@ -33,13 +33,23 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 puts "Opened the enables of $opened always-on clock gates"
 
-# Constrain without drivers
+# Constrain without drivers, against the built tree where there is one
+set spef $::env(ABSTRACT_SPEF)
+set routed [expr { $spef ne "" && [file exists $spef] }]
 set ::env(TIMING_VIEWS) 1
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 
-# Estimate wires from the placement
+# Read the extracted wires, or estimate them from the placement
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view without the clock's source latency
 set_clock_latency -source 0 [all_clocks]

@@ -15,13 +15,19 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TOP_ORFS_ARGS
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/brt_top.json'))['files']))")
 TOP_VIEWS = $(PART_ABSTRACT)/brt_part.lef $(foreach corner,$(PART_ABSTRACT_CORNERS),$(PART_ABSTRACT)/brt_part_$(corner).lib)
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) flow/top/config.mk
-TOP_FLOORPLAN_INPUTS = flow/top/config.mk $(TOP_VIEWS) flow/top/geometry.tcl flow/top/outline.tcl \
+TOP_FLOORPLAN_INPUTS = flow/top/config.mk flow/top/layout.mk $(TOP_VIEWS) flow/top/geometry.tcl flow/top/outline.tcl \
   flow/top/macros.tcl flow/top/post_floorplan.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/pins.tcl \
   flow/top/pdn.tcl flow/top/set_rc.tcl flow/top/gate_clocks.tcl flow/top/domains.tcl flow/common/scan.tcl
-TOP_GP_INPUTS = flow/top/config.mk flow/top/set_rc.tcl flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/unfence.tcl flow/top/blockages.tcl \
+TOP_GP_INPUTS = flow/top/config.mk flow/top/layout.mk flow/top/set_rc.tcl flow/top/pins.tcl flow/top/post_global_place.tcl flow/top/unfence.tcl flow/top/blockages.tcl \
   flow/top/scan_stitch.tcl flow/top/domains.tcl flow/common/scan.tcl
-TOP_PLACE_INPUTS = flow/top/config.mk flow/top/repeaters.tcl flow/top/repair_timing.tcl flow/top/evict.tcl \
-  flow/top/set_rc.tcl
+TOP_PLACE_INPUTS = flow/top/config.mk flow/top/layout.mk flow/top/repeaters.tcl flow/top/repair_timing.tcl \
+  flow/top/evict.tcl flow/top/set_rc.tcl
+TOP_BACKEND = flow/top/config.mk flow/top/layout.mk flow/top/backend.mk flow/top/set_rc.tcl
+TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/gate_clocks.tcl \
+  flow/common/balance_gates.tcl \
+  flow/top/tree_gate_clocks.tcl flow/common/open_gates.tcl flow/top/domains.tcl flow/top/evict.tcl $(TOP_SDC)
+TOP_ROUTE_INPUTS = $(TOP_BACKEND)
+TOP_FINAL_INPUTS = $(TOP_BACKEND) $(PART_RESULTS)/6_final.gds
 
 # Stages start afresh when their inputs' content changes, as the
 # partition's do
@@ -60,6 +66,18 @@ TOP_CLEAN_REPAIR = rm -f $(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/3_5
 
 top-place: top-gp
 	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_CLEAN_REPAIR),place)
+	@$(call drop_stand_in_clocks,$(TOP_RESULTS)/3_place.sdc)
+
+.PHONY: top-cts top-route top-final
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_ORFS) clean_cts,cts)
+
+top-route: top-cts
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS) clean_route,route)
+
+# Final report, netlist, extracted parasitics and GDS with the partitions merged
+top-final: top-route part-final
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_ORFS) clean_finish,finish)
 
 # Setup timing of the placed top by domain, in both modes
 .PHONY: top-timing

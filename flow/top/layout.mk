@@ -1,0 +1,45 @@
+# Top floorplan and placement
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TOP_PART_MASTER = brt_part
+export TOP_RAM_MASTER = $(TOP_RAM)
+
+# Outline in um
+export TOP_ASPECT = 7
+export CHANNEL_WIDTH = 8.1
+export EAST_STRIP_WIDTH = 10.8
+export SOUTH_STRIP_HEIGHT = 10.8
+export NORTH_STRIP_HEIGHT = 10.8
+export WEST_STRIP_WIDTH = 10.8
+
+# Pins
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Scan: every flop but the reset synchronisers'
+export SCAN_EXCLUDE = *_rst_sync.*
+
+# Placement
+export PLACE_DENSITY = 0.55
+export DONT_BUFFER_PORTS = 1
+# Weigh nets by timing but keep no repair from global placement, whose
+# buffers on the long top nets would land over the partitions
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+# Repeaters on the through-bus ahead of the resizer, setup repair after it
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/repeaters.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_timing.tcl
+
+# Routing layers: signals up to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,144 @@
+// Delay-code bus whose dcb_valid has no reset
+// Expected X: dcb_valid
+
+module brt_dcb (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+
+  // Activity of the probe path, and this block's share of it
+  input  logic        active,
+  output logic        busy,
+
+  // Announcements from the sequencer
+  input  logic        announce,
+  input  logic [5:0]  next_point,
+  input  logic [3:0]  next_probe,
+  input  logic [5:0]  mon_lat,
+  input  logic [3:0]  probe_base,
+
+  // Code frames waiting in the DQ state memory
+  input  logic [15:0] frame_ready,
+  input  logic [15:0] frame_pc,
+  input  logic [7:0]  frame_byte,
+  output logic [3:0]  code_channel,
+  output logic [2:0]  code_index,
+  output logic        code_sent,
+
+  output logic        dcb_valid,
+  output logic [7:0]  dcb_data
+);
+
+  localparam int DEPTH = 16;
+  localparam logic [6:0] LEAD = 7'(brt_pkg::APPLY_LEAD);
+  localparam logic [6:0] CODE_ROOM = 7'd9;
+  localparam logic [6:0] MASK_ROOM = 7'd12;
+  localparam logic [6:0] MASK_LEAD = 7'd3;
+
+  logic bus_clock;
+
+  // Scheduled probe frames, in order
+  logic [6:0] due [DEPTH];
+  logic [5:0] point [DEPTH];
+  logic       mask [DEPTH];
+  logic [3:0] probe [DEPTH];
+  logic [3:0] write_ptr;
+  logic [3:0] read_ptr;
+  logic [6:0] now;
+
+  logic       mask_active;
+  logic [1:0] mask_left;
+  logic       code_active;
+
+  logic       head_valid;
+  logic [6:0] head_until;
+  logic       probe_now;
+  logic       mask_now;
+  logic       code_fits;
+  logic       code_start;
+  logic [3:0] first_ready;
+
+  brt_clkgate u_gate (
+    .clk         (clk),
+    .enable      (active | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clock (bus_clock)
+  );
+
+  // Queue a probe frame for MON_LAT + 4 cycles after the partitions see the
+  // announcement, which is one cycle after this block does. The first point
+  // of every sweep also takes a mask frame.
+  always_ff @(posedge bus_clock) begin
+    if (announce && (next_probe != 4'd0)) begin
+      due[write_ptr] <= now + 7'(mon_lat) + LEAD;
+      point[write_ptr] <= next_point;
+      mask[write_ptr] <= (next_point[4:0] == 5'd0);
+      probe[write_ptr] <= next_probe;
+    end
+  end
+
+  assign head_valid = (write_ptr != read_ptr);
+  assign head_until = due[read_ptr] - now;
+  assign probe_now = head_valid & (head_until == 7'd0);
+  assign mask_now = head_valid & mask[read_ptr] & (head_until == MASK_LEAD);
+
+  // Start a code frame only where it ends before the next probe or mask frame
+  assign code_fits = ~head_valid | (head_until >= (mask[read_ptr] ? MASK_ROOM : CODE_ROOM));
+  assign code_start = (frame_ready != 16'd0) & ~code_active & ~mask_active & ~probe_now & ~mask_now & code_fits;
+  assign code_sent = code_active & (code_index == 3'd7);
+  assign busy = head_valid | mask_active | code_active | dcb_valid;
+
+  always_comb begin
+    first_ready = 4'd0;
+    for (int c = brt_pkg::CHANNELS - 1; c >= 0; c--) begin
+      if (frame_ready[c]) begin
+        first_ready = 4'(c);
+      end
+    end
+  end
+
+  // Send one byte per cycle
+  always_ff @(posedge bus_clock) begin
+    if (!rst_n) begin
+      write_ptr <= 4'd0;
+      read_ptr <= 4'd0;
+      now <= 7'd0;
+      mask_active <= 1'b0;
+      mask_left <= 2'd0;
+      code_active <= 1'b0;
+      code_channel <= 4'd0;
+      code_index <= 3'd0;
+      dcb_data <= 8'd0;
+    end else begin
+      now <= now + 7'd1;
+      if (announce && (next_probe != 4'd0)) begin
+        write_ptr <= write_ptr + 4'd1;
+      end
+      dcb_valid <= 1'b1;
+      if (probe_now) begin
+        read_ptr <= read_ptr + 4'd1;
+        dcb_data <= {brt_pkg::FRAME_PROBE, point[read_ptr]};
+      end else if (mask_active) begin
+        dcb_data <= {probe[read_ptr], probe[read_ptr]};
+        mask_left <= mask_left - 2'd1;
+        mask_active <= (mask_left != 2'd1);
+      end else if (mask_now) begin
+        dcb_data <= {brt_pkg::FRAME_MASK[7:4], probe_base};
+        mask_active <= 1'b1;
+        mask_left <= 2'd2;
+      end else if (code_active) begin
+        dcb_data <= frame_byte;
+        code_index <= code_index + 3'd1;
+        code_active <= ~code_sent;
+      end else if (code_start) begin
+        dcb_data <= {brt_pkg::FRAME_CODE, frame_pc[first_ready], 1'b0, first_ready};
+        code_channel <= first_ready;
+        code_index <= 3'd0;
+        code_active <= 1'b1;
+      end else begin
+        dcb_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
