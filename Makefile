@@ -26,7 +26,7 @@ PART_FLOORPLAN_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/macros
 PART_PLACE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/scan_stitch.tcl flow/part/post_detail_place.tcl \
   flow/common/scan.tcl
 PART_CTS_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/pre_cts.tcl \
-  flow/part/post_cts.tcl flow/common/tree_gate_clocks.tcl flow/common/open_gates.tcl \
+  flow/part/post_cts.tcl flow/common/open_gates.tcl \
   flow/common/balance_gates.tcl $(PART_SDC)
 PART_ROUTE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk
 PART_FINAL_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk
@@ -84,38 +84,44 @@ part-route: part-cts
 part-final: part-route
 	$(call part_stage,final,$(PART_FINAL_INPUTS),clean_finish,finish)
 
-# Abstract of the partition for the top: a LEF and one timing view a corner,
-# each corner in a session of its own so that no view takes another's
-# clock-to-output
+# Abstract of the partition: a LEF and one timing view a corner, each
+# corner in a session of its own so that no view takes another's
+# clock-to-output. The top is built against the placed partition's views in
+# build/part/abstract; the routed partition's views in build/part/views are
+# what sign-off and chip integration read.
 PART_ABSTRACT = $(PART_WORK)/abstract
-PART_ABSTRACT_SOURCE ?= 6_final
-PART_ABSTRACT_STAGE = $(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),part-final,part-place)
+PART_VIEWS_DIR = $(PART_WORK)/views
 PART_ABSTRACT_CORNERS = slow typical fast
-# Read when the recipe runs, after the source stage has written it
-PART_ABSTRACT_SPEF = $(wildcard $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).spef)
-PART_ABSTRACT_INPUTS = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb $(PART_ABSTRACT_SPEF) $(PART_SDC) \
-  flow/top/part_abstract.tcl flow/common/gate_clocks.tcl
-part_abstract_sum = { echo '$(PART_ABSTRACT_SOURCE) $(PART_ABSTRACT_CORNERS)'; sha256sum $(PART_ABSTRACT_INPUTS); } \
-  | sha256sum | cut -d' ' -f1
 
-.PHONY: part-abstract
-part-abstract: $(PART_ABSTRACT_STAGE)
-	@mkdir -p $(PART_ABSTRACT) $(PART_STAMPS)
-	@sum=$$($(part_abstract_sum)); \
-	if [ "$$sum" != "$$(cat $(PART_STAMPS)/abstract 2>/dev/null)" ]; then \
-	  rm -f $(PART_STAMPS)/abstract; \
+# $(1) stamp, $(2) source stage, $(3) output folder; a SPEF beside the
+# source is read when the recipe runs, after the stage has written it
+define part_views
+	@mkdir -p $(3) $(PART_STAMPS)
+	@inputs="$(PART_RESULTS)/$(2).odb $$(ls $(PART_RESULTS)/$(2).spef 2>/dev/null) $(PART_SDC) \
+	  flow/top/part_abstract.tcl"; \
+	sum=$$({ echo '$(2) $(PART_ABSTRACT_CORNERS)'; sha256sum $$inputs; } | sha256sum | cut -d' ' -f1); \
+	if [ "$$sum" != "$$(cat $(PART_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  rm -f $(PART_STAMPS)/$(1); \
+	  spef=$$(ls $(PART_RESULTS)/$(2).spef 2>/dev/null); \
 	  for corner in $(PART_ABSTRACT_CORNERS); do \
-	    echo "part: writing the $$corner view from $(PART_ABSTRACT_SOURCE)"; \
-	    ABSTRACT_ODB=$(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(PART_SDC) \
-	      ABSTRACT_SPEF="$(PART_ABSTRACT_SPEF)" \
-	      ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(PART_ABSTRACT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    echo "part: writing the $$corner view from $(2) into $(3)"; \
+	    ABSTRACT_ODB=$(PART_RESULTS)/$(2).odb ABSTRACT_SDC=$(PART_SDC) ABSTRACT_SPEF="$$spef" \
+	      ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	      openroad -no_splash -no_init -threads 4 -exit flow/top/part_abstract.tcl \
-	      > $(PART_ABSTRACT)/$$corner.log 2>&1 || { echo "part: $$corner view failed, see $(PART_ABSTRACT)/$$corner.log"; exit 1; }; \
+	      > $(3)/$$corner.log 2>&1 || { echo "part: $$corner view failed, see $(3)/$$corner.log"; exit 1; }; \
 	  done; \
-	  if [ "$$sum" = "$$($(part_abstract_sum))" ]; then echo $$sum > $(PART_STAMPS)/abstract; fi; \
+	  echo $$sum > $(PART_STAMPS)/$(1); \
 	else \
-	  echo "part: abstract is up to date"; \
+	  echo "part: views in $(3) are up to date"; \
 	fi
+endef
+
+.PHONY: part-abstract part-views
+part-abstract: part-place
+	$(call part_views,abstract,3_place,$(PART_ABSTRACT))
+
+part-views: part-final
+	$(call part_views,views,6_final,$(PART_VIEWS_DIR))
 
 # Picture of the placed partition
 .PHONY: part-image
@@ -163,7 +169,7 @@ check-floorplan-selftest: part-gp
 # Full sign-off from a clean checkout: both levels to GDS, the partition's
 # views, the command at each level, then the project's own checks. Every
 # step runs even when an earlier one fails, and the summary lists them.
-SIGNOFF_STEPS = part-final part-abstract top-final
+SIGNOFF_STEPS = part-final part-views top-final
 SIGNOFF_CHECKS = signoff-part signoff-top check-scan-part check-scan-top check-xprop \
   check-targets-part check-targets-top
 
@@ -194,6 +200,23 @@ signoff-part:
 
 signoff-top:
 	signoff run signoff/brt_top.toml
+
+# Views for chip integration: the top's GDS with the partitions merged,
+# the partition's abstract and timing views, both levels' netlists and
+# extracted parasitics, and the constraints by mode
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: top-final part-views
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/brt_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/brt_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/brt_top.spef
+	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/brt_part.gds
+	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/brt_part.v
+	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/brt_part.spef
+	cp $(PART_VIEWS_DIR)/brt_part.lef $(PART_VIEWS_DIR)/brt_part_*.lib $(HANDOFF)/
+	cp $(TOP_SDC) $(PART_SDC) $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
 
 # Lease protocol models, outside CI
 .PHONY: model

@@ -15,27 +15,31 @@ The bench's models and checks are:
    * - Controller model, one per channel
      - Drives ``ctl_cmd`` with its own traffic to the banks it owns, grants
        empty parts, acknowledges and releases leases under the controller's
-       obligations of the interface document, refreshes at tREFI, and breaks
-       the contract on request
+       obligations of the interface document, refreshes at tREFI, withholds
+       column parts to starve a channel, and breaks the contract on request
    * - PHY and DRAM model, one per channel
      - Checks every command on ``phy_cmd`` against the DRAM timing set and
        the bank states, every controller part passed one cycle later with
        every bit unchanged, retrainer commands only to acknowledged banks,
-       the lowest eligible bank in each request, and returns ``mon_data``
-       ``MON_LAT`` cycles after every retrainer read from the pattern row
-       and an eye model per DQ (off-centre and partial eyes)
+       the lowest eligible bank in each request, and that an entry reaching
+       its lease bound with its bank open had no granted row part for its PRE
+       in the last 40 cycles. It returns ``mon_data`` ``MON_LAT`` cycles after
+       every retrainer read from the pattern row and an eye model per DQ
+       (off-centre and partial eyes)
    * - Delay-code bus receiver
      - Checks the frame formats, consecutive bytes, the mask frame before
-       every sweep, the probe frame's cycle against the returning reads, and
-       applies probe offsets and code steps to the PHY model
+       every sweep and the ``PROBE_BASE`` it carries, the probe frame's cycle
+       against the returning reads, and that no sweep of a channel and
+       pseudo-channel starts before the code frame of its previous sweep is
+       out. It applies probe offsets and code steps to the PHY model
    * - AHB-Lite master
-     - Word accesses at 400 MHz, OKAY and two-cycle ERROR responses, and the
-       two windows
+     - Word accesses at 400 MHz, OKAY and two-cycle ERROR responses, ERROR for
+       PHY-domain accesses that meet a PHY reset, and the two windows
    * - Reference model
      - From the bench's own tally of errors per channel, point and DQ,
-       predicts the error-count words, the edges, votes and moves, the DQ
-       records and every code frame, and compares them with what the design
-       reports
+       predicts the error-count words, the edges, votes, moves and ages, the
+       DQ records and every code frame, and compares them with what the
+       design reports
    * - Through-bus checker
      - Random ``wdb_in`` toggling 50%, ``wdb_out`` compared two cycles later
        in the neighbour's bit order
@@ -59,10 +63,12 @@ Runs
    * - ``partial``
      - LOAD 1, with window reads while leaving channels' edge finders run
    * - ``phy_reset``
-     - PHY-domain reset alone in mid-traffic and mid-lease, an access in the
-       first cycle after it ends, the controller precharging banks whose
-       lease ended without a PRE, and acknowledgements held to the allowed
-       limit before and after the reset
+     - PHY-domain reset alone in mid-traffic and mid-lease, falling while a
+       PHY-domain read waits and held until ``PHY_READY`` reads 0, with a
+       write refused in between and controller ACTs in its last cycles. Then
+       an access in the first cycle after it ends, the controller precharging
+       banks whose lease ended without a PRE, and acknowledgements held to
+       the allowed limit before and after the reset
    * - ``ahb_reset``
      - AHB-domain reset alone in each phase of a PHY-register write, an
        access in the first cycle after it ends, a walk of every writable
@@ -77,51 +83,180 @@ Runs
        request comes no earlier than ``OPEN_WAIT`` after the CTRL write
    * - ``window``
      - Window reads of every channel's error counts with no probing, and in
-       the first cycle after each reset
+       the first cycle after each reset. PHY-domain reads started 0 to 12
+       cycles after the PHY reset port falls, all answered with ERROR
    * - ``load_change``
-     - Probing right after reset, then a LOAD change in mid-lease
+     - Probing right after reset, then a LOAD change in mid-lease. Then
+       points of 8 cycles, where a code frame fits only between sweeps:
+       sweeps shaped by starving channels so that a pseudo-channel 1 sweep
+       waits for the code frame of one channel alone (channel 14, then
+       channel 0), and a ``PROBE_BASE`` change in mid-sweep
    * - ``limits``
-     - Closed eyes (counts of 255), probe offsets clamped at 0 and 255, and
-       moves refused at both ends of the code range
+     - Closed eyes (counts of 255), probe offsets clamped at 0 and 255, moves
+       refused at both ends of the code range, and ages at and next to 4,095
    * - ``short``
      - Channels starved fully and partly: points end by time-out, sweeps are
-       discarded and counted, and the other channels keep their rate
+       discarded and counted, and the other channels keep their rate. Then
+       points of 8 cycles with moves on pseudo-channel 0 in channels 3, 4, 12
+       and 14, and a pseudo-channel 1 sweep that every channel loses, so that
+       short pulses arrive while both sweeps of a channel are owed. Probing
+       must go on afterwards
 
 The two counterexamples of the lease protocol model (an acknowledgement of a
 bank the controller opened itself, and two acknowledgements naming one bank)
 are directed cases inside ``contract`` and ``phy_reset``.
 
+You run the bench with ``signoff run signoff/brt_top.toml --only bench`` (or
+``signoff/brt_part.toml``). Coverage and mutants use ``--only coverage`` and
+``--only mutants``, each taking 2 to 10 minutes.
+
 Results
 -------
 
-The figures below come from ``signoff run`` on the commit named in the
-README.
+The figures come from ``signoff run`` (signoff 1.6d), before on commit
+ba9fb00 and now on the bench described here. The 12 runs take about 27 s of
+simulation in all.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Before
+     - Now
    * - Bench at the top (12 runs)
-     - Pass, ``burst_rate_pct`` 100, about 25 s of simulation
-   * - Bench at the partition (through the top's bench)
+     - Pass, ``burst_rate_pct`` 100
+     - Fail in ``short`` and ``load_change`` (below), ``burst_rate_pct`` 100
+   * - Bench at the partition
      - Pass
-   * - Mutants at the top
-     - 27 of 30 caught (bar 26), 17 of 20 in control logic (bar 14)
-   * - Mutants at the partition
-     - 27 of 30 caught (bar 26), 18 of 20 in control logic (bar 14)
+     - Fail in the same two runs
+   * - Coverage at the top, lines and branches
+     - 98.9% (937 of 947), 98.0% (340 of 347)
+     - Not measured while a run fails. With the sequencer corrected: see
+       the next table
+   * - Coverage at the partition, lines and branches
+     - 100% (415 of 415), 98.7% (156 of 158)
+     - As above
+   * - Mutants at the top (bars 26 of 30, 14 of 20)
+     - 27 of 30, 17 of 20
+     - As above
+   * - Mutants at the partition (bars 26 of 30, 14 of 20)
+     - 27 of 30, 18 of 20
+     - As above
    * - Lease protocol models (``make model``)
      - Pass: three models, and two runs that must find a counterexample do
+     - Not rerun
    * - Reset structure check
      - Pass, and fails on a synchroniser with one plain stage
        (``tests/cases/reset_sync_one_stage.sv``)
+     - Not rerun
    * - Floorplan and scan check
      - Pass on the placed partition, and fails on each of five damaged
        databases (``tests/cases/floorplan_*.tcl``)
+     - Not rerun
 
-Not run yet: coverage, gate-level simulation of the synthesised and final
-netlists, the scan-shift simulation through every chain, and the four-state
-simulation of control outputs after reset.
+Signoff refuses coverage and mutants while a run fails. The figures below
+were measured by ``signoff run`` on a copy of the sources in which line 225
+of ``rtl/brt_seq.sv`` picks ``latest_pc`` instead of ``~latest_pc``. On that
+copy every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, sequencer corrected
+     - Top
+     - Partition
+   * - Lines
+     - 99.6% (943 of 947)
+     - 100% (415 of 415)
+   * - Branches
+     - 99.4% (341 of 343)
+     - 100% (154 of 154)
+   * - Mutants, all (bar 26 of 30)
+     - 29 of 30
+     - 27 of 30
+   * - Mutants, control (bar 14 of 20)
+     - 18 of 20
+     - 18 of 20
+
+Known failure
+-------------
+
+A short pulse settles the wrong owed sweep. The sequencer keeps an owed flag
+per channel and pseudo-channel, and the "Read-eye retrainer specification"
+(Partition ports) says that a short pulse settles the channel's oldest sweep
+still owed results. When both
+flags of a channel are set, ``rtl/brt_seq.sv`` (lines 220 to 233) clears the
+flag of the sweep that ended first. A short pulse comes about ``MON_LAT`` + 10
+cycles after its own sweep ends, and sweeps last at least 256 cycles, so it
+always belongs to the sweep that ended last. The discarded sweep's flag is
+then never cleared. This only happens when an earlier sweep's code frame or
+results are still outstanding at the short pulse, which takes points short
+enough to keep code frames out of the sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it prints
+   * - ``short``
+     - ``channel 3 pc 0: sweep starts before the previous sweep's code frame
+       was sent`` (also channel 14), then ``probing stalled after the
+       discarded pc 1 sweep: 1 sweeps in 4000 cycles``. Probing stops for good
+       while ``CTRL.ENABLE`` is 1.
+   * - ``load_change``
+     - The stale flags that the channel 14 part leaves behind hold back the
+       channel 0 part: ``no sweep waited for the code frames of an earlier
+       sweep`` and ``channel 0 sent 0 code frames``
+
+Both runs pass with the one-line change above, which is not applied.
+
+Not reached
+-----------
+
+Coverage at the top leaves two branches, which are not excluded:
+``EVENTS.VIOLATIONS`` and ``EVENTS.SHORT`` saturating at 0xFFFF
+(``brt_regs.sv`` line 150, ``brt_seq.sv`` line 261). Each takes 65,535
+events, far beyond the 40 s budget.
+
+The partition's own replacement of ``DWELL.BURSTS`` 0 and ``DRAM.MON_LAT``
+below 8 (``brt_part.sv`` lines 88 and 91) is excluded in both configurations,
+because the top already replaces these values before the partition pins.
+
+Mutants that no run catches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Why no run catches it
+   * - Top 8
+     - ``~early`` stuck at 0 in the owed-flag update
+     - A short pulse before its own sweep has ended, with nothing owed, needs
+       a sweep shorter than the short pulse's delay. No input reaches it.
+   * - Top 97
+     - Channel 0's ``latest_pc`` never updated
+     - Channel 0's code frames always go first, so it never has both sweeps
+       owed when its short pulse arrives
+   * - Top 109
+     - The probe queue written on an announcement without probing
+     - The entry is overwritten by the next probing announcement before it
+       is read. No output changes.
+   * - Partition 2, 7, 8
+     - Checker gate enable forced, error-count RAM gate enable forced, edge
+       finder gate test enable inverted
+     - Only extra clock edges, on registers whose updates are qualified. No
+       output changes.
+   * - Partition 105
+     - Lease entry rest counters not reset
+     - ``LEASE.OPEN_WAIT`` of at least 14 cycles lets every counter reach its
+       end before the first request
+   * - Partition 109
+     - The tFAW history of channel 3 not reset
+     - With a controller ACT in the last cycles of a PHY reset, channel 3
+       activates less often afterwards. The bench has no check that the
+       injector activates as soon as the timing allows, so this shows only
+       as a lower burst count.
 
 Known weaknesses
 ----------------
@@ -132,7 +267,18 @@ Known weaknesses
 * The probe frame's timing is checked through the error counts of one lane
   that carries a forced error in every burst, so an error in the design's
   attribution of reads to points shows only through those counts.
-* A change of ``EDGE.PROBE_BASE`` in mid-sweep is not exercised.
+* With points of 8 cycles the leases lapse while a sweep waits for code
+  frames, so the sweep after every wait loses its first points in every
+  channel and is discarded. The bench accepts this, because the error counts
+  show the short points, but it halves the useful sweeps at such dwell
+  settings.
+* The scenarios with 8-cycle points depend on the order in which results
+  reach the top. A change of the result path's timing can make them pass
+  without reaching the state they aim at. Each prints what it shaped.
 * The message model leaves out timing and the pseudo-channel change, and
   the two pipeline models leave out refresh, PHY reset and contract
   violations (see the lease protocol model document).
+
+Not run yet: gate-level simulation of the synthesised and final netlists,
+the scan-shift simulation through every chain, and the four-state simulation
+of control outputs after reset.

@@ -206,8 +206,11 @@ module brt_seq (
     end
   end
 
-  // Track owed code frames. A short pulse settles the oldest owed sweep of
-  // its channel, or the running sweep when none is owed yet.
+  // Track owed code frames. A short pulse settles the channel's oldest
+  // sweep still owed results, or the running sweep when none is owed yet.
+  // With both pseudo-channels owed, the earlier sweep's results have come
+  // already, since results and short pulses come in sweep order, so the
+  // pulse belongs to the later sweep.
   always_ff @(posedge seq_clock) begin
     if (!rst_n) begin
       pending <= 32'd0;
@@ -222,7 +225,7 @@ module brt_seq (
         logic early;
         owed = pending[c] | pending[16 + c];
         both = pending[c] & pending[16 + c];
-        oldest = both ? ~latest_pc[c] : pending[16 + c];
+        oldest = both ? latest_pc[c] : pending[16 + c];
         ends = sweep_end & set[c % 4];
         early = early_short[c] | (short[c] & ~owed);
         for (int p = 0; p < 2; p++) begin

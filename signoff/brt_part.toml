@@ -83,3 +83,9 @@ reason = "the chains are stitched after placement, and the RTL ties scan_out low
 
 [power]
 workload = "test=workload"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "brt_part"
+text = ["bursts_q <= (cfg_bursts == 8'd0)", "return_tap_q <= (cfg_mon_lat < MIN_MON_LAT)"]
+reason = "the partition pins carry effective values, because the top's registers already replace DWELL.BURSTS 0 by 1 and DRAM.MON_LAT below 8 by 8, so no input reaches these arms"

@@ -1,12 +1,12 @@
 # Retrainer top sign-off
-include = "signoff/brt_top.limits.toml"
+include = ["signoff/brt_top.limits.toml", "signoff/brt_top_bumps.toml"]
 design = "designs/brt_top.json"
 patience = 3
 
 [vars]
 results = "build/top/results/asap7/brt_top/base"
 part = "build/part/results/asap7/brt_part/base"
-abstract = "build/part/abstract"
+views = "build/part/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -34,9 +34,9 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # Hardened partition
 [[macro]]
 name = "brt_part"
-lef = "$abstract/brt_part.lef"
+lef = "$views/brt_part.lef"
 gds = "$part/6_final.gds"
-lib = { slow = "$abstract/brt_part_slow.lib", typical = "$abstract/brt_part_typical.lib", fast = "$abstract/brt_part_fast.lib" }
+lib = { slow = "$views/brt_part_slow.lib", typical = "$views/brt_part_typical.lib", fast = "$views/brt_part_fast.lib" }
 
 # Scan inputs in functional mode: never captured with scan_en low, so only
 # their hold is timed, against the tester's shift budget
@@ -78,3 +78,9 @@ reason = "held stable while the request or the acknowledge is pending, and taken
 
 [power]
 workload = "test=workload"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "brt_part"
+text = ["bursts_q <= (cfg_bursts == 8'd0)", "return_tap_q <= (cfg_mon_lat < MIN_MON_LAT)"]
+reason = "the partition pins carry effective values, because the top's registers already replace DWELL.BURSTS 0 by 1 and DRAM.MON_LAT below 8 by 8, so no input reaches these arms"

@@ -387,17 +387,56 @@ module brt_tb;
   endtask
 
   // Reset of the PHY domain alone for some cycles, then an access in the
-  // first AHB cycle after the domain leaves reset
+  // first AHB cycle after the domain leaves reset. The reset falls while a
+  // PHY-domain read waits, and the domain stays in reset at least until
+  // PHY_READY has been seen low.
   task automatic pulse_phy_reset(input int low_cycles, input logic [15:0] addr, input logic [31:0] expected,
                                  input bit check_data);
     int kind;
     int id;
+    int low_from;
+    int tries;
     logic [31:0] rdata;
+
+    // Catch a PHY-domain read in its wait states
+    @(posedge ahb_clk);
+    ahb_post(0, A_DWELL, '0, 3'd2, 0, id);
+    do @(negedge ahb_clk); while (ahb_phase_seen != 1 && resp_id[id % RESP_SLOTS] != id);
+    if (resp_id[id % RESP_SLOTS] == id) fail("PHY-domain read completed without a wait state");
     $display("[%0d] PHY reset asserted", u_phy.cycle);
     @(negedge phy_clk);
     phy_rst_n <= 1'b0;
     u_phy.reset_fall = u_phy.cycle;
-    phy_cycles(low_cycles);
+    low_from = u_phy.cycle;
+    ahb_wait(id, kind, rdata);
+    if (kind != RESP_ERROR)
+      fail($sformatf("PHY-domain read waiting when the PHY domain entered reset: %s response, expected ERROR",
+                     kind == RESP_OKAY ? "OKAY" : "no"));
+
+    // Wait for PHY_READY to fall, then try a PHY-domain write
+    tries = 0;
+    do begin
+      ahb_access(0, A_STATUS, '0, kind, rdata);
+      tries++;
+    end while (kind == RESP_OKAY && rdata[0] !== 1'b0 && tries < 20);
+    if (kind != RESP_OKAY || rdata[0] !== 1'b0)
+      fail($sformatf("STATUS.PHY_READY not 0 with the PHY domain in reset (%0d reads)", tries));
+    ahb_access(1, A_DWELL, 32'h0000_4010, kind, rdata);
+    if (kind != RESP_ERROR) fail("PHY-domain write while PHY_READY is 0 not answered with ERROR");
+    $display("[%0d] in PHY reset: waiting read and a write answered with ERROR", u_phy.cycle);
+
+    // Let every controller with traffic activate a bank just before the
+    // reset ends, so the injectors' tFAW windows hold an ACT across it
+    while (u_phy.cycle - low_from < low_cycles) @(posedge phy_clk);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) u_ctl.act_request[c] = u_ctl.traffic[c] > 0;
+    repeat (30) begin
+      int waiting;
+      waiting = 0;
+      /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) waiting += u_ctl.act_request[c];
+      if (waiting == 0) break;
+      @(posedge phy_clk);
+    end
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) u_ctl.act_request[c] = 0;
     @(negedge phy_clk);
     phy_rst_n <= 1'b1;
     u_phy.reset_rise = u_phy.cycle;
@@ -438,7 +477,7 @@ module brt_tb;
       logic [31:0] value;
       int vote;
       vote = u_phy.init_vote[c][p][d];
-      value = make_record(u_phy.main_code[c][p][d], 0, 0, vote, 100 + d);
+      value = make_record(u_phy.main_code[c][p][d], 0, 0, vote, u_phy.init_age[c][p][d]);
       u_phy.set_record(c, p, d, value);
       ahb_post(1, A_RECORDS + 16'(4 * (64 * c + 32 * p + d)), value, 3'd2, 1, id);
     end
@@ -461,6 +500,19 @@ module brt_tb;
       half = 11 + ((c + d) % 4);
       u_phy.set_eye(c, p, d, u_phy.main_code[c][p][d], u_phy.main_code[c][p][d] - half,
                     u_phy.main_code[c][p][d] + half, 0);
+    end
+  endtask
+
+  // Eyes a few taps off the main code, alternately up and down, so every
+  // DQ of a pseudo-channel has a direction
+  task automatic offset_eyes(input int c, input int p, input int taps);
+    /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) begin
+      int half;
+      int shift;
+      half = 11 + ((c + d) % 4);
+      shift = (d % 2 == 0) ? taps : -taps;
+      u_phy.set_eye(c, p, d, u_phy.main_code[c][p][d], u_phy.main_code[c][p][d] + shift - half,
+                    u_phy.main_code[c][p][d] + shift + half, 0);
     end
   endtask
 
@@ -500,7 +552,8 @@ module brt_tb;
     set_probe(0, 0);
     start = u_phy.cycle;
     quiet = 0;
-    while (quiet < cfg_timeout + 100) begin
+    // Results of a sweep can reach the DQ records some 500 cycles after it ends
+    while (quiet < ((cfg_timeout > 500) ? cfg_timeout : 500) + 100) begin
       @(posedge phy_clk);
       if (ctl_lease == '0 && dcb_valid !== 1'b1) quiet++;
       else quiet = 0;
@@ -1095,7 +1148,35 @@ module brt_tb;
       fail($sformatf("window read after AHB reset: %h", data));
     $display("[%0d] window read after AHB reset: %s", u_phy.cycle, kind == RESP_OKAY ? "OKAY" : "ERROR");
     wait_phy_ready();
+    reset_meets_access();
     check_counts('1, 1);
+  endtask
+
+  // Start a PHY-domain read at every PHY cycle of lead after the PHY reset
+  // port falls, so PHY_READY falls at each point of the access, and expect
+  // ERROR every time
+  task automatic reset_meets_access();
+    int kind;
+    int id;
+    logic [31:0] rdata;
+    /*verilator unroll_disable*/ for (int lead = 0; lead < 13; lead++) begin
+      @(negedge phy_clk);
+      phy_rst_n <= 1'b0;
+      u_phy.reset_fall = u_phy.cycle;
+      phy_cycles(lead);
+      @(posedge ahb_clk);
+      ahb_post(0, A_DWELL, '0, 3'd2, 0, id);
+      ahb_wait(id, kind, rdata);
+      if (kind != RESP_ERROR)
+        fail($sformatf("PHY-domain read %0d PHY cycles after the PHY reset fell: %s response, expected ERROR", lead,
+                       kind == RESP_OKAY ? "OKAY" : "no"));
+      phy_cycles(8);
+      @(negedge phy_clk);
+      phy_rst_n <= 1'b1;
+      u_phy.reset_rise = u_phy.cycle;
+      wait_phy_ready();
+    end
+    $display("[%0d] PHY-domain reads at 13 leads after the PHY reset fell answered with ERROR", u_phy.cycle);
   endtask
 
   task automatic run_load_change();
@@ -1108,6 +1189,110 @@ module brt_tb;
     set_probe(1, 2);
     wait_sweeps(3, 9000);
     stop_and_drain();
+    check_counts('1, 1);
+    check_events();
+    late_frames(14);
+    late_frames(0);
+  endtask
+
+  // Withhold the column parts of some channels for a while
+  task automatic starve(input bit [CHANNELS-1:0] channels, input int length);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (!channels[c]) continue;
+      u_ctl.col_block_from[c] = u_phy.cycle;
+      u_ctl.col_block_until[c] = u_phy.cycle + length;
+    end
+  endtask
+
+  // Shape three sweeps as they begin: a pc 1 sweep that every channel
+  // loses, a pc 0 sweep that follows it without a gap, and a pc 1 sweep in
+  // which the given channels are starved
+  task automatic shape_sweeps(input bit [CHANNELS-1:0] last_starved, output int sweep_start);
+    int step;
+    int start;
+    step = 0;
+    sweep_start = -1;
+    start = u_phy.cycle;
+    while (step < 3 && u_phy.cycle - start < 6000) begin
+      @(posedge phy_clk);
+      if (u_phy.probe_last_idx != 0 || u_phy.probe_last == sweep_start) continue;
+      sweep_start = u_phy.probe_last;
+      if (u_phy.mon_pc[14] == 0) begin
+        if (step == 1) step = 2;
+      end else if (step == 2) begin
+        starve(last_starved, 30);
+        step = 3;
+        $display("[%0d] pc 1 sweep starved in channels %h", u_phy.cycle, last_starved);
+      end else begin
+        starve('1, 30);
+        step = 1;
+        $display("[%0d] pc 1 sweep starved in every channel", u_phy.cycle);
+      end
+    end
+    if (step < 3) fail("the sweeps of 8-cycle points never took the planned order");
+  endtask
+
+  // Points of 8 cycles leave no room for a code frame between probe frames,
+  // so a code frame waits for the gap before the next sweep of its
+  // pseudo-channel, which must wait for it. The sweeps are shaped so that
+  // the given channel's pc 1 frame is the last thing that sweep waits for:
+  // pc 1 lost everywhere, pc 0 measured everywhere with moves only in that
+  // channel, then pc 1 measured by that channel alone, which moves. The pc 0
+  // frame goes out while the pc 1 sweep is still owed. PROBE_BASE changes in
+  // mid-sweep.
+  task automatic late_frames(input int channel);
+    int start;
+    int sweep_start;
+    int new_base;
+    int waited;
+    int compared;
+    cfg_bursts = 1;
+    cfg_timeout = 8;
+    cfg_thresh = 4;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (c == channel) continue;
+      centre_eyes(c, 0);
+      centre_eyes(c, 1);
+    end
+    offset_eyes(channel, 0, 3);
+    offset_eyes(channel, 1, 3);
+    votes_toward_centre(channel, 0);
+    votes_toward_centre(channel, 1);
+    configure();
+    init_records(channel, 0);
+    init_records(channel, 1);
+    ahb_drain();
+    waited = u_phy.sweeps_after_frames;
+    compared = u_phy.code_frames_checked;
+    set_probe(1, 4);
+    $display("[%0d] points of 8 cycles, channel %0d moves on both pseudo-channels", u_phy.cycle, channel);
+
+    start = u_phy.cycle;
+    shape_sweeps(~(CHANNELS'(1) << channel), sweep_start);
+
+    // Change PROBE_BASE at point 4 of the next sweep
+    while (!(u_phy.probe_last_idx == 4 && u_phy.probe_last > sweep_start) && u_phy.cycle - start < 6000)
+      @(posedge phy_clk);
+    new_base = (cfg_base == 9) ? 6 : 9;
+    u_phy.base_previous = cfg_base;
+    u_phy.base_changing = 1;
+    reg_write(A_EDGE, {20'h0, new_base[3:0], cfg_thresh[7:0]});
+    cfg_base = new_base;
+    u_phy.base_expected = new_base;
+    u_phy.cfg_probe_base = new_base;
+    u_phy.base_changing = 0;
+    $display("[%0d] PROBE_BASE %0d written at point %0d", u_phy.cycle, new_base, u_phy.probe_last_idx);
+
+    wait_sweeps(u_phy.sweeps_seen + 3, 6000);
+    stop_and_drain();
+    waited = u_phy.sweeps_after_frames - waited;
+    compared = u_phy.code_frames_checked - compared;
+    $display("%0d sweeps began after code frames filled the gap before them, %0d code frames compared", waited,
+             compared);
+    if (waited == 0) fail("no sweep waited for the code frames of an earlier sweep");
+    if (compared < 2) fail($sformatf("channel %0d sent %0d code frames, expected one for each pseudo-channel", channel,
+                                     compared));
+    check_records();
     check_counts('1, 1);
     check_events();
   endtask
@@ -1129,6 +1314,10 @@ module brt_tb;
     u_phy.set_eye(2, 0, 5, 3, 0, 60, 1);
     u_phy.set_eye(2, 0, 6, 252, 190, 255, 1);
     u_phy.set_eye(2, 0, 7, 20, 30, 240, 0);
+    // Ages at and next to saturation, on a refused move and on plain votes
+    u_phy.init_age[2][0][0] = 4095;
+    u_phy.init_age[2][0][8] = 4095;
+    u_phy.init_age[2][0][9] = 4094;
     power_on();
     configure();
     init_records(2, 0);
@@ -1179,6 +1368,60 @@ module brt_tb;
     if (u_phy.timed_out_points == 0) fail("no point timed out while a channel was blocked");
     check_records();
     check_point_bounds(5, u_phy.mon_pc[5]);
+    check_counts('1, 1);
+    check_events();
+    short_after_moves();
+  endtask
+
+  // Points of 8 cycles hold every code frame until the gap before the next
+  // sweep of its pseudo-channel. Channels 3, 4, 12 and 14 move on pc 0, and
+  // every channel loses the pc 1 sweep that follows. The frames go out
+  // lowest channel first, so the short pulses of channels 4, 12 and 14
+  // arrive while both of their sweeps are owed, and must settle the
+  // discarded one.
+  task automatic short_after_moves();
+    int moving [4] = '{3, 4, 12, 14};
+    int first_sweep;
+    int start;
+    int sweep_start;
+    cfg_bursts = 1;
+    cfg_timeout = 8;
+    cfg_thresh = 4;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      centre_eyes(c, 0);
+      centre_eyes(c, 1);
+    end
+    configure();
+    foreach (moving[i]) begin
+      offset_eyes(moving[i], 0, 3);
+      votes_toward_centre(moving[i], 0);
+      init_records(moving[i], 0);
+    end
+    ahb_drain();
+    set_probe(1, 4);
+    $display("[%0d] points of 8 cycles, channels 3, 4, 12 and 14 move on pseudo-channel 0", u_phy.cycle);
+
+    start = u_phy.cycle;
+    shape_sweeps('1, sweep_start);
+
+    // Lengthen the points from the last point on, so the sweeps that follow
+    // a wait are measured again and every owed flag must clear by itself
+    while (u_phy.probe_last_idx != 31 && u_phy.cycle - start < 6000) @(posedge phy_clk);
+    cfg_timeout = 64;
+    reg_write(A_DWELL, {8'h0, cfg_timeout[15:0], cfg_bursts[7:0]});
+    u_phy.cfg_timeout = cfg_timeout;
+    u_phy.cfg_changed = u_phy.cycle;
+    first_sweep = u_phy.sweeps_seen;
+
+    // Expect the sweeps to go on
+    start = u_phy.cycle;
+    while (u_phy.sweeps_seen < first_sweep + 4 && u_phy.cycle - start < 4000) @(posedge phy_clk);
+    if (u_phy.sweeps_seen < first_sweep + 4)
+      fail($sformatf("probing stalled after the discarded pc 1 sweep: %0d sweeps in %0d cycles, last probe frame in cycle %0d",
+                     u_phy.sweeps_seen - first_sweep, u_phy.cycle - start, u_phy.probe_last));
+    stop_and_drain();
+    if (u_phy.sweeps_short[14] == 0) fail("channel 14 had no sweep discarded");
+    check_records();
     check_counts('1, 1);
     check_events();
   endtask

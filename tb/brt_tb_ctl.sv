@@ -38,6 +38,7 @@ module brt_tb_ctl
   bit preab_req [CHANNELS][2];
   bit ack_hold [CHANNELS];
   bit trap_req [CHANNELS];
+  bit act_request [CHANNELS];
   int trap_pc [CHANNELS];
 
   // Results
@@ -422,7 +423,8 @@ module brt_tb_ctl
           end
         end
       end
-      if (!row_used && act_wait[c] == 0 && open_count < 2 && ($urandom % 100) < traffic[c]) act_wait[c] = 1;
+      if (!row_used && act_wait[c] == 0 && open_count < 2 && (act_request[c] || ($urandom % 100) < traffic[c]))
+        act_wait[c] = 1;
       if (!row_used && act_wait[c] != 0) begin
         hold_row_grant = 1;
         act_wait[c]++;
@@ -438,6 +440,7 @@ module brt_tb_ctl
           t_act[c][want_p][want_b] = cycle;
           t_used[c][want_p][want_b] = cycle;
           act_wait[c] = 0;
+          act_request[c] = 0;
         end else if (act_wait[c] > 64) begin
           act_wait[c] = 0;
         end

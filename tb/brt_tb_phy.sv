@@ -18,6 +18,11 @@ module brt_tb_phy
 
   localparam int NEVER = -1000000;
 
+  // An entry that ends at its bound must have had its PRE if the row parts
+  // were granted for this many cycles before, which covers tRAS and tRTP
+  // within the 48 cycles that it is ending
+  localparam int BOUND_ROW_WINDOW = 40;
+
   // Loops carry unroll_disable because unrolled channel and DQ loops make the
   // generated C++ too large to build in reasonable time.
 
@@ -32,6 +37,8 @@ module brt_tb_phy
   int cfg_timeout = DEF_TIMEOUT;
   int cfg_changed = 0;
   int base_expected = DEF_PROBE_BASE;
+  int base_previous = DEF_PROBE_BASE;
+  bit base_changing = 0;
   bit checks_on = 0;
   bit want_bank_state [CHANNELS];
   bit quiet_dcb = 0;
@@ -80,6 +87,7 @@ module brt_tb_phy
   int ent_viol [CHANNELS][4];
   int ent_viol_deadline [CHANNELS][4];
   int rel_first [CHANNELS];
+  int row_withheld [CHANNELS];
   bit rel_granted [CHANNELS];
   int next_column [CHANNELS];
 
@@ -140,12 +148,15 @@ module brt_tb_phy
   int probe_last = NEVER;
   int probe_last_idx = -1;
   int probe_gaps_checked = 0;
+  int code_frames_at_probe = 0;
+  int sweeps_after_frames = 0;
   int timed_out_points = 0;
   int main_code [CHANNELS][2][DQS];
   int eye_lo [CHANNELS][2][DQS];
   int eye_hi [CHANNELS][2][DQS];
   int eye_soft [CHANNELS][2][DQS];
   int init_vote [CHANNELS][2][DQS];
+  int init_age [CHANNELS][2][DQS];
   logic [MON_BITS-1:0] pattern [COLUMNS];
 
   // Point visits and sweeps
@@ -223,6 +234,7 @@ module brt_tb_phy
           eye_lo[c][p][d] = main_code[c][p][d] + centre_shift - half;
           eye_hi[c][p][d] = main_code[c][p][d] + centre_shift + half;
           eye_soft[c][p][d] = (d % 4 == 1) ? 2 : (d % 4 == 3) ? 1 : 0;
+          init_age[c][p][d] = 100 + d;
         end
       end
     end
@@ -373,7 +385,7 @@ module brt_tb_phy
       fail($sformatf("channel %0d: first probe point of a sweep is {%0d,%0d,%0d}", c, p, side, k));
     end
     if (idx == 0 && exq_count[c][p] != 0)
-      fail($sformatf("channel %0d pc %0d: sweep starts earlier the previous sweep's code frame was sent", c, p));
+      fail($sformatf("channel %0d pc %0d: sweep starts before the previous sweep's code frame was sent", c, p));
     seq_fresh[c] = 0;
     mon_on[c] = 1;
     mon_pc[c] = p;
@@ -407,6 +419,10 @@ module brt_tb_phy
     if (side == 0 && k == 0 && !(mask_waiting && mask_end == cycle - 1))
       fail($sformatf("delay-code bus: probe frame %h starts a sweep without a mask frame in the three cycles before",
                      value));
+    // Count sweeps that began only after code frames filled the gap before them
+    if (side == 0 && k == 0 && probe_last_idx == 31 && code_frames != code_frames_at_probe) sweeps_after_frames++;
+    code_frames_at_probe = code_frames;
+
     if (mask_waiting) begin
       mask_stored = mask_pending;
       phy_base = base_pending;
@@ -494,7 +510,8 @@ module brt_tb_phy
         mask_waiting = 1;
         mask_end = cycle;
         mask_frames++;
-        if (base_pending != base_expected)
+        // While an EDGE write is in flight either value may go out
+        if (base_pending != base_expected && !(base_changing && base_pending == base_previous))
           fail($sformatf("delay-code bus: mask frame carries PROBE_BASE %0d, EDGE.PROBE_BASE is %0d", base_pending,
                          base_expected));
         frame_kind = 0;
@@ -670,7 +687,7 @@ module brt_tb_phy
       return;
     end
     if (ent_ack[c][i] < 0 || ent_ack[c][i] > cycle - 2)
-      fail($sformatf("channel %0d: retrainer command to bank %0d/%0d earlier the acknowledgement was seen", c, p, b));
+      fail($sformatf("channel %0d: retrainer command to bank %0d/%0d before the acknowledgement was seen", c, p, b));
     if (ent_viol[c][i] >= 0 && ent_viol[c][i] <= cycle - 1)
       fail($sformatf("channel %0d: retrainer command to bank %0d/%0d after a contract violation", c, p, b));
     // Count tRP from the request, the cycle before the entry shows valid
@@ -798,6 +815,9 @@ module brt_tb_phy
       rel_first[c] = -1;
     end
 
+    // Last slot whose row part was not offered empty
+    if (!(sent[ROW_GRANT] && !sent[ROW_VALID])) row_withheld[c] = cycle;
+
     /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
       bit v_now;
       bit v_before;
@@ -895,6 +915,9 @@ module brt_tb_phy
           if (held < cfg_lease_max - 2)
             fail($sformatf("channel %0d: lease entry %0d of bank %0d/%0d cleared with the bank open after %0d cycles",
                            c, i, bp, bb, held));
+          else if (cycle - row_withheld[c] > BOUND_ROW_WINDOW)
+            fail($sformatf("channel %0d: lease entry %0d of bank %0d/%0d reached its bound open, with every row part granted for the last %0d cycles",
+                           c, i, bp, bb, cycle - row_withheld[c]));
           else bound_clears++;
         end
         ent_ack[c][i] = -1;
@@ -978,6 +1001,7 @@ module brt_tb_phy
     mask_waiting = 0;
     probe_last_idx = -1;
     base_expected = DEF_PROBE_BASE;
+    base_changing = 0;
     sweeps_seen = 0;
     short_expected = 0;
     viol_expected = 0;

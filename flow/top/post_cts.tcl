@@ -2,24 +2,18 @@
 
 set top_flow_dir [file dirname [info script]]
 
-# Delay the always-on branches to the others, while their gates are open,
-# and measure their latency
+# Delay the always-on branches to the others, with their gates still open
 set_propagated_clock [all_clocks]
 source [file join $top_flow_dir .. common balance_gates.tcl]
 balance_always_on_gates [always_on_gate_insts] BUFx12_ASAP7_75t_L slow
 detailed_placement
-estimate_parasitics -placement
-source [file join $top_flow_dir .. common tree_gate_clocks.tcl]
-set gate_latency [measure_gate_latency [always_on_gate_insts]]
-close_always_on_gates
 
 # Read the constraints again, now against the built tree, so that the port
-# budgets count from the registers' mean clock arrival
+# budgets count from the registers' mean clock arrival. The always-on gates
+# stay open, so that their registers are timed through the ports' clocks
+# at every corner.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
-define_tree_gate_clocks $gate_latency
-source [file join $top_flow_dir tree_gate_clocks.tcl]
-top_bound_gate_crossings
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -34,5 +28,10 @@ top_evict_from_macros
 detailed_placement
 check_placement -verbose
 
-# Join the repair buffers to the supplies
+# Tie the always-on gates again. The later stages' repair no longer sees
+# their registers, since the timer passes no clock through a tied gate;
+# sign-off times them.
+close_always_on_gates
+
+# Join the new buffers to the supplies
 global_connect
