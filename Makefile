@@ -28,8 +28,9 @@ PART_PLACE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/scan_stitc
 PART_CTS_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/pre_cts.tcl \
   flow/part/post_cts.tcl flow/common/open_gates.tcl \
   flow/common/balance_gates.tcl $(PART_SDC)
-PART_ROUTE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk
-PART_FINAL_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk
+PART_ROUTE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/route.mk \
+  flow/part/pre_global_route.tcl
+PART_FINAL_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/route.mk
 
 # ORFS judges its stages by date. A stamp of the inputs' content starts a
 # stage afresh when it differs, so that an edit with an old date, or a
@@ -86,9 +87,9 @@ part-final: part-route
 
 # Abstract of the partition: a LEF and one timing view a corner, each
 # corner in a session of its own so that no view takes another's
-# clock-to-output. The top is built against the placed partition's views in
-# build/part/abstract; the routed partition's views in build/part/views are
-# what sign-off and chip integration read.
+# clock-to-output. The top is built against the views in build/part/abstract;
+# the routed partition's views in build/part/views are what sign-off and
+# chip integration read.
 PART_ABSTRACT = $(PART_WORK)/abstract
 PART_VIEWS_DIR = $(PART_WORK)/views
 PART_ABSTRACT_CORNERS = slow typical fast
@@ -98,7 +99,7 @@ PART_ABSTRACT_CORNERS = slow typical fast
 define part_views
 	@mkdir -p $(3) $(PART_STAMPS)
 	@inputs="$(PART_RESULTS)/$(2).odb $$(ls $(PART_RESULTS)/$(2).spef 2>/dev/null) $(PART_SDC) \
-	  flow/top/part_abstract.tcl"; \
+	  flow/top/part_abstract.tcl flow/common/open_gates.tcl"; \
 	sum=$$({ echo '$(2) $(PART_ABSTRACT_CORNERS)'; sha256sum $$inputs; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$sum" != "$$(cat $(PART_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  rm -f $(PART_STAMPS)/$(1); \
@@ -106,6 +107,7 @@ define part_views
 	  for corner in $(PART_ABSTRACT_CORNERS); do \
 	    echo "part: writing the $$corner view from $(2) into $(3)"; \
 	    ABSTRACT_ODB=$(PART_RESULTS)/$(2).odb ABSTRACT_SDC=$(PART_SDC) ABSTRACT_SPEF="$$spef" \
+	      ABSTRACT_TREE=$(if $(filter 3_place,$(2)),0,1) \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	      openroad -no_splash -no_init -threads 4 -exit flow/top/part_abstract.tcl \
 	      > $(3)/$$corner.log 2>&1 || { echo "part: $$corner view failed, see $(3)/$$corner.log"; exit 1; }; \
@@ -116,9 +118,15 @@ define part_views
 	fi
 endef
 
+# The top is built against the partition after its clock tree, whose views
+# carry the tree's latency. CI takes them from the placement, which is
+# enough for the top's synthesis and its early sign-off.
+PART_ABSTRACT_SOURCE ?= 4_cts
+PART_ABSTRACT_STAGE = $(if $(filter 3_place,$(PART_ABSTRACT_SOURCE)),part-place,part-cts)
+
 .PHONY: part-abstract part-views
-part-abstract: part-place
-	$(call part_views,abstract,3_place,$(PART_ABSTRACT))
+part-abstract: $(PART_ABSTRACT_STAGE)
+	$(call part_views,abstract,$(PART_ABSTRACT_SOURCE),$(PART_ABSTRACT))
 
 part-views: part-final
 	$(call part_views,views,6_final,$(PART_VIEWS_DIR))

@@ -9,8 +9,8 @@ east.
 Hand-off views
 --------------
 
-``make`` builds every level from this repository and the installed tools.
-The views for PHY integration are written under ``build/``:
+``make handoff`` builds every level from this repository and the installed
+tools and collects the views for PHY integration in ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -18,23 +18,30 @@ The views for PHY integration are written under ``build/``:
    * - View
      - Partition
      - Top
+   * - GDS
+     - ``brt_part.gds``
+     - ``brt_top.gds``, with the four partitions merged
    * - Netlist
-     - ``build/part/results/asap7/brt_part/base/``
-     - ``build/top/results/asap7/brt_top/base/``
-   * - Abstract (LEF) and timing views (Liberty, slow, typical, fast)
-     - ``build/part/abstract/``
-     - not written yet
-   * - GDS, SPEF
-     - not written yet
-     - not written yet
+     - ``brt_part.v``
+     - ``brt_top.v``
+   * - Extracted parasitics
+     - ``brt_part.spef``
+     - ``brt_top.spef``
+   * - Abstract and timing views
+     - ``brt_part.lef``, ``brt_part_slow.lib``, ``brt_part_typical.lib``,
+       ``brt_part_fast.lib``
+     -
    * - Constraints
-     - ``flow/constraints/brt_part.sdc``
-     - ``flow/constraints/brt_top.sdc``
+     - ``brt_part.sdc``
+     - ``brt_top.sdc``
 
-The partition's timing views are written from its placed database for now,
-before its clock tree, so their clock latency (about 1.17 ns at the slow
-corner) is not the routed block's. Rewrite them from the routed partition
-before you balance a top-level tree against them.
+The partition's LEF and timing views come from its routed database and
+extracted parasitics, each corner written in a session of its own, without
+a driving cell on the clock port. The top of the current pass was placed
+and routed against the placed partition's views (``build/part/abstract``),
+whose clock latency is not the routed block's. Sign-off and the hand-off
+use the routed views. For a flat check across the levels, read both
+netlists and each copy's parasitics, as ``make check-flat-timing`` does.
 
 Constraints
 -----------

@@ -355,6 +355,31 @@ land on M9. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and
 between M8 and M9 0.114 um, because the stock via arrays break the deck's
 cut spacing there.
 
+Clock tree
+----------
+
+Each level's tree is built by OpenROAD's tree builder from BUFx12 buffers,
+with clock wires estimated as M5 rather than the platform's average layer,
+which is more than twice as resistive. The builder balances the branches
+below the clock gates against each other with delay buffers. In the
+partition the registers sit at a mean of about 420 ps after ``clk`` at the
+slow corner, and the timing views carry that latency to the top.
+
+The always-on gates need help, because OpenSTA passes no clock through an
+ICG whose enable is tied high, or left open, and the builder finds their
+latency with the timer. While the tree is built and the timing repaired,
+the flow drives each always-on gate's enable from a gated branch's enable,
+so that the timer passes the clock. It then adds BUFx12 buffers ahead of any
+always-on gate whose registers are more than half a buffer early against
+the gated branches' mean, and ties the enables again before the database is
+written. The stages after the tree therefore do not see the registers of the
+always-on gates. Sign-off times them through the tied gates unaided.
+
+Each RAM's clock comes from its own gate hung on the root of the tree, with
+the RAM as the gate's only load, so it reaches the RAM about 300 ps before
+the registers' clock. The RAM's 50 ps input hold is then met without hold
+buffers, and the RAM's read data get that time in addition.
+
 Scan
 ----
 

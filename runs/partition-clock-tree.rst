@@ -36,13 +36,14 @@ Three findings shaped the fix, each from a session on the placed database:
   the Makefile, before that stage loads it.
 
 The tree stage now drives each always-on gate's enable from a gated
-branch's enable while the tree is built, measures every always-on branch
-against the mean of the gated ones and adds BUFx12 buffers ahead of a gate
-that is early, ties the enables again, and defines a generated clock on
-each always-on gate's output with the source latency that its registers
-had while the gate was open. OpenSTA takes one latency for setup and one
-for hold, not one per corner, so setup uses the slow corner's and hold the
-fast corner's.
+branch's enable while the tree is built and while timing is repaired,
+measures every always-on branch against the mean of the gated ones and adds
+BUFx12 buffers ahead of a gate that is early, and ties the enables again
+before the database is written. A first version (run part-5) tied the gates
+before repair and gave each always-on gate a generated clock with the
+source latency its registers had with the gate open. OpenSTA takes one
+latency for setup and one for hold, not one per corner, and hold repair
+then chased misses of 144 ps that were not there. That run was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -50,15 +51,37 @@ fast corner's.
    * -
      - part-4
      - part-5
+     - part-6
    * - CTS-0179 warnings
      - 1,001
+     - 0
      - 0
    * - Delay buffers from the tree builder
      - 42
      - 14
+     - 14
    * - Always-on branches against the gated mean
      - 270 to 330 ps early
+     - within 20 ps (3 buffers added)
      - within 20 ps (3 buffers added)
    * - Setup WNS at the start of repair
      - -313.8 ps, 321 endpoints
      - -125.1 ps, 174 endpoints
+     - -40.7 ps, 117 endpoints
+   * - After setup repair
+     - stopped
+     - -2.6 ps, 53 endpoints
+     - +10.3 ps (10 ps margin met)
+   * - Hold repair
+     - stopped
+     - 3,336 endpoints, 136 buffers, -143.9 ps left
+     - 2,504 endpoints, 274 buffers, -13.3 ps left against a 15 ps margin
+   * - Repair time
+     - 
+     - 1,709 s
+     - 175 s
+
+The worst hold misses were on scan inputs, where a flop's output feeds the
+next flop's scan input directly. The registers of the always-on gates are not timed by the
+stages after the tree. Not checked at this stage: slack after routing and
+extraction, and skew at the port registers.

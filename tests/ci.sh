@@ -67,7 +67,7 @@ check floorplan make check-floorplan
 check floorplan-bad-inputs make check-floorplan-selftest
 
 # Partition views, then the top's synthesis and its early sign-off
-check part-abstract make part-abstract
+check part-abstract make part-abstract PART_ABSTRACT_SOURCE=3_place
 check top-synth make top-synth
 check top-early signoff run signoff/brt_top.toml --early build/top/results/asap7/brt_top/base/1_2_yosys.v --out build/ci/top-early
 

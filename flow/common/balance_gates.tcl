@@ -61,46 +61,57 @@ proc balance_always_on_gates { gates buffer_cell corner } {
   for { set round 1 } { $round <= 2 } { incr round } {
     estimate_parasitics -placement
 
-    # Latency of every register, by pin name
+    # Latency and clock of every register, by pin name
     set latency [dict create]
+    set clock_of [dict create]
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
       dict for {pin corners} $pins {
         dict set latency [sta::get_full_name $pin] [dict get $corners $corner]
+        dict set clock_of [sta::get_full_name $pin] $clock
       }
     }
 
-    # Mean over the registers of the gated branches
+    # Mean by clock over the registers of the gated branches
     set always_on [dict create]
     foreach gate $gates {
       foreach sink [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
         dict set always_on $sink $gate
       }
     }
-    set sum 0.0
-    set count 0
+    set sums [dict create]
     dict for {pin value} $latency {
       if { ![dict exists $always_on $pin] } {
-        set sum [expr { $sum + $value }]
-        incr count
+        dict lappend sums [dict get $clock_of $pin] $value
       }
     }
-    set mean [expr { $sum / $count }]
-    puts [format "Round %d: mean latency %.1f ps over %d registers of gated branches" \
-      $round [expr { $mean * 1e12 }] $count]
+    set means [dict create]
+    dict for {clock values} $sums {
+      set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+      dict set means $clock $mean
+      puts [format "Round %d: %s mean latency %.1f ps over %d registers of gated branches" \
+        $round $clock [expr { $mean * 1e12 }] [llength $values]]
+    }
 
-    # Delay each always-on branch to the mean
+    # Delay each always-on branch to its clock's mean
     foreach gate $gates {
       set sum 0.0
       set count 0
+      set clock ""
       dict for {pin name} $always_on {
         if { $name eq $gate && [dict exists $latency $pin] } {
           set sum [expr { $sum + [dict get $latency $pin] }]
+          set clock [dict get $clock_of $pin]
           incr count
         }
       }
       if { $count == 0 } {
         utl::error FLW 940 "No timed register below always-on gate [$gate getName]."
       }
+      if { ![dict exists $means $clock] } {
+        puts "  [$gate getName]: $count registers, no gated branch of $clock to balance against"
+        continue
+      }
+      set mean [dict get $means $clock]
       set gap [expr { $mean - $sum / $count }]
       set buffers [expr { max(int(round($gap / $buffer_delay)), 0) }]
       puts [format "  %s: %d registers %.1f ps early, %d buffers" [$gate getName] $count \

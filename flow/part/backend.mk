@@ -18,6 +18,6 @@ export PART_SDC_FILE = flow/constraints/brt_part.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 
-# Routing
-# The kit's technology LEF states no antenna rule, so there is nothing to repair.
-export SKIP_ANTENNA_REPAIR = 1
+# Routing and finishing settings, kept apart so that a change to them
+# leaves the tree standing
+include $(PART_FLOW_DIR)/route.mk

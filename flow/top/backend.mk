@@ -17,9 +17,6 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
-# Routing
-# The kit's technology LEF states no antenna rule, so there is nothing to repair.
-export SKIP_ANTENNA_REPAIR = 1
-
-# GDS with the partitions' own layout merged
-export ADDITIONAL_GDS += $(TOP_ROOT)/build/part/results/asap7/brt_part/base/6_final.gds
+# Routing and finishing settings, kept apart so that a change to them
+# leaves the tree standing
+include $(TOP_FLOW_DIR)/route.mk

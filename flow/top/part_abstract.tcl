@@ -19,25 +19,18 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_*.lib]
 read_liberty $lib_dir/fakeram7_64x256.lib
 
-# Open the enables of the always-on gates. OpenSTA passes no clock edge
-# through an ICG whose ENA is held at 1, and a generated clock on its
-# output, as the flow uses, gives no arcs in the view, which only traces
-# clocks from the clk pin. The session is not saved.
-set opened 0
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
-  if { [sta::pin_sim_logic_value $enable] eq "1" } {
-    [[sta::sta_to_db_inst $cell] findITerm ENA] disconnect
-    incr opened
-  }
-}
-puts "Opened the enables of $opened always-on clock gates"
+# Open the always-on gates, through which OpenSTA passes no clock while
+# their enables are tied, so that the view has arcs for their registers.
+# The session is not saved.
+source [file join [file dirname [info script]] .. common open_gates.tcl]
+open_always_on_gates
 
 # Constrain without drivers, against the built tree where there is one
 set spef $::env(ABSTRACT_SPEF)
 set routed [expr { $spef ne "" && [file exists $spef] }]
+set tree [expr { $::env(ABSTRACT_TREE) || $routed }]
 set ::env(TIMING_VIEWS) 1
-if { $routed } {
+if { $tree } {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ABSTRACT_SDC)
@@ -46,9 +39,11 @@ read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $routed } {
   read_spef $spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+if { $tree } {
+  set_propagated_clock [all_clocks]
 }
 
 # Write the timing view without the clock's source latency
