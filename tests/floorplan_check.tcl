@@ -18,18 +18,31 @@ proc um { value } {
   return [format %.3f [expr { double($value) / $dbu }]]
 }
 
+# Return the lines of a configuration file and of the files it includes
+proc config_lines { path } {
+  set file [open $path]
+  set lines {}
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*include\s+\$\(PART_FLOW_DIR\)/(\S+)\s*$} $line -> name] } {
+      lappend lines {*}[config_lines [file join [file dirname $path] $name]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $file
+  return $lines
+}
+
 # Read the flow settings from the design configuration
 proc read_settings { path } {
   set settings [dict create]
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
+  foreach line [config_lines $path] {
     if { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
       if { ![dict exists $settings $name] } {
         dict set settings $name $value
       }
     }
   }
-  close $file
   dict for { name value } $settings {
     for { set depth 0 } { $depth < 8 && [regexp {\$\(([A-Z_0-9]+)\)} $value -> reference] } { incr depth } {
       set replacement [expr { [dict exists $settings $reference] ? [dict get $settings $reference] : "" }]

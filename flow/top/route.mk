@@ -1,12 +1,12 @@
 # Top routing and finishing
 
-# Global routing keeps its result where pin access into the RAMs' and the
-# partitions' blocked gcells counts as overflow, as in the partition, and
-# the detailed router reaches those pins from outside. Extra iterations
-# cannot clear that overflow, and each took a minute on the partition. The
-# flow's repair after global routing is skipped, because its incremental
-# routing stops on any overflow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing
+# The reserve is 15% instead of the platform's 25%, and none on M4 along the
+# RAMs' pin edges, where the RAM has a pin on every track, as in the
+# partition. The flow's repair after global routing is skipped, because its
+# incremental routing stops on any overflow that the repair makes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The kit's technology LEF states no antenna rule, so there is nothing to repair.

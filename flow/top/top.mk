@@ -26,7 +26,7 @@ TOP_BACKEND = flow/top/config.mk flow/top/layout.mk flow/top/backend.mk flow/top
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/gate_clocks.tcl \
   flow/common/balance_gates.tcl \
   flow/common/open_gates.tcl flow/top/domains.tcl flow/top/evict.tcl $(TOP_SDC)
-TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/route.mk
+TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/route.mk flow/top/pre_global_route.tcl
 TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/route.mk $(PART_RESULTS)/6_final.gds
 
 # Stages start afresh when their inputs' content changes, as the
