@@ -1,0 +1,62 @@
+Partition global routing
+========================
+
+Global routing of the partition after its clock tree (run part-6) stopped
+with overflow, although the layers were barely used on average:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              414191        139756           33.74%             1 /  0 / 20
+   M3              555364        212943           38.34%             0 /  1 / 52
+   M4              427338        103696           24.27%             2 /  0 / 360
+   M5              475186         77844           16.38%             1 /  1 / 45
+   M6              223862          8465            3.78%             1 /  0 /  1
+   Total          2095941        542704           25.89%             5 /  2 / 478
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report put 377 of the 478 overflowing gcells at capacity 0
+with a usage of 1, all within about a gcell of the RAMs' pin edges
+(x = 34.33, 58.28, 124.78 and 148.73 um). The 64x256 RAM has a pin on every
+M4 track along 25 um of its pin edge (519 pins at a 0.048 um pitch), and
+its M4 obstruction covers the whole macro, pins included. Each pin's access
+then crosses a blocked gcell edge, and the 25% reserve that the platform
+keeps on every layer takes tracks that the escapes need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflowing gcells
+     - Outcome
+   * - part-6
+     - Platform reserve (25%), 30 iterations
+     - 478
+     - Global routing stops
+   * - part-7
+     - 15% reserve, 30 iterations, result kept with overflow
+     - 27
+     - The flow's incremental routing after repair stops on the overflow
+   * - part-8
+     - As part-7, repair skipped, 5 iterations
+     - 298
+     - The flow's last incremental step stops on the overflow
+   * - part-9
+     - No M4 reserve along the pin edges, 10 iterations
+     - 120
+     - The detailed router refuses a global route with overflow
+   * - part-10
+     - As part-9, with vias allowed inside the RAMs' M4 pins, so that access
+       could come from M5 above them
+     - 120
+     - No change: the same gcells overflow, so the setting was taken out
+
+Extra iterations took about a minute each and did not clear the gcells
+inside the RAMs. Candidates for the next pass: a RAM placement that puts the
+pin edges on gcell boundaries or moves them a gcell away from the rows, a
+smaller gcell near the pin edges, and the global router's handling of pins
+inside a macro's obstruction. The detailed router does not start while any overflow is
+left, so the partition is not routed in this pass, and nothing after the
+clock tree (routing, extraction, GDS, the routed views and sign-off) has
+been run on it.
