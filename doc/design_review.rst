@@ -160,3 +160,66 @@ covering run needs the routed layout says "not run yet".
        pseudo-channel (9 bytes), and a sweep starts only once its
        pseudo-channel's earlier moves are sent.
      - Bench ``workload`` (frames checked against the reference model).
+
+Results
+-------
+
+The result of the test or run behind each review item, as of the commit
+named in the README. Bench runs are the 12 runs of
+``signoff run --only bench`` at both levels, which all pass at the RTL
+freeze, and the models are ``make model``, which finds no error in the
+checked models and the expected counterexamples in the two that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Item
+     - Test or run
+     - Result
+   * - DR-1
+     - Top global route, sign-off routing and DRC at the top
+     - Not run: the top is not routed yet.
+   * - DR-2
+     - Bench ``workload``, pipeline models
+     - ``burst_rate_pct`` 100; models pass.
+   * - DR-3
+     - Bench ``gate_open``
+     - Passes.
+   * - DR-4
+     - Message model with refresh and release, bench ``refresh``
+     - Both pass.
+   * - DR-5
+     - Bench ``workload`` over point and sweep boundaries
+     - ``burst_rate_pct`` 100.
+   * - DR-6
+     - Bench ``window``
+     - Passes, including reads in the first cycles after a PHY-domain reset.
+   * - DR-7
+     - Sign-off gate-level simulation, bench ``load_change``
+     - Bench passes. Gate-level simulation not run: it needs the final
+       netlists.
+   * - DR-8
+     - Message model with a reset in mid-lease, benches ``phy_reset`` and
+       ``load_change``
+     - All pass.
+   * - DR-9
+     - Bench ``ahb_reset``
+     - Passes.
+   * - DR-10
+     - CI floorplan and scan check, scan-shift simulation
+     - The CI check finds every clock gate's test pin in the partition on
+       ``scan_en``. The scan-shift simulation passes on the placed
+       partition's four chains (1,272 and 1,273 flops) and fails on its four
+       bad inputs; it has not run on a final netlist.
+   * - DR-11
+     - Sign-off ``ir`` at both levels
+     - Not run: it needs the routed levels. The bump feeds are generated
+       (``flow/top/bumps.py``).
+   * - DR-12
+     - Sign-off ``ir`` at the partition
+     - Not run.
+   * - DR-13
+     - Utilisation on the routed partition
+     - 54.2% after the clock tree (run part-6), against 54%; the routed
+       figure is still to come.

@@ -80,8 +80,14 @@ then chased misses of 144 ps that were not there. That run was stopped.
      - 
      - 1,709 s
      - 175 s
+   * - The written database, timed afresh with the gates open
+     - 
+     - 
+     - setup -24.3 ps (TNS -0.73 ns), hold -33.3 ps on scan inputs
 
 The worst hold misses were on scan inputs, where a flop's output feeds the
-next flop's scan input directly. The registers of the always-on gates are not timed by the
+next flop's scan input directly. Hold repair and the legalisation after it
+cost the setup margin that repair had left, so the written database misses
+setup by 24.3 ps. The registers of the always-on gates are not timed by the
 stages after the tree. Not checked at this stage: slack after routing and
 extraction, and skew at the port registers.

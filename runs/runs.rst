@@ -2,9 +2,10 @@ Runs
 ====
 
 One row per run that reached a stage worth recording. Slack is at the slow
-corner (SS, 0.63 V, 100 C) in ``func`` mode with 5% derates, before the
-clock tree (ideal clocks, placement parasitics). Area is standard-cell area
-without the RAMs.
+corner (SS, 0.63 V, 100 C) in ``func`` mode with 5% derates and placement
+parasitics, with ideal clocks before the clock tree and propagated clocks
+after it. Hold is at the fast corner. Area is standard-cell area without
+the RAMs.
 
 .. list-table::
    :header-rows: 1
@@ -91,5 +92,77 @@ without the RAMs.
      - not routed
      - not recorded
      - Top placement
+
+   * - part-4
+     - brt_part
+     - Clock tree; repair stopped
+     - -0.314 at the start of repair
+     - -26.0
+     - not reached
+     - 
+     - not routed
+     - not recorded
+     - Partition clock tree
+   * - part-5
+     - brt_part
+     - Clock tree and repair, always-on gates as generated clocks
+     - -0.003
+     - not recorded
+     - -0.144 (bogus, see the record)
+     - 
+     - not routed
+     - not recorded
+     - Partition clock tree
+   * - part-6
+     - brt_part
+     - Clock tree and repair with the always-on gates open; global routing
+       stopped on overflow
+     - -0.024
+     - -0.73
+     - -0.033
+     - 478 gcells
+     - not routed
+     - 54.2% utilisation
+     - Partition clock tree, partition global routing
+   * - part-7 to part-10
+     - brt_part
+     - Global routing with a lower reserve, then none along the RAM pin
+       edges; detailed routing refused
+     - as part-6
+     - as part-6
+     - as part-6
+     - 27 to 298 gcells, 120 in part-10
+     - not routed
+     - as part-6
+     - Partition global routing
+   * - top-5
+     - brt_top
+     - Clock tree against the placed partition's views; stopped
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - not routed
+     - not recorded
+     - Top clock tree (below)
+   * - top-6
+     - brt_top
+     - Clock tree against the post-tree partition views; repair running at
+       the end of the session
+     - -1.79 at the start of repair
+     - -148.7 at the start of repair
+     - not reached
+     - 
+     - not routed
+     - 25,269 cells after placement
+     - Top clock tree (below)
+
+Top clock tree. Run top-5 was built against views written from the placed
+partition, whose clock tree path read 1,258 ps, and the tree builder put
+the top's registers at a mean of 1.9 ns to match it. Run top-6 used views
+written after the partition's tree (362 to 471 ps at the slow corner), and
+the top's ``phy_clk`` registers came out at 654 to 1,336 ps, with the worst
+setup miss on a clock gate's enable. The top needs its own trunk along the
+strip, balanced to the partitions' views, which is the next pass's work.
 
 Cell counts at the first synthesis are in the cell count record.

@@ -20,40 +20,53 @@ pairs, monitor data entering on the south edge. The placed top is in
 
 ## Status
 
-This is a trial netlist: both levels are synthesised and placed at full size,
-and the function is verified at RTL. Clock trees, routing, GDS and a full
-sign-off run have not been made, so nothing is signed off. Function and
-partition figures come from commit 0288be0, the top's placement from commit
-f9d62ed, each from the run named in `runs/`.
+Nothing is signed off. The partition has a clock tree and stops in global
+routing; the top has a clock tree built against the partition's post-tree
+views; neither level is routed, so there is no GDS, extraction or full
+`signoff run` yet. RTL freeze is declared at commit 0244797 (below).
+Function figures come from commit 0244797, layout figures from commit
+38ebb5e and the runs named in `runs/`.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | WNS 0 (+14.3 ps), TNS 0, hold +11 ps after detailed placement (ideal clocks) | run part-3 |
-| PHY clock, setup at SS, top's own paths | 1.0 GHz | WNS -65.7 ps, TNS -5.3 ns after detailed placement (open) | run top-4 |
-| Fabric clock, top | 400 MHz, 75 ps uncertainty | +702 ps | run top-4 |
-| Scan shift | 100 MHz | partition +6.6 ns setup, +17 ps hold; top: all paths positive | runs part-3, top-4 |
+| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | WNS -24.3 ps, TNS -0.73 ns after the clock tree (placement parasitics); +10.3 ps at the end of setup repair, before hold repair | run part-6 |
+| Hold, partition | 8 ps uncertainty, SS and FF | -33.3 ps, on scan inputs (placement parasitics) | run part-6 |
+| PHY clock, top | 1.0 GHz | registers at 654 to 1,336 ps of latency after the tree, setup repair starting from -1.79 ns on a clock gate's enable (open) | run top-6 |
+| Fabric clock, top | 400 MHz, 75 ps uncertainty | tree latency 98 to 216 ps; not timed after repair | run top-6 |
+| Scan shift | 100 MHz | partition +6.6 ns setup, +17 ps hold at placement; not timed after the tree | run part-3 |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload`, `signoff run --only bench` |
-| Partition cells | at most 52,000 | 32,754 after synthesis (estimate 26,000) | cell count record |
-| Top own cells | at most 24,000 | 14,256 after synthesis (estimate 12,000); 27,336 after placement in run top-3 with 3,333 repeaters and 3,404 repair buffers, fewer repair buffers in top-4 (not counted) | cell count record, top placement record |
+| Partition cells | at most 52,000 | 43,642 instances after the tree, taps, clock and hold buffers included | run part-6 |
+| Top own cells | at most 24,000 | 25,269 after detailed placement (over the ceiling) | run top-6 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | 19.7% (partition, placed) | run part-2 |
-| Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um, 50.5% placed | run part-3 |
-| Top outline | about 7:1, channels at most 10 um | 1005.48 x 143.64 um (7.0:1), channels 8.3 um | run top-2 |
-| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | set in both flows; partition checked by the floorplan check | CI |
+| SLVT share | at most 25% of cells | 15.0% (partition, after the tree) | `make check-targets-part` on run part-6 |
+| Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um, 54.2% after the tree | `make check-targets-part` on run part-6 |
+| Top outline | about 7:1, channels at most 10 um | 1005.48 x 143.64 um (7.0:1), channels 8.32 um | `make check-targets-top` on the top's floorplan |
+| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | set in both flows; not measurable before routing | |
 | Static IR drop | 3% at 1.25 times full load (1.9% top, 0.5% partition at full load) | not run | |
 | Idle standard-cell power | at most 15% of full load | not run | |
 | One channel per partition | at most 40% of full load | not run | |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
+| Coverage, top | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `signoff run --only coverage` |
+| Coverage, partition | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage` |
+| Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run --only mutants` |
 | Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff run --only mutants` |
 
-Open: setup on the top's own paths (the through-bus is worst) and on paths
-into the partitions, whose timing views still carry the latency of a
-partition without a clock tree; the top's cell count after repair against
-its ceiling; clock trees, routing, GDS and abstracts from the routed partition,
-the full `signoff run` in both modes at both levels, IR drop, the power
-ratios, coverage, gate-level simulation, the scan-shift simulation, the
-four-state simulation of control outputs after reset, and flat timing across
-the hierarchy.
+Open, in the order of the next pass: global routing of the partition, where
+each RAM has a pin on every M4 track of its pin edge and pin access into the
+RAM's blocked gcells leaves 120 overflowing gcells, so the detailed router
+does not start (the partition routing record); the top's clock tree, whose
+latency spreads over 682 ps because the tree builder balances the top's
+registers against the partitions' insertion delay along a 1 mm strip; the
+top's cell count; then routing, GDS, the routed partition views, the full
+`signoff run` of both levels in both modes, IR drop, the power ratios,
+gate-level simulation, flat timing and the scan-shift simulation on the
+final netlists. The scan-shift simulation has run on the placed partition
+only, and the four-state simulation passes on the RTL.
+
+RTL freeze. The RTL is frozen at commit 0244797, whose last change made a
+sequencer short pulse settle the later of two owed sweeps, after the bench's
+`short` and `load_change` runs found probing stopped for good. Any later RTL
+change needs a reason from a report, a review or a failing test. CI runs
+coverage from this commit on.
 
 ## Using the repository
 
@@ -64,10 +77,13 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff lock`, function and mutants at both levels, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
-| `make part-place` | Partition through detailed placement under `build/part` |
-| `make part-abstract` | The partition's LEF and timing views |
-| `make top-gp` | The top through global placement under `build/top` |
+| `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
+| `make part-place`, `part-cts`, `part-route`, `part-final` | The partition through each stage under `build/part` |
+| `make part-abstract`, `make part-views` | The partition's LEF and timing views after its clock tree (for the top's build), and from the routed partition (for sign-off and hand-off) |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | The top through each stage under `build/top` |
+| `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's checks; hours |
+| `make handoff` | The views for chip integration in `build/handoff` |
+| `make check-xprop`, `check-scan-part`, `check-scan-top`, `check-targets-part`, `check-targets-top` | The project's own checks; `check-xprop-selftest`, `check-scan-selftest` and `check-targets-selftest` run their bad inputs |
 | `make model` | The lease protocol models (Murphi), outside CI |
 | `signoff run signoff/brt_top.toml` | Sign-off of a level (also `signoff/brt_part.toml`) |
 
