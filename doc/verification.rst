@@ -156,8 +156,9 @@ simulation in all.
 
 Signoff refuses coverage and mutants while a run fails. The figures below
 were measured by ``signoff run`` on a copy of the sources in which line 225
-of ``rtl/brt_seq.sv`` picks ``latest_pc`` instead of ``~latest_pc``. On that
-copy every run passes.
+of ``rtl/brt_seq.sv`` picks ``latest_pc`` instead of ``~latest_pc``, the
+change that the RTL freeze commit then made (it adds only a comment beside
+it). CI measures them again on every landing.
 
 .. list-table::
    :header-rows: 1
@@ -178,17 +179,17 @@ copy every run passes.
      - 18 of 20
      - 18 of 20
 
-Known failure
--------------
+Found by the bench
+------------------
 
-A short pulse settles the wrong owed sweep. The sequencer keeps an owed flag
+A short pulse settled the wrong owed sweep. The sequencer keeps an owed flag
 per channel and pseudo-channel, and the "Read-eye retrainer specification"
 (Partition ports) says that a short pulse settles the channel's oldest sweep
 still owed results. When both
-flags of a channel are set, ``rtl/brt_seq.sv`` (lines 220 to 233) clears the
-flag of the sweep that ended first. A short pulse comes about ``MON_LAT`` + 10
+flags of a channel were set, ``rtl/brt_seq.sv`` cleared the flag of the
+sweep that ended first. A short pulse comes about ``MON_LAT`` + 10
 cycles after its own sweep ends, and sweeps last at least 256 cycles, so it
-always belongs to the sweep that ended last. The discarded sweep's flag is
+always belongs to the sweep that ended last. The discarded sweep's flag was
 then never cleared. This only happens when an earlier sweep's code frame or
 results are still outstanding at the short pulse, which takes points short
 enough to keep code frames out of the sweep.
@@ -208,7 +209,8 @@ enough to keep code frames out of the sweep.
        channel 0 part: ``no sweep waited for the code frames of an earlier
        sweep`` and ``channel 0 sent 0 code frames``
 
-Both runs pass with the one-line change above, which is not applied.
+Both runs pass since the RTL freeze commit, which makes the pulse settle
+the later sweep.
 
 Not reached
 -----------
@@ -279,6 +281,14 @@ Known weaknesses
   the two pipeline models leave out refresh, PHY reset and contract
   violations (see the lease protocol model document).
 
-Not run yet: gate-level simulation of the synthesised and final netlists,
-the scan-shift simulation through every chain, and the four-state simulation
-of control outputs after reset.
+The four-state simulation (``make check-xprop``, Icarus, its own bench in
+``tests/xcheck_tb.sv``) passes on the RTL: no control output is unknown
+through reset, about 460 idle cycles after it and an AHB read and write, in
+a start with every flop unknown and a start with the reset pipeline at 0.
+It fails on its two bad inputs (``tests/cases/xcheck_*.sv``). Icarus takes
+the else arm of ``if (!rst_n)`` while ``rst_n`` is unknown, which is why the
+second start exists. The scan-shift simulation (``make check-scan-part``)
+passes on a netlist written from the placed partition and fails on its four
+bad inputs. Not run yet: gate-level simulation of the synthesised and final
+netlists, and the scan-shift simulation on the final netlists of both
+levels.
