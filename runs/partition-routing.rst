@@ -51,12 +51,17 @@ keeps on every layer takes tracks that the escapes need.
        could come from M5 above them
      - 120
      - No change: the same gcells overflow, so the setting was taken out
+   * - part-11
+     - 10% reserve on every layer, no region setting, 30 iterations
+     - 66 after 10 iterations, 5 after 30 (M2 1, M4 3, M5 1)
+     - The detailed router refuses the 5
+   * - part-12
+     - 5% reserve on every layer, 30 iterations at most
+     - 21 after 10 iterations, none at the end (usage 20.2%, M4 18.5%)
+     - Detailed routing started
 
-Extra iterations took about a minute each and did not clear the gcells
-inside the RAMs. Candidates for the next pass: a RAM placement that puts the
-pin edges on gcell boundaries or moves them a gcell away from the rows, a
-smaller gcell near the pin edges, and the global router's handling of pins
-inside a macro's obstruction. The detailed router does not start while any overflow is
-left, so the partition is not routed in this pass, and nothing after the
-clock tree (routing, extraction, GDS, the routed views and sign-off) has
-been run on it.
+Extra iterations took about a minute each. The gcells inside the RAMs
+cleared only once the reserve was low enough for the escapes to spread along
+the pin edges: with 5% on every layer the route ends without overflow, at
+20.2% average use. A 5% reserve leaves the detailed router little slack in
+the columns between the RAM pairs, which its result will show.

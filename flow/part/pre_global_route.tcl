@@ -1,29 +1,6 @@
 # Routing reserve before global routing
 
-# Keep 15% of each layer's tracks in reserve instead of the platform's 25%
-set_global_routing_layer_adjustment M2-M6 0.15
-
-# Keep no M4 reserve along each RAM's pin edge. The RAM has a pin on every
-# M4 track there, and each pin leaves the macro on its own track, so any
-# reserve shows as overflow that extra iterations cannot clear.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr { round(1.5 * $dbu) }]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne $::env(PART_MACRO_MASTER) } {
-    continue
-  }
-  set box [$inst getBBox]
-  set pin [[lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
-    expr { [$iterm getSigType] eq "SIGNAL" ? $iterm : "" }
-  }] ""] 0] getBBox]
-  if { abs([$pin xMin] - [$box xMin]) < abs([$pin xMax] - [$box xMax]) } {
-    set edge [$box xMin]
-  } else {
-    set edge [$box xMax]
-  }
-  set region [list [expr { double($edge - $margin) / $dbu }] [expr { double([$box yMin]) / $dbu }] \
-    [expr { double($edge + $margin) / $dbu }] [expr { double([$box yMax]) / $dbu }]]
-  set_global_routing_region_adjustment $region -layer M4 -adjustment 0
-  puts [format "No M4 reserve along the pins of %s at x %.2f um" [$inst getName] [expr { double($edge) / $dbu }]]
-}
+# Keep 5% of each layer's tracks in reserve instead of the platform's 25%.
+# Each RAM has a pin on every M4 track of its pin edge, and their escapes
+# need the tracks beside the RAMs.
+set_global_routing_layer_adjustment M2-M6 0.05

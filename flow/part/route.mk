@@ -1,17 +1,17 @@
 # Partition routing and finishing
 
 # Global routing
-# The partition's average use is about 26%, but each RAM has a pin on every
+# The partition's average use is about 22%, but each RAM has a pin on every
 # M4 track of its pin edge, and pin access into the RAM's blocked gcells
 # counts as overflow (377 of 478 overflowing gcells with the platform's 25%
-# reserve in run part-6). With a 15% reserve, and none on M4 along the pin
-# edges, 120 gcells were left after 10 iterations (run part-9), nearly all
-# of them at the RAMs' pin edges. The detailed router does not start on a
-# global route with overflow, so the partition is not routed yet. Global
-# routing keeps its result for inspection (GENERATE_ARTIFACTS_ON_FAILURE),
-# and the flow's repair after it is skipped, because its incremental
-# routing stops on any overflow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# reserve in run part-6). With 10% 5 gcells were left after 30 iterations
+# (run part-11), and with 5% none after 10 (run part-12). The detailed
+# router does not start on any overflow, so GENERATE_ARTIFACTS_ON_FAILURE
+# only keeps a failed route for inspection. The flow's repair after global
+# routing is skipped, because its incremental routing stops on any overflow
+# that the repair makes; the tree stage's repair stands, and sign-off times
+# the routed layout.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
