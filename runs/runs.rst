@@ -124,15 +124,25 @@ the RAMs.
      - not routed
      - 54.2% utilisation
      - Partition clock tree, partition global routing
-   * - part-7 to part-10
+   * - part-7 to part-11
      - brt_part
-     - Global routing with a lower reserve, then none along the RAM pin
-       edges; detailed routing refused
+     - Global routing with lower reserves; detailed routing refused
      - as part-6
      - as part-6
      - as part-6
-     - 27 to 298 gcells, 120 in part-10
+     - 27 to 298 gcells, 5 in part-11
      - not routed
+     - as part-6
+     - Partition global routing
+   * - part-12
+     - brt_part
+     - Global routing with a 5% reserve; detailed routing started at the end
+       of the session
+     - as part-6
+     - as part-6
+     - as part-6
+     - 0
+     - not recorded
      - as part-6
      - Partition global routing
    * - top-5

@@ -20,12 +20,13 @@ pairs, monitor data entering on the south edge. The placed top is in
 
 ## Status
 
-Nothing is signed off. The partition has a clock tree and stops in global
-routing; the top has a clock tree built against the partition's post-tree
-views; neither level is routed, so there is no GDS, extraction or full
+Nothing is signed off. The partition has a clock tree and a global route
+without overflow, and its detailed routing was started at the end of the
+session; the top has a clock tree built against the partition's post-tree
+views. Neither level is routed, so there is no GDS, extraction or full
 `signoff run` yet. RTL freeze is declared at commit 0244797 (below).
 Function figures come from commit 0244797, layout figures from commit
-38ebb5e and the runs named in `runs/`.
+680e8cd and the runs named in `runs/`.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -50,10 +51,10 @@ Function figures come from commit 0244797, layout figures from commit
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run --only mutants` |
 | Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff run --only mutants` |
 
-Open, in the order of the next pass: global routing of the partition, where
-each RAM has a pin on every M4 track of its pin edge and pin access into the
-RAM's blocked gcells leaves 120 overflowing gcells, so the detailed router
-does not start (the partition routing record); the top's clock tree, whose
+Open, in the order of the next pass: detailed routing of the partition,
+whose global route ends without overflow only with a 5% routing reserve,
+because each RAM has a pin on every M4 track of its pin edge (the partition
+routing record); the top's clock tree, whose
 latency spreads over 682 ps because the tree builder balances the top's
 registers against the partitions' insertion delay along a 1 mm strip; the
 top's cell count; then routing, GDS, the routed partition views, the full
