@@ -209,9 +209,10 @@ checked models and the expected counterexamples in the two that must fail.
    * - DR-10
      - CI floorplan and scan check, scan-shift simulation
      - The CI check finds every clock gate's test pin in the partition on
-       ``scan_en``. The scan-shift simulation passes on the placed
-       partition's four chains (1,272 and 1,273 flops) and fails on its four
-       bad inputs; it has not run on a final netlist.
+       ``scan_en``. The scan-shift simulation passes on the
+       partition's four chains (1,272 and 1,273 flops) after its clock tree
+       (run part-6) and fails on its four bad inputs; it has not run on a
+       final netlist.
    * - DR-11
      - Sign-off ``ir`` at both levels
      - Not run: it needs the routed levels. The bump feeds are generated

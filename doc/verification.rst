@@ -288,7 +288,8 @@ a start with every flop unknown and a start with the reset pipeline at 0.
 It fails on its two bad inputs (``tests/cases/xcheck_*.sv``). Icarus takes
 the else arm of ``if (!rst_n)`` while ``rst_n`` is unknown, which is why the
 second start exists. The scan-shift simulation (``make check-scan-part``)
-passes on a netlist written from the placed partition and fails on its four
+passes on a netlist written from the partition after its clock tree (run
+part-6, four chains of 1,272 and 1,273 flops, 69 s) and fails on its four
 bad inputs. Not run yet: gate-level simulation of the synthesised and final
 netlists, and the scan-shift simulation on the final netlists of both
 levels.

@@ -60,8 +60,8 @@ registers against the partitions' insertion delay along a 1 mm strip; the
 top's cell count; then routing, GDS, the routed partition views, the full
 `signoff run` of both levels in both modes, IR drop, the power ratios,
 gate-level simulation, flat timing and the scan-shift simulation on the
-final netlists. The scan-shift simulation has run on the placed partition
-only, and the four-state simulation passes on the RTL.
+final netlists. The scan-shift simulation passes on the partition after its
+clock tree, and the four-state simulation passes on the RTL.
 
 RTL freeze. The RTL is frozen at commit 0244797, whose last change made a
 sequencer short pulse settle the later of two owed sweeps, after the bench's
