@@ -94,8 +94,7 @@ covering run needs the routed layout says "not run yet".
      - Medium
      - Every gate's test enable is driven by ``scan_en``, and the floorplan
        check fails on a tied or open test pin.
-     - Floorplan and scan check in CI, and the scan-shift simulation (not
-       run yet).
+     - Floorplan and scan check in CI, and the scan-shift simulation.
    * - DR-11
      - Point sources at the bumps read about 4% IR drop against the top's
        share.
