@@ -172,7 +172,8 @@ partition, whose clock tree path read 1,258 ps, and the tree builder put
 the top's registers at a mean of 1.9 ns to match it. Run top-6 used views
 written after the partition's tree (362 to 471 ps at the slow corner), and
 the top's ``phy_clk`` registers came out at 654 to 1,336 ps, with the worst
-setup miss on a clock gate's enable. The top needs its own trunk along the
-strip, balanced to the partitions' views, which is the next pass's work.
+setup miss on a clock gate's enable. The cause of that spread is not yet
+analysed; a trunk of the top's own along the strip, balanced to the
+partitions' views, is the first thing the next pass will try.
 
 Cell counts at the first synthesis are in the cell count record.

@@ -54,10 +54,9 @@ Function figures come from commit 0244797, layout figures from commit
 Open, in the order of the next pass: detailed routing of the partition,
 whose global route ends without overflow only with a 5% routing reserve,
 because each RAM has a pin on every M4 track of its pin edge (the partition
-routing record); the top's clock tree, whose
-latency spreads over 682 ps because the tree builder balances the top's
-registers against the partitions' insertion delay along a 1 mm strip; the
-top's cell count; then routing, GDS, the routed partition views, the full
+routing record); the top's clock tree, whose latency spreads over 682 ps
+along the 1 mm strip, with the cause not yet analysed; the top's cell
+count; then routing, GDS, the routed partition views, the full
 `signoff run` of both levels in both modes, IR drop, the power ratios,
 gate-level simulation, flat timing and the scan-shift simulation on the
 final netlists. The scan-shift simulation passes on the partition after its
