@@ -320,9 +320,12 @@ From west to east it holds the top's own region (237 um wide: AHB slave,
 crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
 with pins facing west, the delay-code serialiser and through-bus stage 1),
 the four partitions with 8.3 um channels between them, and an 11.1 um east
-strip for through-bus stage 2 and the ``wdb_out`` buffers. Strips of 10.8 um
+strip for the ``wdb_out`` buffers. Through-bus stage 2 sits in the channel
+west of partition 3, so that the hop from stage 1 is about 810 um and the
+hop to the ``wdb_out`` buffers about 190 um. Strips of 10.8 um
 along the north and south edges hold a BUFx4 for every top port (7,176 in
-all), since no top port may meet a partition pin directly. Each partition's link registers sit in the channel at its west pins, those
+all), since no top port may meet a partition pin directly. Each partition's
+link registers sit in the channel at its west pins, those
 of partition 0 in the east 8.3 um of the top region. Standard cells are
 never placed over a partition, and repair buffers that land on one are moved
 off before timing repair. Before routing, signal wires are estimated on M6,

@@ -16,5 +16,12 @@ export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing
+# In run part-13 the count fell to 46 by the 8th iteration and stayed there
+# through the 11th, two hours in, with the stubborn-tile passes taking 13
+# minutes each. The router's default of 64 iterations would take hours
+# more, so it stops after the 10th and the report shows what is left.
+export DETAILED_ROUTE_END_ITERATION = 10
+
 # The kit's technology LEF states no antenna rule, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1

@@ -52,15 +52,32 @@ proc top_net_cells { net } {
   return $cells
 }
 
-# Put the through-bus's first stage at the west edge and its second in the
-# east strip, beside their ports
+# Fence each partition's channel, west of it. The first partition's lies
+# along the top region's east edge.
+set channel [dict get $geometry channel]
+set channel_groups [dict create]
+foreach place [dict get $geometry parts] {
+  lassign $place part x y
+  set name [string map {. _} channel_[$part getName]]
+  dict set channel_groups [$part getName] [top_fence $block $name $dbu [list [expr { $x - $channel + $halo }] \
+    [expr { $y + $halo }] [expr { $x - $halo }] [expr { $y + [dict get $geometry part_h] - $halo }]]]
+}
+
+# Put the through-bus's first stage at the west edge beside its ports, and
+# its second in the channel west of the last partition, with the wdb_out
+# buffers in the east strip. Across the whole strip in one cycle, stage 1 to
+# stage 2 missed by 141 ps before repair (run top-9). From that channel the
+# first hop is about 810 um and the second about 190 um, which splits the
+# cycle and the output budget about evenly.
 set west_w [top_snap $::env(WEST_STRIP_WIDTH) 0.432]
 set east_x [dict get $geometry east_x]
 set west [top_fence $block west_stage $dbu [list $core_x0 [expr { $south_h + $halo }] \
   $west_w [expr { $die_h - $north_h - $halo }]]]
 set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
   $core_x1 [expr { $die_h - $north_h - $halo }]]]
-set counts [dict create west_stage 0 east_stage 0]
+set last_part [lindex [dict get $geometry parts] end 0]
+set stage2 [dict get $channel_groups [$last_part getName]]
+set counts [dict create west_stage 0 stage_2 0]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![string match wdb_* $name] } {
@@ -89,8 +106,8 @@ foreach bterm [$block getBTerms] {
           dict incr counts west_stage
           continue
         }
-        $east addInst $inst
-        dict incr counts east_stage
+        $stage2 addInst $inst
+        dict incr counts stage_2
 
         # The stage flop has QN alone, so an inverter stands between it and
         # the port buffer. Fence the flop with its inverter.
@@ -105,8 +122,8 @@ foreach bterm [$block getBTerms] {
             set flop [$driver getInst]
             if { [$driver isOutputSignal] && [$flop getGroup] eq "NULL"
               && [regexp {^(DFF|SDF)} [[$flop getMaster] getName]] } {
-              $east addInst $flop
-              dict incr counts east_stage
+              $stage2 addInst $flop
+              dict incr counts stage_2
             }
           }
         }
@@ -152,12 +169,10 @@ proc top_link_flops { gate pin_net toward_partition } {
 # register itself is fenced with the gate between it and the pin (the
 # reset gate of an output, the inverter of an input), so that neither its
 # data nor its reset crosses the die.
-set channel [dict get $geometry channel]
 foreach place [dict get $geometry parts] {
   lassign $place part x y
   set name [string map {. _} channel_[$part getName]]
-  set group [top_fence $block $name $dbu [list [expr { $x - $channel + $halo }] \
-    [expr { $y + $halo }] [expr { $x - $halo }] [expr { $y + [dict get $geometry part_h] - $halo }]]]
+  set group [dict get $channel_groups [$part getName]]
   dict set counts $name 0
   foreach iterm [$part getITerms] {
     set net [$iterm getNet]

@@ -2,10 +2,30 @@
 
 set top_flow_dir [file dirname [info script]]
 
+# Find the always-on gates that the tree builder cloned. A clone takes the
+# borrowed enable with it, and must be tied again with the original.
+set borrowed [[lindex $::always_on_gates 0 0] getNet]
+set always_on_names [lmap inst [always_on_gate_insts] { $inst getName }]
+set cloned_gates {}
+foreach iterm [$borrowed getITerms] {
+  set inst [$iterm getInst]
+  regsub {^clone_[0-9]+_} [$inst getName] {} original
+  if { [$inst getName] ne $original && $original in $always_on_names } {
+    lappend cloned_gates $inst
+  }
+}
+puts "Found [llength $cloned_gates] clones of always-on clock gates"
+
 # Delay the always-on branches to the others, with their gates still open
 set_propagated_clock [all_clocks]
 source [file join $top_flow_dir .. common balance_gates.tcl]
-balance_always_on_gates [always_on_gate_insts] BUFx12_ASAP7_75t_L slow
+balance_always_on_gates [concat [always_on_gate_insts] $cloned_gates] BUFx12_ASAP7_75t_L slow
+detailed_placement
+
+# Delay the partitions' clock pins to the top's registers
+source [file join $top_flow_dir balance_partitions.tcl]
+report_clock_groups phy_clk slow
+balance_partition_clocks phy_clk slow $::env(TOP_PART_SLOW_LIB) BUFx12_ASAP7_75t_L
 detailed_placement
 
 # Read the constraints again, now against the built tree, so that the port
@@ -17,9 +37,18 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The borrowed enable is not a path of the design, whose always-on gates
+# have ENA tied high. Keep the repair off it.
+set borrowed_pins {}
+foreach inst [concat [always_on_gate_insts] $cloned_gates] {
+  lappend borrowed_pins [string map {\\ ""} "[$inst getName]/ENA"]
+}
+set_false_path -to [get_pins $borrowed_pins]
+
 # Report how the partitions' clock pins stand against the top's registers
 report_clock_skew
 report_clock_latency -include_internal_latency
+report_clock_groups phy_clk slow
 
 # Repair setup and hold against the tree, keeping the buffers off the partitions
 source [file join $top_flow_dir evict.tcl]
@@ -32,6 +61,13 @@ check_placement -verbose
 # their registers, since the timer passes no clock through a tied gate;
 # sign-off times them.
 close_always_on_gates
+set tie [lindex $::always_on_gates 0 1]
+foreach inst $cloned_gates {
+  set iterm [$inst findITerm ENA]
+  $iterm disconnect
+  $iterm connect $tie
+}
+puts "Tied [llength $cloned_gates] cloned always-on clock gates"
 
 # Join the new buffers to the supplies
 global_connect

@@ -24,7 +24,7 @@ TOP_PLACE_INPUTS = flow/top/config.mk flow/top/layout.mk flow/top/repeaters.tcl 
   flow/top/evict.tcl flow/top/set_rc.tcl
 TOP_BACKEND = flow/top/config.mk flow/top/layout.mk flow/top/backend.mk flow/top/set_rc.tcl
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/gate_clocks.tcl \
-  flow/common/balance_gates.tcl \
+  flow/common/balance_gates.tcl flow/top/balance_partitions.tcl \
   flow/common/open_gates.tcl flow/top/domains.tcl flow/top/evict.tcl $(TOP_SDC)
 TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/route.mk flow/top/pre_global_route.tcl
 TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/route.mk $(PART_RESULTS)/6_final.gds
