@@ -65,3 +65,54 @@ cleared only once the reserve was low enough for the escapes to spread along
 the pin edges: with 5% on every layer the route ends without overflow, at
 20.2% average use. A 5% reserve leaves the detailed router little slack in
 the columns between the RAM pairs, which its result will show.
+
+Detailed routing
+----------------
+
+Run part-13 started the detailed router on the global route of run part-12.
+It fell from 16,124 violations after the first iteration to 46 by the
+ninth, and stayed there, with each stubborn-tile iteration taking 13
+minutes. The router's default of 64 iterations would have taken hours more,
+so the flow now stops it after the 10th (run part-14, 2 h 5 min at 8
+threads, 45,575 nets, 307,391 um of wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 and 7
+     - 8 to 10
+   * - Violations
+     - 16,124
+     - 2,425
+     - 1,872
+     - 301
+     - 169
+     - 100
+     - 97
+     - 46
+
+.. code-block:: text
+
+   Viol/Layer          M3     M4     V4
+   CutSpcTbl            0      0      2
+   EOL                  1      1      0
+   Metal Spacing        2      3      0
+   Short                0     32      0
+   eolKeepOut           1      4      0
+
+Every one of the 46 lies at a RAM's pin edge, and 43 at the two RAMs
+placed mirrored (``MY``): 37 at channel 2's edge (x = 124.78 um), 6 at
+channel 0's (x = 34.33 um), 3 at channel 1's and none at channel 3's. The
+shorts join routed signal wires (``ctl_lease`` bits that cross the RAM row
+among them) with the RAM's own pins and with VSS shapes on M4 just inside
+its edge. The mirrored RAMs' pins are reached the same way as the others',
+so the difference lies in the mirrored M4 shapes against the tracks; it
+has not been analysed further. The routed partition is carried on with
+these violations, which sign-off's routing and DRC checks report.

@@ -166,14 +166,54 @@ the RAMs.
      - not routed
      - 25,269 cells after placement
      - Top clock tree (below)
+   * - part-13
+     - brt_part
+     - Detailed routing with the router's 64 iterations; stopped at the
+       11th with 46 violations, two hours in
+     - as part-6
+     - as part-6
+     - as part-6
+     - 0
+     - 46
+     - as part-6
+     - Partition routing
+   * - part-14
+     - brt_part
+     - Detailed routing stopped after the 10th iteration, then fill, GDS
+       and extraction
+     - see sign-off
+     - see sign-off
+     - see sign-off
+     - 0
+     - 46
+     - see sign-off
+     - Partition routing
+   * - top-7 to top-10
+     - brt_top
+     - Clock tree; each stopped in repair once its worst miss was explained
+     - -1.20 to -0.069
+     - -79.6 to -10.0
+     - -0.171 worst (top-10)
+     - 
+     - not routed
+     - about 28,000 instances before hold repair (top-10)
+     - Top clock tree
+   * - top-11
+     - brt_top
+     - Clock tree with hold repaired on the top's own registers; global
+       routing stopped after five extra iterations
+     - -0.069
+     - -10.0
+     - -0.053 on the top's registers; partition inputs not repaired
+     - over 20,000 congested gcells
+     - not routed
+     - about 33,500 instances
+     - Top global routing
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
-the top's registers at a mean of 1.9 ns to match it. Run top-6 used views
-written after the partition's tree (362 to 471 ps at the slow corner), and
-the top's ``phy_clk`` registers came out at 654 to 1,336 ps, with the worst
-setup miss on a clock gate's enable. The cause of that spread is not yet
-analysed; a trunk of the top's own along the strip, balanced to the
-partitions' views, is the first thing the next pass will try.
+the top's registers at a mean of 1.9 ns to match it. Runs top-6 to top-10
+are in the top clock tree record, run top-11 in the top global routing
+record, and runs part-13 and part-14 in the partition routing record.
 
 Cell counts at the first synthesis are in the cell count record.

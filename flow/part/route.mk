@@ -25,3 +25,8 @@ export DETAILED_ROUTE_END_ITERATION = 10
 
 # The kit's technology LEF states no antenna rule, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1
+
+# Fill
+# The clock gates are RVT cells, and the filler must match each gap's
+# neighbours, so the RVT fillers join the platform's LVT and SLVT ones
+export FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),$(FILL_CELLS_T)))

@@ -15,3 +15,8 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # GDS with the partitions' own layout merged
 export ADDITIONAL_GDS += $(TOP_ROOT)/build/part/results/asap7/brt_part/base/6_final.gds
+
+# Fill
+# The clock gates are RVT cells, and the filler must match each gap's
+# neighbours, so the RVT fillers join the platform's LVT and SLVT ones
+export FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),$(FILL_CELLS_T)))
