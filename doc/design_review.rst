@@ -178,7 +178,9 @@ checked models and the expected counterexamples in the two that must fail.
      - Result
    * - DR-1
      - Top global route, sign-off routing and DRC at the top
-     - Not run: the top is not routed yet.
+     - Failed: the top's global route left over 20,000 congested gcells
+       (run top-11), most of them where nets crossed the partitions outside
+       the band, so sign-off's routing and DRC at the top did not run.
    * - DR-2
      - Bench ``workload``, pipeline models
      - ``burst_rate_pct`` 100; models pass.
@@ -196,8 +198,10 @@ checked models and the expected counterexamples in the two that must fail.
      - Passes, including reads in the first cycles after a PHY-domain reset.
    * - DR-7
      - Sign-off gate-level simulation, bench ``load_change``
-     - Bench passes. Gate-level simulation not run: it needs the final
-       netlists.
+     - Bench passes. Sign-off's gate-level simulation passes at the
+       partition on its synthesised and final netlists, from three random
+       starts and from all ones (run part-14); at the top it ran on the
+       synthesised netlist only, since the top has no final one.
    * - DR-8
      - Message model with a reset in mid-lease, benches ``phy_reset`` and
        ``load_change``
@@ -208,18 +212,18 @@ checked models and the expected counterexamples in the two that must fail.
    * - DR-10
      - CI floorplan and scan check, scan-shift simulation
      - The CI check finds every clock gate's test pin in the partition on
-       ``scan_en``. The scan-shift simulation passes on the
-       partition's four chains (1,272 and 1,273 flops) after its clock tree
-       (run part-6) and fails on its four bad inputs; it has not run on a
-       final netlist.
+       ``scan_en``. The scan-shift simulation passes on the routed
+       partition's four chains (1,272 and 1,273 flops, run part-14), on the
+       top's 18 chains with the post-tree netlists of both levels (run
+       top-11), and fails on its four bad inputs.
    * - DR-11
      - Sign-off ``ir`` at both levels
-     - Not run: it needs the routed levels. The bump feeds are generated
-       (``flow/top/bumps.py``).
+     - Partition: 0.78% on each rail at channel 1's RAM against its 0.5%
+       share (run part-14). Top: not run, since it is not routed.
    * - DR-12
      - Sign-off ``ir`` at the partition
-     - Not run.
+     - Fails at 0.78% against 0.5%, the worst at a RAM, within the macro
+       row that the M5 straps feed from both ends (run part-14).
    * - DR-13
      - Utilisation on the routed partition
-     - 54.2% after the clock tree (run part-6), against 54%; the routed
-       figure is still to come.
+     - 54.2% on the routed partition (run part-14), against 54%.

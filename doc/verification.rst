@@ -288,8 +288,10 @@ a start with every flop unknown and a start with the reset pipeline at 0.
 It fails on its two bad inputs (``tests/cases/xcheck_*.sv``). Icarus takes
 the else arm of ``if (!rst_n)`` while ``rst_n`` is unknown, which is why the
 second start exists. The scan-shift simulation (``make check-scan-part``)
-passes on a netlist written from the partition after its clock tree (run
-part-6, four chains of 1,272 and 1,273 flops, 69 s) and fails on its four
-bad inputs. Not run yet: gate-level simulation of the synthesised and final
-netlists, and the scan-shift simulation on the final netlists of both
-levels.
+passes on the routed partition's final netlist (run part-14, four chains
+of 1,272 and 1,273 flops) and fails on its four bad inputs. At the top it
+passes on all 18 chains with netlists written from the two levels' tree
+databases (run top-11), since the top has no final netlist.
+``signoff run``'s gate-level simulation passes at the partition on the
+synthesised and final netlists (three random starts and all ones); at the
+top only the synthesised netlist has been simulated, and it passes.

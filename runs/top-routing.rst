@@ -37,3 +37,23 @@ The top is therefore not routed, and has no GDS. The next pass must count
 the east-west demand across each partition against the band's and the
 strips' tracks, and reduce it or widen the strips, before the top is
 placed again.
+
+Sign-off of the unrouted top
+----------------------------
+
+``signoff run signoff/brt_top.toml`` on this state ends in SIGNOFF FAIL:
+lock, size (14,177 cells synthesised), design, bench (16 items), coverage,
+mutants and goals (``burst_rate_pct`` 100) pass, and every check that needs
+the final database stops on its absence:
+
+.. code-block:: text
+
+   ERROR gatesim      12 of 13 items passed, 212 s
+           error final/build: files.odb: there is no file build/top/results/asap7/brt_top/base/6_final.odb
+
+The gate-level simulation of the synthesised netlist passes in all 12 bench
+runs from three random starts and from all ones. The early run on the tree
+database (``--early`` on ``4_cts.odb``) passes placement (taps on all
+33,463 cells), sdc, constrained and exceptions. The scan-shift simulation
+passes on all 18 chains of the top's and the partition's post-tree
+netlists.

@@ -81,6 +81,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
 
+# The partition takes its reset already synchronised, so it has no reset
+# bypass for test_mode to drive
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives synchronised from the top, so no synchroniser bypass reads test_mode here; the port keeps the scan interface equal at both levels"
+
 [power]
 workload = "test=workload"
 

@@ -1,0 +1,60 @@
+Partition sign-off
+==================
+
+The first whole ``signoff run signoff/brt_part.toml`` ran on the routed
+partition of run part-14, in ``func`` and ``shift`` at the slow, typical and
+fast corners, with the views written from that database. It took about 25
+minutes and ended in SIGNOFF FAIL: 21 checks passed, and structure,
+routing, ir, lvs, slack, electrical and record failed.
+
+.. code-block:: text
+
+   FAIL  slack        31 of 36 items passed
+           fail setup/func/SS: -0.052617 ns (at least 0), ctl_cmd[177] to g_chan[3].u_chan/u_inj/phy_cmd[8]$_DFF_P_/D; 118 of 11252 endpoints miss, by 2.416 ns in all
+           fail hold/func/FF: -0.011041 ns (at least 0), g_chan[2].u_chan/u_accum/counts[70]$_SDFF_PP0_/QN to g_chan[2].u_chan/u_edge/hit[5]$_DFF_P_/SI; 12 of 11256 endpoints miss, by 0.04727 ns in all
+   FAIL  electrical   7 of 13 items passed
+           fail slew/shift/SS: 5120 pins over; worst g_chan[3].u_chan/u_inj/expire[3]$_SDFF_PP0_/SE 108.3 ns (at most 0.32), ...
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 0.779 % (at most 0.5), 5.45 mV at g_chan[1].u_chan/u_ram/u_ram (74.905, 97.632)
+   FAIL  routing      4 of 13 items passed
+           fail rules/Short/M4: 32 in .../routing/violations.txt: VDD and g_chan[2].u_chan/ram_data[75] at 124.593 77.628 um, ...
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 4 shorts: VSS to ctl_lease[48] to ctl_lease[55] to g_chan[2].u_chan/ram_data[76], ...
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 50 of the die's 247 windows; --seed draws others
+
+Each miss and its cause:
+
+- Structure: ``test_mode`` is unread in the partition, whose reset arrives
+  synchronised from the top. It is now listed under ``[[allow]]`` with that
+  reason, and the second run passes it.
+- Slack: the worst setup paths run from ``ctl_cmd`` to the command register.
+  Hold repair put two BUFx2 on each of those inputs (about 80 ps at SS), and
+  the capturing register, behind the always-on command gate, sits 50 ps
+  ahead of the mean that the port budget counts from. The hold misses are
+  12 scan inputs at FF, the worst -11.0 ps.
+- Electrical: ``scan_en`` drives all 5,120 scan enables from one buffer.
+  The flow reads the constraints in ``func``, which hold ``scan_en`` at 0,
+  so repair never saw the net. The next placement must leave ``scan_en``
+  free in the flow, as the closing notes advise, so that it is buffered.
+- IR drop: 0.78% on each rail at channel 1's RAM, with the RAMs at 2 mW
+  each, against the 0.5% share of the partition. ORFS's own grid analysis
+  in the final report, which feeds the grid differently, read 11.3%.
+- Routing and LVS: the 46 violations of the detailed route (the partition
+  routing record) give 19 shorts, 4 of them between nets in LVS.
+- Record: the run had no row in ``runs/signoff.csv``. The second run, with
+  ``--record``, wrote it.
+
+Passed: lock, placement, size, grid, design, macros, crossings, equiv,
+bench, parasitics, coverage, corners, power (17.8 mW on the workload
+window), gatesim (synthesised and final netlists, three random starts and
+all ones), drc (on 50 of 247 windows), mutants, rtl, exceptions, clocks,
+constrained and sdc. Antenna, rebuilt, levels, goals and faults had nothing
+to judge.
+
+The project's own checks on the same database: the scan-shift simulation
+passes on all four chains of the final netlist (1,272 and 1,273 flops), and
+the layout targets pass (aspect 1.500, utilisation 54.2%, SLVT 15.0% of
+43,642 cells, all 1,216 PHY pins on the south edge, no signal above M6 and
+none on M8 or M9).
