@@ -179,15 +179,15 @@ the RAMs.
      - Partition routing
    * - part-14
      - brt_part
-     - Detailed routing stopped after the 10th iteration, then fill, GDS
-       and extraction
-     - see sign-off
-     - see sign-off
-     - see sign-off
+     - Detailed routing stopped after the 10th iteration, then fill, GDS,
+       extraction and the first whole sign-off (extracted parasitics)
+     - -0.053
+     - -2.42
+     - -0.011
      - 0
      - 46
-     - see sign-off
-     - Partition routing
+     - 5,457
+     - Partition routing, partition sign-off
    * - top-7 to top-10
      - brt_top
      - Clock tree; each stopped in repair once its worst miss was explained
