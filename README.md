@@ -26,9 +26,10 @@ whole `signoff run` in `func` and `shift` (SIGNOFF FAIL, the misses below).
 The top has its clock tree, but its global route does not converge, so it
 has no GDS and its `signoff run` fails on every layout and timing check.
 Every miss stands in `signoff/pending`. RTL freeze is declared at commit
-0244797 (below). Function figures come from commit 0244797 and the sign-off
-runs of commit 47c1211; layout figures come from runs part-14 and top-11
-(commit 47c1211), described in `runs/`.
+0244797 (below). Layout figures come from runs part-14 and top-11, built
+by the flow of commit 47c1211 and described in `runs/`; sign-off figures
+come from the partition's run recorded at commit efd149a, whose
+configuration differs from 47c1211's only by the `test_mode` allowance.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
