@@ -378,6 +378,16 @@ the gated branches' mean, and ties the enables again before the database is
 written. The stages after the tree therefore do not see the registers of the
 always-on gates. Sign-off times them through the tied gates unaided.
 
+At the top the tree is buffered every 60 um, with leaf clusters of at most
+25 um, because branches left to run 100 to 200 um unbuffered along the
+strip drift apart between corners. After the tree, each partition's clock
+pin gets BUFx12 stages ahead of it until the partition's registers (the
+pin's arrival plus the mean of the view's clock tree path) meet the mean of
+the top's registers at the slow corner. At the fast corner the partitions
+then come 28 to 60 ps late, because the trunk to their pins is wire-bound,
+so their inputs miss hold. A trunk that scales with the corner as the
+branches do is still to be built.
+
 Each RAM's clock comes from its own gate hung on the root of the tree, with
 the RAM as the gate's only load, so it reaches the RAM about 300 ps before
 the registers' clock. The RAM's 50 ps input hold is then met without hold
