@@ -23,8 +23,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # more, so it stops after the 10th and the report shows what is left.
 export DETAILED_ROUTE_END_ITERATION = 10
 
-# The kit's technology LEF states no antenna rule, so there is nothing to repair.
+# The kit's technology LEF states no antenna rule, so there is nothing to
+# repair. After detailed routing the repair loop still checks every net
+# first, which took about 15 minutes on the partition (run part-14).
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Fill
 # The clock gates are RVT cells, and the filler must match each gap's

@@ -10,8 +10,11 @@ export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The kit's technology LEF states no antenna rule, so there is nothing to repair.
+# The kit's technology LEF states no antenna rule, so there is nothing to
+# repair. After detailed routing the repair loop still checks every net
+# first, which took about 15 minutes on the partition (run part-14).
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # GDS with the partitions' own layout merged
 export ADDITIONAL_GDS += $(TOP_ROOT)/build/part/results/asap7/brt_part/base/6_final.gds
