@@ -6,6 +6,13 @@ source flow/common/balance_gates.tcl
 balance_always_on_gates [always_on_gate_insts] BUFx12_ASAP7_75t_L slow
 detailed_placement
 
+# Buffer scan_en. The functional constraints hold it at 0, so the timer
+# gives it no slew and no repair sees its 5,120 loads (108 ns in run
+# part-14). The constraints are read again below.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
 # Read the constraints again, now against the built tree, so that the port
 # budgets count from the registers' mean clock arrival. The always-on gates
 # stay open, so that their registers are timed through the port's clock at
