@@ -320,9 +320,16 @@ From west to east it holds the top's own region (237 um wide: AHB slave,
 crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
 with pins facing west, the delay-code serialiser and through-bus stage 1),
 the four partitions with 8.3 um channels between them, and an 11.1 um east
-strip for the ``wdb_out`` buffers. Through-bus stage 2 sits in the channel
-west of partition 3, so that the hop from stage 1 is about 810 um and the
-hop to the ``wdb_out`` buffers about 190 um. Strips of 10.8 um
+strip for the ``wdb_out`` buffers. Through-bus stage 2 sits in the upper
+part of the channel west of partition 3, from 15 um below the RAM band up,
+so that the hop from stage 1 is about 810 um and the hop to the ``wdb_out``
+buffers about 190 um. The through-bus gets a BUFx4 repeater in each channel
+at the height of the band, one partition width apart. Every other net that
+runs past a partition (configuration, sequencer and link nets, about 190 at
+partition 0) gets its repeaters in the north strip above the channels, and
+leaves the band to the through-bus. A segment whose only loads are
+standard cells, such as stage 2, is driven by the previous repeater
+directly. Strips of 10.8 um
 along the north and south edges hold a BUFx4 for every top port (7,176 in
 all), since no top port may meet a partition pin directly. Each partition's
 link registers sit in the channel at its west pins, those
@@ -341,7 +348,11 @@ carry power only. ASAP7's M7 is vertical only, so the top routes its
 west-to-east nets (the through-bus above all) on M6 in a band over each
 partition's RAM row. The partition keeps M6 free there except a VDD and VSS
 strap pair along its north edge, and its abstract is written with exact
-obstructions so that the band shows free to the top.
+obstructions so that the band shows free to the top. The band has about 730
+M6 tracks. The through-bus takes 512 and the strap pair about 55, so the
+other west-to-east nets run in the north strip (M2, M4 and M6). Note that
+the top's global router gives M7 no capacity over a partition, so wires
+between the strips and a partition's west pins run down the channels.
 
 Power grid
 ----------

@@ -28,6 +28,13 @@ report_clock_groups phy_clk slow
 balance_partition_clocks phy_clk slow $::env(TOP_PART_SLOW_LIB) BUFx12_ASAP7_75t_L
 detailed_placement
 
+# Buffer scan_en. The functional constraints hold it at 0, so the timer
+# gives it no slew and no repair sees its loads. The constraints are read
+# again below.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
 # Read the constraints again, now against the built tree, so that the port
 # budgets count from the registers' mean clock arrival. The always-on gates
 # stay open, so that their registers are timed through the ports' clocks

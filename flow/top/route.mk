@@ -10,6 +10,11 @@ export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing
+# Stop after the 10th iteration, as in the partition, so that a stubborn
+# tile cannot hold the run for hours, and the report shows what is left
+export DETAILED_ROUTE_END_ITERATION = 10
+
 # The kit's technology LEF states no antenna rule, so there is nothing to
 # repair. After detailed routing the repair loop still checks every net
 # first, which took about 15 minutes on the partition (run part-14).
