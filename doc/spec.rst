@@ -315,28 +315,28 @@ Commands enter on the north edge, cross the RAM row on M5, which the RAMs
 leave free, to the command register placed midway, and leave on the south
 edge.
 
-The top is a strip of 1005.48 x 143.64 um (7.0:1) along the south die edge.
-From west to east it holds the top's own region (237 um wide: AHB slave,
+The top is a strip of 1081.08 x 154.44 um (7.0:1) along the south die edge.
+From west to east it holds the top's own region (313 um wide: AHB slave,
 crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
 with pins facing west, the delay-code serialiser and through-bus stage 1),
 the four partitions with 8.3 um channels between them, and an 11.1 um east
-strip for the ``wdb_out`` buffers. Through-bus stage 2 sits in the upper
-part of the channel west of partition 3, from 15 um below the RAM band up,
-so that the hop from stage 1 is about 810 um and the hop to the ``wdb_out``
-buffers about 190 um. The through-bus gets a BUFx4 repeater in each channel
-at the height of the band, one partition width apart. Every other net that
-runs past a partition (configuration, sequencer and link nets, about 190 at
-partition 0) gets its repeaters in the north strip above the channels, and
-leaves the band to the through-bus. A segment whose only loads are
-standard cells, such as stage 2, is driven by the previous repeater
-directly. Strips of 10.8 um
-along the north and south edges hold a BUFx4 for every top port (7,176 in
-all), since no top port may meet a partition pin directly. Each partition's
-link registers sit in the channel at its west pins, those
-of partition 0 in the east 8.3 um of the top region. Standard cells are
-never placed over a partition, and repair buffers that land on one are moved
-off before timing repair. Before routing, signal wires are estimated on M6,
-where the long west-to-east nets run.
+strip for the ``wdb_out`` buffers. A 10.8 um strip along the south edge and
+a 21.6 um strip along the north edge hold a BUFx4 for every top port (7,176
+in all), since no top port may meet a partition pin directly.
+
+The north strip also carries every net that runs past a partition: the
+through-bus and the configuration, sequencer and link nets (about 870 at
+partition 0). Each such net gets a BUFx4 repeater in the north strip above
+each channel, one partition width apart, and drops down a channel to the
+pins it serves. A segment whose only loads are standard cells is driven by
+the previous repeater directly. Through-bus stage 2 sits in a 60 um stretch
+of the north strip over the channel west of partition 3, so that the hop
+from stage 1 is about 810 um and the hop to the ``wdb_out`` buffers about
+250 um. Each partition's link registers sit in the channel at its west
+pins, those of partition 0 in the east 8.3 um of the top region. Standard
+cells are never placed over a partition, and repair buffers that land on
+one are moved off before timing repair. Before routing, signal wires are
+estimated on M6, where the long west-to-east nets run.
 Partition corners sit on a 0.432 um grid in x and 2.16 um in y so that their
 pins land on the top's M4 and M5 tracks.
 
@@ -344,15 +344,18 @@ Layers
 ------
 
 Signals use M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9
-carry power only. ASAP7's M7 is vertical only, so the top routes its
-west-to-east nets (the through-bus above all) on M6 in a band over each
-partition's RAM row. The partition keeps M6 free there except a VDD and VSS
-strap pair along its north edge, and its abstract is written with exact
-obstructions so that the band shows free to the top. The band has about 730
-M6 tracks. The through-bus takes 512 and the strap pair about 55, so the
-other west-to-east nets run in the north strip (M2, M4 and M6). Note that
-the top's global router gives M7 no capacity over a partition, so wires
-between the strips and a partition's west pins run down the channels.
+carry power only. ASAP7's M7 is vertical only, so the top's west-to-east
+nets (the through-bus above all) run on M2, M4 and M6 in the north strip,
+about 1,100 tracks, and on M6 in a band over each partition's RAM row. The
+partition keeps M6 free there except a VDD and VSS strap pair along its
+north edge, and its abstract is written with exact obstructions so that
+the band shows free to the top. The band has about 730 M6 tracks, but the
+top's global router counts only 3 of the 8 tracks in each of its gcells
+there, and in a probe it took a 90 um detour through a channel rather than
+cross a partition on M7. Sized to the band, the through-bus overflowed it
+(runs top-11 and top-12), which is why the north strip is 21.6 um tall.
+Wires between the strips and a partition's west pins run down the
+channels.
 
 Power grid
 ----------

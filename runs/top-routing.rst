@@ -57,3 +57,50 @@ database (``--early`` on ``4_cts.odb``) passes placement (taps on all
 33,463 cells), sdc, constrained and exceptions. The scan-shift simulation
 passes on all 18 chains of the top's and the partition's post-tree
 netlists.
+
+Run top-12: the band's capacity
+-------------------------------
+
+Run top-11 sent about 700 nets through the M6 band over partition 0, which
+the plan sized at about 675 free tracks. Run top-12 (commit 66a0d43) left
+the band to the through-bus: the repeaters of the configuration, sequencer
+and link nets moved to the north strip, the second stage was fenced from
+15 um below the band up, and the repeater in the last segment of a net
+whose loads are standard cells was dropped (512 fewer cells). At its
+placement 514 nets crossed each partition in the band and 190 crossed
+partition 0 in the north strip. The tree stage repaired setup to within
+its 10 ps margin and stopped hold repair at the resizer's limit again
+(5,278 buffers, -70.7 ps left on a scan input).
+
+Global routing still did not converge. After five extra iterations:
+
+.. code-block:: text
+
+   12419 congested gcells
+   Horizontal  part0 logic   3026   (capacity 0)
+   Horizontal  part0 band    1626   (capacity 3)
+   Horizontal  north strip   1471
+   Horizontal  part1 logic   1529
+
+Every congested gcell of the band has a horizontal capacity of 3, where
+M6's 0.064 um pitch puts 8 tracks in a 0.57 um gcell; the strips show 32 to
+33 (M2, M4 and M6). Probes on the tree database, with every other net
+removed, showed the router's view:
+
+- The 512 first-hop through-bus nets alone routed without overflow, but
+  only 56 of them crossed partition 0 on the band's M6; 418 went through
+  the north strip.
+- With M2 and M4 reserved, so that M6 was the only horizontal layer, the
+  same 512 nets overflowed. With the power grid removed as well they
+  still did, so the grid is not the cause.
+- One net from the south strip to the north strip at the same x took a
+  90 um detour through the channel west of partition 0 rather than cross
+  the partition on M7, though the abstract obstructs nothing above M6.
+
+The band therefore holds about 250 wires in the router's view, not 512,
+and the wires that do not fit there were run through the partitions'
+logic regions, where the top has no capacity at all. The run was stopped
+after the fifth extra iteration. The next run makes the north strip 21.6
+um tall (about 1,100 tracks at partition 0, for about 870 nets) and puts
+every repeater and the second stage in it, with the band left as a
+reserve.

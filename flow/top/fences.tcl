@@ -53,30 +53,19 @@ proc top_net_cells { net } {
 }
 
 # Fence each partition's channel, west of it. The first partition's lies
-# along the top region's east edge. The last channel's upper part, from
-# 15 um below the RAM band, holds the through-bus's second stage, so that
-# its wires meet the band with short jogs. Spread over the whole channel
-# in run top-11, its 1,024 wires ran up the 8 um channel and overflowed it.
+# along the top region's east edge.
 set channel [dict get $geometry channel]
-set part_h [dict get $geometry part_h]
 set channel_groups [dict create]
-set last_part [lindex [dict get $geometry parts] end 0]
 foreach place [dict get $geometry parts] {
   lassign $place part x y
   set name [string map {. _} channel_[$part getName]]
-  set channel_top [expr { $y + $part_h - $halo }]
-  if { $part eq $last_part } {
-    set stage2_box [list [expr { $x - $channel + $halo }] [expr { $y + $part_h - 46.8 - 15.0 }] \
-      [expr { $x - $halo }] $channel_top]
-    set channel_top [lindex $stage2_box 1]
-  }
   dict set channel_groups [$part getName] [top_fence $block $name $dbu [list [expr { $x - $channel + $halo }] \
-    [expr { $y + $halo }] [expr { $x - $halo }] $channel_top]]
+    [expr { $y + $halo }] [expr { $x - $halo }] [expr { $y + [dict get $geometry part_h] - $halo }]]]
 }
 
 # Put the through-bus's first stage at the west edge beside its ports, and
-# its second in the channel west of the last partition, with the wdb_out
-# buffers in the east strip. Across the whole strip in one cycle, stage 1 to
+# its second in the north strip over the channel west of the last
+# partition, with the wdb_out buffers in the east strip. Across the whole strip in one cycle, stage 1 to
 # stage 2 missed by 141 ps before repair (run top-9). From that channel the
 # first hop is about 810 um and the second about 190 um, which splits the
 # cycle and the output budget about evenly.
@@ -86,7 +75,7 @@ set west [top_fence $block west_stage $dbu [list $core_x0 [expr { $south_h + $ha
   $west_w [expr { $die_h - $north_h - $halo }]]]
 set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
   $core_x1 [expr { $die_h - $north_h - $halo }]]]
-set stage2 [top_fence $block stage_2 $dbu $stage2_box]
+set stage2 [top_fence $block stage_2 $dbu [dict get $geometry stage2]]
 set counts [dict create west_stage 0 stage_2 0]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -60,7 +60,13 @@ proc top_geometry {} {
     lappend places [list [lindex $parts $index] [expr { $top_w + $index * $part_pitch }] $south_h]
   }
 
-  return [dict create dbu $dbu die [list 0 0 $die_w $die_h] \
+  # Through-bus stage 2 in the north strip, 60 um wide, over the channel
+  # west of the last partition
+  set stage2_x [expr { $top_w + 3 * $part_pitch - $channel / 2.0 }]
+  set stage2 [list [top_snap_down [expr { $stage2_x - 45.0 }] $site_x] [expr { $die_h - $north_h + 0.54 }] \
+    [top_snap [expr { $stage2_x + 15.0 }] $site_x] [expr { $die_h - $margin - 0.27 }]]
+
+  return [dict create dbu $dbu die [list 0 0 $die_w $die_h] stage2 $stage2 \
     core [list $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]] \
     part_w $part_w part_h $part_h channel $channel parts $places rams $rams top_w $top_w \
     south_h $south_h north_h $north_h east_x $east_x]

@@ -16,7 +16,12 @@ export TOP_ASPECT = 7
 export CHANNEL_WIDTH = 8.1
 export EAST_STRIP_WIDTH = 10.8
 export SOUTH_STRIP_HEIGHT = 10.8
-export NORTH_STRIP_HEIGHT = 10.8
+# The north strip carries every west-to-east net, the through-bus among
+# them, and its second stage. Over a partition the global router gives the
+# M6 band only 3 of its 8 tracks a gcell (run top-12), so the band cannot
+# take the 512 bus bits, and 21.6 um of M2, M4 and M6 hold about 1,100
+# tracks for the 870 nets that cross partition 0.
+export NORTH_STRIP_HEIGHT = 21.6
 export WEST_STRIP_WIDTH = 10.8
 
 # Pins

@@ -3,11 +3,11 @@
 # A net that runs past a partition cannot be buffered over it: every buffer
 # that the resizer drops on the straight line would land inside a block,
 # and legalisation would scatter it far away. The top's long nets run east
-# and west in the M6 band over the partitions' RAM rows, so each such net
-# gets one repeater a segment, in the channel at the segment's west end
-# beside that band. The top region's east edge and the east strip serve as
-# the outer segments' ends. A repeater drives the loads of its own segment
-# and the next repeater. The resizer then fans out the local loads.
+# and west in the north strip, so each such net gets one repeater a
+# segment, in the strip above the channel at the segment's west end. The
+# top region's east edge and the east strip serve as the outer segments'
+# ends. A repeater drives the loads of its own segment and the next
+# repeater. The resizer then fans out the local loads.
 
 source [file join [file dirname [info script]] geometry.tcl]
 set geometry [top_geometry]
@@ -35,19 +35,10 @@ foreach place [lrange [dict get $geometry parts] 1 end] {
 }
 lappend ends [expr { round(([dict get $geometry east_x] + 1.5) * $dbu) }]
 
-# Spread the through-bus repeaters of a segment over the height of the
-# RAM band, and the others over the north strip. The band has about 730 M6
-# tracks, of which the through-bus takes 512 and the partition's north
-# strap pair about 55, so the configuration and link nets (about 190 at
-# the first partition) overflowed it in run top-11. The north strip holds
-# only port buffers, and its M2, M4 and M6 tracks run east and west.
-set band_bottom [expr { $south_h + $part_h - 46.8 }]
-set band_top [expr { $south_h + $part_h - 2.0 }]
-set rows [expr { int(($band_top - $band_bottom) / 0.27) }]
+# Spread the repeaters of a segment over the rows of the north strip
 set strip_bottom [expr { $south_h + $part_h + 0.27 }]
 set strip_rows [expr { int(([lindex [dict get $geometry core] 3] - 0.27 - $strip_bottom) / 0.27) }]
 set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
-set strip_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 
 # Return the segment of an x in DBU
 proc repeater_segment { x bounds } {
@@ -127,34 +118,9 @@ foreach net [$block getNets] {
   lappend crossings [list $net $driver_segment $driver_x $loads]
 }
 
-# Tell a net of the through-bus by its name, or by a load that buffers a
-# wdb_out port (the second stage drives those through unnamed inverters)
-proc repeater_is_through_bus { net } {
-  if { [string match u_wdb.* [$net getName]] } {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
-        continue
-      }
-      foreach bterm [[$output getNet] getBTerms] {
-        if { [string match wdb_out* [$bterm getName]] } {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Tell loads that are all standard cells, such as the second stage in its
-# channel or the port buffers in the east strip. The previous repeater
-# drives them across the partition directly, so they need no repeater of
-# their own.
+# Tell loads that are all standard cells, such as the second stage or the
+# port buffers in the east strip. The previous repeater drives them across
+# the partition directly, so they need no repeater of their own.
 proc repeater_cells_only { loads } {
   foreach load $loads {
     lassign $load kind term
@@ -165,22 +131,15 @@ proc repeater_cells_only { loads } {
   return 1
 }
 
-# Place a repeater at a segment's end, on the next free row of the band or
-# the north strip
-proc repeater_create { net segment through_bus } {
+# Place a repeater at a segment's end, on the next row of the north strip
+proc repeater_create { net segment } {
   upvar 1 block block repeater_master repeater_master ends ends dbu dbu placed_counts placed_counts \
-    band_bottom band_bottom rows rows strip_bottom strip_bottom strip_rows strip_rows strip_counts strip_counts
+    strip_bottom strip_bottom strip_rows strip_rows
   set name [scan::unique_name "[$net getName]_repeater_$segment"]
   set inst [odb::dbInst_create $block $repeater_master $name]
-  if { $through_bus } {
-    set count [dict get $placed_counts $segment]
-    dict incr placed_counts $segment
-    set y [expr { round(($band_bottom + 0.27 * (($count * 7) % $rows)) * $dbu) }]
-  } else {
-    set count [dict get $strip_counts $segment]
-    dict incr strip_counts $segment
-    set y [expr { round(($strip_bottom + 0.27 * ($count % $strip_rows)) * $dbu) }]
-  }
+  set count [dict get $placed_counts $segment]
+  dict incr placed_counts $segment
+  set y [expr { round(($strip_bottom + 0.27 * (($count * 7) % $strip_rows)) * $dbu) }]
   set x [expr { [lindex $ends $segment] - [$repeater_master getWidth] / 2 }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -207,13 +166,12 @@ set last_segment [llength $bounds]
 foreach crossing $crossings {
   lassign $crossing net driver_segment driver_x loads
   set segments [dict keys $loads]
-  set through_bus [repeater_is_through_bus $net]
 
   # Reach the top region's east edge first from a driver deep in it
   set east_net $net
   if { $driver_segment == 0 && [tcl::mathfunc::max {*}$segments] > 0
     && [lindex $ends 0] - $driver_x > round(25 * $dbu) } {
-    set east_net [repeater_create $net 0 $through_bus]
+    set east_net [repeater_create $net 0]
     incr repeaters
   }
 
@@ -225,7 +183,7 @@ foreach crossing $crossings {
       incr skipped
       continue
     }
-    set east_net [repeater_create $east_net $segment $through_bus]
+    set east_net [repeater_create $east_net $segment]
     incr repeaters
     if { [dict exists $loads $segment] } {
       repeater_move_loads [dict get $loads $segment] $east_net
@@ -233,12 +191,12 @@ foreach crossing $crossings {
   }
   set west_net $net
   for { set segment [expr { $driver_segment - 1 }] } { $segment >= [tcl::mathfunc::min {*}$segments] } { incr segment -1 } {
-    set west_net [repeater_create $west_net $segment $through_bus]
+    set west_net [repeater_create $west_net $segment]
     incr repeaters
     if { [dict exists $loads $segment] } {
       repeater_move_loads [dict get $loads $segment] $west_net
     }
   }
 }
-puts "Repeaters: $repeaters on [llength $crossings] nets across the partitions, in the band by segment\
-  $placed_counts, in the north strip by segment $strip_counts, $skipped last segments driven directly"
+puts "Repeaters: $repeaters on [llength $crossings] nets across the partitions, by segment $placed_counts,\
+  $skipped last segments driven directly"

@@ -27,13 +27,16 @@ proc port_buffer { bterm } {
   return ""
 }
 
-# Make a strip region that holds its buffers and still admits other cells
-proc strip_region { block name dbu box } {
+# Make a strip region from boxes in um that holds its buffers and still
+# admits other cells
+proc strip_region { block name dbu boxes } {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+      [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  }
   return $region
 }
 
@@ -41,10 +44,13 @@ proc strip_region { block name dbu box } {
 set south_top [dict get $geometry south_h]
 set north_bottom [expr { [lindex [dict get $geometry die] 3] - [dict get $geometry north_h] }]
 set east_x [dict get $geometry east_x]
+# The north strip leaves out the through-bus's second stage
+lassign [dict get $geometry stage2] stage2_x0 stage2_y0 stage2_x1 stage2_y1
 set regions [dict create \
-  north [strip_region $block north_strip $dbu [list $core_x0 $north_bottom $core_x1 $core_y1]] \
-  south [strip_region $block south_strip $dbu [list $core_x0 $core_y0 $core_x1 $south_top]] \
-  east [strip_region $block east_strip $dbu [list $east_x $south_top $core_x1 $north_bottom]]]
+  north [strip_region $block north_strip $dbu [list [list $core_x0 $north_bottom $stage2_x0 $core_y1] \
+    [list $stage2_x1 $north_bottom $core_x1 $core_y1]]] \
+  south [strip_region $block south_strip $dbu [list [list $core_x0 $core_y0 $core_x1 $south_top]]] \
+  east [strip_region $block east_strip $dbu [list [list $east_x $south_top $core_x1 $north_bottom]]]]
 
 # Put each port's buffer into the strip of its edge. Timing-driven global
 # placement starts with remove_buffers, and later repair may unbuffer too.

@@ -26,7 +26,7 @@ TOP_BACKEND = flow/top/config.mk flow/top/layout.mk flow/top/backend.mk flow/top
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/gate_clocks.tcl \
   flow/common/balance_gates.tcl flow/top/balance_partitions.tcl \
   flow/common/open_gates.tcl flow/top/domains.tcl flow/top/evict.tcl $(TOP_SDC)
-TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/route.mk flow/top/pre_global_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/route.mk flow/top/pre_global_route.tcl flow/top/top.mk
 TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/route.mk $(PART_RESULTS)/6_final.gds
 
 # Stages start afresh when their inputs' content changes, as the
@@ -72,8 +72,11 @@ top-place: top-gp
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_ORFS) clean_cts,cts)
 
+# Routing takes 8 threads, the stages before it 4. The count is given after
+# the flow's arguments, so the stamps of the earlier stages stand.
+TOP_ROUTE_CORES = 8
 top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS) clean_route,route)
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS) clean_route,route NUM_CORES=$(TOP_ROUTE_CORES))
 
 # Final report, netlist, extracted parasitics and GDS with the partitions merged
 top-final: top-route part-final
