@@ -58,3 +58,71 @@ passes on all four chains of the final netlist (1,272 and 1,273 flops), and
 the layout targets pass (aspect 1.500, utilisation 54.2%, SLVT 15.0% of
 43,642 cells, all 1,216 PHY pins on the south edge, no signal above M6 and
 none on M8 or M9).
+
+Run part-15
+-----------
+
+Run part-15 is run part-14 with ``scan_en`` buffered at the tree stage: the
+flow lifts the functional case analysis for one ``repair_design``, which
+put 207 buffers on two nets, and reads the constraints again before timing
+repair. The partition was then routed again (43 violations after the 10th
+iteration, 1 h 46 min at 8 threads) and signed off with ``--record``, which
+wrote its figures to ``runs/signoff.csv``. The verdict is SIGNOFF OPEN: 22
+checks pass, and routing, ir, lvs, slack and electrical stand in the
+pending list.
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst g_chan[2].u_chan/u_ram/u_gate.u_icg/GCLK 0.629 ns (at most 0.32), ...
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.12667 ns (at least 0), ctl_cmd[177] to g_chan[3].u_chan/u_inj/phy_cmd[8]$_DFF_P_/D; 115 of 11252 endpoints miss, by 4.593 ns in all
+           fail hold/func/SS: -0.012035 ns (at least 0), g_chan[2].u_chan/u_accum/counts[119]$_SDFF_PP0_/QN to g_chan[2].u_chan/u_ram/u_ram/wd_in[119]; 104 of 11256 endpoints miss, by 0.5264 ns in all
+           fail hold/func/FF: -0.007915 ns (at least 0), g_chan[3].u_chan/u_accum/counts[113]$_DFF_P_/QN to win_rdata[28]$_DFFE_PP_/SI; 11 of 11256 endpoints miss, by 0.04822 ns in all
+   OPEN  lvs          6 of 7 items passed
+           fail shorts: 8 shorts: ctl_lease[56] to g_chan[2].u_chan/ram_data[85], ...
+   OPEN  routing      4 of 11 items passed
+           fail rules/Short/M4: 34 in .../routing/violations.txt: VDD and g_chan[0].u_chan/u_ram/net3260 at 34.224 94.608 um, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - part-14
+     - part-15
+   * - Setup at SS
+     - -52.6 ps, 118 endpoints, TNS -2.42 ns
+     - -126.7 ps, 115 endpoints, TNS -4.59 ns
+   * - Hold
+     - -11.0 ps at FF, 12 scan inputs
+     - -12.0 ps at SS on 104 RAM write-data inputs, -7.9 ps at FF
+   * - Worst slew
+     - 108 ns on ``scan_en``
+     - 0.629 ns on a RAM clock gate's output
+   * - Routing violations
+     - 46, all at RAM pin edges
+     - 43, all at RAM pin edges (30 at channel 2, 8 at channel 0, 5 at
+       channel 1)
+   * - LVS shorts
+     - 4
+     - 8
+   * - IR drop
+     - 0.78%
+     - 0.78%
+
+The ``scan_en`` buffers cleared that slew. Behind it the check now shows
+the four RAM clock gates, whose outputs reach the RAMs' clock pins with up
+to 0.63 ns of slew, which the tree stage does not repair because the gate
+outputs are clock nets. The command path got worse after the second route
+with the same placement, and the RAM write data now miss hold at the slow
+corner, where the RAMs are derated 10%. Neither has been analysed beyond
+the reports' worst paths. The scan-shift simulation passes on the four
+chains of the routed partition, and ``make check-targets-part`` passes its
+seven targets.
+
+The routing violations repeat at the same places. The RAMs' pin edges lie
+off the 0.048 um M4 and M5 track grid by different fractions (34.33,
+58.28, 124.78 and 148.73 um, that is 715.2, 1214.2, 2599.6 and 3098.5
+pitches), and the edge at 124.78 um carries most of them in both runs. The
+next placement of the RAMs should put each pin edge on the grid; this is
+a reading of the reports, not yet tried.

@@ -188,6 +188,17 @@ the RAMs.
      - 46
      - 5,457
      - Partition routing, partition sign-off
+   * - part-15
+     - brt_part
+     - As part-14 with scan_en buffered after the tree; routed again,
+       sign-off with extracted parasitics
+     - -0.127
+     - -4.59
+     - -0.012 (SS, RAM write data)
+     - 0
+     - 43
+     - 5,541
+     - Partition sign-off
    * - top-7 to top-10
      - brt_top
      - Clock tree; each stopped in repair once its worst miss was explained
@@ -208,6 +219,18 @@ the RAMs.
      - over 20,000 congested gcells
      - not routed
      - about 33,500 instances
+     - Top global routing
+   * - top-12
+     - brt_top
+     - Repeaters of all but the through-bus in the north strip, stage 2
+       fenced beside the band; global routing stopped after five extra
+       iterations
+     - -0.000 (within the 10 ps margin)
+     - 
+     - -0.071 on the top's registers
+     - 12,419 congested gcells
+     - not routed
+     - 
      - Top global routing
 
 Top clock tree. Run top-5 was built against views written from the placed
