@@ -104,3 +104,56 @@ after the fifth extra iteration. The next run makes the north strip 21.6
 um tall (about 1,100 tracks at partition 0, for about 870 nets) and puts
 every repeater and the second stage in it, with the band left as a
 reserve.
+
+Run top-13: routed in the north strip
+-------------------------------------
+
+Run top-13 (commit dba3335 with the second stage moved after placement)
+made the north strip 21.6 um tall and put every repeater and the
+through-bus's second stage in it. Fenced in the strip from the start, the
+second stage pulled the ``wdb_out`` buffers into the north end of the east
+fence, and global placement diverged:
+
+.. code-block:: text
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The second stage is therefore placed in the channel west of partition 3,
+as before, and moved up into a 60 um stretch of the strip above it, 32
+flop and inverter pairs a row, before the repeaters go in. At placement
+714 nets crossed partition 0 in the north strip and one in the band. The
+tree stage repaired setup to -14.5 ps (48 endpoints, ``ctl_cmd`` into
+partition 0) and stopped hold repair at the resizer's limit once more
+(5,678 buffers, -54.8 ps left on a scan input).
+
+Global routing converged after 15 extra iterations, without overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2780076        759902           27.33%             0 /  0 /  0
+   M4             2567657        503704           19.62%             0 /  0 /  0
+   M6             2181185        135422            6.21%             0 /  0 /  0
+   M7             2338477          9174            0.39%             0 /  0 /  0
+   Total         15327125       1940137           12.66%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1164479 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - North strip
+     - Nets in the band at partition 0
+     - Congested gcells after global routing
+   * - top-11
+     - 10.8 um, port buffers only
+     - about 700
+     - over 20,000 (cap of the report), stopped
+   * - top-12
+     - 10.8 um, configuration repeaters
+     - 514
+     - 12,419 after five extra iterations, stopped
+   * - top-13
+     - 21.6 um, every repeater and stage 2
+     - 1
+     - 0 after 15 extra iterations

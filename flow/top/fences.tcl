@@ -64,18 +64,22 @@ foreach place [dict get $geometry parts] {
 }
 
 # Put the through-bus's first stage at the west edge beside its ports, and
-# its second in the north strip over the channel west of the last
-# partition, with the wdb_out buffers in the east strip. Across the whole strip in one cycle, stage 1 to
-# stage 2 missed by 141 ps before repair (run top-9). From that channel the
-# first hop is about 810 um and the second about 190 um, which splits the
-# cycle and the output budget about evenly.
+# its second in the channel west of the last partition, with the wdb_out
+# buffers in the east strip. Across the whole strip in one cycle, stage 1
+# to stage 2 missed by 141 ps before repair (run top-9). From that channel
+# the first hop is about 810 um and the second about 250 um, which splits
+# the cycle and the output budget about evenly. Once placed, the second
+# stage moves up into the north strip (repeaters.tcl). Fenced there from
+# the start, it pulled the wdb_out buffers into the east fence's north end,
+# and global placement diverged (GPL-0305).
 set west_w [top_snap $::env(WEST_STRIP_WIDTH) 0.432]
 set east_x [dict get $geometry east_x]
 set west [top_fence $block west_stage $dbu [list $core_x0 [expr { $south_h + $halo }] \
   $west_w [expr { $die_h - $north_h - $halo }]]]
 set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
   $core_x1 [expr { $die_h - $north_h - $halo }]]]
-set stage2 [top_fence $block stage_2 $dbu [dict get $geometry stage2]]
+set last_part [lindex [dict get $geometry parts] end 0]
+set stage2 [dict get $channel_groups [$last_part getName]]
 set counts [dict create west_stage 0 stage_2 0]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

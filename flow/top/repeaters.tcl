@@ -40,6 +40,53 @@ set strip_bottom [expr { $south_h + $part_h + 0.27 }]
 set strip_rows [expr { int(([lindex [dict get $geometry core] 3] - 0.27 - $strip_bottom) / 0.27) }]
 set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 
+# Move the through-bus's second stage from its channel into the north
+# strip above it, so that its wires join the strip without climbing the
+# channel. Each flop takes the inverter that follows it, in a grid of 32
+# pairs a row on every fourth row.
+set stage2_pairs {}
+foreach bterm [$block getBTerms] {
+  if { ![string match wdb_out* [$bterm getName]] } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set input_net [[[$iterm getInst] findITerm A] getNet]
+    foreach driver [$input_net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set flop [$driver getInst]
+      set inverter ""
+      if { ![regexp {^(DFF|SDF)} [[$flop getMaster] getName]] } {
+        set inverter $flop
+        foreach term [[[$inverter findITerm A] getNet] getITerms] {
+          if { [$term isOutputSignal] } {
+            set flop [$term getInst]
+          }
+        }
+      }
+      lappend stage2_pairs [list [lindex [$flop getLocation] 1] $flop $inverter]
+    }
+  }
+}
+if { [llength $stage2_pairs] != 512 } {
+  utl::error FLW 950 "Found [llength $stage2_pairs] second-stage flops of the through-bus, expected 512."
+}
+lassign [dict get $geometry stage2] stage2_x0 stage2_y0 stage2_x1 stage2_y1
+set column_pitch [expr { ($stage2_x1 - $stage2_x0) / 32.0 }]
+set index 0
+foreach pair [lsort -real -index 0 $stage2_pairs] {
+  lassign $pair y flop inverter
+  set x [expr { round(($stage2_x0 + ($index % 32) * $column_pitch) / 0.054) * 0.054 }]
+  set y [expr { $stage2_y0 + ($index / 32) * 1.08 }]
+  $flop setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  if { $inverter ne "" } {
+    $inverter setLocation [expr { round($x * $dbu) + [[$flop getMaster] getWidth] }] [expr { round($y * $dbu) }]
+  }
+  incr index
+}
+puts "Moved $index second-stage flops of the through-bus into the north strip"
+
 # Return the segment of an x in DBU
 proc repeater_segment { x bounds } {
   set segment 0
