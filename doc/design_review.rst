@@ -6,7 +6,11 @@ operation, limits, errors and mode changes, and the area, timing and power
 budgets. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-1 to
 DR-13 come from the first review of the plan. Rows SR-1 to SR-6 come from a
-second reading of the plan and the requirements.
+second reading of the plan and the requirements. Rows TR-1 to TR-4 come from
+a review of the change that moved the top's west-to-east nets from the RAM
+band to a taller north strip, given the requirements, the plan, the
+specification, the flow scripts and the run records, without the reasoning
+behind the change.
 
 "Bench" names a run of the top-level testbench (``+test=NAME``), and the
 models are the lease protocol models run by ``make model``. Every bench run
@@ -28,8 +32,11 @@ covering run needs the routed layout says "not run yet".
      - High
      - West-to-east top nets use M6 in a band over each partition's macro
        row, which the partition keeps free and shows free in its abstract.
-     - Top global route with no overflow in the band, and sign-off routing
-       and DRC at the top (not run yet).
+       Since run top-13 they run in a 21.6 um north strip instead, because
+       the top's global router counts only 3 of the band's 8 M6 tracks a
+       gcell (rows TR-1 to TR-4).
+     - Top global route with no overflow, and sign-off routing and DRC at
+       the top (not run yet).
    * - DR-2
      - One leased bank allows a read only every tCCDL, so a checker gets at
        most 50 bursts per 100 cycles.
@@ -159,6 +166,46 @@ covering run needs the routed layout says "not run yet".
        pseudo-channel (9 bytes), and a sweep starts only once its
        pseudo-channel's earlier moves are sent.
      - Bench ``workload`` (frames checked against the reference model).
+   * - TR-1
+     - Timing before routing estimates every wire on M6, but the north
+       strip's global route runs a third of its length on M2 and half on
+       M4 (about 27 ohm/um against 11.9). By hand, from run top-13's global
+       route and the kit's Liberty, the longest ``wdb_out`` hop, about 320
+       um from one repeater, is estimated at 194 ps and would take about
+       370 ps routed, against about 255 ps left of the output budget,
+       with a far-end slew near 470 ps against 320.
+     - High
+     - None yet. Estimate the strip's wires with its layer mix from
+       placement on, or keep a repeater ahead of the ``wdb_out`` buffers.
+     - Sign-off slack and electrical at the top (not run yet).
+   * - TR-2
+     - Stage 2's stretch (837.7 to 897.8 um) straddles partition 2's east
+       edge (878.58 um). The repeater script counts 352 of the 512 flops in
+       partition 2's segment, drops their repeater there and drives them
+       from x = 500 um, 338 to 378 um away, and those bits also lose their
+       east-strip repeater (160 instead of 512).
+     - Medium
+     - None yet. Place the stretch wholly east of the boundary, or count
+       the second stage's loads in the last channel's segment.
+     - The repeater log (512 in the east-strip segment) and sign-off slack
+       at the top (not run yet).
+   * - TR-3
+     - The top holds 33,116 standard cells after global routing, taps and
+       fill aside (``make check-targets-top`` on run top-13), with 2,558
+       repeaters, 3,094 repair buffers and 5,678 hold buffers among them,
+       against 24,000.
+     - Medium
+     - None yet. Hold at the through-bus's first stage (-124.9 ps on its
+       512 inputs before repair) should be met at its clock rather than
+       with buffers.
+     - Sign-off size and the ``top_cells`` row.
+   * - TR-4
+     - Each repeater column now shares 73 rows instead of 166, about seven
+       through-bus repeaters a row instead of three, which about doubles
+       the current in those rails.
+     - Low
+     - None yet.
+     - Sign-off IR drop at the top (not run yet).
 
 Results
 -------
@@ -178,9 +225,11 @@ checked models and the expected counterexamples in the two that must fail.
      - Result
    * - DR-1
      - Top global route, sign-off routing and DRC at the top
-     - Failed: the top's global route left over 20,000 congested gcells
-       (run top-11), most of them where nets crossed the partitions outside
-       the band, so sign-off's routing and DRC at the top did not run.
+     - The band did not serve: the top's global route left over 20,000
+       congested gcells (run top-11) and 12,419 with the band left to the
+       through-bus (run top-12). With the nets in a 21.6 um north strip it
+       converged without overflow (run top-13). Sign-off routing and DRC at
+       the top have not run.
    * - DR-2
      - Bench ``workload``, pipeline models
      - ``burst_rate_pct`` 100; models pass.

@@ -330,13 +330,19 @@ partition 0). Each such net gets a BUFx4 repeater in the north strip above
 each channel, one partition width apart, and drops down a channel to the
 pins it serves. A segment whose only loads are standard cells is driven by
 the previous repeater directly. Through-bus stage 2 sits in a 60 um stretch
-of the north strip over the channel west of partition 3, so that the hop
-from stage 1 is about 810 um and the hop to the ``wdb_out`` buffers about
-250 um. Each partition's link registers sit in the channel at its west
+of the north strip from 837.7 to 897.8 um, from 45 um west to 15 um east of
+the centre of the channel west of partition 3, so that the hop from stage 1
+is 830 to 890 um and the hop to the ``wdb_out`` buffers 170 to 230 um. Note
+that the stretch's west part lies over partition 2, where the repeater
+script counts its flops in partition 2's segment, so about 350 of them are
+driven from the repeater west of partition 1, about 360 um away. Each
+partition's link registers sit in the channel at its west
 pins, those of partition 0 in the east 8.3 um of the top region. Standard
 cells are never placed over a partition, and repair buffers that land on
 one are moved off before timing repair. Before routing, signal wires are
-estimated on M6, where the long west-to-east nets run.
+estimated on M6. Note that the north strip's global route puts about a
+third of its length on M2 and half on M4, whose wires are about twice as
+resistive, so the estimate is optimistic for the long nets.
 Partition corners sit on a 0.432 um grid in x and 2.16 um in y so that their
 pins land on the top's M4 and M5 tracks.
 
