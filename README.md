@@ -21,66 +21,71 @@ routing violations marked at the RAM pin edges. The placed partition is in
 
 ## Status
 
-Nothing is signed off. The partition is routed to GDS and has had its first
-whole `signoff run` in `func` and `shift` (SIGNOFF FAIL, the misses below).
-The top has its clock tree, but its global route does not converge, so it
-has no GDS and its `signoff run` fails on every layout and timing check.
-Every miss stands in `signoff/pending`. RTL freeze is declared at commit
-0244797 (below). Layout figures come from runs part-14 and top-11, built
-by the flow of commit 47c1211 and described in `runs/`; sign-off figures
-come from the partition's run recorded at commit efd149a, whose
-configuration differs from 47c1211's only by the `test_mode` allowance.
+Nothing is signed off. The partition is routed to GDS and signed off in
+`func` and `shift` (run part-15, SIGNOFF OPEN: 22 checks pass, five misses
+listed). The top's global route converges since its west-to-east nets run
+in a 21.6 um north strip (run top-13), but its detailed routing had not
+finished at this commit, so the top has no GDS and its `signoff run` fails
+on every layout and timing check. Every miss stands in `signoff/pending`.
+RTL freeze is declared at commit 0244797 (below). Partition figures come
+from run part-15, built by the flow of commit 3524fb6 and recorded with
+`signoff run --record` at commit ab27a76; top figures come from run top-13,
+built by the flow of commit 392159e. Both are described in `runs/`.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | -52.6 ps, 118 endpoints, TNS -2.42 ns, on `ctl_cmd` to the command register | `signoff run`, run part-14 |
-| Hold, partition | 8 ps uncertainty, SS and FF | -11.0 ps at FF on 12 scan inputs | `signoff run`, run part-14 |
-| Scan shift, partition | 100 MHz | setup met; hold as above; `scan_en` unbuffered (108 ns slew) | `signoff run`, run part-14 |
-| PHY clock, top | 1.0 GHz | -69.2 ps after the tree (placement parasitics); hold -53.1 ps on the top's own registers, partition inputs not repaired; not routed | run top-11 |
+| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | -126.7 ps, 115 endpoints, TNS -4.59 ns, on `ctl_cmd` to the command register | `signoff run`, run part-15 |
+| Hold, partition | 8 ps uncertainty, SS and FF | -12.0 ps at SS on 104 RAM write-data inputs, -7.9 ps at FF on 11 scan inputs | `signoff run`, run part-15 |
+| Slew, partition | Liberty's 320 ps | 629 ps at SS on two RAM clock gates' outputs (4 pins over); `scan_en` now buffered | `signoff run`, run part-15 |
+| PHY clock, top | 1.0 GHz | -14.5 ps after the tree (placement parasitics, 48 endpoints); hold -54.8 ps on the top's own registers, partition inputs not repaired; not routed | run top-13 |
 | Fabric clock, top | 400 MHz, 75 ps uncertainty | not timed after the tree | |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload` |
-| Partition cells | at most 52,000 | 43,642 routed, taps, fill and decap aside | `make check-targets-part`, run part-14 |
-| Top own cells | at most 24,000 | 33,463 after the tree, 5,478 hold buffers among them (over) | run top-11 |
+| Partition cells | at most 52,000 | 43,849 routed, taps, fill and decap aside | `make check-targets-part`, run part-15 |
+| Top own cells | at most 24,000 | 33,116 after global routing, 5,678 hold buffers and 2,558 repeaters among them (over) | `make check-targets-top`, run top-13 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | 15.0% (routed partition) | `make check-targets-part`, run part-14 |
-| Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um, 54.2% routed | `make check-targets-part`, run part-14 |
-| Top outline | about 7:1, channels at most 10 um | 1005.48 x 143.64 um (7.0:1), channels 8.32 um | `make check-targets-top` on the top's floorplan |
-| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition: no signal above M6; top not routed | `make check-targets-part`, run part-14 |
-| Static IR drop, partition share | 0.5% at full load | 0.78% on each rail at channel 1's RAM (over) | `signoff run`, run part-14 |
+| SLVT share | at most 25% of cells | partition 15.0% (routed), top 2.5% (global route) | `make check-targets-part` and `-top`, runs part-15 and top-13 |
+| Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um, 54.5% routed | `make check-targets-part`, run part-15 |
+| Top outline | about 7:1, channels at most 10 um | 1081.08 x 154.44 um (7.0:1), channels 8.32 um | `make check-targets-top`, run top-13 |
+| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition: no signal above M6; top not routed | `make check-targets-part`, run part-15 |
+| Static IR drop, partition share | 0.5% at full load | 0.78% on each rail at channel 1's RAM (over) | `signoff run`, run part-15 |
 | Static IR drop, combined | 3% at 1.25 times full load | not run: the top is not routed | |
 | Idle standard-cell power | at most 15% of full load | not run: needs the routed top | |
 | One channel per partition | at most 40% of full load | not run: needs the routed top | |
-| Routing and LVS, partition | clean | 46 routing violations, 19 shorts, 4 of them between nets, all at RAM pin edges | `signoff run`, run part-14 |
-| DRC, partition | the kit's deck | passes on 50 of 247 windows | `signoff run`, run part-14 |
-| Gate-level simulation, partition | bench on both netlists | passes (synthesised and final, 4 starts each) | `signoff run`, run part-14 |
+| Routing and LVS, partition | clean | 43 routing violations, all at RAM pin edges; 8 LVS shorts | `signoff run`, run part-15 |
+| DRC, partition | the kit's deck | passes on 50 of 247 windows | `signoff run`, run part-15 |
+| Gate-level simulation, partition | bench on both netlists | passes (synthesised and final, 4 starts each) | `signoff run`, run part-15 |
 | Coverage, top | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `signoff run --only coverage` |
-| Coverage, partition | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage` |
+| Coverage, partition | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run`, run part-15 |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff run --only mutants` |
-| Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff run`, run part-15 |
 
 Own checks: the scan-shift simulation passes on the routed partition's four
-chains, and on the top's 18 chains with the top's post-tree netlist and the
-partition's post-tree netlist (a netlist written from the tree databases,
-since the top has no final one). The four-state simulation passes on the
-RTL. Flat timing, the power ratios and the combined IR drop have not run,
-because they need the routed top.
+chains (run part-15), and on the top's 18 chains with the top's and the
+partition's post-tree netlists from the last pass (run top-11). The
+four-state simulation passes on the RTL. The partition's power under the
+three loads has been measured with `signoff`'s power check over each load's
+window (30.4, 16.8 and 19.6 mW for full, idle and partial, with 2 mW
+counted for every RAM), but the ratios are judged on the routed top, so
+flat timing, the power ratios and the combined IR drop have not run.
 
 Open, in the order of the next pass:
 
-- Top routing. Over the partitions the top has M6 only in the band over
-  the RAM rows and M7 only upright, and its global route left over 20,000
-  congested gcells (the top global routing record). The east-west demand
-  must be counted against the band and the strips before the top is
-  placed again.
-- Top clock tree. Balanced at the slow corner, the partitions' registers
-  are 28 to 60 ps late at the fast corner, and the 256 DQ state pair gates
-  spread over 200 ps, so hold repair runs out of buffers (the top clock
-  tree record). The top needs a trunk that scales with the corner as its
-  branches do; the hold buffers are also what puts the top over its cell
+- Top detailed routing, GDS and sign-off. The review rows TR-1 to TR-4 in
+  the design review give what the north strip still costs: wires estimated
+  on M6 that route on M2 and M4, the second stage straddling partition 2's
+  segment boundary (352 flops driven from about 360 um), and the cell
   count.
-- Partition: `scan_en` buffering (leave it free in the flow's
-  constraints), the command path's hold buffers, the partition's IR share,
-  and the routing violations at the mirrored RAMs' pin edges.
+- Top clock tree. The partitions' registers come late at the fast corner
+  against the top's mean, and hold repair still stops at the resizer's
+  limit (5,678 buffers, -54.8 ps left); the first stage's 512 inputs start
+  at -124.9 ps and should be met at their clock.
+- Partition: the command path (-126.7 ps), the RAM clock gates' slew, the
+  RAM write data's hold at SS, the IR share, and the routing violations at
+  the RAM pin edges, which sit where the pin edges lie off the M4 and M5
+  track grid.
+- The partition's standard cells draw 8.25 mW idle against 19.25 mW at
+  full load (43%, from the power check's instance list), far above the
+  15% that the top must show; where it goes has not been analysed.
 
 RTL freeze. The RTL is frozen at commit 0244797, whose last change made a
 sequencer short pulse settle the later of two owed sweeps, after the bench's
