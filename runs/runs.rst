@@ -232,6 +232,17 @@ the RAMs.
      - not routed
      - 
      - Top global routing
+   * - top-13
+     - brt_top
+     - 21.6 um north strip with every repeater and stage 2; global routing
+       converged; detailed routing started
+     - -0.014 (after the tree)
+     - -0.067 (end-point TNS after the tree)
+     - -0.055 on the top's registers; partition inputs not repaired
+     - 0 after 15 extra iterations
+     - not finished
+     - 33,116 cells
+     - Top global routing
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
