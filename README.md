@@ -84,8 +84,10 @@ Open, in the order of the next pass:
   the RAM pin edges, which sit where the pin edges lie off the M4 and M5
   track grid.
 - The partition's standard cells draw 8.25 mW idle against 19.25 mW at
-  full load (43%, from the power check's instance list), far above the
-  15% that the top must show; where it goes has not been analysed.
+  full load (43%), far above the 15% that the top must show, and 2.93 mW
+  of the idle figure is the 8,326 hold buffers on its input ports (the
+  partition power record). Their hold should be met at the capture
+  registers' clock instead.
 
 RTL freeze. The RTL is frozen at commit 0244797, whose last change made a
 sequencer short pulse settle the later of two owed sweeps, after the bench's
