@@ -157,3 +157,17 @@ Global routing converged after 15 extra iterations, without overflow:
      - 21.6 um, every repeater and stage 2
      - 1
      - 0 after 15 extra iterations
+
+At the global route's parasitics (a separate timing session on
+``5_1_grt.odb`` with the SDC read again and both corners loaded) setup
+reads -68.6 ps on ``u_dcb.dcb_data[1]`` and about -50 ps on ``ctl_cmd``
+into partitions 0 and 3, with a TNS of -6.83 ns, against -14.5 ps after
+the tree on placement parasitics. Hold reads -3.1 ps, but the registers
+behind the always-on gates, which the flow ties after the tree, are not
+timed in such a session, so that figure leaves them out; sign-off times
+them.
+
+Detailed routing of run top-13 started at about 04:14 on 8 threads and
+ended its first iteration with 13,353 violations after about 50 minutes.
+It had not finished when this pass ended, so the top has no routed
+database yet.
