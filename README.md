@@ -60,8 +60,9 @@ built by the flow of commit 392159e. Both are described in `runs/`.
 | Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff run`, run part-15 |
 
 Own checks: the scan-shift simulation passes on the routed partition's four
-chains (run part-15), and on the top's 18 chains with the top's and the
-partition's post-tree netlists from the last pass (run top-11). The
+chains (run part-15), and on the top's 18 chains with the top's post-tree
+netlist of run top-13 (written from its tree database, taps removed) and
+the routed partition's netlist. The
 four-state simulation passes on the RTL. The partition's power under the
 three loads has been measured with `signoff`'s power check over each load's
 window (30.4, 16.8 and 19.6 mW for full, idle and partial, with 2 mW
