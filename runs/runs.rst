@@ -235,12 +235,12 @@ the RAMs.
    * - top-13
      - brt_top
      - 21.6 um north strip with every repeater and stage 2; global routing
-       converged; detailed routing started
+       converged; detailed routing stopped in its second iteration
      - -0.014 (after the tree)
      - -0.067 (end-point TNS after the tree)
      - -0.055 on the top's registers; partition inputs not repaired
      - 0 after 15 extra iterations
-     - not finished
+     - 13,353 after the first iteration
      - 33,116 cells
      - Top global routing
 

@@ -167,7 +167,21 @@ behind the always-on gates, which the flow ties after the tree, are not
 timed in such a session, so that figure leaves them out; sign-off times
 them.
 
-Detailed routing of run top-13 started at about 04:14 on 8 threads and
-ended its first iteration with 13,353 violations after about 50 minutes.
-It had not finished when this pass ended, so the top has no routed
-database yet.
+Detailed routing of run top-13 started on 8 threads and ended its first
+iteration with 13,353 violations after 47 minutes, most of them on M2 and
+M4, where the global route put 430 and 290 mm of the 1,114 mm of wire:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Metal Spacing        3    257      0    881      0    420      0    135      0    856      0
+   Short                0   1611     47    266     20    631     22     66     10     58      0
+   eolKeepOut           0   2055      0    435      0   1761      0    146      0     64      0
+
+The second iteration fell only to about 10,600 in its first 30%, at about
+an hour an iteration, so the ten iterations would not end within the pass.
+The run was stopped there, and the top has no routed database yet. The
+long nets in the north strip should keep off M2, whose 0.036 um pitch and
+end-of-line rules hold most of the violations, for instance through a
+larger global-route reserve on M2 in the strip, so that they run on M4 and
+M6; that is for the next run to show at global route.

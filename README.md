@@ -24,9 +24,10 @@ routing violations marked at the RAM pin edges. The placed partition is in
 Nothing is signed off. The partition is routed to GDS and signed off in
 `func` and `shift` (run part-15, SIGNOFF OPEN: 22 checks pass, five misses
 listed). The top's global route converges since its west-to-east nets run
-in a 21.6 um north strip (run top-13), but its detailed routing had not
-finished at this commit, so the top has no GDS and its `signoff run` fails
-on every layout and timing check. Every miss stands in `signoff/pending`.
+in a 21.6 um north strip (run top-13), but its detailed routing left
+13,353 violations after the first iteration, mostly on M2 and M4 in the
+strip, and was stopped in the second, so the top has no GDS and its
+`signoff run` fails on every layout and timing check. Every miss stands in `signoff/pending`.
 RTL freeze is declared at commit 0244797 (below). Partition figures come
 from run part-15, built by the flow of commit 3524fb6 and recorded with
 `signoff run --record` at commit ab27a76; top figures come from run top-13,
@@ -71,7 +72,9 @@ flat timing, the power ratios and the combined IR drop have not run.
 
 Open, in the order of the next pass:
 
-- Top detailed routing, GDS and sign-off. The review rows TR-1 to TR-4 in
+- Top detailed routing, GDS and sign-off. The strip's long nets should
+  keep off M2, where most of the router's violations lie. The review rows
+  TR-1 to TR-4 in
   the design review give what the north strip still costs: wires estimated
   on M6 that route on M2 and M4, the second stage straddling partition 2's
   segment boundary (352 flops driven from about 360 um), and the cell
