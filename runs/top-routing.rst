@@ -184,4 +184,9 @@ The run was stopped there, and the top has no routed database yet. The
 long nets in the north strip should keep off M2, whose 0.036 um pitch and
 end-of-line rules hold most of the violations, for instance through a
 larger global-route reserve on M2 in the strip, so that they run on M4 and
-M6; that is for the next run to show at global route.
+M6. Two probes on the tree database tried that at global route, with half
+and with 70% of M2 held back over the north strip (a region adjustment on
+top of the 5% reserve). Neither converged in the time left: after about 30
+minutes they were at their 24th and 18th extra iterations, where the run
+itself converged after its 15th, and they were stopped without a result.
+The strip may need more height, or the band's M6, before M2 can be spared.
