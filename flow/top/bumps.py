@@ -4,8 +4,8 @@
 import sys
 
 # Bump grid and pads in um, as the power grid script lays its M9 straps
-DIE_WIDTH = 1081.08
-DIE_HEIGHT = 154.44
+DIE_WIDTH = 1107.108
+DIE_HEIGHT = 165.24
 PITCH = 50.0
 FIRST = {"VDD": 2.8, "VSS": 34.05}
 PAD = 16.0

@@ -67,7 +67,7 @@ foreach place [dict get $geometry parts] {
 # its second in the channel west of the last partition, with the wdb_out
 # buffers in the east strip. Across the whole strip in one cycle, stage 1
 # to stage 2 missed by 141 ps before repair (run top-9). From that channel
-# the first hop is about 810 um and the second about 250 um, which splits
+# the first hop is about 900 um and the second about 190 um, which splits
 # the cycle and the output budget about evenly. Once placed, the second
 # stage moves up into the north strip (repeaters.tcl). Fenced there from
 # the start, it pulled the wdb_out buffers into the east fence's north end,

@@ -60,11 +60,12 @@ proc top_geometry {} {
     lappend places [list [lindex $parts $index] [expr { $top_w + $index * $part_pitch }] $south_h]
   }
 
-  # Through-bus stage 2 in the north strip, 60 um wide, over the channel
-  # west of the last partition
-  set stage2_x [expr { $top_w + 3 * $part_pitch - $channel / 2.0 }]
-  set stage2 [list [top_snap_down [expr { $stage2_x - 45.0 }] $site_x] [expr { $die_h - $north_h + 0.54 }] \
-    [top_snap [expr { $stage2_x + 15.0 }] $site_x] [expr { $die_h - $margin - 0.27 }]]
+  # Through-bus stage 2 in the north strip, 60 um wide, over the last
+  # partition just east of its channel, so that the repeaters count it in
+  # the last partition's segment
+  set stage2_x [top_snap [expr { $top_w + 3 * $part_pitch }] $site_x]
+  set stage2 [list $stage2_x [expr { $die_h - $north_h + 0.54 }] \
+    [expr { $stage2_x + 60.048 }] [expr { $die_h - $margin - 0.27 }]]
 
   return [dict create dbu $dbu die [list 0 0 $die_w $die_h] stage2 $stage2 \
     core [list $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]] \

@@ -12,16 +12,22 @@ export TOP_PART_MASTER = brt_part
 export TOP_RAM_MASTER = $(TOP_RAM)
 
 # Outline in um
-export TOP_ASPECT = 7
+# The aspect is kept under 7 so that the taller north strip does not widen
+# the top region, which is mostly empty (run top-13: 2,850 um2 of cells at
+# global placement)
+export TOP_ASPECT = 6.7
 export CHANNEL_WIDTH = 8.1
 export EAST_STRIP_WIDTH = 10.8
 export SOUTH_STRIP_HEIGHT = 10.8
 # The north strip carries every west-to-east net, the through-bus among
 # them, and its second stage. Over a partition the global router gives the
 # M6 band only 3 of its 8 tracks a gcell (run top-12), so the band cannot
-# take the 512 bus bits, and 21.6 um of M2, M4 and M6 hold about 1,100
-# tracks for the 870 nets that cross partition 0.
-export NORTH_STRIP_HEIGHT = 21.6
+# take the 512 bus bits. In 21.6 um the global route filled M2 with up to
+# 516 long wires and M4 with 374, and left M6 nearly empty (run top-13),
+# and detailed routing stalled on M2. At 32.4 um, with half of M2 held back
+# for pin access, M2, M4 and M6 give about 1,300 tracks for up to 950
+# nets.
+export NORTH_STRIP_HEIGHT = 32.4
 export WEST_STRIP_WIDTH = 10.8
 
 # Pins
