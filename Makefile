@@ -81,8 +81,28 @@ part-cts: part-place
 part-route: part-cts
 	$(call part_stage,route,$(PART_ROUTE_INPUTS),clean_route,route)
 
+# Repair on the routed wires ahead of fill. The ECO runs in the fill step,
+# which starts from the routed database, so it is redone whenever routing
+# is, or when its own inputs change.
+PART_ECO_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/route.mk \
+  flow/part/eco.tcl flow/common/open_gates.tcl $(PART_SDC)
+
+.PHONY: part-eco
+part-eco: part-route
+	@mkdir -p $(PART_STAMPS)
+	@sum=$$($(call part_sum,$(PART_ECO_INPUTS))); \
+	if [ "$$sum" != "$$(cat $(PART_STAMPS)/eco 2>/dev/null)" ] || \
+	  [ $(PART_RESULTS)/5_2_route.odb -nt $(PART_RESULTS)/5_route.odb ]; then \
+	  echo "part: repairing the routed partition"; \
+	  rm -f $(PART_STAMPS)/eco; \
+	  $(PART_ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/part/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	  if [ "$$sum" = "$$($(call part_sum,$(PART_ECO_INPUTS)))" ]; then echo $$sum > $(PART_STAMPS)/eco; fi; \
+	else \
+	  echo "part: the routed partition's ECO is up to date"; \
+	fi
+
 # Final report, netlist, extracted parasitics and GDS
-part-final: part-route
+part-final: part-eco
 	$(call part_stage,final,$(PART_FINAL_INPUTS),clean_finish,finish)
 
 # Abstract of the partition: a LEF and one timing view a corner, each

@@ -315,13 +315,13 @@ Commands enter on the north edge, cross the RAM row on M5, which the RAMs
 leave free, to the command register placed midway, and leave on the south
 edge.
 
-The top is a strip of 1081.08 x 154.44 um (7.0:1) along the south die edge.
-From west to east it holds the top's own region (313 um wide: AHB slave,
+The top is a strip of 1107.11 x 165.24 um (6.7:1) along the south die edge.
+From west to east it holds the top's own region (339 um wide: AHB slave,
 crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
 with pins facing west, the delay-code serialiser and through-bus stage 1),
 the four partitions with 8.3 um channels between them, and an 11.1 um east
 strip for the ``wdb_out`` buffers. A 10.8 um strip along the south edge and
-a 21.6 um strip along the north edge hold a BUFx4 for every top port (7,176
+a 32.4 um strip along the north edge hold a BUFx4 for every top port (7,176
 in all), since no top port may meet a partition pin directly.
 
 The north strip also carries every net that runs past a partition: the
@@ -330,19 +330,15 @@ partition 0). Each such net gets a BUFx4 repeater in the north strip above
 each channel, one partition width apart, and drops down a channel to the
 pins it serves. A segment whose only loads are standard cells is driven by
 the previous repeater directly. Through-bus stage 2 sits in a 60 um stretch
-of the north strip from 837.7 to 897.8 um, from 45 um west to 15 um east of
-the centre of the channel west of partition 3, so that the hop from stage 1
-is 830 to 890 um and the hop to the ``wdb_out`` buffers 170 to 230 um. Note
-that the stretch's west part lies over partition 2, where the repeater
-script counts its flops in partition 2's segment, so about 350 of them are
-driven from the repeater west of partition 1, about 360 um away. Each
-partition's link registers sit in the channel at its west
-pins, those of partition 0 in the east 8.3 um of the top region. Standard
-cells are never placed over a partition, and repair buffers that land on
-one are moved off before timing repair. Before routing, signal wires are
-estimated on M6. Note that the north strip's global route puts about a
-third of its length on M2 and half on M4, whose wires are about twice as
-resistive, so the estimate is optimistic for the long nets.
+of the north strip from 913.2 to 973.3 um, over partition 3 just east of
+its channel, so that the hop from stage 1 is about 900 um and the hop to
+the ``wdb_out`` buffers about 125 to 185 um, and its flops count in the
+last partition's segment. Each partition's link registers sit in the
+channel at its west pins, those of partition 0 in the east 8.3 um of the
+top region. Standard cells are never placed over a partition, and repair
+buffers that land on one are moved off before timing repair. Before
+routing, signal wires are estimated on M4, because the north strip's long
+nets run on M2, M4 and M6, and M6 alone would read them too fast.
 Partition corners sit on a 0.432 um grid in x and 2.16 um in y so that their
 pins land on the top's M4 and M5 tracks.
 
@@ -352,14 +348,17 @@ Layers
 Signals use M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9
 carry power only. ASAP7's M7 is vertical only, so the top's west-to-east
 nets (the through-bus above all) run on M2, M4 and M6 in the north strip,
-about 1,100 tracks, and on M6 in a band over each partition's RAM row. The
+about 1,300 tracks once half of M2 is held back there for the pins of its
+cells, and on M6 in a band over each partition's RAM row. The
 partition keeps M6 free there except a VDD and VSS strap pair along its
 north edge, and its abstract is written with exact obstructions so that
 the band shows free to the top. The band has about 730 M6 tracks, but the
 top's global router counts only 3 of the 8 tracks in each of its gcells
 there, and in a probe it took a 90 um detour through a channel rather than
 cross a partition on M7. Sized to the band, the through-bus overflowed it
-(runs top-11 and top-12), which is why the north strip is 21.6 um tall.
+(runs top-11 and top-12), which is why the north strip carries it. At
+21.6 um the strip's global route put up to 516 long wires on M2 and the
+detailed router stalled there (run top-13), so the strip is 32.4 um tall.
 Wires between the strips and a partition's west pins run down the
 channels.
 
@@ -412,6 +411,24 @@ Each RAM's clock comes from its own gate hung on the root of the tree, with
 the RAM as the gate's only load, so it reaches the RAM about 300 ps before
 the registers' clock. The RAM's 50 ps input hold is then met without hold
 buffers, and the RAM's read data get that time in addition.
+
+Repair after routing
+--------------------
+
+The partition's tree stage repairs timing on estimated wires, and the
+routed partition missed in three places (run part-15): the RAM clock gates'
+outputs, the command path and the RAM write data's hold. A repair stage
+therefore times the routed partition on its extracted wires, with the
+constraints read against the built tree and the always-on gates open, and
+changes it there. Each RAM clock gate becomes an ICGx4, because an ICGx1
+drove the RAM's clock pin with up to 629 ps of slew at the slow corner. The
+hold buffers that the tree stage left on each ``ctl_cmd`` input ahead of
+its fanout are removed, since they cost the one-cycle command path about
+110 ps, and hold is then repaired at the registers that need it, with a
+5 ps margin. New and resized cells are legalised with every other cell held
+in place, and the partition is routed again from the start along the
+global routes, because the detailed router reroutes every net of a routed
+database in its first pass anyway.
 
 Scan
 ----
