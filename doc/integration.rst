@@ -70,7 +70,7 @@ through the window, with the PHY's main code, before it sets
 Physical
 --------
 
-The top's west-to-east nets run in its 21.6 um north strip on M2, M4 and M6,
+The top's west-to-east nets run in its 32.4 um north strip on M2, M4 and M6,
 and may use M6 in a band over each partition's RAM row, which the
 partition's abstract shows free. Keep M8 and M9 for power. The bumps land on M9 on a 50 um pitch per rail
 (the specification's "Power grid" section). The top's IR budget is 1.9% of

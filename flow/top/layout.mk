@@ -42,6 +42,12 @@ export SCAN_EXCLUDE = *_rst_sync.*
 
 # Placement
 export PLACE_DENSITY = 0.55
+# No routability inflation. The cells sit in fences at a few percent of
+# their area, and the congestion lies on the long nets in the strips, which
+# inflation cannot relieve. With the 32.4 um strip, inflation grew the top
+# region's cells by 172% and global placement diverged (GPL-0305, run
+# top-14).
+export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 # Weigh nets by timing but keep no repair from global placement, whose
 # buffers on the long top nets would land over the partitions

@@ -11,9 +11,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
-# Stop after the 10th iteration, as in the partition, so that a stubborn
-# tile cannot hold the run for hours, and the report shows what is left
-export DETAILED_ROUTE_END_ITERATION = 10
+# Stop after the 6th iteration, so that a stubborn tile cannot hold the run
+# for hours, and the report shows what is left. The top's iterations took
+# 47 minutes and about an hour each on 8 threads while the north strip
+# was congested (run top-13).
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # The kit's technology LEF states no antenna rule, so there is nothing to
 # repair. After detailed routing the repair loop still checks every net

@@ -72,9 +72,9 @@ top-place: top-gp
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_ORFS) clean_cts,cts)
 
-# Routing takes 8 threads, the stages before it 4. The count is given after
+# Routing takes 12 threads, the stages before it 4. The count is given after
 # the flow's arguments, so the stamps of the earlier stages stand.
-TOP_ROUTE_CORES = 8
+TOP_ROUTE_CORES = 12
 top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ORFS) clean_route,route NUM_CORES=$(TOP_ROUTE_CORES))
 
