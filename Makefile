@@ -83,7 +83,9 @@ part-route: part-cts
 
 # Repair on the routed wires ahead of fill. The ECO runs in the fill step,
 # which starts from the routed database, so it is redone whenever routing
-# is, or when its own inputs change.
+# is, or when its own inputs change. It stays out of the default chain:
+# its second route broke corner spacing thousands of times where the
+# route stage's did not (run part-16).
 PART_ECO_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/route.mk \
   flow/part/eco.tcl flow/common/open_gates.tcl $(PART_SDC)
 
@@ -102,7 +104,7 @@ part-eco: part-route
 	fi
 
 # Final report, netlist, extracted parasitics and GDS
-part-final: part-eco
+part-final: part-route
 	$(call part_stage,final,$(PART_FINAL_INPUTS),clean_finish,finish)
 
 # Abstract of the partition: a LEF and one timing view a corner, each

@@ -417,18 +417,23 @@ Repair after routing
 
 The partition's tree stage repairs timing on estimated wires, and the
 routed partition missed in three places (run part-15): the RAM clock gates'
-outputs, the command path and the RAM write data's hold. A repair stage
-therefore times the routed partition on its extracted wires, with the
-constraints read against the built tree and the always-on gates open, and
-changes it there. Each RAM clock gate becomes an ICGx4, because an ICGx1
-drove the RAM's clock pin with up to 629 ps of slew at the slow corner. The
-hold buffers that the tree stage left on each ``ctl_cmd`` input ahead of
-its fanout are removed, since they cost the one-cycle command path about
+outputs, the command path and the RAM write data's hold. ``make part-eco``
+times the routed partition on its extracted wires, with the constraints
+read against the built tree and the always-on gates open, and changes it
+there. Each RAM clock gate becomes an ICGx4, because an ICGx1 drove the
+RAM's clock pin with up to 629 ps of slew at the slow corner. The hold
+buffers that the tree stage left on each ``ctl_cmd`` input ahead of its
+fanout are removed, since they cost the one-cycle command path about
 110 ps, and hold is then repaired at the registers that need it, with a
-5 ps margin. New and resized cells are legalised with every other cell held
-in place, and the partition is routed again from the start along the
-global routes, because the detailed router reroutes every net of a routed
-database in its first pass anyway.
+5 ps margin. New and resized cells are legalised with every other cell
+held in place, and the partition is routed again from the start along
+the global routes, because the detailed router reroutes every net of a
+routed database in its first pass anyway.
+
+The stage is not part of the default flow yet. In its one run (part-16)
+it cleared the slew and hold misses and brought the command path from
+-126.7 to -86.3 ps, but its second route left thousands of corner-spacing
+violations that the route stage's did not, for a reason not yet found.
 
 Scan
 ----

@@ -110,11 +110,17 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  while { $net ne "NULL" && [llength [$net getITerms]] == 1 } {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if { ![string match hold* [$inst getName]] } {
+  while { $net ne "NULL" } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 || ![string match hold* [[[lindex $loads 0] getInst] getName]] } {
       break
     }
+    set inst [[lindex $loads 0] getInst]
     lappend hold_buffers [$inst getName]
     set net [[$inst findITerm Y] getNet]
   }
@@ -140,7 +146,10 @@ set edited [eco_snapshot]
 
 # Repair setup, then hold, on the extracted wires. The hold margin is the
 # few ps by which flat timing reads hold inside a partition worse than the
-# partition alone.
+# partition alone. Note that the nets these edits change lose their
+# extracted wires and are read without any wire, so the slack printed
+# here is optimistic on them: the repair read +2.5 ps on the command path
+# where sign-off found -86.3 ps (run part-16).
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 close_always_on_gates
@@ -181,9 +190,3 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
-
-# Time the result on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
-read_spef $eco_spef
-eco_report "After the ECO"

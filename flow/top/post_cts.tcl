@@ -16,6 +16,60 @@ foreach iterm [$borrowed getITerms] {
 }
 puts "Found [llength $cloned_gates] clones of always-on clock gates"
 
+# Move the tree's cells out of the south strip under a partition into the
+# nearer channel. The tree builder drops buffers on the straight line from
+# the north strip to a partition's west clock pin, and legalisation puts
+# those over the partition's south half into the south strip. Their nets
+# then cross the partition, where the top's global router finds no
+# vertical capacity, and it overflowed on two such nets (run top-14).
+proc top_clock_cells_to_channels { } {
+  source [file join $::top_flow_dir geometry.tcl]
+  set geometry [top_geometry]
+  set dbu [dict get $geometry dbu]
+  set south_top [expr { round([dict get $geometry south_h] * $dbu) }]
+  set half_channel [expr { [dict get $geometry channel] / 2.0 }]
+  set spans {}
+  foreach place [dict get $geometry parts] {
+    lassign $place part part_x part_y
+    lappend spans [list [expr { round($part_x * $dbu) }] [expr { round(($part_x + [dict get $geometry part_w]) * $dbu) }]]
+  }
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set clock_cell 1
+      }
+    }
+    lassign [$inst getLocation] x y
+    if { !$clock_cell || $y >= $south_top } {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set center [expr { $x + $width / 2 }]
+    foreach span $spans {
+      lassign $span x0 x1
+      if { $center < $x0 || $center >= $x1 } {
+        continue
+      }
+      if { $center - $x0 < $x1 - $center } {
+        set target [expr { $x0 - round($half_channel * $dbu) }]
+      } else {
+        set target [expr { $x1 + round($half_channel * $dbu) }]
+      }
+      $inst setLocation [expr { $target - $width / 2 }] [expr { $south_top + round(1.35 * $dbu) }]
+      incr moved
+    }
+  }
+  puts "Moved $moved tree cells from the south strip into the channels"
+}
+set ::top_flow_dir $top_flow_dir
+top_clock_cells_to_channels
+detailed_placement
+
 # Delay the always-on branches to the others, with their gates still open
 set_propagated_clock [all_clocks]
 source [file join $top_flow_dir .. common balance_gates.tcl]
@@ -80,6 +134,7 @@ if { [catch { repair_timing_helper -hold -max_buffer_percent 15 } message] } {
   puts "Hold repair stopped: $message"
 }
 top_evict_from_macros
+top_clock_cells_to_channels
 detailed_placement
 check_placement -verbose
 

@@ -108,7 +108,8 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
-| `make part-place`, `part-cts`, `part-route`, `part-eco`, `part-final` | The partition through each stage under `build/part`; `part-eco` repairs timing on the routed wires and routes again |
+| `make part-place`, `part-cts`, `part-route`, `part-final` | The partition through each stage under `build/part` |
+| `make part-eco` | Repair on the routed partition's extracted wires, then a second route; not in the default chain (run part-16) |
 | `make part-abstract`, `make part-views` | The partition's LEF and timing views after its clock tree (for the top's build), and from the routed partition (for sign-off and hand-off) |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | The top through each stage under `build/top` |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's checks; hours |
