@@ -32,9 +32,9 @@ covering run needs the routed layout says "not run yet".
      - High
      - West-to-east top nets use M6 in a band over each partition's macro
        row, which the partition keeps free and shows free in its abstract.
-       Since run top-13 they run in a 21.6 um north strip instead, because
-       the top's global router counts only 3 of the band's 8 M6 tracks a
-       gcell (rows TR-1 to TR-4).
+       Since run top-13 they run in a north strip instead (32.4 um since
+       run top-14), because the top's global router counts only 3 of the
+       band's 8 M6 tracks a gcell (rows TR-1 to TR-4).
      - Top global route with no overflow, and sign-off routing and DRC at
        the top (not run yet).
    * - DR-2
@@ -175,9 +175,12 @@ covering run needs the routed layout says "not run yet".
        370 ps routed, against about 255 ps left of the output budget,
        with a far-end slew near 470 ps against 320.
      - High
-     - None yet. Estimate the strip's wires with its layer mix from
-       placement on, or keep a repeater ahead of the ``wdb_out`` buffers.
-     - Sign-off slack and electrical at the top (not run yet).
+     - Signal wires are estimated on M4 from placement on (run top-14),
+       and the second stage now counts in the last segment, so every
+       ``wdb_out`` bit gets its east-strip repeater (row TR-2).
+     - Sign-off slack and electrical at the top (not run yet). At run
+       top-14's global route the worst paths are the partitions' clock
+       pins, not the strip (runs record, top global routing).
    * - TR-2
      - Stage 2's stretch (837.7 to 897.8 um) straddles partition 2's east
        edge (878.58 um). The repeater script counts 352 of the 512 flops in
@@ -185,10 +188,10 @@ covering run needs the routed layout says "not run yet".
        from x = 500 um, 338 to 378 um away, and those bits also lose their
        east-strip repeater (160 instead of 512).
      - Medium
-     - None yet. Place the stretch wholly east of the boundary, or count
-       the second stage's loads in the last channel's segment.
-     - The repeater log (512 in the east-strip segment) and sign-off slack
-       at the top (not run yet).
+     - The stretch lies over partition 3 from 913.2 to 973.3 um, east of
+       partition 2's edge (run top-14).
+     - The repeater log of run top-14 counts 512 in the east-strip segment.
+       Sign-off slack at the top has not run.
    * - TR-3
      - The top holds 33,116 standard cells after global routing, taps and
        fill aside (``make check-targets-top`` on run top-13), with 2,558
@@ -197,14 +200,15 @@ covering run needs the routed layout says "not run yet".
      - Medium
      - None yet. Hold at the through-bus's first stage (-124.9 ps on its
        512 inputs before repair) should be met at its clock rather than
-       with buffers.
+       with buffers. Run top-14 holds 31,269 cells at global route, with
+       243 hold buffers, but its hold repair stopped at -119.0 ps.
      - Sign-off size and the ``top_cells`` row.
    * - TR-4
      - Each repeater column now shares 73 rows instead of 166, about seven
        through-bus repeaters a row instead of three, which about doubles
        the current in those rails.
      - Low
-     - None yet.
+     - The 32.4 um strip of run top-14 gives each column 120 rows.
      - Sign-off IR drop at the top (not run yet).
 
 Results
@@ -228,8 +232,9 @@ checked models and the expected counterexamples in the two that must fail.
      - The band did not serve: the top's global route left over 20,000
        congested gcells (run top-11) and 12,419 with the band left to the
        through-bus (run top-12). With the nets in a 21.6 um north strip it
-       converged without overflow (run top-13). Sign-off routing and DRC at
-       the top have not run.
+       converged without overflow (run top-13), and again in a 32.4 um
+       strip with half of M2 held back (run top-14). Sign-off routing and
+       DRC at the top have not run.
    * - DR-2
      - Bench ``workload``, pipeline models
      - ``burst_rate_pct`` 100; models pass.

@@ -126,3 +126,78 @@ off the 0.048 um M4 and M5 track grid by different fractions (34.33,
 pitches), and the edge at 124.78 um carries most of them in both runs. The
 next placement of the RAMs should put each pin edge on the grid; this is
 a reading of the reports, not yet tried.
+
+Run part-16: repair after routing
+---------------------------------
+
+Run part-16 added a repair stage on the routed database of run part-15
+(``make part-eco``, commit a4338af). It extracts the routed wires with the
+platform's rules, reads the constraints against the tree with the
+always-on gates open, and reproduced sign-off's figures exactly before it
+changed anything:
+
+.. code-block:: text
+
+   Before the ECO:
+   worst slack max -126.7
+   tns max -4596.4
+   worst slack min -12.0
+
+It then made the four RAM clock gates ICGx4, removed 159 hold buffers
+from the ``ctl_cmd`` inputs, repaired setup and hold (100 hold buffers,
+109 new or resized cells in all), legalised them with every other cell
+held, and routed the partition again from the start along the global
+routes. The first attempt kept the old wires and let the detailed router
+run over them: it had 595,128 violations and 19 GB a third of the way
+into its first pass, and was stopped. Without the old wires the route
+took 1 h 56 min on 8 threads and ended with 64 violations, 60 of them at
+the RAM pin edges. ``signoff run --record`` on the result:
+
+.. code-block:: text
+
+   FAIL  drc          2 of 7 items passed
+           fail rule/M3.S.6: 1269 of 'Min. corner-to-corner spacing between two M3 : 20nm' ... stock blocks have none
+           fail rule/V1.M2.EN.2: 14269 of 'enclosure of V1 by M2 on one side : 5nm' ... stock blocks have none
+   OPEN  routing      4 of 22 items passed
+           fail rules/Corner_Spacing/M3: 3109 in .../routing/violations.txt
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.08626 ns (at least 0), ctl_cmd[177] to g_chan[3].u_chan/u_inj/phy_cmd[8]$_DFF_P_/D; 25 of 11252 endpoints miss, by 1.831 ns in all
+   SIGNOFF FAIL brt_part (not signed off): 21 passed; failed: drc, electrical; open: routing, ir, lvs, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - part-15
+     - part-16
+   * - Setup at SS
+     - -126.7 ps, 115 endpoints, TNS -4.59 ns
+     - -86.3 ps, 25 endpoints, TNS -1.83 ns
+   * - Hold
+     - -12.0 ps at SS, -7.9 ps at FF
+     - +5.7 ps
+   * - Worst slew
+     - 0.629 ns on a RAM clock gate's output
+     - within the limits (``electrical`` fails only on its stale pending row)
+   * - Routing check
+     - 4 of 11 items
+     - 4 of 22 items, 3,109 M3 corner-spacing markers among them
+   * - DRC
+     - passes on 50 of 247 windows
+     - fails on 50 windows (M2 and M3 corner spacing, V1 enclosure)
+   * - LVS shorts
+     - 8
+     - 4, and 4 database wires missing from the GDS
+
+The repair did what it was meant to on timing and slew, but two faults
+showed. The chain walk removed only the first of the two hold buffers on
+each ``ctl_cmd`` input, because it counted the driver's pin as a load, so
+the worst path still carries 76 ps of hold buffer and a 30 fF input net;
+the walk is fixed but not run. And the repair's own timing read +2.5 ps
+on that path, because the nets it changes lose their extracted wires and
+are then read without any wire. The second route left thousands of
+corner-spacing markers that the route stage's own route, with the same
+router settings, does not have; the cause is not found. The stage was
+therefore taken out of the default chain, the partition's fill and final
+stages were run again from run part-15's routed database, and run
+part-15's figures stand for the partition.

@@ -243,6 +243,28 @@ the RAMs.
      - 13,353 after the first iteration
      - 33,116 cells
      - Top global routing
+   * - part-16
+     - brt_part
+     - Repair on run part-15's extracted wires, second route, fill, GDS,
+       sign-off; taken back out of the flow
+     - -0.086 (sign-off)
+     - -1.83 (sign-off)
+     - +0.006 (sign-off)
+     - 0
+     - 64 (router); sign-off routing and DRC fail on corner spacing
+     - 5,540
+     - Partition sign-off
+   * - top-14
+     - brt_top
+     - 32.4 um north strip; placement without routability inflation; tree
+       cells moved into the channels; global routing converged
+     - -0.324 (global route)
+     - -53.2 (global route)
+     - -0.122 (global route)
+     - 0 after 8 extra iterations
+     - see the record
+     - 31,269 cells
+     - Top global routing
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -190,3 +190,112 @@ top of the 5% reserve). Neither converged in the time left: after about 30
 minutes they were at their 24th and 18th extra iterations, where the run
 itself converged after its 15th, and they were stopped without a result.
 The strip may need more height, or the band's M6, before M2 can be spared.
+
+Run top-14: a taller north strip
+--------------------------------
+
+Run top-13's global route had put up to 516 long wires on M2 over the
+north strip and left M6 nearly empty, and its detailed routing stalled on
+M2. Run top-14 (commits c1f0c48 to 1e8cead) made the strip 32.4 um tall
+(die 1107.108 x 165.24 um, 6.7:1), held half of M2 back there for the pins
+of the strip's cells, moved the second stage's stretch to 913.2 to 973.3
+um, east of partition 2's edge (review row TR-2), and estimated signal
+wires on M4 instead of M6 (TR-1).
+
+Global placement first diverged. Routability inflation grew the top
+region's cells from 3,071 to 9,254 um2 before the step length failed:
+
+.. code-block:: text
+
+   [INFO GPL-1012] Total routability artificial inflation: 5299.78 (+172.57%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The top's cells sit in fences at a few percent of their area, and its
+congestion lies on the long nets in the strips, which inflation cannot
+relieve, so the top now places without it. The repeater script then
+counted every second-stage flop in the last segment:
+
+.. code-block:: text
+
+   Repeaters: 2841 on 1367 nets across the partitions, by segment 0 768 1 769 2 694 3 98 4 512, 514 last segments driven directly
+
+The first global route did not converge. After 21 extra iterations two
+clock nets still crossed partitions 0 and 1 vertically, through 262
+gcells without capacity: legalisation had left tree buffers in the south
+strip under the partitions, driven from the north strip. The tree stage
+now moves such cells into the nearer channel (63 of them), and the second
+global route converged after 8 extra iterations without overflow, in 2
+minutes 43 seconds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2675293        665481           24.88%             0 /  0 /  0
+   M4             3090310        638984           20.68%             0 /  0 /  0
+   M6             2556582         82071            3.21%             0 /  0 /  0
+   M7             2674586         11070            0.41%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1165190 um
+
+Horizontal global-route segments across the north strip, counted at
+partition 0 (x = 350 to 500 um) from each run's global-route guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Strip
+     - M2
+     - M4
+     - M6
+   * - top-13
+     - 21.6 um
+     - 367 to 516
+     - 329 to 374
+     - 64 to 106
+   * - top-14
+     - 32.4 um, half of M2 held back
+     - 244 to 260
+     - 488 to 504
+     - 58 to 63
+
+The reserve moved the long wires from M2 to M4, not to M6, which the
+router still leaves nearly empty in the strip as it did over the band.
+Note that M4 now runs at about 90% of its tracks there.
+
+Timing is far from met. After the tree, setup repair stopped at -259.4 ps
+on ``u_part3/res_ready``, and hold repair at -119.0 ps on a DQ state scan
+input after only 243 buffers (RSZ-0064, where run top-13 inserted 5,678
+and stopped at the resizer's limit). A timing session on the global
+route's parasitics reads:
+
+.. code-block:: text
+
+   worst slack max -324.2
+   worst slack min -122.4
+   tns max -53163.4
+
+The worst setup path runs from partition 1 to ``ctl_lease[190]``: the
+partition's clock pin is reached at 1,045.5 ps, 310.7 ps of it on the
+net from a tree buffer that was moved into the channel, so the
+partition's registers run about 340 ps behind the top's mean. The top's
+tree, not the strip, is what the next pass must rebuild: a trunk down the
+channels to each partition's clock pin, balanced at both corners. The
+top holds 31,269 cells at this point (``make check-targets-top`` on the
+global-route database: aspect 6.7, channels 8.32 um, 4.7% SLVT).
+
+Detailed routing started by itself after the global route, on 12 threads,
+and was stopped a third of the way into its first iteration, because the
+timing above rules out sign-off from this database and the router held 24
+GB beside the other runs. Its running count then stood at 3,497:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 1712 violations.
+       Completing 20% with 2916 violations.
+       Completing 30% with 3497 violations.
+
+Run top-13 ended the same iteration with 13,353 after 47 minutes on 8
+threads. The partial count does not say whether the strip now routes
+clean, since the router's first pass does not cover the die evenly in
+time; the next routed run will.

@@ -148,8 +148,8 @@ set edited [eco_snapshot]
 # few ps by which flat timing reads hold inside a partition worse than the
 # partition alone. Note that the nets these edits change lose their
 # extracted wires and are read without any wire, so the slack printed
-# here is optimistic on them: the repair read +2.5 ps on the command path
-# where sign-off found -86.3 ps (run part-16).
+# here is optimistic on them. In run part-16 the repair read +2.5 ps on
+# the command path, where sign-off found -86.3 ps on its 30 fF input net.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 close_always_on_gates

@@ -17,36 +17,41 @@ channel).
 The routed partition (run part-14): four error-count RAMs along the north
 edge in mirrored pairs, monitor data entering on the south edge, and the
 routing violations marked at the RAM pin edges. The placed partition is in
-`runs/part_placed.png` and the placed top in `runs/top_placed.png`.
+`runs/part_placed.png`, and the top after its clock tree (run top-14) in
+`runs/top_placed.png`.
 
 ## Status
 
 Nothing is signed off. The partition is routed to GDS and signed off in
 `func` and `shift` (run part-15, SIGNOFF OPEN: 22 checks pass, five misses
-listed). The top's global route converges since its west-to-east nets run
-in a 21.6 um north strip (run top-13), but its detailed routing left
-13,353 violations after the first iteration, mostly on M2 and M4 in the
-strip, and was stopped in the second, so the top has no GDS and its
-`signoff run` fails on every layout and timing check. Every miss stands in `signoff/pending`.
+listed). A repair stage on its routed wires (`make part-eco`, run part-16)
+cleared the slew and hold misses and halved the command path's miss, but
+its second route broke corner spacing, so it stays out of the default flow
+and run part-15 stands. The top's global route converges without overflow
+in a 32.4 um north strip (run top-14), but its timing is far from met
+(setup -324.2 ps and hold -122.4 ps at global route, both from its clock
+tree), so its detailed routing was stopped early, the top has no GDS and
+its `signoff run` fails on every layout and timing check. Every miss
+stands in `signoff/pending`.
 RTL freeze is declared at commit 0244797 (below). Partition figures come
 from run part-15, built by the flow of commit 3524fb6 and recorded with
-`signoff run --record` at commit ab27a76; top figures come from run top-13,
-built by the flow of commit 392159e. Both are described in `runs/`.
+`signoff run --record` at commit ab27a76; top figures come from run top-14,
+built by the flow of commit 1e8cead. Both are described in `runs/`.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | -126.7 ps, 115 endpoints, TNS -4.59 ns, on `ctl_cmd` to the command register | `signoff run`, run part-15 |
 | Hold, partition | 8 ps uncertainty, SS and FF | -12.0 ps at SS on 104 RAM write-data inputs, -7.9 ps at FF on 11 scan inputs | `signoff run`, run part-15 |
 | Slew, partition | Liberty's 320 ps | 629 ps at SS on two RAM clock gates' outputs (4 pins over); `scan_en` now buffered | `signoff run`, run part-15 |
-| PHY clock, top | 1.0 GHz | -14.5 ps after the tree (placement parasitics, 48 endpoints); hold -54.8 ps on the top's own registers, partition inputs not repaired; not routed | run top-13 |
+| PHY clock, top | 1.0 GHz | -324.2 ps at global route (TNS -53.2 ns), partition 1's clock pin about 340 ps late; hold -122.4 ps on DQ state scan inputs; not routed | run top-14 |
 | Fabric clock, top | 400 MHz, 75 ps uncertainty | not timed after the tree | |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload` |
 | Partition cells | at most 52,000 | 43,849 routed, taps, fill and decap aside | `make check-targets-part`, run part-15 |
-| Top own cells | at most 24,000 | 33,116 after global routing, 5,678 hold buffers and 2,558 repeaters among them (over) | `make check-targets-top`, run top-13 |
+| Top own cells | at most 24,000 | 31,269 after global routing, 2,841 repeaters among them (over) | `make check-targets-top`, run top-14 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | partition 15.0% (routed), top 2.5% (global route) | `make check-targets-part` and `-top`, runs part-15 and top-13 |
+| SLVT share | at most 25% of cells | partition 15.0% (routed), top 4.7% (global route) | `make check-targets-part` and `-top`, runs part-15 and top-14 |
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um, 54.5% routed | `make check-targets-part`, run part-15 |
-| Top outline | about 7:1, channels at most 10 um | 1081.08 x 154.44 um (7.0:1), channels 8.32 um | `make check-targets-top`, run top-13 |
+| Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (6.7:1), channels 8.32 um | `make check-targets-top`, run top-14 |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition: no signal above M6; top not routed | `make check-targets-part`, run part-15 |
 | Static IR drop, partition share | 0.5% at full load | 0.78% on each rail at channel 1's RAM (over) | `signoff run`, run part-15 |
 | Static IR drop, combined | 3% at 1.25 times full load | not run: the top is not routed | |
@@ -62,7 +67,7 @@ built by the flow of commit 392159e. Both are described in `runs/`.
 
 Own checks: the scan-shift simulation passes on the routed partition's four
 chains (run part-15), and on the top's 18 chains with the top's post-tree
-netlist of run top-13 (written from its tree database, taps removed) and
+netlist of run top-14 (written from its tree database, taps removed) and
 the routed partition's netlist. The
 four-state simulation passes on the RTL. The partition's power under the
 three loads has been measured with `signoff`'s power check over each load's
@@ -72,21 +77,21 @@ flat timing, the power ratios and the combined IR drop have not run.
 
 Open, in the order of the next pass:
 
-- Top detailed routing, GDS and sign-off. The strip's long nets should
-  keep off M2, where most of the router's violations lie. The review rows
-  TR-1 to TR-4 in
-  the design review give what the north strip still costs: wires estimated
-  on M6 that route on M2 and M4, the second stage straddling partition 2's
-  segment boundary (352 flops driven from about 360 um), and the cell
-  count.
-- Top clock tree. The partitions' registers come late at the fast corner
-  against the top's mean, and hold repair still stops at the resizer's
-  limit (5,678 buffers, -54.8 ps left); the first stage's 512 inputs start
-  at -124.9 ps and should be met at their clock.
-- Partition: the command path (-126.7 ps), the RAM clock gates' slew, the
-  RAM write data's hold at SS, the IR share, and the routing violations at
-  the RAM pin edges, which sit where the pin edges lie off the M4 and M5
-  track grid.
+- Top clock tree. The tree builder's buffers land over the partitions and
+  are legalised into the strips, so branches cross a partition, which the
+  top's global router cannot do, and moving them into the channels made
+  partition 1's clock about 340 ps late (run top-14). The top needs its own
+  trunk from the north strip down each channel to the partition's clock
+  pin, balanced at both corners, before it is routed again. Hold repair
+  stops at -119 ps on DQ state scan inputs.
+- Top detailed routing, GDS and sign-off, once timing is near. In the
+  32.4 um strip the global route moved the long wires from M2 to M4, which
+  runs at about 90% of its tracks there, and still leaves M6 nearly empty.
+- Partition repair after routing: its second route must keep the route
+  stage's quality (run part-16 broke corner spacing), and its chain walk,
+  now fixed, must take both hold buffers off each `ctl_cmd` input.
+- Partition: the IR share and the routing violations at the RAM pin edges,
+  which sit where the pin edges lie off the M4 and M5 track grid.
 - The partition's standard cells draw 8.25 mW idle against 19.25 mW at
   full load (43%), far above the 15% that the top must show, and 2.93 mW
   of the idle figure is the 8,326 hold buffers on its input ports (the
