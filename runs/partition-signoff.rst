@@ -196,8 +196,35 @@ the worst path still carries 76 ps of hold buffer and a 30 fF input net;
 the walk is fixed but not run. And the repair's own timing read +2.5 ps
 on that path, because the nets it changes lose their extracted wires and
 are then read without any wire. The second route left thousands of
-corner-spacing markers that the route stage's own route, with the same
-router settings, does not have; the cause is not found. The stage was
-therefore taken out of the default chain, the partition's fill and final
-stages were run again from run part-15's routed database, and run
-part-15's figures stand for the partition.
+markers that the route stage's own route, with the same router settings,
+does not have. Sign-off's routing check, by rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - part-15 (restored)
+     - part-16
+   * - Min Area, M2 to M5
+     - 0
+     - 17,290
+   * - Corner Spacing, M2 to M5
+     - 0
+     - 4,593
+   * - Short, M4
+     - 34
+     - 53
+   * - Metal Spacing, EOL keep-out and others
+     - 9
+     - 18
+
+The detailed router itself reported 64, so it did not see what it left:
+its minimum-area patches and corner spacing are missing from the written
+database. The cause is not found. The route ran in the same session as
+the extraction, the repair and an incremental global route, where the
+route stage runs the router in a session of its own; that is the next
+thing to separate. The stage was therefore taken out of the default
+chain, the partition's fill and final stages were run again from run
+part-15's routed database, and a second ``signoff run`` on the restored
+partition gave run part-15's verdict and figures again (54.5%, 15.0%
+SLVT, 43,849 cells by ``make check-targets-part``).

@@ -277,9 +277,22 @@ route's parasitics reads:
 The worst setup path runs from partition 1 to ``ctl_lease[190]``: the
 partition's clock pin is reached at 1,045.5 ps, 310.7 ps of it on the
 net from a tree buffer that was moved into the channel, so the
-partition's registers run about 340 ps behind the top's mean. The top's
-tree, not the strip, is what the next pass must rebuild: a trunk down the
-channels to each partition's clock pin, balanced at both corners. The
+partition's registers run about 340 ps behind the top's mean. After the tree the
+four clock pins were reached between 511.9 and 796.4 ps at the slow
+corner, against the 692.5 ps that would put each partition's registers
+on the top's mean, and delay buffers can only help the early ones:
+
+.. code-block:: text
+
+   phy_clk mean latency 1108.9 ps over 3515 top registers, 416.4 ps inside a partition
+     u_part0: clock pin at 511.9 ps, registers 180.5 ps early, 8 buffers
+     u_part1: clock pin at 796.4 ps, registers -103.9 ps early, 0 buffers
+     u_part2: clock pin at 712.5 ps, registers -20.0 ps early, 0 buffers
+     u_part3: clock pin at 645.9 ps, registers 46.6 ps early, 2 buffers
+
+The top's tree, not the strip, is what the next pass must rebuild: a
+trunk down the channels to each partition's clock pin, balanced at both
+corners. The
 top holds 31,269 cells at this point (``make check-targets-top`` on the
 global-route database: aspect 6.7, channels 8.32 um, 4.7% SLVT).
 
