@@ -260,7 +260,11 @@ partition 0 (x = 350 to 500 um) from each run's global-route guides:
 
 The reserve moved the long wires from M2 to M4, not to M6, which the
 router still leaves nearly empty in the strip as it did over the band.
-Note that M4 now runs at about 90% of its tracks there.
+Note that M4 now runs at about 90% of its tracks there. A probe on the
+tree database that held back half of M4 over the strip as well had not
+converged after 18 extra iterations (10 minutes) and was stopped: the
+router does not take the wires to M6 even then, so it counts far less M6
+capacity in the strip than its tracks give, as over the band.
 
 Timing is far from met. After the tree, setup repair stopped at -259.4 ps
 on ``u_part3/res_ready``, and hold repair at -119.0 ps on a DQ state scan
