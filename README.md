@@ -25,7 +25,8 @@ routing violations marked at the RAM pin edges. The placed partition is in
 Nothing is signed off. The partition is routed to GDS and signed off in
 `func` and `shift` (run part-15, SIGNOFF OPEN: 22 checks pass, five misses
 listed). A repair stage on its routed wires (`make part-eco`, run part-16)
-cleared the slew and hold misses and halved the command path's miss, but
+cleared the slew and hold misses and took the command path's miss from
+126.7 to 86.3 ps, but
 its second route broke corner spacing, so it stays out of the default flow
 and run part-15 stands. The top's global route converges without overflow
 in a 32.4 um north strip (run top-14), but its timing is far from met
