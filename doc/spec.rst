@@ -399,13 +399,20 @@ always-on gates. Sign-off times them through the tied gates unaided.
 
 At the top the tree is buffered every 60 um, with leaf clusters of at most
 25 um, because branches left to run 100 to 200 um unbuffered along the
-strip drift apart between corners. After the tree, each partition's clock
-pin gets BUFx12 stages ahead of it until the partition's registers (the
-pin's arrival plus the mean of the view's clock tree path) meet the mean of
-the top's registers at the slow corner. At the fast corner the partitions
-then come 28 to 60 ps late, because the trunk to their pins is wire-bound,
-so their inputs miss hold. A trunk that scales with the corner as the
-branches do is still to be built.
+strip drift apart between corners. The tree builder builds it for the
+top's own registers only. The partitions' clock pins are taken off its net
+and driven from a trunk of their own: BUFx12 stages at most 60 um apart
+along the middle of the north strip, from the clock port east, with a
+branch down each channel to the partition's west clock pin. Buffers rather
+than wires set its delay, so it tracks the tree between corners. After the
+tree, BUFx12 stages go ahead of the top's tree at its root until no
+partition's registers (the pin's arrival plus the mean of the view's clock
+tree path) come later than the top's mean at the slow corner, and then
+ahead of each partition's clock pin until its registers meet that mean.
+The tree's own buffers that legalisation leaves in the south strip under
+a partition are moved into the nearer channel, since their nets would
+otherwise cross the partition, where the top's global router finds no
+vertical capacity.
 
 Each RAM's clock comes from its own gate hung on the root of the tree, with
 the RAM as the gate's only load, so it reaches the RAM about 300 ps before

@@ -316,3 +316,65 @@ Run top-13 ended the same iteration with 13,353 after 47 minutes on 8
 threads. The partial count does not say whether the strip now routes
 clean, since the router's first pass does not cover the die evenly in
 time; the next routed run will.
+
+Run top-15: a trunk for the partitions' clocks
+----------------------------------------------
+
+Run top-15 (commit after e3d988f) kept run top-14's placement and rebuilt
+the tree. The partitions' clock pins were taken off the tree builder's
+net and driven from a trunk of their own: 17 BUFx12 stages along the
+middle of the north strip from the clock port east, at most 60 um apart,
+with a branch down each channel. Without the partitions the top's tree
+came out at a mean of 699.5 ps, and the trunk reached partition 3's pin
+at 539 ps, 242 ps too late for its registers, so the flow now puts BUFx12
+stages ahead of the top's tree at its root until no partition is late,
+and then delays each partition's pin as before:
+
+.. code-block:: text
+
+   Partition clock trunk: 17 buffers
+   phy_clk: the latest partition came 242.3 ps late, 11 stages ahead of the top's tree
+   phy_clk mean latency 960.3 ps over the top's registers, 416.4 ps inside a partition
+     u_part0: clock pin at 112.4 ps, registers 431.5 ps early, 19 buffers
+     u_part1: clock pin at 257.9 ps, registers 286.0 ps early, 12 buffers
+     u_part2: clock pin at 403.4 ps, registers 140.6 ps early, 6 buffers
+     u_part3: clock pin at 539.3 ps, registers 4.6 ps early, 0 buffers
+
+The tree stage's repair, on placement parasitics with wires estimated on
+M4, still read -272.0 ps of setup on ``u_part3/res_ready``, and hold
+repair stopped at the resizer's limit again (5,954 buffers, -81.3 ps on a
+link register). The global route converged after 5 extra iterations
+without overflow (wirelength 1,168,058 um, M6 at 3.9%), and the timing
+session on its parasitics reads:
+
+.. code-block:: text
+
+   worst slack max -51.4
+   worst slack min -20.7
+   tns max -449.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - top-13
+     - top-14
+     - top-15
+   * - Setup
+     - -68.6 ps, TNS -6.83 ns
+     - -324.2 ps, TNS -53.2 ns
+     - -51.4 ps, TNS -0.45 ns
+   * - Hold
+     - not read (-54.8 ps after the tree)
+     - -122.4 ps
+     - -20.7 ps
+   * - Worst setup path
+     - ``u_dcb.dcb_data[1]``
+     - ``ctl_lease[190]`` from partition 1
+     - ``u_dcb.dcb_data[2]``
+
+Note that this session times neither the registers behind the always-on
+gates, which the flow ties after the tree, nor anything on routed wires.
+The top holds 33,964 cells (4.8% SLVT), 5,954 hold buffers among them,
+against 24,000. Detailed routing has not started on this database; it is
+the next run.

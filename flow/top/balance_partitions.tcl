@@ -1,12 +1,11 @@
 # Partition clock pins against the top's registers
 
-# The tree builder balances each partition's clock pin with the partition's
-# own insertion delay from its view, but the top's registers can come out
-# later than that (by 86 and 60 ps for the two western partitions in run
-# top-8). Inputs that pass from a top port straight to a partition register
-# then lose that much against their budget, which counts from the top's
-# mean. Delay each partition's clock pin by BUFx12 stages so that its
-# registers' mean meets the top's.
+# A partition's registers sit its view's clock tree path behind its clock
+# pin. Inputs that pass from a top port straight to a partition register
+# lose any lateness against their budget, which counts from the top's
+# mean, and any earliness costs hold. Delay the top's tree at its root
+# until no partition comes late, then each partition's clock pin by BUFx12
+# stages until its registers' mean meets the top's.
 
 # Mean insertion delay inside the partition, in seconds, from its view
 proc partition_tree_latency { lib_file } {
@@ -62,19 +61,56 @@ proc report_clock_groups { clock corner } {
   }
 }
 
-proc balance_partition_clocks { clock corner lib_file buffer_cell } {
-  set buffer_delay 23e-12
-  set inside [partition_tree_latency $lib_file]
+# Mean latency of the top's own registers at a corner, in seconds
+proc top_register_mean { clock corner } {
   estimate_parasitics -placement
-
-  # Mean of the top's own registers
   set values {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     lappend values [dict get $corners $corner]
   }
-  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-  puts [format "%s mean latency %.1f ps over %d top registers, %.1f ps inside a partition" \
-    $clock [expr { $mean * 1e12 }] [llength $values] [expr { $inside * 1e12 }]]
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+# Latest partition registers against the top's mean, in seconds
+proc partition_lateness { clock corner inside mean } {
+  set late -1.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "brt_part" } {
+      set pin [get_pins "[$inst getName]/clk"]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]
+      set late [expr { max($late, $arrival + $inside - $mean) }]
+    }
+  }
+  return $late
+}
+
+proc balance_partition_clocks { clock corner lib_file buffer_cell } {
+  set buffer_delay 23e-12
+  set inside [partition_tree_latency $lib_file]
+  set mean [top_register_mean $clock $corner]
+
+  # Delay the top's own tree at its root until no partition comes late,
+  # since the stages below can only delay a partition. The partitions'
+  # trunk keeps the port's net.
+  set late [partition_lateness $clock $corner $inside $mean]
+  if { $late > 0 } {
+    set stages [expr { int(ceil(($late + 10e-12) / $buffer_delay)) }]
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    foreach iterm [$port_net getITerms] {
+      if { [string match "partition_trunk_*" [[$iterm getInst] getName]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      for { set index 0 } { $index < $stages } { incr index } {
+        delay_clock_pin $iterm $buffer_cell $x $y
+      }
+    }
+    set mean [top_register_mean $clock $corner]
+    puts [format "%s: the latest partition came %.1f ps late, %d stages ahead of the top's tree" \
+      $clock [expr { $late * 1e12 }] $stages]
+  }
+  puts [format "%s mean latency %.1f ps over the top's registers, %.1f ps inside a partition" \
+    $clock [expr { $mean * 1e12 }] [expr { $inside * 1e12 }]]
 
   # Delay each partition's clock pin
   set block [ord::get_db_block]

@@ -76,6 +76,50 @@ source [file join $top_flow_dir .. common balance_gates.tcl]
 balance_always_on_gates [concat [always_on_gate_insts] $cloned_gates] BUFx12_ASAP7_75t_L slow
 detailed_placement
 
+# Drive the partitions' clock pins from a trunk of BUFx12 stages along
+# the north strip, from the clock port east, at most 60 um apart, with a
+# branch down each channel to the partition's west clock pin. Buffers set
+# the delay at both corners, as they do in the tree, and the delay chains
+# below then bring each partition's registers to the top's mean.
+proc top_trunk_buffer { name net x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+source [file join $top_flow_dir geometry.tcl]
+set geometry [top_geometry]
+set dbu [dict get $geometry dbu]
+set half_channel [expr { [dict get $geometry channel] / 2.0 }]
+set die_h [lindex [dict get $geometry die] 3]
+set trunk_y [expr { round(($die_h - [dict get $geometry north_h] / 2.0) * $dbu) }]
+set branch_y [expr { round(($die_h - [dict get $geometry north_h] + 2.0) * $dbu) }]
+set pitch [expr { round(60.0 * $dbu) }]
+set trunk [lindex $::partition_clock_pins 0 1]
+set port_box [[[ord::get_db_block] findBTerm phy_clk] getBBox]
+set x [$port_box xMin]
+set count 0
+foreach entry [lsort -integer -index 0 [lmap entry $::partition_clock_pins {
+  list [lindex [[lindex $entry 0] getAvgXY] 1] [lindex $entry 0] }]] {
+  lassign $entry pin_x iterm
+  set channel_x [expr { $pin_x - round($half_channel * $dbu) }]
+  while { $channel_x - $x > $pitch } {
+    incr x $pitch
+    set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
+  }
+  set x $channel_x
+  set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
+  set branch [top_trunk_buffer "partition_branch_[incr count]" $trunk $x $branch_y]
+  $iterm connect $branch
+}
+puts "Partition clock trunk: $count buffers"
+detailed_placement
+
 # Delay the partitions' clock pins to the top's registers
 source [file join $top_flow_dir balance_partitions.tcl]
 report_clock_groups phy_clk slow
