@@ -201,7 +201,9 @@ covering run needs the routed layout says "not run yet".
      - None yet. Hold at the through-bus's first stage (-124.9 ps on its
        512 inputs before repair) should be met at its clock rather than
        with buffers. Run top-14 holds 31,269 cells at global route, with
-       243 hold buffers, but its hold repair stopped at -119.0 ps.
+       243 hold buffers, but its hold repair stopped at -119.0 ps; run
+       top-15, with the partitions' clock trunk, holds 33,964 with 5,954
+       hold buffers at the resizer's limit.
      - Sign-off size and the ``top_cells`` row.
    * - TR-4
      - Each repeater column now shares 73 rows instead of 166, about seven

@@ -265,6 +265,17 @@ the RAMs.
      - see the record
      - 31,269 cells
      - Top global routing
+   * - top-15
+     - brt_top
+     - Run top-14's placement; partitions' clock pins on their own trunk,
+       the top's tree delayed at its root; global routing converged
+     - -0.051 (global route)
+     - -0.45 (global route)
+     - -0.021 (global route)
+     - 0 after 5 extra iterations
+     - not routed
+     - 33,964 cells
+     - Top global routing
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

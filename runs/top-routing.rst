@@ -320,7 +320,7 @@ time; the next routed run will.
 Run top-15: a trunk for the partitions' clocks
 ----------------------------------------------
 
-Run top-15 (commit after e3d988f) kept run top-14's placement and rebuilt
+Run top-15 (commit d554f67) kept run top-14's placement and rebuilt
 the tree. The partitions' clock pins were taken off the tree builder's
 net and driven from a trunk of their own: 17 BUFx12 stages along the
 middle of the north strip from the clock port east, at most 60 um apart,
@@ -378,3 +378,7 @@ gates, which the flow ties after the tree, nor anything on routed wires.
 The top holds 33,964 cells (4.8% SLVT), 5,954 hold buffers among them,
 against 24,000. Detailed routing has not started on this database; it is
 the next run.
+
+On run top-15's tree database the early sign-off passes lock, placement,
+sdc, constrained and exceptions (SIGNOFF PARTIAL), and the scan-shift
+simulation passes on all 18 chains with the routed partition's netlist.

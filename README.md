@@ -29,30 +29,30 @@ cleared the slew and hold misses and took the command path's miss from
 126.7 to 86.3 ps, but
 its second route broke corner spacing, so it stays out of the default flow
 and run part-15 stands. The top's global route converges without overflow
-in a 32.4 um north strip (run top-14), but its timing is far from met
-(setup -324.2 ps and hold -122.4 ps at global route, both from its clock
-tree), so its detailed routing was stopped early, the top has no GDS and
-its `signoff run` fails on every layout and timing check. Every miss
-stands in `signoff/pending`.
+in a 32.4 um north strip (runs top-14 and top-15). With the partitions'
+clock pins on a trunk of their own (run top-15) its timing at global
+route reads -51.4 ps of setup and -20.7 ps of hold, but it has not been
+routed in detail yet, so the top has no GDS and its `signoff run` fails on
+every layout and timing check. Every miss stands in `signoff/pending`.
 RTL freeze is declared at commit 0244797 (below). Partition figures come
 from run part-15, built by the flow of commit 3524fb6 and recorded with
-`signoff run --record` at commit ab27a76; top figures come from run top-14,
-built by the flow of commit 1e8cead. Both are described in `runs/`.
+`signoff run --record` at commit ab27a76; top figures come from run top-15,
+built by the flow of commit d554f67. Both are described in `runs/`.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | -126.7 ps, 115 endpoints, TNS -4.59 ns, on `ctl_cmd` to the command register | `signoff run`, run part-15 |
 | Hold, partition | 8 ps uncertainty, SS and FF | -12.0 ps at SS on 104 RAM write-data inputs, -7.9 ps at FF on 11 scan inputs | `signoff run`, run part-15 |
 | Slew, partition | Liberty's 320 ps | 629 ps at SS on two RAM clock gates' outputs (4 pins over); `scan_en` now buffered | `signoff run`, run part-15 |
-| PHY clock, top | 1.0 GHz | -324.2 ps at global route (TNS -53.2 ns), partition 1's clock pin about 340 ps late; hold -122.4 ps on DQ state scan inputs; not routed | run top-14 |
+| PHY clock, top | 1.0 GHz | -51.4 ps at global route (TNS -0.45 ns) on `u_dcb.dcb_data`; hold -20.7 ps on DQ state scan inputs; always-on registers not timed; not routed | run top-15 |
 | Fabric clock, top | 400 MHz, 75 ps uncertainty | not timed after the tree | |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload` |
 | Partition cells | at most 52,000 | 43,849 routed, taps, fill and decap aside | `make check-targets-part`, run part-15 |
-| Top own cells | at most 24,000 | 31,269 after global routing, 2,841 repeaters among them (over) | `make check-targets-top`, run top-14 |
+| Top own cells | at most 24,000 | 33,964 after global routing, 5,954 hold buffers and 2,841 repeaters among them (over) | `make check-targets-top`, run top-15 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | partition 15.0% (routed), top 4.7% (global route) | `make check-targets-part` and `-top`, runs part-15 and top-14 |
+| SLVT share | at most 25% of cells | partition 15.0% (routed), top 4.8% (global route) | `make check-targets-part` and `-top`, runs part-15 and top-15 |
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um, 54.5% routed | `make check-targets-part`, run part-15 |
-| Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (6.7:1), channels 8.32 um | `make check-targets-top`, run top-14 |
+| Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (6.7:1), channels 8.32 um | `make check-targets-top`, run top-15 |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | partition: no signal above M6; top not routed | `make check-targets-part`, run part-15 |
 | Static IR drop, partition share | 0.5% at full load | 0.78% on each rail at channel 1's RAM (over) | `signoff run`, run part-15 |
 | Static IR drop, combined | 3% at 1.25 times full load | not run: the top is not routed | |
@@ -68,8 +68,9 @@ built by the flow of commit 1e8cead. Both are described in `runs/`.
 
 Own checks: the scan-shift simulation passes on the routed partition's four
 chains (run part-15), and on the top's 18 chains with the top's post-tree
-netlist of run top-14 (written from its tree database, taps removed) and
-the routed partition's netlist. The
+netlist of run top-15 (written from its tree database, taps removed) and
+the routed partition's netlist. The early sign-off passes on run top-15's
+tree database. The
 four-state simulation passes on the RTL. The partition's power under the
 three loads has been measured with `signoff`'s power check over each load's
 window (30.4, 16.8 and 19.6 mW for full, idle and partial, with 2 mW
@@ -78,16 +79,13 @@ flat timing, the power ratios and the combined IR drop have not run.
 
 Open, in the order of the next pass:
 
-- Top clock tree. The tree builder's buffers land over the partitions and
-  are legalised into the strips, so branches cross a partition, which the
-  top's global router cannot do, and moving them into the channels made
-  partition 1's clock about 340 ps late (run top-14). The top needs its own
-  trunk from the north strip down each channel to the partition's clock
-  pin, balanced at both corners, before it is routed again. Hold repair
-  stops at -119 ps on DQ state scan inputs.
-- Top detailed routing, GDS and sign-off, once timing is near. In the
-  32.4 um strip the global route moved the long wires from M2 to M4, which
-  runs at about 90% of its tracks there, and still leaves M6 nearly empty.
+- Top detailed routing, GDS and sign-off from run top-15's global route.
+  In the 32.4 um strip the global route moved the long wires from M2 to
+  M4, which runs at about 90% of its tracks there, and still leaves M6
+  nearly empty, so the router may need the strip's M6 in its count.
+- Top hold. Repair still stops at the resizer's limit (5,954 buffers) on
+  placement parasitics; the DQ state scan chains and the link registers
+  should be met at their clock.
 - Partition repair after routing: its second route must keep the route
   stage's quality (run part-16 broke corner spacing), and its chain walk,
   now fixed, must take both hold buffers off each `ctl_cmd` input.
