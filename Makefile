@@ -81,26 +81,36 @@ part-cts: part-place
 part-route: part-cts
 	$(call part_stage,route,$(PART_ROUTE_INPUTS),clean_route,route)
 
-# Repair on the routed wires ahead of fill. The ECO runs in the fill step,
-# which starts from the routed database, so it is redone whenever routing
-# is, or when its own inputs change. It stays out of the default chain:
-# its second route broke corner spacing thousands of times where the
-# route stage's did not (run part-16).
-PART_ECO_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/route.mk \
-  flow/part/eco.tcl flow/common/open_gates.tcl $(PART_SDC)
+# Repair on the routed partition's extracted parasitics, in a work folder
+# of its own. The repair edits the tree database, and the flow's own route
+# and finishing stages then run on it unchanged. Run part-16 repaired the
+# routed database and routed it again in the same session, which left
+# thousands of minimum-area and corner-spacing markers that the router
+# never reported.
+PART_ECO_WORK = build/part-eco
+PART_ECO_RESULTS = $(PART_ECO_WORK)/results/asap7/brt_part/base
+# Its route takes 4 threads, so that it fits in memory beside the top's.
+PART_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  $(subst NUM_CORES=8,NUM_CORES=4,$(subst WORK_HOME=$(PART_WORK),WORK_HOME=$(PART_ECO_WORK),$(PART_ORFS_ARGS)))
+PART_ECO_INPUTS = $(PART_FINAL_INPUTS) flow/part/eco.tcl flow/common/open_gates.tcl $(PART_SDC) \
+  $(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/6_final.spef
 
 .PHONY: part-eco
-part-eco: part-route
-	@mkdir -p $(PART_STAMPS)
+part-eco: part-final
+	@mkdir -p $(PART_STAMPS) $(PART_ECO_RESULTS)
 	@sum=$$($(call part_sum,$(PART_ECO_INPUTS))); \
-	if [ "$$sum" != "$$(cat $(PART_STAMPS)/eco 2>/dev/null)" ] || \
-	  [ $(PART_RESULTS)/5_2_route.odb -nt $(PART_RESULTS)/5_route.odb ]; then \
-	  echo "part: repairing the routed partition"; \
-	  rm -f $(PART_STAMPS)/eco; \
-	  $(PART_ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/part/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	if [ "$$sum" != "$$(cat $(PART_STAMPS)/eco 2>/dev/null)" ]; then \
+	  echo "part: repairing the partition on its routed parasitics"; \
+	  rm -f $(PART_STAMPS)/eco $(PART_ECO_RESULTS)/*; \
+	  cp $(PART_RESULTS)/4_cts.odb $(PART_ECO_RESULTS)/4_tree.odb; \
+	  cp $(PART_RESULTS)/4_cts.sdc $(PART_ECO_RESULTS)/4_cts.sdc; \
+	  ECO_SPEF=$(CURDIR)/$(PART_RESULTS)/6_final.spef $(PART_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/eco.tcl \
+	    RUN_LOG_NAME_STEM=4_2_eco > /dev/null; \
+	  [ -f $(PART_ECO_RESULTS)/4_cts.odb ] || { echo "part: the ECO wrote no database"; exit 1; }; \
+	  $(PART_ECO_ORFS) do-route do-finish do-gds || exit 1; \
 	  if [ "$$sum" = "$$($(call part_sum,$(PART_ECO_INPUTS)))" ]; then echo $$sum > $(PART_STAMPS)/eco; fi; \
 	else \
-	  echo "part: the routed partition's ECO is up to date"; \
+	  echo "part: the repaired partition is up to date"; \
 	fi
 
 # Final report, netlist, extracted parasitics and GDS

@@ -1,94 +1,28 @@
-# Repair on the routed partition
+# Repair on the routed partition's parasitics
+
+# Load the tree database
+# The route stage changes no cell, so the tree database holds the routed
+# netlist and placement, without the router's wires and vias. The repaired
+# database is then routed by the flow's own stages, as the first route was.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_tree.odb 4_cts.sdc
+set block [ord::get_db_block]
 
 # Open the always-on gates before anything is timed, so that their
 # registers are repaired too
 source flow/common/open_gates.tcl
 open_always_on_gates
 
-# Extract the routed wires, as the final report does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/5_3_eco.spef
-write_spef $eco_spef
-read_spef $eco_spef
-
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-proc eco_report { label } {
-  puts "$label:"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-  report_check_types -max_slew -violators -max_count 10
+# Record every cell's master before the repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-eco_report "Before the ECO"
-
-# Record every cell's master and place, and every net's pins
-proc eco_net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-proc eco_snapshot { } {
-  set cells [dict create]
-  set nets [dict create]
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  foreach net [$block getNets] {
-    dict set nets [$net getName] [eco_net_pins $net]
-  }
-  return [list $cells $nets]
-}
-
-# Clear the wires of every net whose pins changed since a snapshot, or
-# that reaches a cell that changed or moved, so that the global router
-# takes it up again
-proc eco_clear_wires { snapshot label } {
-  lassign $snapshot cells pins
-  set nets [dict create]
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $cells $name] && [dict get $cells $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
-    }
-    set name [$net getName]
-    if { ![dict exists $pins $name] || [dict get $pins $name] ne [eco_net_pins $net] } {
-      dict set nets $name $net
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO, $label: cleared the wires of [dict size $nets] nets"
-}
-
-set block [ord::get_db_block]
-set routed [eco_snapshot]
 
 # Strengthen the RAM clock gates. An ICGx1 drives each RAM's clock pin
 # across the pin column and its output slew reached 629 ps at the slow
@@ -99,11 +33,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the hold buffers off the command inputs. They sit on each ctl_cmd
-# net ahead of its fanout, and cost the one-cycle command path about 110
-# ps (run part-15). Hold repair below puts back only what the endpoints
-# need. The resizer's own buffer removal crashes on these nets (signal 11
-# in estimateSlewsAfterBufferRemoval), so setup repair runs without it.
+# Take the hold buffers off the command inputs. They sit in a chain on
+# each ctl_cmd net ahead of its fanout, and cost the one-cycle command path
+# about 110 ps (run part-15). Hold repair below puts back only what the
+# endpoints need. The resizer's own buffer removal crashes on these nets
+# (signal 11 in estimateSlewsAfterBufferRemoval), so setup repair runs
+# without it.
 set hold_buffers {}
 foreach bterm [$block getBTerms] {
   if { ![string match ctl_cmd* [$bterm getName]] } {
@@ -127,6 +62,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: removing [llength $hold_buffers] hold buffers from the ctl_cmd inputs"
 
+# Note the nets around those buffers, whose extracted wires no longer apply
+set stale [dict create]
+foreach name $hold_buffers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set stale [string map {\\ {}} [$net getName]] 1
+    }
+  }
+}
+
 # Each name must match, because remove_buffers strips every buffer, the
 # clock tree's too, when a name matches nothing
 if { [llength $hold_buffers] > 0 } {
@@ -135,32 +81,73 @@ if { [llength $hold_buffers] > 0 } {
   }
   remove_buffers {*}$hold_buffers
 }
-eco_clear_wires $routed "gates and command inputs"
 
-# Hand the routed wires to the global router, which the resizer keeps up
-# to date from here on
-source $::env(PLATFORM_DIR)/fastroute.tcl
-source flow/part/pre_global_route.tcl
-global_route -start_incremental
-set edited [eco_snapshot]
+# Copy the routed wires' parasitics without the nets noted above
+proc eco_filter_spef { source target stale } {
+  set input [open $source]
+  set output [open $target w]
+  set names [dict create]
+  set skip 0
+  set dropped 0
+  while { [gets $input line] >= 0 } {
+    if { $skip } {
+      if { [string match {\*END*} $line] } {
+        set skip 0
+      }
+      continue
+    }
+    if { [regexp {^\*(\d+) (\S+)$} $line -> index name] } {
+      dict set names *$index [string map {\\ {}} $name]
+    } elseif { [regexp {^\*D_NET (\S+) } $line -> reference] } {
+      set name [expr { [dict exists $names $reference] ? [dict get $names $reference] : [string map {\\ {}} $reference] }]
+      if { [dict exists $stale $name] } {
+        set skip 1
+        incr dropped
+        continue
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if { $dropped != [dict size $stale] } {
+    utl::error FLW 961 "Found $dropped of the [dict size $stale] nets around the removed buffers in $source."
+  }
+  puts "ECO: left $dropped nets out of the extracted parasitics"
+}
+set eco_spef $::env(RESULTS_DIR)/4_2_eco.spef
+eco_filter_spef $::env(ECO_SPEF) $eco_spef $stale
 
-# Repair setup, then hold, on the extracted wires. The hold margin is the
-# few ps by which flat timing reads hold inside a partition worse than the
-# partition alone. Note that the nets these edits change lose their
-# extracted wires and are read without any wire, so the slack printed
-# here is optimistic on them. In run part-16 the repair read +2.5 ps on
-# the command path, where sign-off found -86.3 ps on its 30 fF input net.
+# Read the routed wires' parasitics
+# Every net gets a placement estimate first, so that the nets left out
+# above and every net the repair changes are estimated, rather than read
+# without any wire.
+estimate_parasitics -placement
+read_spef $eco_spef
+
+proc eco_report { label } {
+  puts "$label:"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -violators -max_count 10
+}
+eco_report "Before the repair"
+
+# Repair setup, then hold. The hold margin is the few ps by which flat
+# timing reads hold inside a partition worse than the partition alone.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
+eco_report "After the repair"
 close_always_on_gates
 
 # Legalise the new and resized cells, with every other cell held in place
 set changed 0
 set locked {}
-lassign $routed masters
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName] } {
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -173,20 +160,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
 global_connect
 puts "ECO: $changed new or resized cells"
 
-eco_clear_wires $edited "repair"
-global_route -end_incremental
-
-# Route again from the start, along the global routes. The detailed router
-# reroutes every net of a routed database in its first pass, and with the
-# old wires kept it reached 595,000 violations and 19 GB a third of the way
-# through.
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 5 -verbose 1
+# Hand the repaired tree database to the route stage
+write_db $::env(RESULTS_DIR)/4_cts.odb
