@@ -104,6 +104,7 @@ part-eco: part-final
 	  rm -f $(PART_STAMPS)/eco $(PART_ECO_RESULTS)/*; \
 	  cp $(PART_RESULTS)/4_cts.odb $(PART_ECO_RESULTS)/4_tree.odb; \
 	  cp $(PART_RESULTS)/4_cts.sdc $(PART_ECO_RESULTS)/4_cts.sdc; \
+	  cp $(PART_RESULTS)/1_2_yosys.v $(PART_ECO_RESULTS)/1_2_yosys.v; \
 	  ECO_SPEF=$(CURDIR)/$(PART_RESULTS)/6_final.spef $(PART_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/eco.tcl \
 	    RUN_LOG_NAME_STEM=4_2_eco > /dev/null; \
 	  [ -f $(PART_ECO_RESULTS)/4_cts.odb ] || { echo "part: the ECO wrote no database"; exit 1; }; \
@@ -200,6 +201,14 @@ check-floorplan-selftest: part-gp
 
 # Top level
 -include flow/top/top.mk
+
+# Names in the top's final netlist and SPEF
+# The repeater and port-buffer names keep stray backslashes from escaped bus
+# bits, which the SPEF reader rejects, so the final stage renames them. It
+# is set here rather than in the top's settings, which every earlier stage
+# hashes, so that the fix leaves the routed database standing.
+TOP_FINAL_INPUTS += flow/top/final_names.tcl
+top-final: private export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/top/final_names.tcl
 
 # Project checks beside sign-off
 -include flow/common/scan_shift.mk
