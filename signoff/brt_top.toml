@@ -52,6 +52,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
 
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, as a slave without bursts may, so only HTRANS[1] is read"
+
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
@@ -71,10 +77,20 @@ scheme = "synchroniser"
 from = ["u_cdc.request", "u_cdc.ack", "u_cdc.ready"]
 reason = "request, acknowledge and PHY_READY of the crossing, each through brt_sync"
 
+# The final netlist names the crossing's held registers after the ports
+# they drive (phy_addr for addr_hold, and so on)
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.addr_hold", "u_cdc.write_hold", "u_cdc.wdata_hold", "u_regs.rdata"]
+from = ["u_cdc.phy_addr", "u_cdc.phy_write", "u_cdc.phy_wdata", "u_regs.rdata"]
 reason = "held stable while the request or the acknowledge is pending, and taken only after its synchronised edge"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "a partition's scan input is captured only with scan_en high, which holds in shift mode alone"
 
 [power]
 workload = "test=workload"

@@ -3,11 +3,14 @@
 
 import sys
 
-# Bump grid and pads in um, as the power grid script lays its M9 straps
+# Bump grid and pads in um, over the M9 straps as the power grid lays them
+# The grid starts with a VSS strap centred at x = 3.08 um and puts a VDD
+# strap 6.25 um east of each VSS strap, every 12.5 um (run top-15), so the
+# first VDD bump sits at 9.33 um and the first VSS bump 31.25 um further.
 DIE_WIDTH = 1107.108
 DIE_HEIGHT = 165.24
 PITCH = 50.0
-FIRST = {"VDD": 2.8, "VSS": 34.05}
+FIRST = {"VDD": 9.33, "VSS": 40.58}
 PAD = 16.0
 POINTS_PER_PAD = 5
 
