@@ -214,13 +214,14 @@ top-final: private export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/top/final_names.
 -include flow/common/scan_shift.mk
 -include tests/xcheck.mk
 -include tests/targets.mk
+-include tests/analysis.mk
 
 # Full sign-off from a clean checkout: both levels to GDS, the partition's
 # views, the command at each level, then the project's own checks. Every
 # step runs even when an earlier one fails, and the summary lists them.
 SIGNOFF_STEPS = part-final part-views top-final
 SIGNOFF_CHECKS = signoff-part signoff-top check-scan-part check-scan-top check-xprop \
-  check-targets-part check-targets-top
+  check-targets-part check-targets-top check-flat-timing power-runs check-power-ratios check-ir
 
 .PHONY: signoff signoff-part signoff-top
 signoff:

@@ -1,0 +1,127 @@
+# Analysis across the levels
+
+ANALYSIS = build/analysis
+ANALYSIS_TOP_RUN ?= build/signoff/brt_top
+ANALYSIS_PART_RUN ?= build/signoff/brt_part
+ANALYSIS_MODES ?= func shift
+ANALYSIS_CORNERS ?= slow fast
+ANALYSIS_POWER ?= $(ANALYSIS)/power
+ANALYSIS_LOADS = full idle partial
+FLAT_TIMING = sta -no_init -no_splash -threads 4 -exit tests/flat_timing.tcl
+
+.PHONY: check-flat-timing power-runs check-power-ratios check-ir check-analysis-selftest
+
+# Flat timing, one sta session for each mode and corner
+check-flat-timing:
+	@mkdir -p $(ANALYSIS)/flat
+	@failed=0; \
+	for mode in $(ANALYSIS_MODES); do \
+	  for corner in $(ANALYSIS_CORNERS); do \
+	    log=$(ANALYSIS)/flat/$$mode-$$corner.log; \
+	    echo "flat: timing $$mode at $$corner, log in $$log"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(ANALYSIS_TOP_RUN) FLAT_PART_RUN=$(ANALYSIS_PART_RUN) \
+	      $(FLAT_TIMING) > $$log 2>&1 || failed=1; \
+	    grep -E '^(FAIL|RESULT|flat .*: (setup|hold) WNS|  +-?[0-9.]+ ps )' $$log \
+	      || { echo "flat: $$mode at $$corner gave no result"; failed=1; }; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat: FAIL"; exit 1; fi; \
+	echo "flat: PASS in every mode and corner"
+
+# Power of both levels under each load, from signoff's own power check
+# The three loads of a level run side by side. The partition goes first,
+# because the top's full load counts each partition with the partition's
+# own full-load run.
+power-runs:
+	@mkdir -p $(ANALYSIS_POWER)
+	@failed=0; \
+	for level in part top; do \
+	  for load in $(ANALYSIS_LOADS); do \
+	    out=$(ANALYSIS_POWER)/$$level-$$load; \
+	    extra=""; \
+	    if [ $$level = top ] && [ $$load = full ]; then extra="-D part_report=$(ANALYSIS_POWER)/part-full/report.json"; fi; \
+	    echo "power: brt_$$level at $$load load into $$out"; \
+	    signoff run signoff/brt_$${level}_power.toml -D load=$$load $$extra --only power --out $$out \
+	      > $$out.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for load in $(ANALYSIS_LOADS); do \
+	    out=$(ANALYSIS_POWER)/$$level-$$load; \
+	    grep -E '^(SIGNOFF|figures|(PASS|FAIL|ERROR) +power)' $$out.log || { echo "power: no verdict, see $$out.log"; failed=1; }; \
+	    grep -q '^SIGNOFF PARTIAL' $$out.log || { echo "power: brt_$$level at $$load load did not finish, see $$out.log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+check-power-ratios:
+	python3 tests/power_ratios.py $(ANALYSIS_POWER)
+
+# Combined IR drop and the maps of both levels
+check-ir:
+	python3 tests/ir_combined.py --top $(ANALYSIS_TOP_RUN) --part $(ANALYSIS_PART_RUN) --out $(ANALYSIS)
+
+# Each bad input in tests/cases/analysis_* must fail its check
+# A case either damages linked copies of the real inputs (a Python script
+# given the copies' folder) or is constraints of its own (an SDC). It counts
+# as detected when its check fails for the stated reason and the real
+# inputs do not fail for that reason.
+SELFTEST = $(ANALYSIS)/selftest
+
+# $(1) a run folder, $(2) the folder that gets its linked copy
+define analysis_mirror
+mkdir -p $(2); \
+for entry in report.json layout parasitics power activity ir; do \
+  if [ -e $(abspath $(1))/$$entry ]; then cp -rs $(abspath $(1))/$$entry $(2)/; fi; \
+done
+endef
+
+# $(1) check, $(2) work folder, $(3) SDC
+define analysis_check
+case $(1) in \
+  flat) FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_RUN=$(2)/top FLAT_PART_RUN=$(2)/part FLAT_SDC=$(3) $(FLAT_TIMING) ;; \
+  power) python3 tests/power_ratios.py $(2)/power ;; \
+  ir) python3 tests/ir_combined.py --top $(2)/top --part $(2)/part --out $(2) ;; \
+esac
+endef
+
+check-analysis-selftest:
+	@rm -rf $(SELFTEST); mkdir -p $(SELFTEST)
+	@failed=0; \
+	for check in flat power ir; do \
+	  base=$(SELFTEST)/$$check.base; \
+	  echo "selftest: $$check on the real inputs"; \
+	  $(call analysis_mirror,$(ANALYSIS_TOP_RUN),$$base/top); \
+	  $(call analysis_mirror,$(ANALYSIS_PART_RUN),$$base/part); \
+	  if [ $$check = power ]; then cp -rs $(abspath $(ANALYSIS_POWER)) $$base/power; fi; \
+	  $(call analysis_check,$$check,$$base,flow/constraints/brt_top.sdc) > $$base.log 2>&1; \
+	  echo "selftest: $$check base exits $$?, $$(grep -c '^FAIL' $$base.log) failures: $$(grep -m1 '^RESULT' $$base.log)"; \
+	done; \
+	for case in tests/cases/analysis_*; do \
+	  name=$$(basename $$case); name=$${name%.*}; \
+	  check=$$(echo $$name | cut -d_ -f2); \
+	  expected=$$(sed -n 's/^# Expected failure: //p' $$case); \
+	  work=$(SELFTEST)/$$name; \
+	  echo "selftest: $$name"; \
+	  $(call analysis_mirror,$(ANALYSIS_TOP_RUN),$$work/top); \
+	  $(call analysis_mirror,$(ANALYSIS_PART_RUN),$$work/part); \
+	  if [ $$check = power ]; then cp -rs $(abspath $(ANALYSIS_POWER)) $$work/power; fi; \
+	  sdc=flow/constraints/brt_top.sdc; \
+	  case $$case in \
+	    *.py) python3 $$case $$work > $$work.prepare.log 2>&1 \
+	            || { echo "selftest: $$name could not be prepared, see $$work.prepare.log"; failed=1; continue; } ;; \
+	    *.sdc) sdc=$$case ;; \
+	  esac; \
+	  $(call analysis_check,$$check,$$work,$$sdc) > $$work.log 2>&1; \
+	  status=$$?; \
+	  if [ -z "$$expected" ]; then \
+	    echo "selftest: $$name names no expected failure"; failed=1; \
+	  elif [ $$status -eq 0 ] || ! grep -q "^FAIL $$expected" $$work.log; then \
+	    echo "selftest: $$name NOT detected (exit $$status)"; failed=1; \
+	  elif grep -q "^FAIL $$expected" $(SELFTEST)/$$check.base.log; then \
+	    echo "selftest: $$name not told apart, the real inputs fail with $$expected as well"; failed=1; \
+	  else \
+	    echo "selftest: $$name detected: $$(grep -m1 "^FAIL $$expected" $$work.log)"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "selftest: FAIL"; exit 1; fi; \
+	echo "selftest: every bad input detected"
