@@ -36,7 +36,7 @@ covering run needs the routed layout says "not run yet".
        run top-14), because the top's global router counts only 3 of the
        band's 8 M6 tracks a gcell (rows TR-1 to TR-4).
      - Top global route with no overflow, and sign-off routing and DRC at
-       the top (not run yet).
+       the top (run top-15).
    * - DR-2
      - One leased bank allows a read only every tCCDL, so a checker gets at
        most 50 bursts per 100 cycles.
@@ -178,9 +178,11 @@ covering run needs the routed layout says "not run yet".
      - Signal wires are estimated on M4 from placement on (run top-14),
        and the second stage now counts in the last segment, so every
        ``wdb_out`` bit gets its east-strip repeater (row TR-2).
-     - Sign-off slack and electrical at the top (not run yet). At run
-       top-14's global route the worst paths are the partitions' clock
-       pins, not the strip (runs record, top global routing).
+     - Sign-off slack and electrical at the top (run top-15): the detailed
+       router put the through-bus's stage-1 nets on M4 (178 mm) and M2
+       (86 mm) rather than M6 (22 mm), and stage 2 misses by 445.4 ps with
+       slews up to 1.75 ns, where the global route's parasitics read
+       -51.4 ps. What changed between the two is not yet found.
    * - TR-2
      - Stage 2's stretch (837.7 to 897.8 um) straddles partition 2's east
        edge (878.58 um). The repeater script counts 352 of the 512 flops in
@@ -191,7 +193,8 @@ covering run needs the routed layout says "not run yet".
      - The stretch lies over partition 3 from 913.2 to 973.3 um, east of
        partition 2's edge (run top-14).
      - The repeater log of run top-14 counts 512 in the east-strip segment.
-       Sign-off slack at the top has not run.
+       Sign-off at the top (run top-15) finds the through-bus's misses on
+       the wires from stage 1 to stage 2, not on the east-strip hop.
    * - TR-3
      - The top holds 33,116 standard cells after global routing, taps and
        fill aside (``make check-targets-top`` on run top-13), with 2,558
@@ -211,7 +214,9 @@ covering run needs the routed layout says "not run yet".
        the current in those rails.
      - Low
      - The 32.4 um strip of run top-14 gives each column 120 rows.
-     - Sign-off IR drop at the top (not run yet).
+     - Sign-off IR drop at the top: 1.31% on VDD and 1.81% on VSS, worst at
+       the through-bus repeaters in the north strip, within the 1.9% share
+       (run top-15).
 
 Results
 -------
@@ -235,8 +240,9 @@ checked models and the expected counterexamples in the two that must fail.
        congested gcells (run top-11) and 12,419 with the band left to the
        through-bus (run top-12). With the nets in a 21.6 um north strip it
        converged without overflow (run top-13), and again in a 32.4 um
-       strip with half of M2 held back (run top-14). Sign-off routing and
-       DRC at the top have not run.
+       strip with half of M2 held back (run top-14). Run top-15 routed in
+       detail with 311 violations, all at DQ state RAM B's pin edge, and
+       sign-off DRC at the top finds 114 markers, most of them there.
    * - DR-2
      - Bench ``workload``, pipeline models
      - ``burst_rate_pct`` 100; models pass.
@@ -256,8 +262,8 @@ checked models and the expected counterexamples in the two that must fail.
      - Sign-off gate-level simulation, bench ``load_change``
      - Bench passes. Sign-off's gate-level simulation passes at the
        partition on its synthesised and final netlists, from three random
-       starts and from all ones (run part-14); at the top it ran on the
-       synthesised netlist only, since the top has no final one.
+       starts and from all ones (runs part-14 and part-15), and at the top
+       on both netlists (run top-15).
    * - DR-8
      - Message model with a reset in mid-lease, benches ``phy_reset`` and
        ``load_change``
@@ -269,17 +275,20 @@ checked models and the expected counterexamples in the two that must fail.
      - CI floorplan and scan check, scan-shift simulation
      - The CI check finds every clock gate's test pin in the partition on
        ``scan_en``. The scan-shift simulation passes on the routed
-       partition's four chains (1,272 and 1,273 flops, run part-14), on the
-       top's 18 chains with the post-tree netlists of both levels (run
-       top-11), and fails on its four bad inputs.
+       partition's four chains (1,272 and 1,273 flops, runs part-14 and
+       part-15), on the top's 18 chains with the final netlists of both
+       levels (run top-15), and fails on its four bad inputs.
    * - DR-11
      - Sign-off ``ir`` at both levels
      - Partition: 0.78% on each rail at channel 1's RAM against its 0.5%
-       share (run part-14). Top: not run, since it is not routed.
+       share (runs part-14 and part-15). Top: 1.31% on VDD and 1.81% on
+       VSS against its 1.9% share (run top-15). Combined at 1.25 times full
+       load: 2.27% at the top's own cells and 1.04% at a partition's worst
+       cell, against 3% (``make check-ir``).
    * - DR-12
      - Sign-off ``ir`` at the partition
      - Fails at 0.78% against 0.5%, the worst at a RAM, within the macro
        row that the M5 straps feed from both ends (run part-14).
    * - DR-13
      - Utilisation on the routed partition
-     - 54.2% on the routed partition (run part-14), against 54%.
+     - 54.5% on the routed partition (run part-15), against 54%.

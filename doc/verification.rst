@@ -288,10 +288,33 @@ a start with every flop unknown and a start with the reset pipeline at 0.
 It fails on its two bad inputs (``tests/cases/xcheck_*.sv``). Icarus takes
 the else arm of ``if (!rst_n)`` while ``rst_n`` is unknown, which is why the
 second start exists. The scan-shift simulation (``make check-scan-part``)
-passes on the routed partition's final netlist (run part-14, four chains
-of 1,272 and 1,273 flops) and fails on its four bad inputs. At the top it
-passes on all 18 chains with netlists written from the two levels' tree
-databases (run top-11), since the top has no final netlist.
-``signoff run``'s gate-level simulation passes at the partition on the
-synthesised and final netlists (three random starts and all ones); at the
-top only the synthesised netlist has been simulated, and it passes.
+passes on the routed partition's final netlist (run part-15, four chains
+of 1,272 and 1,273 flops) and fails on its four bad inputs. At the top
+(``make check-scan-top``) it passes on all 18 chains with both levels'
+final netlists (run top-15). ``signoff run``'s gate-level simulation
+passes at both levels on the synthesised and final netlists (three random
+starts and all ones; runs part-15 and top-15).
+
+Flat timing (``make check-flat-timing``) links both levels' final
+netlists with each copy's extraction from the ``signoff run`` folders,
+opens the always-on clock gates as sign-off does, and times both modes at
+the slow and fast corners. It fails on a missing file, an unlinked cell,
+a driver with a load but no parasitics, a mode without a timed setup or
+hold path, and on negative slack. The power ratios
+(``make check-power-ratios``) read the six power runs of
+``make power-runs`` and fail on a run that is not the load's bench run or
+that counts the whole run, on an unparsed table, and on a ratio over its
+limit. The combined IR drop (``make check-ir``) reads both levels' IR
+tables and fails on a missing or unparsed table and on a drop over 3% at
+1.25 times full load. ``make check-analysis-selftest`` runs the three on
+the bad inputs in ``tests/cases/analysis_*`` and counts a case as found
+only when its check fails for the stated reason and the real inputs do
+not fail for that reason. On runs part-15 and top-15, 10 of the 12 cases
+are found. Two cannot be told apart from the real inputs, because the
+design itself fails the same way: ``analysis_flat_tight`` (setup) and
+``analysis_power_idle_high`` (the idle ratio). ``analysis_flat_unclocked``
+first deleted the PHY clock after reading the constraints, which crashed
+the timer (signal 11), so the check failed without a reason. It now
+defines the fabric clock alone and was found in a run of its own (no
+setup or hold path crosses a partition boundary); the whole selftest has
+not run again since.

@@ -228,3 +228,77 @@ chain, the partition's fill and final stages were run again from run
 part-15's routed database, and a second ``signoff run`` on the restored
 partition gave run part-15's verdict and figures again (54.5%, 15.0%
 SLVT, 43,849 cells by ``make check-targets-part``).
+
+Run part-17: repair on the tree database
+----------------------------------------
+
+Run part-17 keeps run part-16's repair but no longer routes in the
+repair's session. ``make part-eco`` copies the tree database and its
+constraints into ``build/part-eco``, reads run part-15's extraction onto
+it (the route stage changes no cell, so the tree database holds the
+routed netlist and placement without the router's wires and vias),
+repairs there, and hands the result to the flow's own global route,
+detailed route and finishing stages. The nets around the removed command
+hold buffers are left out of the extraction, so that they and every net
+the repair changes are timed on placement estimates rather than on no
+wire at all. The repair's session:
+
+.. code-block:: text
+
+   ECO: removing 232 hold buffers from the ctl_cmd inputs
+   ECO: left 391 nets out of the extracted parasitics
+   Before the repair: worst slack max -24.3, worst slack min -45.0
+   After the repair:  worst slack max 2.8,   worst slack min 5.2
+   ECO: 104 new or resized cells
+
+The chain walk now takes both hold buffers off each ``ctl_cmd`` input.
+The second route took 1 h 25 min on 4 threads (beside the top's router)
+and ended with 21 violations, where the route stage's had 43. A
+``signoff run`` on it (``-D results=build/part-eco/...``, its own
+``--out``) gave SIGNOFF FAIL only because the ``electrical`` pending row
+no longer fails and the setup figure moved from the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - part-15
+     - part-17
+   * - Setup at SS
+     - -126.7 ps, 115 endpoints
+     - +2.6 ps
+   * - Hold
+     - -12.0 ps at SS on 104 RAM write-data inputs, -7.9 ps at FF
+     - -25.7 ps at SS, -17.3 ps at FF, on 7 to 13 ``ctl_cmd`` inputs to
+       the command register
+   * - Worst slew
+     - 0.629 ns on a RAM clock gate's output
+     - within the limits
+   * - Router violations
+     - 43
+     - 21
+   * - Routing check
+     - 4 of 11 items
+     - 4 of 8 items (18 M4 shorts, 2 M4 spacing, 1 V4 cut spacing)
+   * - DRC
+     - passes on 50 of 247 windows
+     - passes on 50 of 247 windows
+   * - LVS shorts
+     - 8
+     - 3
+   * - Cells, SLVT
+     - 43,849, 15.0%
+     - 43,712, 15.0%
+   * - IR drop
+     - 0.78%
+     - 0.78%
+
+Routing in the flow's own sessions gave the route stage's quality back,
+and the markers of run part-16 are gone, which points at the shared
+session as their cause. The hold repair, judged on placement estimates
+with a 5 ps margin, left the command inputs up to 25.7 ps short once they
+were routed, so the next repair needs a margin that covers that.
+
+The top is still built against, and merges, run part-15's partition,
+since its route stage hashes the partition's GDS path. Run part-17 is not
+in the default chain yet.

@@ -268,14 +268,26 @@ the RAMs.
    * - top-15
      - brt_top
      - Run top-14's placement; partitions' clock pins on their own trunk,
-       the top's tree delayed at its root; global routing converged
-     - -0.051 (global route)
-     - -0.45 (global route)
-     - -0.021 (global route)
+       the top's tree delayed at its root; detailed routing, GDS and
+       sign-off
+     - -0.445 (sign-off; -0.051 at global route)
+     - -84.1 (sign-off)
+     - -0.082 (sign-off, FF)
      - 0 after 5 extra iterations
-     - not routed
-     - 33,964 cells
+     - 311 (router), 114 DRC markers, 218 LVS shorts
+     - 4,988 (33,964 cells)
      - Top global routing
+   * - part-17
+     - brt_part
+     - Repair of the tree database on run part-15's extraction, then the
+       flow's own route and finishing stages; not in the default chain
+     - +0.003 (sign-off)
+     - 0.000 (sign-off)
+     - -0.026 (sign-off)
+     - 0
+     - 21 (router); sign-off DRC passes on 50 windows
+     - 5,534
+     - Partition sign-off
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

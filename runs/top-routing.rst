@@ -382,3 +382,158 @@ the next run.
 On run top-15's tree database the early sign-off passes lock, placement,
 sdc, constrained and exceptions (SIGNOFF PARTIAL), and the scan-shift
 simulation passes on all 18 chains with the routed partition's netlist.
+
+Run top-15: detailed routing and sign-off
+-----------------------------------------
+
+Both levels were rebuilt from the committed flow on a fresh machine. The
+partition came out as run part-15 again (43 router violations, the same
+sign-off figures) and the top as run top-15 (the same global route,
+1,168,058 um), so the names stand. Detailed routing of the top then ran to
+its 6th iteration in 1 h 36 min on 12 threads, with a peak of 33 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 12,566
+     - 2,727
+     - 2,273
+     - 710
+     - 602
+     - 470
+     - 311
+
+Every one of the 311 lies at the pin edge of DQ state RAM B
+(``u_dqstate.g_ram[1]``) near x = 166 um, y = 55 to 75 um, the same kind
+of pin-edge crowding as at the partition's RAMs. The routed top has
+1,116 mm of wire: 372 mm on M2, 217 mm on M3, 364 mm on M4, 100 mm on M5,
+56 mm on M6 and 7 mm on M7.
+
+The final stage could not read back its own extraction:
+
+.. code-block:: text
+
+   [ERROR STA-1670] build/top/results/asap7/brt_top/base/6_final.spef line 5050, syntax error
+
+The repeaters and port buffers are named by ``scan::unique_name``, which
+drops the brackets of a bus bit's name but keeps their backslashes, as in
+``cfg_rsv_row\_14\_repeater_1_out``, and the SPEF reader rejects such a
+name. The final stage now renames the 1,612 nets and 1,612 cells
+concerned before extraction (``flow/top/final_names.tcl``), which leaves
+the routed database standing; the name function itself should drop the
+backslashes at the next rebuild of both levels.
+
+``signoff run signoff/brt_top.toml`` on the result took 48 minutes and
+ended in SIGNOFF FAIL. Twelve checks failed only because their pending
+rows named misses that the routed top no longer has (antenna, equiv,
+gatesim, rtl, placement, grid, power, parasitics, corners, sdc,
+constrained, exceptions), and those rows were removed. The real misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.44541 ns (at least 0), u_wdb.stage1[442]$_DFF_P_/QN to u_wdb.wdb_out[442]$_DFF_P_/D; 824 of 12879 endpoints miss, by 84.08 ns in all
+   fail hold/func/FF: -0.082333 ns (at least 0), wdb_in[445] to u_wdb.stage1[69]$_DFF_P_/D; 1678 of 12881 endpoints miss, by 54.67 ns in all
+   fail slew/func/SS: 1393 pins over; worst u_wdb.wdb_out[442]$_DFF_P_/D 1.749 ns (at most 0.32)
+   fail port_skew/func/FF/phy_clk: 0.068746 ns (at most 0.05), u_wdb.stage1[104]$_DFF_P_/CLK at 0.6951, mean 0.6264; 512 of 1033 port registers over
+   fail shorts: 218 shorts
+   fail rule/V4.S.1-2-3: 49 of 'Min. spacing between V4 : 33nm'
+   error drop/VDD: power.sources: ['M9', 2.8, 2.8] lies on no wire of VDD
+
+The through-bus decides the timing. At global route it read -51.4 ps with
+wires estimated on M4, but the detailed router put the stage-1 nets on
+M4 (178 mm) and M2 (86 mm) rather than the band's M6 (22 mm), and a
+repeater drives 408 um of M4 (106 fF) into a stage-2 input with 1.75 ns of
+slew. The through-bus has to be held to M6 in the band, for instance by a
+layer range on its nets at global route, before the top can close. The
+other misses are the routing at RAM B's pin edge (routing, LVS and most
+DRC markers), M6 bends and spacing at y = 10.9 um over the partitions'
+south edge, the port-register skew, and the structure and crossing
+entries that the final netlist names differently (``ahb_htrans[0]``
+unread, the crossing's held registers named after their ports, and the
+partitions' scan inputs), which the configuration now lists.
+
+The IR check could not run: the bump feed points of
+``signoff/brt_top_bumps.toml`` stood at x = 2.8 um and every 50 um, where
+the M9 straps of this outline have VSS, because the power grid starts its
+M9 pattern with a VSS strap centred at x = 3.08 um. The bump script now
+takes the straps as the grid lays them (VDD from x = 9.33 um, VSS from
+40.58 um).
+
+Checks across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks then ran on the two ``signoff run`` folders
+(the top's IR from its ``--only ir`` run with the corrected bumps).
+
+The IR drop of the top alone is 1.31% on VDD and 1.81% on VSS, within
+its 1.9% share, worst at the through-bus repeaters in the north strip
+above the channels (``runs/ir_top.png``). ``make check-ir`` adds the
+top's drop at a partition to the partition's own worst and scales both
+that and the top's own cells to 1.25 times full load:
+
+.. code-block:: text
+
+   rail   top at pins mV  partition mV   sum mV  x1.25 %  limit
+   VDD             0.228         5.453    5.681     1.01  3% PASS
+   VSS             0.414         5.435    5.849     1.04  3% PASS
+   rail  top own cells mV  x1.25 %  limit
+   VDD              9.170     1.64  3% PASS
+   VSS             12.685     2.27  3% PASS
+
+``make power-runs`` measured each level under the three loads with
+``signoff``'s power check over each load's window, and
+``make check-power-ratios`` combines four partitions with the top. The
+through-bus is found in the top's netlist as its stage registers and
+every buffer or inverter that a ``wdb_in`` port or a stage register
+drives, 10,814 cells, and is left out of both sides:
+
+.. code-block:: text
+
+   load      cells mW  64x256 on  256x64 on  total mW
+   full        89.331         16          2   124.331
+   idle        43.976          0          0    43.976
+   partial     55.805          4          2    66.805
+   RATIO idle, standard cells                 49.2%   limit 15%   FAIL
+   RATIO one channel a partition, cells       62.5%   limit 40%   FAIL
+   RATIO one channel a partition, total       53.7%   limit 40%   FAIL
+   RAMS  enabled while idle 0, limit 0   PASS
+
+At idle the top's own cells draw 10.97 mW against 12.31 mW at full load:
+4.39 mW in 4,937 input port buffers, most of them on ``mon_data``,
+2.07 mW in the tree's buffers, 1.57 mW in repeaters, 0.48 mW in the
+partitions' delay chains, 0.38 mW in the delay stages at the tree's root
+and 0.21 mW in the partition trunk. Each partition draws
+8.25 mW idle against 19.26 mW at full load. The bench drives random data
+on ``mon_data`` in every cycle without a return, which toggles the
+monitor port buffers and the partitions' input hold buffers in every
+load, while a PHY sends monitor data only for the retrainer's own reads.
+How much of the idle figure that accounts for has not been measured.
+
+``make check-flat-timing`` links both levels' final netlists, reads each
+copy's extraction, opens the always-on clock gates as sign-off does, and
+times both modes at the slow and fast corners:
+
+.. code-block:: text
+
+   RESULT func slow setup -465.5 -143712.3 hold -88.8 -52182.6 FAIL (2 failures)
+   RESULT func fast setup -316.4 -6244.5 hold -109.2 -138375.4 FAIL (2 failures)
+   RESULT shift slow setup 5947.6 0.0 hold 0.0 0.0 FAIL (2 failures)
+
+The worst setup paths across a boundary run from the top's configuration
+and link registers (``u_regs.cfg_rsv_row``, ``seq_next_probe_q``) into
+partition 3, the last one on the clock trunk, at -437 to -466 ps; the
+worst hold paths are ``ctl_cmd`` into partition 3's command register. In
+``shift`` only the reset paths are timed and no hold path is found, so
+the script fails, as it must when it finds nothing to time. The likely
+cause, not yet confirmed, is that the clock gates' test inputs are held
+high in ``shift`` and the timer passes no clock through a gate with a
+constant input, as with the always-on gates in ``func``.

@@ -77,6 +77,13 @@ scheme = "synchroniser"
 from = ["u_cdc.request", "u_cdc.ack", "u_cdc.ready"]
 reason = "request, acknowledge and PHY_READY of the crossing, each through brt_sync"
 
+# Window address to the partitions
+[[crossing]]
+scheme = "other"
+from = ["u_cdc.phy_addr"]
+to = ["win_addr_q"]
+reason = "the address stays stable from before the synchronised request until its acknowledge; the link registers copy it every cycle, and a partition reads it only with win_req, which follows the synchronised request"
+
 # The final netlist names the crossing's held registers after the ports
 # they drive (phy_addr for addr_hold, and so on)
 [[crossing]]
