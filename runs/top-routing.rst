@@ -468,6 +468,21 @@ M9 pattern with a VSS strap centred at x = 3.08 um. The bump script now
 takes the straps as the grid lays them (VDD from x = 9.33 um, VSS from
 40.58 um).
 
+A second whole run on the same layout, with the bumps moved, the stale
+pending rows removed and the final netlist's names in the configuration,
+gave SIGNOFF OPEN: 21 checks pass, and macros, routing, drc, lvs, slack,
+clocks, electrical, levels and record stand in the pending list. Its
+crossing check had first found that the window address register copies
+the crossing's address every cycle, which is data flagged valid by
+``win_req`` rather than data taken under a synchronised enable, so that
+crossing is now listed as such with its reason. The IR check passes:
+
+.. code-block:: text
+
+   drop/VDD pass 1.31 % (at most 1.9), 9.17 mV at u_wdb.stage1_222_repeater_0_out_repeater_1 (526.392, 153.63)
+   drop/VSS pass 1.8121 % (at most 1.9), 12.7 mV at u_wdb.stage1_197_repeater_0_out_repeater_1 (527.661, 160.38)
+   SIGNOFF OPEN brt_top (not signed off): 21 passed; open: macros, routing, drc, lvs, slack, clocks, electrical, levels, record
+
 Checks across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -26,11 +26,11 @@ flow (runs part-15 and top-15, rebuilt from a clean build folder at
 commit 9785cd2 with the same results as before, and the top's final stage
 of commit 65a81e4), and both have a whole `signoff run` in `func` and
 `shift`. The partition's is SIGNOFF OPEN (23 checks pass, five misses
-listed). The top's run ended in SIGNOFF FAIL: twelve checks failed only on
-pending rows that no longer applied, which are now removed, and the IR
-check could not run on bumps that missed the M9 straps, which are now
-fixed (an `--only ir` run since passes); a whole run after these changes
-has not been made. The top's timing is decided by the through-bus, which the
+listed). The top's first run ended in SIGNOFF FAIL, on pending rows that
+no longer applied, on bumps that missed the M9 straps, and on names that
+the final netlist gives differently; with those fixed, its second run is
+SIGNOFF OPEN (21 checks pass, nine misses listed, IR within its share).
+The top's timing is decided by the through-bus, which the
 detailed router took onto M4 and M2 instead of the band's M6 (-445.4 ps).
 The power ratios and flat timing have run and miss. The partition's repair
 stage (`make part-eco`, run part-17) now closes its setup and slew and
