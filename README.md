@@ -35,7 +35,9 @@ detailed router took onto M4 and M2 instead of the band's M6 (-445.4 ps).
 The power ratios and flat timing have run and miss. The partition's repair
 stage (`make part-eco`, run part-17) now closes its setup and slew and
 halves its routing violations, but it is not in the default chain yet.
-Every miss stands in `signoff/pending`. RTL freeze is declared at commit
+Every miss stands in `signoff/pending`. The stages were built one make
+target at a time and the checks started by hand; `make signoff` as one
+command has not yet run to its end. RTL freeze is declared at commit
 0244797 (below). Figures come from runs part-15 and top-15, described in
 `runs/`.
 
@@ -109,7 +111,8 @@ Open, in the order of the next pass:
   every load; the PHY sends data on the monitor path only for the
   retrainer's own reads, so the idle figure is overstated, by an amount
   not yet measured. The partitions' input hold buffers (8,326 each) and
-  the top's ungated clock trunk and delay chains (about 3.1 mW) come next.
+  the top's clock tree, trunk and delay chains (about 3.1 mW idle) come
+  next.
 - The partition's IR share (0.78% against 0.5%) and its routing at the RAM
   pin edges.
 - `scan::unique_name` keeps the backslashes of escaped bus bits in the
