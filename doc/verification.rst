@@ -61,7 +61,12 @@ Runs
    * - ``idle``
      - ENABLE 1, LOAD 0, the same controller traffic: no lease, no read
    * - ``partial``
-     - LOAD 1, with window reads while leaving channels' edge finders run
+     - LOAD 1 in two phases. The power phase has no controller traffic of
+       its own and no AHB access until channel 0 of each partition has swept
+       both pseudo-channels, and it fails the run if it ends less than 1,060
+       cycles after the first return. The functional phase then brings 10%
+       controller traffic and window reads while leaving channels' edge
+       finders run, and the records, counts and events are compared
    * - ``phy_reset``
      - PHY-domain reset alone in mid-traffic and mid-lease, falling while a
        PHY-domain read waits and held until ``PHY_READY`` reads 0, with a
@@ -105,6 +110,24 @@ Runs
 The two counterexamples of the lease protocol model (an acknowledgement of a
 bank the controller opened itself, and two acknowledgements naming one bank)
 are directed cases inside ``contract`` and ``phy_reset``.
+
+The ``workload`` and ``idle`` runs and the power phase of ``partial`` also
+give the activity of the full, idle and partial power loads. There the PHY
+model holds each channel's ``mon_data`` between returning reads, as the
+"Retrainer interface" (Monitor data) requires of a PHY, and the controller
+model drives zeros in the payload bits of every empty slot part, as an idle
+controller holds its bus. The power figures then count no toggling on
+``mon_data`` or ``ctl_cmd`` that a real PHY or controller would not cause.
+The other runs and the functional phase of ``partial`` drive random data on
+``mon_data`` in every cycle without a return and random payload in every
+empty part. This checks that the block ignores both, because monitor data
+taken in any other cycle would change error counts that the reference model
+predicts, and the PHY model checks that every payload bit passes unchanged.
+The first line of each run's log says which it drives on both, and the
+``partial`` log prints the cycle at which its power phase ends. The random
+words are drawn while the buses are held as well, so the other random
+choices of a run, and the cycles at which its sweeps fall, are the same
+either way.
 
 You run the bench with ``signoff run signoff/brt_top.toml --only bench`` (or
 ``signoff/brt_part.toml``). Coverage and mutants use ``--only coverage`` and

@@ -749,10 +749,17 @@ module brt_tb;
     check_events();
   endtask
 
+  // The partial run opens with the partial power load's phase, LOAD 1 with
+  // none of the controller's own traffic, and turns functional once the
+  // first set of channels has swept both pseudo-channels. The load's window
+  // needs this many cycles between the first return and that boundary.
+  int partial_power_cycles = 1060;
+
   task automatic run_partial();
+    int first_return;
     // Set the threshold above 31, among the counts of the soft edges
     cfg_thresh = 40;
-    controllers(1, 10);
+    controllers(1, 0);
     power_on();
     configure();
     init_records(0, 0);
@@ -762,10 +769,29 @@ module brt_tb;
     init_records(4, 0);
     init_records(9, 1);
     ahb_drain();
+
+    // Power phase
     set_probe(1, 1);
     wait_first_return(2000);
-    disturbances();
+    first_return = u_phy.cycle;
+    $display("[%0d] first retrainer read returned", u_phy.cycle);
+    wait_sweeps(1, 6000);
+    $display("[%0d] sweep 1 at its last point", u_phy.cycle);
     wait_sweeps(2, 6000);
+    $display("[%0d] sweep 2 at its last point", u_phy.cycle);
+    // The partial load counts 1,000 cycles of this phase, 30 clear of each end
+    if (u_phy.cycle - first_return < partial_power_cycles)
+      fail($sformatf("power phase ends %0d cycles after the first return, the partial load needs %0d",
+                     u_phy.cycle - first_return, partial_power_cycles));
+
+    // Functional phase
+    u_phy.hold_monitor = 0;
+    u_ctl.zero_payload = 0;
+    controllers(1, 10);
+    $display("[%0d] power phase ends: controller traffic 10%%, mon_data random between returns, empty slot parts random",
+             u_phy.cycle);
+    disturbances();
+
     // Read counts of the channels whose edge finders now run, until the
     // next set's first sweep ends
     /*verilator unroll_disable*/ for (int w = 0; w < 24 && u_phy.sweeps_seen < 3; w++) begin
@@ -1453,7 +1479,17 @@ module brt_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     split_test();
     u_phy.setup_eyes(0);
-    $display("run %s, PHY clock %0.3f ns, AHB clock %0.3f ns", test_name, phy_period, ahb_period);
+
+    // The power loads hold mon_data between returns and drive zeros in the
+    // empty slot parts, as a PHY and an idle controller do, so that their
+    // activity has no toggling on either bus that a real one would not cause.
+    // The partial run does so in its power phase alone.
+    u_phy.hold_monitor = test_parts[0] == "workload" || test_parts[0] == "idle" || test_parts[0] == "partial";
+    u_ctl.zero_payload = u_phy.hold_monitor;
+
+    $display("run %s, PHY clock %0.3f ns, AHB clock %0.3f ns, mon_data %0s between returns, empty slot parts %0s",
+             test_name, phy_period, ahb_period, u_phy.hold_monitor ? "held" : "random",
+             u_ctl.zero_payload ? "zero" : "random");
     case (test_parts[0])
       "workload": run_workload();
       "idle": run_idle();

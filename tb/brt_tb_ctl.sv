@@ -40,6 +40,7 @@ module brt_tb_ctl
   bit trap_req [CHANNELS];
   bit act_request [CHANNELS];
   int trap_pc [CHANNELS];
+  bit zero_payload = 0;
 
   // Results
   int violations_done [CHANNELS];
@@ -253,6 +254,10 @@ module brt_tb_ctl
     // Name bank 0 in half of the empty row parts, the bank an injector most
     // often requests, so a decode of an empty part as a command shows
     if ($urandom % 2) s[ROW_BANK_LSB +: 4] = 4'd0;
+    // With zero_payload the empty parts carry zeros, as a controller without
+    // a command holds its bus. The random words above are drawn either way,
+    // so the run's other random choices and its timing stay the same.
+    if (zero_payload) s = '0;
     s[ROW_VALID] = 1'b0;
     s[COL_VALID] = 1'b0;
     s[47:41] = '0;

@@ -43,6 +43,7 @@ module brt_tb_phy
   bit want_bank_state [CHANNELS];
   bit quiet_dcb = 0;
   bit quiet_lease = 0;
+  bit hold_monitor = 0;
 
   int cycle = 0;
   int errors = 0;
@@ -957,11 +958,17 @@ module brt_tb_phy
 
   // ---------------------------------------------------------------------
   // Monitor data of one channel
+  // In a cycle without a returning read the monitor holds its last word when
+  // hold_monitor is set, as the interface asks of a PHY. Otherwise it drives
+  // random data, which the block must ignore. The random words are drawn in
+  // both cases, so that holding the monitor leaves every other random choice
+  // of the run, and with it the timing of the load windows, unchanged.
   task automatic drive_monitor(input int c, output logic [MON_BITS-1:0] data);
     int slot;
     slot = cycle % 64;
     if (!rt_valid[c][slot]) begin
       /*verilator unroll_disable*/ for (int w = 0; w < MON_BITS / 32; w++) data[32 * w +: 32] = $urandom;
+      if (hold_monitor) data = mon_data[c * MON_BITS +: MON_BITS];
       return;
     end
     rt_valid[c][slot] = 0;
