@@ -7,26 +7,37 @@ ANALYSIS_MODES ?= func shift
 ANALYSIS_CORNERS ?= slow fast
 ANALYSIS_POWER ?= $(ANALYSIS)/power
 ANALYSIS_LOADS = full idle partial
-FLAT_TIMING = sta -no_init -no_splash -threads 4 -exit tests/flat_timing.tcl
+FLAT_TIMING = FLAT_WORK=$(ANALYSIS)/flat sta -no_init -no_splash -threads 4 -exit tests/flat_timing.tcl
 
-.PHONY: check-flat-timing power-runs check-power-ratios check-ir check-analysis-selftest
+.PHONY: check-flat-timing check-clock-latency power-runs check-power-ratios check-ir check-analysis-selftest
 
-# Flat timing, one sta session for each mode and corner
+# One sta session of a flat report for each mode and corner
+# $(1) report, $(2) log lines to show, $(3) line that a finished log holds,
+# $(4) what that line is
+define flat_sessions
+mkdir -p $(ANALYSIS)/$(1); \
+failed=0; \
+for mode in $(ANALYSIS_MODES); do \
+  for corner in $(ANALYSIS_CORNERS); do \
+    log=$(ANALYSIS)/$(1)/$$mode-$$corner.log; \
+    echo "$(1): $$mode at $$corner, log in $$log"; \
+    FLAT_REPORT=$(1) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(ANALYSIS_TOP_RUN) \
+      FLAT_PART_RUN=$(ANALYSIS_PART_RUN) $(FLAT_TIMING) > $$log 2>&1 || failed=1; \
+    grep -E '$(2)' $$log; \
+    grep -Eq '$(3)' $$log || { echo "$(1): $$mode at $$corner gave no $(4)"; failed=1; }; \
+  done; \
+done; \
+if [ $$failed -ne 0 ]; then echo "$(1): FAIL"; exit 1; fi; \
+echo "$(1): PASS in every mode and corner"
+endef
+
+# Flat timing
 check-flat-timing:
-	@mkdir -p $(ANALYSIS)/flat
-	@failed=0; \
-	for mode in $(ANALYSIS_MODES); do \
-	  for corner in $(ANALYSIS_CORNERS); do \
-	    log=$(ANALYSIS)/flat/$$mode-$$corner.log; \
-	    echo "flat: timing $$mode at $$corner, log in $$log"; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(ANALYSIS_TOP_RUN) FLAT_PART_RUN=$(ANALYSIS_PART_RUN) \
-	      $(FLAT_TIMING) > $$log 2>&1 || failed=1; \
-	    grep -E '^(FAIL|RESULT|flat .*: (setup|hold) WNS|  +-?[0-9.]+ ps )' $$log \
-	      || { echo "flat: $$mode at $$corner gave no result"; failed=1; }; \
-	  done; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "flat: FAIL"; exit 1; fi; \
-	echo "flat: PASS in every mode and corner"
+	@$(call flat_sessions,flat,^(FAIL|RESULT|flat .*: (setup|hold) WNS|  +-?[0-9.]+ ps ),^RESULT,result)
+
+# Clock insertion delay and skew of each level and of both together
+check-clock-latency:
+	@$(call flat_sessions,latency,^(FAIL|RESULT|latency .*: (insertion|arrival)|  ),^  clock +level +registers,table)
 
 # Power of both levels under each load, from signoff's own power check
 # The three loads of a level run side by side. The partition goes first,
@@ -78,16 +89,17 @@ endef
 # $(1) check, $(2) work folder, $(3) SDC
 define analysis_check
 case $(1) in \
-  flat) FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_RUN=$(2)/top FLAT_PART_RUN=$(2)/part FLAT_SDC=$(3) $(FLAT_TIMING) ;; \
+  flat|latency) FLAT_REPORT=$(1) FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_RUN=$(2)/top FLAT_PART_RUN=$(2)/part FLAT_SDC=$(3) $(FLAT_TIMING) ;; \
   power) python3 tests/power_ratios.py $(2)/power ;; \
   ir) python3 tests/ir_combined.py --top $(2)/top --part $(2)/part --out $(2) ;; \
+  bus) BUS_ODB=$(2)/top/layout/final.odb $(BUS_CHECK) ;; \
 esac
 endef
 
 check-analysis-selftest:
 	@rm -rf $(SELFTEST); mkdir -p $(SELFTEST)
 	@failed=0; \
-	for check in flat power ir; do \
+	for check in flat latency power ir bus; do \
 	  base=$(SELFTEST)/$$check.base; \
 	  echo "selftest: $$check on the real inputs"; \
 	  $(call analysis_mirror,$(ANALYSIS_TOP_RUN),$$base/top); \
@@ -125,3 +137,19 @@ check-analysis-selftest:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "selftest: FAIL"; exit 1; fi; \
 	echo "selftest: every bad input detected"
+
+# Through-bus layers, from the top's detailed routes or its guides
+BUS_ODB ?= $(ANALYSIS_TOP_RUN)/layout/final.odb
+BUS_WORK = $(ANALYSIS)/bus
+BUS_CHECK = timeout 1800 openroad -no_init -no_splash -threads 4 -exit tests/bus_layers.tcl
+
+.PHONY: check-bus-layers
+check-bus-layers:
+	@mkdir -p $(BUS_WORK)
+	@log=$(BUS_WORK)/check.log; \
+	echo "bus: checking $(BUS_ODB), log in $$log"; \
+	BUS_ODB=$(BUS_ODB) $(BUS_CHECK) > $$log 2>&1; \
+	status=$$?; \
+	grep -v '^\[INFO' $$log; \
+	if ! grep -q '^RESULT' $$log; then echo "bus: no result (exit $$status)"; exit 1; fi; \
+	exit $$status

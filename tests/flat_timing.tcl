@@ -1,4 +1,4 @@
-# Flat timing across the hierarchy
+# Flat timing and clock latency across the hierarchy
 
 proc setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
@@ -14,11 +14,13 @@ set top_run [setting FLAT_TOP_RUN build/signoff/brt_top]
 set part_run [setting FLAT_PART_RUN build/signoff/brt_part]
 set sdc [setting FLAT_SDC flow/constraints/brt_top.sdc]
 set path_count [setting FLAT_PATHS 5]
+set report [setting FLAT_REPORT flat]
+set work [setting FLAT_WORK build/analysis/flat]
 set parts {u_part0 u_part1 u_part2 u_part3}
 set failures 0
 
 proc say { text } {
-  puts "flat $::mode $::corner: $text"
+  puts "$::report $::mode $::corner: $text"
   flush stdout
 }
 
@@ -48,6 +50,9 @@ if { $mode ni {func shift} } {
 if { $corner ni {slow fast} } {
   give_up setting "FLAT_CORNER must be slow or fast, not $corner"
 }
+if { $report ni {flat latency} } {
+  give_up setting "FLAT_REPORT must be flat or latency, not $report"
+}
 set top_netlist [need_file $top_run/layout/final.v]
 set part_netlist [need_file $part_run/layout/final.v]
 set extraction [dict get {slow SS fast FF} $corner]
@@ -66,7 +71,7 @@ foreach config {flow/part/config.mk flow/top/config.mk} {
   }
   if { [catch {
     exec make --no-print-directory -s -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$config \
-      WORK_HOME=build/analysis/orfs print-$variable 2>@1
+      WORK_HOME=$work/orfs print-$variable 2>@1
   } listing] } {
     give_up liberty "cannot list $variable of $config: $listing"
   }
@@ -176,18 +181,41 @@ foreach entry $held {
 set rewired [lmap net [dict values $live] { get_full_name $net }]
 say "opened [llength $held] always-on clock gates"
 
+# Open every clock gate's test enable in shift
+# The SDC holds scan_en high in shift, and with it the SE pin of every gate.
+# The gate's rising arc has no condition, and the timer drops such an arc
+# while the falling arc's condition ENA+(!ENA*SE) is constant one, so no
+# register would see a rising clock. SE is left undriven instead. scan_en is
+# constant in shift, so no check on SE is lost.
+if { $mode eq "shift" } {
+  set tests 0
+  foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+    set test [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    set net [get_nets -quiet -of_objects $test]
+    if { [llength $net] } {
+      disconnect_pin $net $test
+      incr tests
+    }
+  }
+  say "opened the test enables of $tests clock gates"
+}
+
 # Read the parasitics of the top and of each partition
 # A flat netlist's names hold the divider, as in g_chan[1].u_chan/u_inj/n1,
 # so each SPEF is read from a copy with every divider in a name escaped.
-file mkdir build/analysis/flat
+# Each copy is written under a name of its own and then renamed, because
+# another session may be reading the same copy.
+file mkdir $work
 proc escaped_spef { file } {
-  set copy build/analysis/flat/[string map {/ _} [file dirname [file dirname $file]]]-[file tail $file]
+  set copy $::work/[string map {/ _} [file dirname [file dirname $file]]]-[file tail $file]
   if { ![file exists $copy] || [file mtime $copy] < [file mtime $file] } {
     say "escaping the dividers of $file into $copy"
-    if { [catch { exec sed -e {/^\*DIVIDER/!s#/#\\/#g} $file > $copy } message] } {
-      file delete $copy
+    set partial $copy.[pid]
+    if { [catch { exec sed -e {/^\*DIVIDER/!s#/#\\/#g} $file > $partial } message] } {
+      file delete $partial
       give_up parasitics "cannot copy $file: $message"
     }
+    file rename -force $partial $copy
   }
   return $copy
 }
@@ -270,6 +298,139 @@ if { [llength $missing] > 0 } {
   fail unannotated "[llength $missing] drivers with loads have no parasitics, such as [lrange $missing 0 9]"
 } else {
   say "parasitics checked: every driver with a load is annotated"
+}
+
+# Report clock latency and skew in place of the timing verdict
+# Latency is the mean of early and late arrival at a register's active edge,
+# as the sign-off SDC helper measures it. The helper finds the RAM macros
+# through OpenROAD's database, which sta lacks, so they are named here from
+# their Liberty and left out as the helper leaves them out.
+proc spread { values } {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  return [list $low $mean $high [expr { $high - $low }]]
+}
+
+proc picoseconds { corners } {
+  return [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
+
+proc level_of { pin } {
+  set level top
+  regexp {^(u_part\d+)/} [get_full_name $pin] -> level
+  return $level
+}
+
+proc place { level } {
+  switch $level {
+    top { return "the top" }
+    flat { return "either level" }
+    default { return $level }
+  }
+}
+
+if { $report eq "latency" } {
+  source [need_file /opt/signoff/sdc.tcl]
+  set macros [lsort -unique [lmap cell [get_lib_cells */*] {
+    if { ![get_property $cell is_memory] } continue
+    get_name $cell
+  }]]
+  say "measuring the clock arrival at every register, the macros $macros left out"
+  set latencies [::clock_arrival::latencies $macros]
+
+  # Sort the latencies by clock and level
+  set clocked [dict create]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      set delay [picoseconds $corners]
+      lappend delays($clock,[level_of $pin]) $delay
+      lappend delays($clock,flat) $delay
+      dict set clocked $pin 1
+    }
+  }
+
+  # Count registers that no clock reaches
+  set untimed [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { [[[$pin instance] cell] name] in $macros || [dict exists $clocked $pin] } {
+      continue
+    }
+    if { [::clock_arrival::active_edge [lindex [$pin vertices] 0]] ne "" } {
+      dict lappend untimed [level_of $pin] [get_full_name $pin]
+    }
+  }
+  dict for {level pins} $untimed {
+    fail untimed "[llength $pins] register clock pins in [place $level] have no clock, such as [lrange $pins 0 4]"
+  }
+
+  # Read each partition's clock arrival at its clk pin
+  # The timer keeps no arrival at a hierarchical pin, so it is read at the
+  # cell input that the pin drives, which adds the partition's own wire from
+  # its pin to that cell.
+  foreach part $parts {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $part/clk]] {
+      if { ![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input" } {
+        lappend loads $pin
+      }
+    }
+    if { [llength $loads] != 1 } {
+      give_up link "the clk pin of $part drives [llength $loads] cells, not one"
+    }
+    set load [lindex $loads 0]
+    set root($part) [get_full_name $load]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise] {
+      set arrival($clock,$part) [picoseconds $corners]
+    }
+    if { [llength [array names arrival *,$part]] == 0 } {
+      fail unclocked "no clock arrives at $part/clk"
+    }
+  }
+
+  # Print the insertion delay by clock and level
+  say "insertion delay at the register clock pins, ps"
+  puts [format "  %-8s %-8s %9s %8s %8s %8s %8s" clock level registers min mean max skew]
+  set summary {}
+  foreach clock [lsort [lmap clock [all_clocks] { if { [$clock is_virtual] } continue; get_name $clock }]] {
+    set levels top
+    foreach part $parts {
+      if { [info exists arrival($clock,$part)] } {
+        lappend levels $part
+      }
+    }
+    foreach level [concat $levels flat] {
+      if { ![info exists delays($clock,$level)] } {
+        puts [format "  %-8s %-8s %9d %8s %8s %8s %8s" $clock $level 0 - - - -]
+        fail unclocked "$clock reaches no register in [place $level]"
+        continue
+      }
+      lassign [spread $delays($clock,$level)] low mean high skew
+      puts [format "  %-8s %-8s %9d %8.1f %8.1f %8.1f %8.1f" $clock $level [llength $delays($clock,$level)] \
+        $low $mean $high $skew]
+      if { $level eq "flat" } {
+        lappend summary $clock [format "min %.1f mean %.1f max %.1f skew %.1f" $low $mean $high $skew]
+      }
+    }
+  }
+
+  # Print the arrival at each partition's clk pin
+  say "arrival at the partitions' clk pins and the partitions' own share, ps"
+  puts [format "  %-8s %-8s %8s %10s %8s  %s" clock level arrival registers inside "read at"]
+  foreach name [lsort [array names arrival]] {
+    lassign [split $name ,] clock part
+    set inside -
+    set mean -
+    if { [info exists delays($clock,$part)] } {
+      set mean [format %.1f [lindex [spread $delays($clock,$part)] 1]]
+      set inside [format %.1f [expr { $mean - $arrival($name) }]]
+    }
+    puts [format "  %-8s %-8s %8.1f %10s %8s  %s" $clock $part $arrival($name) $mean $inside $root($part)]
+  }
+
+  set verdict [expr { $failures ? "FAIL ($failures failures)" : "PASS" }]
+  puts "RESULT $mode $corner [join $summary { }] $verdict"
+  exit [expr { $failures ? 1 : 0 }]
 }
 
 # Judge setup and hold over the whole design
