@@ -89,7 +89,7 @@ part-route: part-cts
 # never reported.
 PART_ECO_WORK = build/part-eco
 PART_ECO_RESULTS = $(PART_ECO_WORK)/results/asap7/brt_part/base
-# Its route takes 4 threads, so that it fits in memory beside the top's.
+# Its route takes 4 threads, as in run part-17.
 PART_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(subst NUM_CORES=8,NUM_CORES=4,$(subst WORK_HOME=$(PART_WORK),WORK_HOME=$(PART_ECO_WORK),$(PART_ORFS_ARGS)))
 PART_ECO_INPUTS = $(PART_FINAL_INPUTS) flow/part/eco.tcl flow/common/open_gates.tcl $(PART_SDC) \
@@ -118,51 +118,61 @@ part-eco: part-final
 part-final: part-route
 	$(call part_stage,final,$(PART_FINAL_INPUTS),clean_finish,finish)
 
-# Abstract of the partition: a LEF and one timing view a corner, each
-# corner in a session of its own so that no view takes another's
-# clock-to-output. The top is built against the views in build/part/abstract;
-# the routed partition's views in build/part/views are what sign-off and
-# chip integration read.
-PART_ABSTRACT = $(PART_WORK)/abstract
-PART_VIEWS_DIR = $(PART_WORK)/views
+# Views of the partition: a LEF and one timing view a corner, each corner
+# in a session of its own so that no view takes another's clock-to-output.
+# They are written into the hand-off folder, and the top is timed and
+# signed off against that one copy. By default they come from the
+# repaired, routed partition with its extracted parasitics. CI takes them
+# from the placement, which is enough for the top's synthesis and its
+# early sign-off.
+HANDOFF = build/handoff
+PART_VIEWS_DIR = $(HANDOFF)/brt_part
+PART_ABSTRACT = $(PART_VIEWS_DIR)
 PART_ABSTRACT_CORNERS = slow typical fast
-
-# $(1) stamp, $(2) source stage, $(3) output folder; a SPEF beside the
-# source is read when the recipe runs, after the stage has written it
+# $(1) source database without its suffix, $(2) output folder, $(3) stamp,
+# $(4) corners; a SPEF beside the source is read when the recipe runs,
+# after the stage has written it
 define part_views
-	@mkdir -p $(3) $(PART_STAMPS)
-	@inputs="$(PART_RESULTS)/$(2).odb $$(ls $(PART_RESULTS)/$(2).spef 2>/dev/null) $(PART_SDC) \
+	@mkdir -p $(2) $(PART_STAMPS)
+	@inputs="$(1).odb $$(ls $(1).spef 2>/dev/null) $(PART_SDC) \
 	  flow/top/part_abstract.tcl flow/common/open_gates.tcl"; \
-	sum=$$({ echo '$(2) $(PART_ABSTRACT_CORNERS)'; sha256sum $$inputs; } | sha256sum | cut -d' ' -f1); \
-	if [ "$$sum" != "$$(cat $(PART_STAMPS)/$(1) 2>/dev/null)" ]; then \
-	  rm -f $(PART_STAMPS)/$(1); \
-	  spef=$$(ls $(PART_RESULTS)/$(2).spef 2>/dev/null); \
-	  for corner in $(PART_ABSTRACT_CORNERS); do \
-	    echo "part: writing the $$corner view from $(2) into $(3)"; \
-	    ABSTRACT_ODB=$(PART_RESULTS)/$(2).odb ABSTRACT_SDC=$(PART_SDC) ABSTRACT_SPEF="$$spef" \
-	      ABSTRACT_TREE=$(if $(filter 3_place,$(2)),0,1) \
-	      ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	sum=$$({ echo '$(1) $(4)'; sha256sum $$inputs; } | sha256sum | cut -d' ' -f1); \
+	if [ "$$sum" != "$$(cat $(PART_STAMPS)/$(3) 2>/dev/null)" ]; then \
+	  rm -f $(PART_STAMPS)/$(3); \
+	  spef=$$(ls $(1).spef 2>/dev/null); \
+	  for corner in $(4); do \
+	    echo "part: writing the $$corner view from $(1) into $(2)"; \
+	    ABSTRACT_ODB=$(1).odb ABSTRACT_SDC=$(PART_SDC) ABSTRACT_SPEF="$$spef" \
+	      ABSTRACT_TREE=$(if $(filter %3_place,$(1)),0,1) \
+	      ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	      openroad -no_splash -no_init -threads 4 -exit flow/top/part_abstract.tcl \
-	      > $(3)/$$corner.log 2>&1 || { echo "part: $$corner view failed, see $(3)/$$corner.log"; exit 1; }; \
+	      > $(2)/$$corner.log 2>&1 || { echo "part: $$corner view failed, see $(2)/$$corner.log"; exit 1; }; \
 	  done; \
-	  echo $$sum > $(PART_STAMPS)/$(1); \
+	  echo $$sum > $(PART_STAMPS)/$(3); \
 	else \
-	  echo "part: views in $(3) are up to date"; \
+	  echo "part: views in $(2) are up to date"; \
 	fi
 endef
 
-# The top is built against the partition after its clock tree, whose views
-# carry the tree's latency. CI takes them from the placement, which is
-# enough for the top's synthesis and its early sign-off.
-PART_ABSTRACT_SOURCE ?= 4_cts
-PART_ABSTRACT_STAGE = $(if $(filter 3_place,$(PART_ABSTRACT_SOURCE)),part-place,part-cts)
+PART_ABSTRACT_SOURCE ?= routed
+.PHONY: part-abstract part-views part-tree-lef
+ifeq ($(PART_ABSTRACT_SOURCE),routed)
+part-abstract: part-views
+else
+part-abstract: part-place
+	$(call part_views,$(PART_RESULTS)/$(PART_ABSTRACT_SOURCE),$(PART_VIEWS_DIR),views,$(PART_ABSTRACT_CORNERS))
+endif
+part-views: part-eco
+	$(call part_views,$(PART_ECO_RESULTS)/6_final,$(PART_VIEWS_DIR),views,$(PART_ABSTRACT_CORNERS))
 
-.PHONY: part-abstract part-views
-part-abstract: $(PART_ABSTRACT_STAGE)
-	$(call part_views,abstract,$(PART_ABSTRACT_SOURCE),$(PART_ABSTRACT))
-
-part-views: part-final
-	$(call part_views,views,6_final,$(PART_VIEWS_DIR))
+# Layout view that the top is placed and routed against: the partition
+# after its tree, with its pin margins still free. The routed partition's
+# own router runs M4 wires across its south margin between the pins, and
+# against that view the top found no access point to u_part0/mon_data[176]
+# (DRT-0073, run top-16).
+PART_TREE_ABSTRACT = $(PART_WORK)/abstract
+part-tree-lef: part-cts
+	$(call part_views,$(PART_RESULTS)/4_cts,$(PART_TREE_ABSTRACT),tree_lef,slow)
 
 # Picture of the placed partition
 .PHONY: part-image
@@ -219,7 +229,7 @@ top-final: private export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/top/final_names.
 # Full sign-off from a clean checkout: both levels to GDS, the partition's
 # views, the command at each level, then the project's own checks. Every
 # step runs even when an earlier one fails, and the summary lists them.
-SIGNOFF_STEPS = part-final part-views top-final
+SIGNOFF_STEPS = part-views top-final
 SIGNOFF_CHECKS = signoff-part signoff-top check-scan-part check-scan-top check-xprop \
   check-targets-part check-targets-top check-flat-timing power-runs check-power-ratios check-ir
 
@@ -251,22 +261,23 @@ signoff-part:
 signoff-top:
 	signoff run signoff/brt_top.toml
 
-# Views for chip integration: the top's GDS with the partitions merged,
-# the partition's abstract and timing views, both levels' netlists and
-# extracted parasitics, and the constraints by mode
-HANDOFF = build/handoff
+# Views for chip integration, from the signed-off databases of both levels:
+# layouts, abstracts, timing views by corner and mode, netlists, extracted
+# parasitics, constraints by mode, the power table and the IR maps. Run
+# power-runs and check-ir first. The partition's LEF and functional views
+# stay where part-views writes them. Set HANDOFF_STAGES empty to take the
+# databases as they stand.
+HANDOFF_DIR ?= $(HANDOFF)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_PART_RESULTS ?= $(PART_ECO_RESULTS)
+HANDOFF_STAGES ?= top-final part-views
+
 .PHONY: handoff
-handoff: top-final part-views
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/brt_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/brt_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/brt_top.spef
-	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/brt_part.gds
-	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/brt_part.v
-	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/brt_part.spef
-	cp $(PART_VIEWS_DIR)/brt_part.lef $(PART_VIEWS_DIR)/brt_part_*.lib $(HANDOFF)/
-	cp $(TOP_SDC) $(PART_SDC) $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
+handoff: $(HANDOFF_STAGES)
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART_VIEWS=$(PART_VIEWS_DIR) HANDOFF_PART_RESULTS=$(HANDOFF_PART_RESULTS) \
+	  HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_PART_SDC=$(PART_SDC) HANDOFF_TOP_SDC=$(TOP_SDC) \
+	  HANDOFF_POWER=$(ANALYSIS_POWER) HANDOFF_IR_MAPS=$(ANALYSIS) HANDOFF_CORNERS="$(PART_ABSTRACT_CORNERS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 bash flow/handoff/handoff.sh
 
 # Lease protocol models, outside CI
 .PHONY: model

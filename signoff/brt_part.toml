@@ -3,7 +3,7 @@ include = "signoff/brt_part.limits.toml"
 design = "designs/brt_part.json"
 
 [vars]
-results = "build/part/results/asap7/brt_part/base"
+results = "build/part-eco/results/asap7/brt_part/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -63,6 +63,11 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Monitor registers hung one tree buffer early
+[[timing.offset]]
+name = ["g_chan*u_chan/monitor*"]
+reason = "mon_data has a minimum input delay of 0 at the mean clock arrival; its capture registers are clocked one tree buffer (50 to 66 ps at the slow corner) ahead of the mean so that they meet that hold at their clock instead of through about six hold buffers a bit"
 
 # Memories
 [[macro]]

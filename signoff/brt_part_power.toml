@@ -6,7 +6,7 @@ name = "brt_part-power-$load"
 design = "designs/brt_part.json"
 
 [vars]
-results = "build/part/results/asap7/brt_part/base"
+results = "build/part-eco/results/asap7/brt_part/base"
 load = "full"
 
 [files]

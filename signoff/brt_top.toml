@@ -5,8 +5,8 @@ patience = 3
 
 [vars]
 results = "build/top/results/asap7/brt_top/base"
-part = "build/part/results/asap7/brt_part/base"
-views = "build/part/views"
+part = "build/part-eco/results/asap7/brt_part/base"
+views = "build/handoff/brt_part"
 
 [files]
 synth = "$results/1_2_yosys.v"

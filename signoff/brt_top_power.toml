@@ -9,8 +9,8 @@ patience = 3
 
 [vars]
 results = "build/top/results/asap7/brt_top/base"
-part = "build/part/results/asap7/brt_part/base"
-abstract = "build/part/abstract"
+part = "build/part-eco/results/asap7/brt_part/base"
+abstract = "build/handoff/brt_part"
 part_report = "build/signoff/brt_part/report.json"
 load = "full"
 

@@ -1,6 +1,6 @@
 # Layout targets of both levels
 
-TARGETS_PART_ODB ?= build/part/results/asap7/brt_part/base/6_final.odb
+TARGETS_PART_ODB ?= build/part-eco/results/asap7/brt_part/base/6_final.odb
 TARGETS_TOP_ODB ?= build/top/results/asap7/brt_top/base/6_final.odb
 TARGETS_WORK ?= build/targets
 TARGETS_SELFTEST_LEVELS ?= part top

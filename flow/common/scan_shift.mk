@@ -4,13 +4,13 @@ SCAN_SHIFT = python3 tests/scan_shift.py
 SCAN_SHIFT_WORK ?= build/scan_shift
 
 # Netlists and the stitch reports of the runs that wrote them
-SCAN_PART_NETLIST ?= build/part/results/asap7/brt_part/base/6_final.v
+SCAN_PART_NETLIST ?= build/part-eco/results/asap7/brt_part/base/6_final.v
 SCAN_TOP_NETLIST ?= build/top/results/asap7/brt_top/base/6_final.v
 SCAN_PART_STITCH_LOG ?= build/part/logs/asap7/brt_part/base/3_3_place_gp.log
 SCAN_TOP_STITCH_LOG ?= build/top/logs/asap7/brt_top/base/3_3_place_gp.log
 
 # Database that the bad inputs spoil
-SCAN_SELFTEST_ODB ?= build/part/results/asap7/brt_part/base/6_final.odb
+SCAN_SELFTEST_ODB ?= build/part-eco/results/asap7/brt_part/base/6_final.odb
 
 .PHONY: check-scan-part check-scan-top check-scan-selftest
 check-scan-part:

@@ -21,8 +21,10 @@ export SIGNOFF_MODE ?= func
 export SDC_FILE = $(TOP_ROOT)/flow/constraints/brt_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Partition views from its abstract
-export PART_VIEWS ?= $(TOP_ROOT)/build/part/abstract
+# Partition views: timing as handed off, layout from the partition after
+# its tree (see part-tree-lef)
+export PART_VIEWS ?= $(TOP_ROOT)/build/handoff/brt_part
+export PART_LEF ?= $(TOP_ROOT)/build/part/abstract/brt_part.lef
 
 # Cells and corners
 # The DQ state RAM has a typical view only, and the clock gate of the RTL is
@@ -39,7 +41,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FAST_LIBS)
 export ADDITIONAL_LIBS = $(TOP_SLOW_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(TOP_RAM).lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PART_VIEWS)/brt_part.lef
+  $(PART_LEF)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Synthesis

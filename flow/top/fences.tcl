@@ -18,13 +18,15 @@ set die_h [lindex [dict get $geometry die] 3]
 set part_w [dict get $geometry part_w]
 set halo $::env(MACRO_ROWS_HALO_X)
 
-# Make a fence from a box in um
-proc top_fence { block name dbu box } {
+# Make a fence from boxes in um
+proc top_fence { block name dbu args } {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
-    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  foreach box $args {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+      [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  }
   set group [odb::dbGroup_create $region $name]
   return $group
 }
@@ -72,10 +74,17 @@ foreach place [dict get $geometry parts] {
 # stage moves up into the north strip (repeaters.tcl). Fenced there from
 # the start, it pulled the wdb_out buffers into the east fence's north end,
 # and global placement diverged (GPL-0305).
-set west_w [top_snap $::env(WEST_STRIP_WIDTH) 0.432]
+# The first stage sits north of the DQ state RAMs, next to the north strip.
+# From the full height of the west edge, its outputs squeezed between and
+# beside the RAMs to reach the strip, and the RAMs' pin edge took 313
+# router violations and most of the top's DRC markers (run top-15). The
+# fence holds its 1,024 cells and their port buffers (about 240 um2) at
+# about 40%.
 set east_x [dict get $geometry east_x]
-set west [top_fence $block west_stage $dbu [list $core_x0 [expr { $south_h + $halo }] \
-  $west_w [expr { $die_h - $north_h - $halo }]]]
+set north_bottom [expr { $die_h - $north_h }]
+set west_bottom [expr { [dict get $geometry ram_top] + $halo }]
+set west_east [top_snap [expr { $core_x0 + 600.0 / ($north_bottom - $halo - $west_bottom) }] 0.432]
+set west [top_fence $block west_stage $dbu [list $core_x0 $west_bottom $west_east [expr { $north_bottom - $halo }]]]
 set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
   $core_x1 [expr { $die_h - $north_h - $halo }]]]
 set last_part [lindex [dict get $geometry parts] end 0]
@@ -208,8 +217,9 @@ foreach place [dict get $geometry parts] {
 # Keep the top's own logic in the top region. Global placement starts every
 # cell at the core's centre, which lies inside a partition.
 set top_w [dict get $geometry top_w]
-set group [top_fence $block top_region $dbu [list $west_w $south_h [expr { $top_w - $channel }] \
-  [expr { $die_h - $north_h }]]]
+set group [top_fence $block top_region $dbu \
+  [list $core_x0 $south_h [expr { $top_w - $channel }] $west_bottom] \
+  [list [expr { $west_east + $halo }] $west_bottom [expr { $top_w - $channel }] $north_bottom]]
 dict set counts top_region 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL" && ![top_is_port_buffer $inst] } {

@@ -67,7 +67,18 @@ proc top_geometry {} {
   set stage2 [list $stage2_x [expr { $die_h - $north_h + 0.54 }] \
     [expr { $stage2_x + 60.048 }] [expr { $die_h - $margin - 0.27 }]]
 
+  # DQ state RAMs stacked in the middle of the top region, pins west
+  set ram_gap 4.32
+  set stack [expr { $ram_gap * ([llength $rams] - 1) }]
+  foreach inst $rams {
+    set stack [expr { $stack + double([[$inst getMaster] getHeight]) / $dbu }]
+  }
+  set ram_x [top_snap [expr { $top_w / 2.0 }] 0.432]
+  set ram_y [top_snap [expr { $south_h + ($part_h - $stack) / 2.0 }] 2.16]
+  set ram_top [expr { $ram_y + $stack }]
+
   return [dict create dbu $dbu die [list 0 0 $die_w $die_h] stage2 $stage2 \
+    ram_x $ram_x ram_y $ram_y ram_gap $ram_gap ram_top $ram_top \
     core [list $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]] \
     part_w $part_w part_h $part_h channel $channel parts $places rams $rams top_w $top_w \
     south_h $south_h north_h $north_h east_x $east_x]

@@ -28,7 +28,6 @@ export SOUTH_STRIP_HEIGHT = 10.8
 # for pin access, M2, M4 and M6 give about 1,300 tracks for up to 950
 # nets.
 export NORTH_STRIP_HEIGHT = 32.4
-export WEST_STRIP_WIDTH = 10.8
 
 # Pins
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
@@ -56,6 +55,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 # Repeaters on the through-bus ahead of the resizer, setup repair after it
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/repeaters.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_timing.tcl
+
+# Keep the repeaters through every later repair. On placement estimates the
+# tree stage's repair removed 86 of the through-bus's third repeaters, 38
+# of its first and some of the configuration nets' last, and the routed
+# hops then ran 380 to 440 um (run top-15: -445 ps and 1.75 ns of slew on
+# the through-bus, a 394 ps wire into the last partition's link pins).
+export SKIP_BUFFER_REMOVAL = 1
 
 # Routing layers: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -15,18 +15,10 @@ foreach place [dict get $geometry parts] {
 
 # Stack the RAMs in the middle of the top region with their pins facing
 # west, so that the area beside the first partition's pins stays free
-set south_h [dict get $geometry south_h]
-set part_h [dict get $geometry part_h]
-set rams [dict get $geometry rams]
-set gap 4.32
-set stack 0.0
-foreach inst $rams {
-  set stack [expr { $stack + double([[$inst getMaster] getHeight]) / $dbu }]
-}
-set stack [expr { $stack + $gap * ([llength $rams] - 1) }]
-set x [top_snap [expr { [dict get $geometry top_w] / 2.0 }] 0.432]
-set y [top_snap [expr { $south_h + ($part_h - $stack) / 2.0 }] 2.16]
-foreach inst $rams {
+set x [dict get $geometry ram_x]
+set y [dict get $geometry ram_y]
+set gap [dict get $geometry ram_gap]
+foreach inst [dict get $geometry rams] {
   $inst setOrient R0
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $inst setPlacementStatus FIRM

@@ -57,6 +57,16 @@ if { $corner ne "slow" } {
   exit
 }
 
+# Drop the keep-outs in the pin margins, which steer the partition's own
+# router only, so that the top may reach the pins there
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]
+    || [$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax] } {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Replace the partition's own M6 keep-outs by what it will occupy. The
 # keep-outs steer the partition's router; in the abstract they would close
 # the band over the RAM row that the top routes its through-bus in.
@@ -71,13 +81,18 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Reserve M1 to M5 over the core and M6 below the band. Pins lie in the
-# margin between core and die, so they stay open to the top.
+# Reserve M1 to M5 over the core. Pins lie on M4 and M5 in the margin
+# between core and die, so they stay open to the top.
 foreach name {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [$tech findLayer $name] \
     [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
-odb::dbObstruction_create $block $m6 [$core xMin] [$core yMin] [$core xMax] $band_bottom
+
+# Reserve M6 below the band out to the die's edges. In the 1.08 um margin
+# along the south edge the top's router bent M6 wires between the pins'
+# vias, which the deck forbids (run top-15: 9 bends, 12 spacing markers).
+set die [$block getDieArea]
+odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [$die xMax] $band_bottom
 set dbu [$block getDbUnitsPerMicron]
 puts [format "M6 open to the top above y %.3f um" [expr { double($band_bottom) / $dbu }]]
 

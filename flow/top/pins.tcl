@@ -28,13 +28,24 @@ foreach place [dict get $geometry parts] {
   set_io_pin_constraint -region bottom:$span -pin_names $south
 }
 
-# Fabric port, clocks, resets and scan over the top region
-set_io_pin_constraint -region top:0-$top_w -pin_names {phy_clk phy_rst_n ahb_clk ahb_rst_n ahb_* \
+# Fabric port, its clock, resets and scan over the top region
+set_io_pin_constraint -region top:0-$top_w -pin_names {phy_rst_n ahb_clk ahb_rst_n ahb_* \
   scan_en test_mode scan_in* scan_out*}
+
+# PHY clock from the PHY edge, in the channel west of the second partition,
+# which lies about as far from the top region's middle as from the last
+# partition's clock pin
+lassign [lindex [dict get $geometry parts] 1] inst second_x second_y
+set channel_span [format "%.3f-%.3f" [expr { $second_x - [dict get $geometry channel] }] $second_x]
+set_io_pin_constraint -region bottom:$channel_span -pin_names {phy_clk}
 
 # Delay-code bus under the top region
 set_io_pin_constraint -region bottom:0-$top_w -pin_names {dcb_valid dcb_data*}
 
-# Through-bus from west to east
-set_io_pin_constraint -region left:* -pin_names {wdb_in*}
+# Through-bus from west to east. Its inputs enter north of the DQ state
+# RAMs, beside the first stage's fence, and need about 50 um of the edge at
+# two tracks apart.
+set die_h [lindex [dict get $geometry die] 3]
+set west_span [format "%.3f-%.3f" [expr { [dict get $geometry ram_top] - 10.0 }] [expr { $die_h - 1.0 }]]
+set_io_pin_constraint -region left:$west_span -pin_names {wdb_in*}
 set_io_pin_constraint -region right:* -pin_names {wdb_out*}

@@ -21,7 +21,8 @@ puts "Found [llength $cloned_gates] clones of always-on clock gates"
 # the north strip to a partition's west clock pin, and legalisation puts
 # those over the partition's south half into the south strip. Their nets
 # then cross the partition, where the top's global router finds no
-# vertical capacity, and it overflowed on two such nets (run top-14).
+# vertical capacity, and it overflowed on two such nets (run top-14). The
+# partitions' trunk runs along the south strip and stays.
 proc top_clock_cells_to_channels { } {
   source [file join $::top_flow_dir geometry.tcl]
   set geometry [top_geometry]
@@ -45,7 +46,7 @@ proc top_clock_cells_to_channels { } {
       }
     }
     lassign [$inst getLocation] x y
-    if { !$clock_cell || $y >= $south_top } {
+    if { !$clock_cell || $y >= $south_top || [string match "partition_*" [$inst getName]] } {
       continue
     }
     set width [[$inst getMaster] getWidth]
@@ -77,8 +78,8 @@ balance_always_on_gates [concat [always_on_gate_insts] $cloned_gates] BUFx12_ASA
 detailed_placement
 
 # Drive the partitions' clock pins from a trunk of BUFx12 stages along
-# the north strip, from the clock port east, at most 60 um apart, with a
-# branch down each channel to the partition's west clock pin. Buffers set
+# the south strip, from the clock port both ways, at most 60 um apart, with
+# a branch up each channel to the partition's west clock pin. Buffers set
 # the delay at both corners, as they do in the tree, and the delay chains
 # below then bring each partition's registers to the top's mean.
 proc top_trunk_buffer { name net x y } {
@@ -92,31 +93,53 @@ proc top_trunk_buffer { name net x y } {
   $buffer setPlacementStatus PLACED
   return $output
 }
+
+# Run one arm of the trunk from the port through the channels of its pins,
+# nearest first
+proc top_trunk_arm { net port_x pins } {
+  upvar 1 trunk_y trunk_y branch_y branch_y pitch pitch half_channel half_channel dbu dbu count count
+  set x $port_x
+  set trunk $net
+  foreach entry $pins {
+    lassign $entry pin_x iterm
+    set channel_x [expr { $pin_x - round($half_channel * $dbu) }]
+    set step [expr { $channel_x >= $x ? $pitch : -$pitch }]
+    while { abs($channel_x - $x) > $pitch } {
+      incr x $step
+      set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
+    }
+    set x $channel_x
+    set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
+    set branch [top_trunk_buffer "partition_branch_[incr count]" $trunk $x $branch_y]
+    $iterm connect $branch
+  }
+}
+
 source [file join $top_flow_dir geometry.tcl]
 set geometry [top_geometry]
 set dbu [dict get $geometry dbu]
 set half_channel [expr { [dict get $geometry channel] / 2.0 }]
-set die_h [lindex [dict get $geometry die] 3]
-set trunk_y [expr { round(($die_h - [dict get $geometry north_h] / 2.0) * $dbu) }]
-set branch_y [expr { round(($die_h - [dict get $geometry north_h] + 2.0) * $dbu) }]
+set south_h [dict get $geometry south_h]
+set trunk_y [expr { round(($south_h / 2.0) * $dbu) }]
+set branch_y [expr { round(($south_h - 2.0) * $dbu) }]
 set pitch [expr { round(60.0 * $dbu) }]
-set trunk [lindex $::partition_clock_pins 0 1]
+set port_net [lindex $::partition_clock_pins 0 1]
 set port_box [[[ord::get_db_block] findBTerm phy_clk] getBBox]
-set x [$port_box xMin]
-set count 0
-foreach entry [lsort -integer -index 0 [lmap entry $::partition_clock_pins {
-  list [lindex [[lindex $entry 0] getAvgXY] 1] [lindex $entry 0] }]] {
-  lassign $entry pin_x iterm
-  set channel_x [expr { $pin_x - round($half_channel * $dbu) }]
-  while { $channel_x - $x > $pitch } {
-    incr x $pitch
-    set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+set west {}
+set east {}
+foreach entry $::partition_clock_pins {
+  set iterm [lindex $entry 0]
+  set pin_x [lindex [$iterm getAvgXY] 1]
+  if { $pin_x - round($half_channel * $dbu) < $port_x - $pitch / 2 } {
+    lappend west [list $pin_x $iterm]
+  } else {
+    lappend east [list $pin_x $iterm]
   }
-  set x $channel_x
-  set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
-  set branch [top_trunk_buffer "partition_branch_[incr count]" $trunk $x $branch_y]
-  $iterm connect $branch
 }
+set count 0
+top_trunk_arm $port_net $port_x [lsort -integer -decreasing -index 0 $west]
+top_trunk_arm $port_net $port_x [lsort -integer -index 0 $east]
 puts "Partition clock trunk: $count buffers"
 detailed_placement
 

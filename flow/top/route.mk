@@ -8,6 +8,7 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
@@ -24,7 +25,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # GDS with the partitions' own layout merged
-export ADDITIONAL_GDS += $(TOP_ROOT)/build/part/results/asap7/brt_part/base/6_final.gds
+export ADDITIONAL_GDS += $(TOP_ROOT)/build/part-eco/results/asap7/brt_part/base/6_final.gds
 
 # Fill
 # The clock gates are RVT cells, and the filler must match each gap's

@@ -13,7 +13,7 @@ TOP_ORFS_ARGS = DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TOP_ORFS_ARGS)
 
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/brt_top.json'))['files']))")
-TOP_VIEWS = $(PART_ABSTRACT)/brt_part.lef $(foreach corner,$(PART_ABSTRACT_CORNERS),$(PART_ABSTRACT)/brt_part_$(corner).lib)
+TOP_VIEWS = $(PART_TREE_ABSTRACT)/brt_part.lef $(foreach corner,$(PART_ABSTRACT_CORNERS),$(PART_ABSTRACT)/brt_part_$(corner).lib)
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) flow/top/config.mk
 TOP_FLOORPLAN_INPUTS = flow/top/config.mk flow/top/layout.mk $(TOP_VIEWS) flow/top/geometry.tcl flow/top/outline.tcl \
   flow/top/macros.tcl flow/top/post_floorplan.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/pins.tcl \
@@ -26,8 +26,9 @@ TOP_BACKEND = flow/top/config.mk flow/top/layout.mk flow/top/backend.mk flow/top
 TOP_CTS_INPUTS = $(TOP_BACKEND) flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/gate_clocks.tcl \
   flow/common/balance_gates.tcl flow/top/balance_partitions.tcl \
   flow/common/open_gates.tcl flow/top/domains.tcl flow/top/evict.tcl $(TOP_SDC)
-TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/route.mk flow/top/pre_global_route.tcl flow/top/top.mk
-TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/route.mk $(PART_RESULTS)/6_final.gds
+TOP_ROUTE_INPUTS = $(TOP_BACKEND) flow/top/route.mk flow/top/pre_global_route.tcl flow/top/post_global_route.tcl \
+  flow/top/top.mk
+TOP_FINAL_INPUTS = $(TOP_BACKEND) flow/top/route.mk $(PART_ECO_RESULTS)/6_final.gds
 
 # Stages start afresh when their inputs' content changes, as the
 # partition's do
@@ -50,9 +51,9 @@ endef
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_ORFS) clean_synth,synth)
 
-# Set TOP_ABSTRACT_TARGET empty to build against the abstract as it stands,
+# Set TOP_ABSTRACT_TARGET empty to build against the partition views as they stand,
 # while the partition's own sources are in change
-TOP_ABSTRACT_TARGET ?= part-abstract
+TOP_ABSTRACT_TARGET ?= part-abstract part-tree-lef
 top-floorplan: top-synth $(TOP_ABSTRACT_TARGET)
 	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS) clean_floorplan,floorplan)
 

@@ -1,0 +1,15 @@
+# Timing on the global route
+
+# Report the worst paths on the global route's parasitics, so that a
+# layout is judged before detailed routing. The through-bus's second stage
+# is reported apart, because its hop is the longest in the design.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+set bus_pins [get_pins -quiet -hierarchical u_wdb.wdb_out*/D]
+puts "Through-bus second stage: [llength $bus_pins] data pins"
+if { [llength $bus_pins] > 0 } {
+  report_checks -path_delay max -to $bus_pins -digits 1
+}
+report_checks -path_delay min -digits 1
