@@ -3,32 +3,40 @@
 
 import sys
 
-# Bump grid and pads in um, over the M9 straps as the power grid lays them
-# The grid starts with a VSS strap centred at x = 3.08 um and puts a VDD
-# strap 6.25 um east of each VSS strap, every 12.5 um (run top-15), so the
-# first VDD bump sits at 9.33 um and the first VSS bump 31.25 um further.
+# Bump array and pads in um, over the M9 straps as the power grid lays them
+# The bumps form one array on a 50 um pitch with VDD and VSS alternating in
+# both directions, so each rail has a bump at every other site. The grid
+# starts with a VSS strap centred at x = 3.08 um and puts a VDD strap
+# 6.25 um east of each VSS strap, every 12.5 um (run top-15). A site lands
+# on the VDD strap under it, and a VSS site on the VSS strap 6.25 um west
+# of it, inside its pad.
 DIE_WIDTH = 1107.108
 DIE_HEIGHT = 165.24
 PITCH = 50.0
-FIRST = {"VDD": 9.33, "VSS": 40.58}
+FIRST = 9.33
+STRAP_OFFSET = {"VDD": 0.0, "VSS": -6.25}
 PAD = 16.0
 POINTS_PER_PAD = 5
 
 
 def feed_points(net):
     points = []
-    x = FIRST[net]
-    while x < DIE_WIDTH:
-        y = FIRST[net]
-        while y < DIE_HEIGHT:
-            # Spread each bump over its pad along the M9 strap under it
-            step = PAD / (POINTS_PER_PAD - 1)
-            for index in range(POINTS_PER_PAD):
-                point_y = y - PAD / 2 + index * step
-                if 0.5 <= point_y <= DIE_HEIGHT - 0.5:
-                    points.append((round(x, 3), round(point_y, 3)))
-            y += PITCH
-        x += PITCH
+    column = 0
+    while FIRST + column * PITCH < DIE_WIDTH:
+        row = 0
+        while FIRST + row * PITCH < DIE_HEIGHT:
+            rail = "VDD" if (column + row) % 2 == 0 else "VSS"
+            if rail == net:
+                x = FIRST + column * PITCH + STRAP_OFFSET[net]
+                y = FIRST + row * PITCH
+                # Spread each bump over its pad along the M9 strap under it
+                step = PAD / (POINTS_PER_PAD - 1)
+                for index in range(POINTS_PER_PAD):
+                    point_y = y - PAD / 2 + index * step
+                    if 0.5 <= point_y <= DIE_HEIGHT - 0.5:
+                        points.append((round(x, 3), round(point_y, 3)))
+            row += 1
+        column += 1
     return points
 
 
