@@ -123,3 +123,71 @@ proc balance_always_on_gates { gates buffer_cell corner } {
     }
   }
 }
+
+# Move a clock gate up the tree one buffer at a time, until its registers
+# sit at least a target ahead of the mean of every register, and step back
+# where a step overshoots a limit. Buffers left without a load are removed.
+proc clock_gate_earliness { gate corner } {
+  estimate_parasitics -placement
+  set own [dict create]
+  foreach sink [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
+    dict set own $sink 1
+  }
+  set sum 0.0
+  set count 0
+  set all_sum 0.0
+  set all_count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set value [dict get $corners $corner]
+      set all_sum [expr { $all_sum + $value }]
+      incr all_count
+      if { [dict exists $own [sta::get_full_name $pin]] } {
+        set sum [expr { $sum + $value }]
+        incr count
+      }
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 943 "No timed register below clock gate [$gate getName]."
+  }
+  set early [expr { $all_sum / $all_count - $sum / $count }]
+  puts [format "  %s: %d registers %.1f ps ahead of the mean" [$gate getName] $count [expr { $early * 1e12 }]]
+  return $early
+}
+
+proc hang_gates_early { gates target limit corner } {
+  set left {}
+  foreach gate $gates {
+    set iterm [$gate findITerm CLK]
+    while { [clock_gate_earliness $gate $corner] < $target } {
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+        puts "  [$gate getName]: no buffer left above it"
+        break
+      }
+      $iterm disconnect
+      $iterm connect [[$driver findITerm A] getNet]
+      lappend left $driver
+      if { [clock_gate_earliness $gate $corner] > $limit } {
+        $iterm disconnect
+        $iterm connect $net
+        puts "  [$gate getName]: stepped back under the limit"
+        break
+      }
+    }
+  }
+  foreach driver [lsort -unique $left] {
+    set output [[$driver findITerm Y] getNet]
+    if { [llength [$output getITerms]] == 1 } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+  }
+}

@@ -7,6 +7,15 @@
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PART_FLOW_DIR)/pre_cts.tcl
 
+# Leave the gates' branches unbalanced against each other. The builder's
+# latency balancing put five to six delay buffers at the root ahead of
+# every register gate, about 130 ps at the slow corner, for a register
+# mean of 418 ps (run part-15). Without it the mean is 286 ps and the
+# spread 64 ps instead of 92 ps, and the RAMs, whose gates hang on the
+# root, stay about 150 ps ahead of the registers, which covers their 50 ps
+# input hold. The arguments replace the flow's own, so they repeat them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+
 # Port budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1

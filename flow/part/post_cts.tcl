@@ -6,6 +6,25 @@ source flow/common/balance_gates.tcl
 balance_always_on_gates [always_on_gate_insts] BUFx12_ASAP7_75t_L slow
 detailed_placement
 
+# Hang each channel's monitor gate one tree buffer early, so that
+# mon_data, whose minimum input delay is 0 at the mean clock arrival,
+# meets most of its hold at the capture registers. Clocked at the mean
+# they needed about six hold buffers a bit against the late derate on the
+# capture clock (5,887 on mon_data, run part-15). One buffer puts them 50
+# to 66 ps ahead of the mean, past the 50 ps port-register limit, so they
+# are listed as registers clocked apart for pin timing in the sign-off
+# configuration. Hanging the checker gates early as well moved the hold
+# buffers onto the scan and checker paths and added 4,400 more.
+set monitor_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "*u_gate_monitor.u_icg" [$inst getName]] } {
+    lappend monitor_gates $inst
+  }
+}
+puts "Hanging [llength $monitor_gates] monitor gates early"
+hang_gates_early $monitor_gates 30e-12 80e-12 slow
+detailed_placement
+
 # Buffer scan_en. The functional constraints hold it at 0, so the timer
 # gives it no slew and no repair sees its 5,120 loads (108 ns in run
 # part-14). The constraints are read again below.

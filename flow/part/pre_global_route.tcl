@@ -4,3 +4,18 @@
 # Each RAM has a pin on every M4 track of its pin edge, and their escapes
 # need the tracks beside the RAMs.
 set_global_routing_layer_adjustment M2-M6 0.05
+
+# Keep the partition's own M4 wires out of its south pin margin, between
+# core and die. Its router ran M4 wires across the margin between the M5
+# pins, where the top then found no access point to the pins (DRT-0073,
+# run top-16) and where the top's vias to the pins met those wires (V4
+# spacing markers and shorts, run top-15). Keep-outs on more layers and
+# margins left 16 gcells of overflow at the RAMs' pin edges, where none
+# is left without them (run part-18). The abstract leaves the keep-out
+# out, since the top reaches the pins there.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M4] \
+  [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+puts "Kept the south pin margin free of the partition's own M4 wires"
