@@ -153,3 +153,52 @@ check-bus-layers:
 	grep -v '^\[INFO' $$log; \
 	if ! grep -q '^RESULT' $$log; then echo "bus: no result (exit $$status)"; exit 1; fi; \
 	exit $$status
+
+# Cells and power by class and by unit
+CLASSES_PART_NETLIST ?= build/part-eco/results/asap7/brt_part/base/6_final.v
+CLASSES_TOP_NETLIST ?= build/top/results/asap7/brt_top/base/6_final.v
+CLASSES_WORK ?= $(ANALYSIS)/classes
+CLASSES_REPORT = python3 tests/classes.py --part $(CLASSES_PART_NETLIST) --top $(CLASSES_TOP_NETLIST)
+
+.PHONY: report-classes check-classes-selftest
+report-classes:
+	$(CLASSES_REPORT) --power $(ANALYSIS_POWER)
+
+# Each bad input in tests/cases/classes_* must fail the report
+# A case damages linked copies of the six power tables in the folder it is
+# given. It counts as detected when the report fails for the stated reason
+# and the real inputs do not fail for that reason.
+check-classes-selftest:
+	@rm -rf $(CLASSES_WORK); mkdir -p $(CLASSES_WORK)
+	@base=$(CLASSES_WORK)/base.log; \
+	echo "classes selftest: the real inputs, log in $$base"; \
+	$(CLASSES_REPORT) --power $(ANALYSIS_POWER) > $$base 2>&1; \
+	echo "classes selftest: real inputs exit $$?: $$(grep -m1 '^RESULT' $$base)"; \
+	failed=0; \
+	for case in tests/cases/classes_*.py; do \
+	  name=$$(basename $$case .py); \
+	  expected=$$(sed -n 's/^# Expected failure: //p' $$case); \
+	  work=$(CLASSES_WORK)/$$name; \
+	  echo "classes selftest: $$name"; \
+	  for level in part top; do \
+	    for load in $(ANALYSIS_LOADS); do \
+	      mkdir -p $$work/power/$$level-$$load/power; \
+	      ln -s $(abspath $(ANALYSIS_POWER))/$$level-$$load/power/instances.tsv $$work/power/$$level-$$load/power/; \
+	    done; \
+	  done; \
+	  python3 $$case $$work > $$work.prepare.log 2>&1 \
+	    || { echo "classes selftest: $$name could not be prepared, see $$work.prepare.log"; failed=1; continue; }; \
+	  $(CLASSES_REPORT) --power $$work/power > $$work.log 2>&1; \
+	  status=$$?; \
+	  if [ -z "$$expected" ]; then \
+	    echo "classes selftest: $$name names no expected failure"; failed=1; \
+	  elif [ $$status -eq 0 ] || ! grep -q "^FAIL $$expected" $$work.log; then \
+	    echo "classes selftest: $$name NOT detected (exit $$status)"; failed=1; \
+	  elif grep -q "^FAIL $$expected" $$base; then \
+	    echo "classes selftest: $$name not told apart, the real inputs fail with $$expected as well"; failed=1; \
+	  else \
+	    echo "classes selftest: $$name detected: $$(grep -m1 "^FAIL $$expected" $$work.log)"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "classes selftest: FAIL"; exit 1; fi; \
+	echo "classes selftest: every bad input detected"
