@@ -10,7 +10,10 @@ second reading of the plan and the requirements. Rows TR-1 to TR-4 come from
 a review of the change that moved the top's west-to-east nets from the RAM
 band to a taller north strip, given the requirements, the plan, the
 specification, the flow scripts and the run records, without the reasoning
-behind the change.
+behind the change. Rows CR-1 to CR-3 come from a review of the revised clock
+structure and through-bus plan (the specification's floorplan, layers,
+power grid, clock tree and clock insertion delay), given only the
+requirements and those sections.
 
 "Bench" names a run of the top-level testbench (``+test=NAME``), and the
 models are the lease protocol models run by ``make model``. Every bench run
@@ -217,6 +220,45 @@ covering run needs the routed layout says "not run yet".
      - Sign-off IR drop at the top: 1.31% on VDD and 1.81% on VSS, worst at
        the through-bus repeaters in the north strip, within the 1.9% share
        (run top-15).
+   * - CR-1
+     - A through-bus hop of 191 um between BUFx4 repeaters takes about
+       132 ps on M4 and 198 ps on M2 at the slow corner. With stage 1 at
+       the west edge, a 315 um top-region span and the 5% derates on the
+       645 ps of tree that stage 1 and stage 2 do not share, the hop from
+       stage 1 to stage 2 has +143 ps on M4 and -167 ps on M2, and the
+       placement estimate (M4) never sees the M2 case.
+     - High
+     - The repeaters are kept through every repair (run top-15 lost 124 of
+       them to the tree stage's repair). The global router's cause for the
+       band's lost M6 tracks is found: for every layer that a block
+       obstructs it halves the tracks of the layer above, and the abstract
+       obstructs M5 over the whole core. With M5 obstructed only below the
+       band and a top-level M5 blockage over it, the band offers 625 free
+       M6 tracks a column instead of 237, enough for the 512 bits on M6.
+       That change, or repeaters at half the spacing, is open.
+     - Sign-off slack at the top and ``make check-bus-layers`` (run top-16).
+   * - CR-2
+     - By the plan's own premise the registers behind an always-on gate,
+       whose enable is tied, have no clock at placement, after routing
+       and in the partition's timing view, so the command path's 768
+       registers would go untimed.
+     - High
+     - None needed as built. Up to placement each always-on gate's output
+       carries a stand-in generated clock, the tree stage opens the gates
+       while it builds and repairs, the timing views are written with the
+       gates opened, and sign-off times the registers through the tied
+       gates.
+     - Sign-off ``constrained`` and ``slack`` at both levels (runs part-17
+       and top-16).
+   * - CR-3
+     - The requirements ask for bumps on a 50 um pitch with VDD and VSS
+       alternating. The sign-off sources put each rail on a 50 um pitch of
+       its own, 88 VDD and 66 VSS bumps instead of 44 and 44, so each VDD
+       bump served 2,500 instead of 5,000 um2 and the IR drop read low.
+     - Medium
+     - The bump list is one 50 um array, VDD and VSS alternating in both
+       directions, each bump on an M9 strap of its rail under its pad.
+     - Sign-off IR drop at the top (run top-16).
 
 Results
 -------

@@ -28,7 +28,7 @@ External drivers are ``BUFx4_ASAP7_75t_L`` and loads are 5 fF. Channel ``c``
      - 1
      - in
      -
-     - north
+     - south, in the channel between partitions 0 and 1
      -
    * - ``phy_rst_n``
      - 1
@@ -188,10 +188,11 @@ retrainer ACT or PRE never takes the place of a read.
 Slot ``t`` leaves on ``phy_cmd`` in cycle ``t + 1`` with every bit unchanged,
 except that a granted part (grant bit 1, valid bit 0) may carry a retrainer
 command instead. A granted part that the retrainer does not use leaves
-unchanged. A part whose valid bit is 1 is never replaced, whatever its grant
-bit, so a controller command is never delayed. Bits [47:40] and [26:24]
-always leave unchanged. The passage does not depend on reset, so slots keep
-flowing while the PHY domain is in reset.
+unchanged. The block ignores the payload bits of an empty part (valid bit 0),
+so the controller may drive any value there. A part whose valid bit is 1 is
+never replaced, whatever its grant bit, so a controller command is never
+delayed. Bits [47:40] and [26:24] always leave unchanged. The passage does not
+depend on reset, so slots keep flowing while the PHY domain is in reset.
 
 Retrainer commands go only to banks that the channel leases (below). An ACT
 carries ``DRAM.RSV_ROW`` in its row field, and so does a PRE. A RD carries the
@@ -368,6 +369,19 @@ A read that leaves on ``phy_cmd`` in cycle ``t`` returns its data on
 ``mon_data`` in cycle ``t + MON_LAT``, where ``MON_LAT`` is the effective
 value of ``DRAM.MON_LAT``. The block samples ``mon_data`` of a channel only in
 the cycles where one of its own reads returns, and ignores it otherwise.
+
+A channel's monitor sampler in the PHY is enabled while the channel's bit is
+set in the probe mask in effect, which a mask frame loads and the probe frame
+after it applies (see Delay-code bus). Each returning retrainer read strobes
+the monitor, and its word appears on the channel's ``mon_data`` in the return
+cycle. Between returns the PHY must hold the channel's ``mon_data`` at its
+last value. A channel that the mask leaves out gets no strobe, and its
+``mon_data`` holds as well.
+
+If a PHY drives other data outside the return cycles, the block still works,
+because it ignores ``mon_data`` there. Only power rises, since the toggling
+reaches the monitor port buffers and the input paths up to the monitor
+registers.
 
 Delay-code bus
 --------------

@@ -329,7 +329,16 @@ through-bus and the configuration, sequencer and link nets (about 870 at
 partition 0). Each such net gets a BUFx4 repeater in the north strip above
 each channel, one partition width apart, and drops down a channel to the
 pins it serves. A segment whose only loads are standard cells is driven by
-the previous repeater directly. Through-bus stage 2 sits in a 60 um stretch
+the previous repeater directly. No later repair may remove a repeater,
+because on placement estimates the tree stage's repair took out 124 of the
+through-bus's and some of the configuration nets', and the routed hops then
+ran twice the partition width (run top-15). Through-bus stage 1 sits in a
+fence of about 600 um2 in the top region's north-west corner, above the DQ
+state RAMs and beside the north strip, and the ``wdb_in`` pins enter the
+west edge from 106.4 um up. With stage 1 along the whole west edge, half of
+its outputs passed between and beside the RAMs on their way to the strip,
+where the RAMs' pin edge took every router violation and most DRC markers
+of run top-15. Through-bus stage 2 sits in a 60 um stretch
 of the north strip from 913.2 to 973.3 um, over partition 3 just east of
 its channel, so that the hop from stage 1 is about 900 um and the hop to
 the ``wdb_out`` buffers about 125 to 185 um, and its flops count in the
@@ -356,7 +365,17 @@ the band shows free to the top. The band has about 730 M6 tracks, but the
 top's global router counts only 3 of the 8 tracks in each of its gcells
 there, and in a probe it took a 90 um detour through a channel rather than
 cross a partition on M7. Sized to the band, the through-bus overflowed it
-(runs top-11 and top-12), which is why the north strip carries it. At
+(runs top-11 and top-12), which is why the north strip carries it. The
+cause is the router's treatment of a block: for every layer that a block
+obstructs, it keeps only half the tracks of the layer above, and none of
+the top routing layer. The abstract obstructs M5 over the whole core, so
+M6 keeps 4 tracks a gcell over the band and 3 after the 5% reserve (237
+per gcell column over the band), and its M6 obstruction below the band
+leaves M7 nothing over the logic region. Probes with the 512 first-hop
+nets alone, with the abstract's M5 obstruction ending below the band and a
+top-level M5 blockage over the band instead, gave the band 625 free M6
+tracks a column, and with the bus's ends at band height 454 of the 512
+nets took the band's M6. That abstract is not built yet. At
 21.6 um the strip's global route put up to 516 long wires on M2 and the
 detailed router stalled there (run top-13), so the strip is 32.4 um tall.
 Wires between the strips and a partition's west pins run down the
@@ -371,9 +390,13 @@ band along the north edge. Over the RAM row only M5 straps run, fed from both
 ends. The top's grid has M7 vertical straps (0.288 um on a 5.4 um pitch, so
 every channel gets both supplies), M8 horizontal and M9 vertical straps (1.6
 um on a 12.5 um pitch) and the followpins of its own rows. It joins the
-partitions' M6 straps from M7. The bumps sit on a 50 um pitch per rail, VDD
-at (2.8 + 50i, 2.8 + 50j) um and VSS at (34.05 + 50i, 34.05 + 50j) um, and
-land on M9. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and
+partitions' M6 straps from M7. The bumps form one array on a 50 um pitch
+with VDD and VSS alternating in both directions. The sites lie at
+(9.33 + 50i, 9.33 + 50j) um, VDD where i + j is even and VSS where it is
+odd, so each rail has 44 bumps. A VDD bump lands on the M9 VDD strap under
+its site and a VSS bump on the M9 VSS strap 6.25 um west of its site,
+inside its pad. Runs up to top-15 modelled each rail on a 50 um pitch of
+its own, which put twice as many bumps on the die. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and
 between M8 and M9 0.114 um, because the stock via arrays break the deck's
 cut spacing there.
 
@@ -382,10 +405,15 @@ Clock tree
 
 Each level's tree is built by OpenROAD's tree builder from BUFx12 buffers,
 with clock wires estimated as M5 rather than the platform's average layer,
-which is more than twice as resistive. The builder balances the branches
-below the clock gates against each other with delay buffers. In the
-partition the registers sit at a mean of about 420 ps after ``clk`` at the
-slow corner, and the timing views carry that latency to the top.
+which is more than twice as resistive. In the partition the builder does
+not balance the gates' branches against each other. Its balancing saw the
+RAM gates' branches as the slowest, because an ICGx1 drove each RAM's
+clock pin, and put five to six delay buffers (about 130 ps) at the root
+ahead of every register gate, for a register mean of 418 ps at the slow
+corner (run part-15). Each RAM gate is now an ICGx4 before the tree is
+built, and without the balancing the registers sit at a mean of 284 ps with
+a spread of 64 ps (run part-18, after the tree). The timing views carry
+that latency to the top.
 
 The always-on gates need help, because OpenSTA passes no clock through an
 ICG whose enable is tied high, or left open, and the builder finds their
@@ -397,14 +425,19 @@ the gated branches' mean, and ties the enables again before the database is
 written. The stages after the tree therefore do not see the registers of the
 always-on gates. Sign-off times them through the tied gates unaided.
 
-At the top the tree is buffered every 60 um, with leaf clusters of at most
+``phy_clk`` enters on the PHY edge in the channel between partitions 0
+and 1 (x about 526 um), which the PHY can reach anywhere along that edge.
+From there the farthest partition clock pin and the top region's west end
+lie 383 and 526 um away, where the top-region entry of run top-15 had
+partition 3's pin 573 um away. At the top the tree is buffered every 60 um, with leaf clusters of at most
 25 um, because branches left to run 100 to 200 um unbuffered along the
 strip drift apart between corners. The tree builder builds it for the
 top's own registers only. The partitions' clock pins are taken off its net
 and driven from a trunk of their own: BUFx12 stages at most 60 um apart
-along the middle of the north strip, from the clock port east, with a
-branch down each channel to the partition's west clock pin. Buffers rather
-than wires set its delay, so it tracks the tree between corners. After the
+along the middle of the south strip, one arm west and one east from the
+clock port, with a branch up each channel to the partition's west clock
+pin. Buffers rather than wires set its delay, so it tracks the tree
+between corners. After the
 tree, BUFx12 stages go ahead of the top's tree at its root until no
 partition's registers (the pin's arrival plus the mean of the view's clock
 tree path) come later than the top's mean at the slow corner, and then
@@ -415,9 +448,20 @@ otherwise cross the partition, where the top's global router finds no
 vertical capacity.
 
 Each RAM's clock comes from its own gate hung on the root of the tree, with
-the RAM as the gate's only load, so it reaches the RAM about 300 ps before
+the RAM as the gate's only load, so it reaches the RAM about 150 ps before
 the registers' clock. The RAM's 50 ps input hold is then met without hold
 buffers, and the RAM's read data get that time in addition.
+
+Each channel's monitor gate hangs one tree buffer nearer the root than the
+builder put it, which clocks the 256 ``mon_data`` capture registers 50 to
+66 ps ahead of the mean. ``mon_data`` has a minimum input delay of 0 at
+the mean clock arrival, and against the late derate on the capture clock
+its registers, clocked at the mean, needed about six hold buffers a bit
+(5,887 in all, run part-15). Hung early they need 1,518 (run part-18, after
+the tree). The offset is larger than the 50 ps that sign-off allows port
+registers, so these registers are listed as clocked apart for pin timing.
+Hanging the checker gates early as well moved the hold buffers onto the
+scan and checker paths and added about 4,400.
 
 Repair after routing
 --------------------
@@ -437,10 +481,13 @@ held in place, and the partition is routed again from the start along
 the global routes, because the detailed router reroutes every net of a
 routed database in its first pass anyway.
 
-The stage is not part of the default flow yet. In its one run (part-16)
-it cleared the slew and hold misses and brought the command path from
--126.7 to -86.3 ps, but its second route left thousands of corner-spacing
-violations that the route stage's did not, for a reason not yet found.
+The stage is part of the default flow: the partition's views, its
+sign-off and the top's merged GDS take the repaired partition. Its first
+form (run part-16) repaired the routed database and routed it again in the
+same session, which left thousands of corner-spacing markers. It now edits
+the tree database and runs the flow's own route stages on it (run
+part-17: setup +2.6 ps, 21 router violations, 3 LVS shorts, hold -25.7 ps
+at SS on 7 ``ctl_cmd`` inputs).
 
 Scan
 ----
@@ -553,6 +600,71 @@ below are at the partition's pins.
      - in, out
      - The partition's four chains
 
+Power loads
+-----------
+
+Power is measured under three loads. Each takes the activity of one
+testbench run over a window in which probing is steady.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Run
+     - ``CTRL``
+     - Channels that probe
+   * - Full
+     - ``workload``
+     - ``ENABLE`` 1, ``LOAD`` 4
+     - All 16
+   * - Idle
+     - ``idle``
+     - ``ENABLE`` 1, ``LOAD`` 0
+     - None, so there is no lease, no retrainer read and no byte on the
+       delay-code bus
+   * - Partial
+     - ``partial``, its power phase
+     - ``ENABLE`` 1, ``LOAD`` 1
+     - One per partition
+
+The controller's traffic is the same in the three loads, and it has none of
+its own. Every row part and every column part of every slot is empty and
+granted, except for the commands that the "Retrainer interface" asks of a
+controller:
+
+* After reset it sends a PREab to each pseudo-channel, since the injector
+  requests only a bank that it has seen closed (Resets).
+* Whenever a lease entry clears, it treats the entry's bank as open (Bank
+  lease) and precharges it in a row part of its own some 40 cycles after
+  the clear. This makes two PREs per probing channel and sweep.
+
+The controller also acknowledges each lease request in ``lease_ack``. It never
+sets ``release``, and no load issues a refresh. The idle load therefore has
+no command after the two PREabs, and the full and partial loads add only
+what the leases of their probing channels call for. Because every part is
+granted, the full load's run also gives ``burst_rate_pct``.
+
+The run ``partial`` has two phases. Its power phase lasts from reset until
+channel 0 of each partition has swept both pseudo-channels, and the partial
+load's window lies inside it. Its functional phase follows at once, with
+the controller's own traffic, random payload and monitor data, and window
+reads while the edge finders run.
+
+In the three loads the payload bits of an empty part (addresses, bank,
+pseudo-channel, operation and reserved bits) are 0 in every slot, as an idle
+controller holds them. The block ignores them ("Retrainer interface",
+Command slot), and the other runs of the bench and the functional phase of
+``partial`` drive random bits there to check this. ``wdb_in`` toggles half
+its bits in every cycle.
+
+During the three loads the PHY model keeps to the PHY's obligations of the
+"Retrainer interface" on every input that it drives, which is ``mon_data``
+alone. As that document's Monitor data section asks, a channel's
+``mon_data`` changes only in a cycle where a retrainer read returns and holds
+its value otherwise, so ``mon_data`` stays at 0 through the idle load. The
+functional phase of ``partial`` drives random ``mon_data`` between returns
+instead.
+
 Sizes and margins
 -----------------
 
@@ -581,6 +693,47 @@ their pseudo-channel is probed again.
 IR drop. The budget is 3% of the supply at 1.25 times the full load. The
 drop scales with the current, so at full load the budget is 3% / 1.25 =
 2.4%, split 1.9% in the top and 0.5% in the partition.
+
+Clock insertion delay. The partitions' clock pins sit 40.4 um above the
+south strip at x = 339.2, 530.6, 721.9 and 913.3 um. From the port at about
+526 um, the trunk reaches the channel of partition 1 at once, those of
+partitions 0 and 2 after about 191 um and that of partition 3 after 383 um,
+each followed by a branch of about 40 um. A BUFx12 stage with 60 um of wire
+takes about 28 ps at the slow corner, so partition 3's pin sees about nine
+stages and a branch, about 280 ps. Its registers then sit the partition's
+own tree later, and every other partition and the top's own tree are
+delayed to them, since a stage can only add delay. The part that a
+top-to-partition path does not share is the trunk and the top's tree below
+the port, so every picosecond of mean latency costs about 0.1 ps of the 5%
+derates on such a path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, ps
+     - Run top-15
+     - Run top-16
+   * - Clock port
+     - top region, north edge, x = 336 um
+     - PHY edge, x = 526 um
+   * - Partition clock pins (partitions 0 to 3)
+     - 112, 258, 403, 539
+     - 230, 130, 273, 408
+   * - Partition's own tree, from its timing view
+     - 416
+     - 293
+   * - Stages ahead of the top's tree
+     - 11
+     - 3
+   * - Mean at the top's registers
+     - 960
+     - 729
+
+Run top-16 is built against the routed partition's timing views (run
+part-17), whose tree reads 293 ps. The partition's tree without the
+builder's balancing reads 284 ps at its registers' mean (run part-18,
+after the tree), and with it partition 3's registers would sit near
+690 ps.
 
 Port budgets of the partition. The top buffers every port in its edge
 strips, so a partition pin gets the top's budget plus the strip buffer and

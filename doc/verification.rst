@@ -329,8 +329,23 @@ hold path, and on negative slack. The power ratios
 that counts the whole run, on an unparsed table, and on a ratio over its
 limit. The combined IR drop (``make check-ir``) reads both levels' IR
 tables and fails on a missing or unparsed table and on a drop over 3% at
-1.25 times full load. ``make check-analysis-selftest`` runs the three on
-the bad inputs in ``tests/cases/analysis_*`` and counts a case as found
+1.25 times full load. The clock report (``make check-clock-latency``) uses
+the flat timing's loader and gives each clock's insertion delay and skew
+at the top's own registers, at each partition's and flat, with each
+partition's clock pin arrival, in both modes at the slow and fast corners.
+It reports and judges nothing against a limit, and fails when a clock
+reaches no register at some level or some register gets no clock. In
+``shift`` both flat reports disconnect the clock gates' test enables
+first, because with ``scan_en`` held at 1 the timer passes no rising clock
+through an ICG (its CLK to GCLK rise arc is disabled by the constant on
+the conditional fall arc). The through-bus check (``make
+check-bus-layers``) finds the 512 chains from each stage-1 flop to its
+stage-2 flop through inverters, buffers and repeaters, sums each net's
+length along the bus by layer from the detailed routes or, before them,
+from the global route's guides, and fails where a net runs more than 10%
+of that length off M4 and M6. On run top-15 it fails: 2,689 of 4,130 nets,
+M2 holding 43% of the bus's length. ``make check-analysis-selftest`` runs
+these on the bad inputs in ``tests/cases/analysis_*`` and counts a case as found
 only when its check fails for the stated reason and the real inputs do
 not fail for that reason. On runs part-15 and top-15, 10 of the 12 cases
 are found. Two cannot be told apart from the real inputs, because the

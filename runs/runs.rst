@@ -289,6 +289,43 @@ the RAMs.
      - 5,534
      - Partition sign-off
 
+   * - top-16
+     - brt_top
+     - Clock from the PHY edge between partitions 0 and 1, trunk along the
+       south strip, repeaters kept through repair, through-bus stage 1
+       above the DQ state RAMs; routed, GDS and sign-off
+     - -0.387 (sign-off; -0.023 at global route with the always-on gates
+       tied, -0.329 on the through-bus with them open)
+     - -79.7 (sign-off)
+     - -0.075 (sign-off, FF)
+     - 0 after 5 extra iterations
+     - 149 (router), 105 DRC markers, 255 LVS shorts
+     - 4,946 (34,290 cells)
+     - Clock entry, partition tree and the through-bus
+   * - top-17
+     - brt_top
+     - Run top-16's global placement with BUFx8 repeaters about 95 um
+       apart; global route only, not kept
+     - -0.525 (global route, gates open; through-bus -0.239)
+     - -104.9 (global route)
+     - -0.092 (tree stage)
+     - 0
+     - not routed
+     - 7,888 repeaters
+     - Clock entry, partition tree and the through-bus
+   * - part-18
+     - brt_part
+     - Tree without the builder's latency balancing, RAM gates ICGx4
+       before it, monitor gates one buffer early, M4 kept out of the south
+       pin margin; routed and finished, no repair stage
+     - -0.049 (sign-off)
+     - -2.2 (sign-off)
+     - +0.005 (sign-off)
+     - 0 after 10 extra iterations
+     - 35 (router), 5 LVS shorts
+     - 5,449 (42,629 cells)
+     - Clock entry, partition tree and the through-bus
+
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
 the top's registers at a mean of 1.9 ns to match it. Runs top-6 to top-10
