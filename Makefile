@@ -231,7 +231,8 @@ top-final: private export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/top/final_names.
 # step runs even when an earlier one fails, and the summary lists them.
 SIGNOFF_STEPS = part-views top-final
 SIGNOFF_CHECKS = signoff-part signoff-top check-scan-part check-scan-top check-xprop \
-  check-targets-part check-targets-top check-flat-timing power-runs check-power-ratios check-ir
+  check-targets-part check-targets-top check-flat-timing check-clock-latency check-bus-layers \
+  power-runs check-power-ratios report-classes check-ir
 
 .PHONY: signoff signoff-part signoff-top
 signoff:
