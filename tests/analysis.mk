@@ -41,8 +41,8 @@ check-clock-latency:
 
 # Power of both levels under each load, from signoff's own power check
 # The three loads of a level run side by side. The partition goes first,
-# because the top's full load counts each partition with the partition's
-# own full-load run.
+# because the top's run of each load counts each partition with the
+# partition's own run of that load.
 power-runs:
 	@mkdir -p $(ANALYSIS_POWER)
 	@failed=0; \
@@ -50,7 +50,7 @@ power-runs:
 	  for load in $(ANALYSIS_LOADS); do \
 	    out=$(ANALYSIS_POWER)/$$level-$$load; \
 	    extra=""; \
-	    if [ $$level = top ] && [ $$load = full ]; then extra="-D part_report=$(ANALYSIS_POWER)/part-full/report.json"; fi; \
+	    if [ $$level = top ]; then extra="-D part_report=$(ANALYSIS_POWER)/part-$$load/report.json"; fi; \
 	    echo "power: brt_$$level at $$load load into $$out"; \
 	    signoff run signoff/brt_$${level}_power.toml -D load=$$load $$extra --only power --out $$out \
 	      > $$out.log 2>&1 & \
