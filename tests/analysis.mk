@@ -40,9 +40,12 @@ check-clock-latency:
 	@$(call flat_sessions,latency,^(FAIL|RESULT|latency .*: (insertion|arrival)|  ),^  clock +level +registers,table)
 
 # Power of both levels under each load, from signoff's own power check
-# The three loads of a level run side by side. The partition goes first,
-# because the top's run of each load counts each partition with the
-# partition's own run of that load.
+# The three loads of a level run side by side. The partition goes first.
+# Each top run names the partition's run of its own load; the power check
+# counts no partition power from such a report, so every top run gives the
+# top's own cells and RAMs, and the ratios and the hand-off table add the
+# four partitions' runs of the same load. The sign-off run's report, the
+# default, would put the partitions' workload power into every load.
 power-runs:
 	@mkdir -p $(ANALYSIS_POWER)
 	@failed=0; \

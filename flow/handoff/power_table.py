@@ -121,16 +121,6 @@ def main():
         for level in power_ratios.LEVELS:
             for load in power_ratios.LOADS:
                 rows[level, load] = read_run(args.runs / f"{level}-{load}", level, load, handed_off[level])
-        # Take the partitions out of the top's own rows. Sign-off counts each
-        # partition at the top with the total of its own run of the load.
-        for load in power_ratios.LOADS:
-            top, part = rows["top", load], rows["part", load]
-            partitions_mw = power_ratios.PARTITIONS * part["total_mw"]
-            if top["rams_mw"] < partitions_mw:
-                raise Failure("unparsed", f"the top's {load} run counts {top['rams_mw']:.3f} mW in macros, less "
-                                          f"than its partitions' {partitions_mw:.3f} mW")
-            top["rams_mw"] -= partitions_mw
-            top["total_mw"] -= partitions_mw
         table = [rows[level, load] for level in power_ratios.LEVELS for load in power_ratios.LOADS]
         table += [block_row(rows["top", load], rows["part", load]) for load in power_ratios.LOADS]
     except Failure as failure:
