@@ -283,6 +283,56 @@ power ratios also changed with the bench: its power loads now hold the
 monitor data between returns and drive zeros in empty slot parts, and the
 controller's traffic is the same in all three.
 
+Sign-off of run top-16 took three runs on the same layout: the first two
+ended in SIGNOFF FAIL on pending rows that no longer applied (the IR drop,
+which passed with the new bump array, and the record row, which the
+second run wrote), and the third is SIGNOFF OPEN with 22 checks passing.
+
+Power loads
+-----------
+
+The bench's power loads now follow the interface in every input: the PHY
+model holds each channel's ``mon_data`` between returns, empty slot parts
+carry zeros, and the controller's traffic is the same in all three loads.
+``make report-classes`` splits the power by class (standard cells, TT,
+through-bus left out of the top's rows as in the ratios):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle, mW
+     - Runs part-15 and top-15, random inputs
+     - Runs part-17 and top-16
+   * - Partition, hold buffers
+     - 2.94
+     - 0.01
+   * - Partition, port buffers
+     - 0.86
+     - 0.00
+   * - Partition, all standard cells
+     - 8.25
+     - 3.54
+   * - Top, port buffers
+     - 6.09
+     - 0.96
+   * - Top, clock tree
+     - 3.35
+     - 3.04
+   * - Top, repair buffers
+     - 2.64
+     - 2.44
+   * - Top, hold buffers
+     - 1.31
+     - 1.36
+   * - Idle ratio, partial ratio (cells)
+     - 49.2%, 62.5%
+     - 23.5%, 44.6%
+
+What remains at idle is the clock: the partition's tree draws 1.8 mW and
+its registers 1.6 mW with nothing probing, the top's tree 3.0 mW, and
+the top's repair and hold buffers 3.8 mW, whose nets are not yet
+broken down.
+
 Not done
 --------
 

@@ -27,11 +27,15 @@ partition inside the top) and top-16, built from the committed flow at
 commit 0594476 and signed off by `signoff run` at commit 0dcd57e, the
 top's with `--record`, and from the project's checks on those runs. The partition's
 run is SIGNOFF OPEN (24 checks pass; open: routing, ir, lvs, slack). The
-top's first run ended in SIGNOFF FAIL on a pending row for the IR drop,
-which passed; its recorded run, with that row gone, is in
-`runs/signoff.csv`. The top's open checks are macros, routing, drc, lvs,
-slack, clocks, electrical and levels. `make signoff` as one command has
+top's first two runs ended in SIGNOFF FAIL on pending rows that no longer
+applied (the IR drop, which passed, and the record row, which the second
+run wrote to `runs/signoff.csv`); the third run on the same layout is
+SIGNOFF OPEN with 22 checks passing (open: macros, routing, drc, lvs,
+slack, clocks, electrical, levels). `make signoff` as one command has
 not yet run to its end: the stages were built one make target at a time.
+`make handoff` (with `HANDOFF_STAGES` empty, on these databases) wrote
+every view for integration into `build/handoff`, and its check found four
+copies of the handed-off partition in the top's GDS.
 
 Run top-16 moved the PHY clock to the PHY edge between partitions 0 and 1,
 which put the top's registers at a mean of 702 ps instead of 960 ps, kept
