@@ -354,8 +354,10 @@ design itself fails the same way: ``analysis_flat_tight`` (setup) and
 first deleted the PHY clock after reading the constraints, which crashed
 the timer (signal 11), so the check failed without a reason. It now
 defines the fabric clock alone and was found in a run of its own (no
-setup or hold path crosses a partition boundary). The clock report's case
-``analysis_latency_stopped`` (a clock stopped at partition 2's root) and
-the through-bus check's ``analysis_bus_unrouted`` (a database without
-routes or guides) were each found in runs of their own on runs part-17
-and top-15. The whole selftest has not run again since.
+setup or hold path crosses a partition boundary). On runs part-17 and
+top-16 the whole selftest finds 12 of its 14 cases, among them the clock
+report's ``analysis_latency_stopped`` (a clock stopped at partition 2's
+root) and the through-bus check's ``analysis_bus_unrouted`` (a database
+without routes or guides). ``analysis_flat_tight`` and
+``analysis_power_idle_high`` still cannot be told apart, because the real
+inputs fail setup and the idle ratio too.
