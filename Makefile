@@ -155,7 +155,7 @@ define part_views
 endef
 
 PART_ABSTRACT_SOURCE ?= routed
-.PHONY: part-abstract part-views part-tree-lef
+.PHONY: part-abstract part-views
 ifeq ($(PART_ABSTRACT_SOURCE),routed)
 part-abstract: part-views
 else
@@ -164,15 +164,6 @@ part-abstract: part-place
 endif
 part-views: part-eco
 	$(call part_views,$(PART_ECO_RESULTS)/6_final,$(PART_VIEWS_DIR),views,$(PART_ABSTRACT_CORNERS))
-
-# Layout view that the top is placed and routed against: the partition
-# after its tree, with its pin margins still free. The routed partition's
-# own router runs M4 wires across its south margin between the pins, and
-# against that view the top found no access point to u_part0/mon_data[176]
-# (DRT-0073, run top-16).
-PART_TREE_ABSTRACT = $(PART_WORK)/abstract
-part-tree-lef: part-cts
-	$(call part_views,$(PART_RESULTS)/4_cts,$(PART_TREE_ABSTRACT),tree_lef,slow)
 
 # Picture of the placed partition
 .PHONY: part-image

@@ -13,7 +13,9 @@ specification, the flow scripts and the run records, without the reasoning
 behind the change. Rows CR-1 to CR-3 come from a review of the revised clock
 structure and through-bus plan (the specification's floorplan, layers,
 power grid, clock tree and clock insertion delay), given only the
-requirements and those sections.
+requirements and those sections. Rows CR-4 to CR-6 come from a review of
+the through-bus on the band and the link registers (the specification's
+floorplan and layers), given only the requirements and those sections.
 
 "Bench" names a run of the top-level testbench (``+test=NAME``), and the
 models are the lease protocol models run by ``make model``. Every bench run
@@ -259,6 +261,39 @@ covering run needs the routed layout says "not run yet".
      - The bump list is one 50 um array, VDD and VSS alternating in both
        directions, each bump on an M9 strap of its rail under its pad.
      - Sign-off IR drop at the top (run top-16).
+   * - CR-4
+     - With stage 1 at the west edge the hop to stage 2 is about 1,080 um,
+       not 950 um, and its first segment about 320 um. With 5% OCV on the
+       data and on the unshared clock the hop keeps about 37 ps at SS, and
+       the global router put 58 of 512 bus nets off the band in the probe.
+       A bit on M2 or M4 misses by 140 to 470 ps, and the bus's nets are
+       kept from repair.
+     - High
+     - The inverters after stage 1 are fenced with it, a repeater is added
+       east of the DQ state RAMs, and the bus's repeaters are BUFx8, which
+       brings the estimate to about 800 ps. The nets are not pre-routed.
+       The routed layer of each bus net is reported.
+     - ``make check-bus-layers`` and sign-off slack at the top (not run
+       yet).
+   * - CR-5
+     - The revised text named only M1 to M4 and M5 below the band as
+       obstructed, so the partition's own M6 below the band would be hidden
+       from the top, and a top net crossing a partition on M6 would short it.
+     - High
+     - None needed as built. The abstract obstructs M6 below the band out
+       to the die's edges, as it did since run top-15. The specification
+       now says so.
+     - Sign-off routing and LVS at the top (not run yet).
+   * - CR-6
+     - Read from the clock port, the 550 ps output delay leaves stage 2,
+       clocked about 700 ps after the port, at about -470 ps, and wdb_in
+       hold at stage 1 misses by about 130 ps; phy_cmd likewise.
+     - High if budgets counted from the port
+     - None needed. Port budgets count from the registers' mean clock
+       arrival at each corner, as the constraints state and the integration
+       notes give to the PHY, and sign-off checks the port registers'
+       distance from that mean.
+     - Sign-off ``clocks`` and ``slack`` at the top (not run yet).
 
 Results
 -------

@@ -92,7 +92,12 @@ Groups that never stop sit behind a gate whose functional enable is 1.
      - The RAM is accessed (on the root clock, beside the channel gate), so
        a window read of an idle channel completes
    * - Top always-on group
-     - Always (registers, sequencer idle state, link endpoints)
+     - Always (registers, sequencer idle state, link registers from the
+       partitions)
+   * - Top link (one per partition)
+     - Always. Holds the link and configuration registers towards the
+       partition, in the channel at its pins. Each copy has its own gate,
+       because synthesis would merge the four copies into one.
    * - Sequencer slots, DQ state path, delay-code serialiser
      - Probing runs, results are pending or frames are queued
    * - Code step store (one per channel and DQ pair)
@@ -316,70 +321,96 @@ leave free, to the command register placed midway, and leave on the south
 edge.
 
 The top is a strip of 1107.11 x 165.24 um (6.7:1) along the south die edge.
-From west to east it holds the top's own region (339 um wide: AHB slave,
+From west to east it holds the top's own region (333 um wide: AHB slave,
 crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
 with pins facing west, the delay-code serialiser and through-bus stage 1),
-the four partitions with 8.3 um channels between them, and an 11.1 um east
-strip for the ``wdb_out`` buffers. A 10.8 um strip along the south edge and
-a 32.4 um strip along the north edge hold a BUFx4 for every top port (7,176
-in all), since no top port may meet a partition pin directly.
+the four partitions with 8.3 um channels between them, and a 16.6 um east
+strip for the ``wdb_out`` buffers and through-bus stage 2. A 10.8 um strip
+along the south edge and a 32.4 um strip along the north edge hold a BUFx4
+for every top port (7,176 in all), since no top port may meet a partition
+pin directly.
 
-The north strip also carries every net that runs past a partition: the
-through-bus and the configuration, sequencer and link nets (about 870 at
-partition 0). Each such net gets a BUFx4 repeater in the north strip above
-each channel, one partition width apart, and drops down a channel to the
-pins it serves. A segment whose only loads are standard cells is driven by
-the previous repeater directly. No later repair may remove a repeater,
-because on placement estimates the tree stage's repair took out 124 of the
-through-bus's and some of the configuration nets', and the routed hops then
-ran twice the partition width (run top-15). Through-bus stage 1 sits in a
-fence of about 600 um2 in the top region's north-west corner, above the DQ
-state RAMs and beside the north strip, and the ``wdb_in`` pins enter the
-west edge from 106.4 um up. With stage 1 along the whole west edge, half of
-its outputs passed between and beside the RAMs on their way to the strip,
-where the RAMs' pin edge took every router violation and most DRC markers
-of run top-15. Through-bus stage 2 sits in a 60 um stretch
-of the north strip from 913.2 to 973.3 um, over partition 3 just east of
-its channel, so that the hop from stage 1 is about 900 um and the hop to
-the ``wdb_out`` buffers about 125 to 185 um, and its flops count in the
-last partition's segment. Each partition's link registers sit in the
-channel at its west pins, those of partition 0 in the east 8.3 um of the
-top region. Standard cells are never placed over a partition, and repair
-buffers that land on one are moved off before timing repair. Before
-routing, signal wires are estimated on M4, because the north strip's long
-nets run on M2, M4 and M6, and M6 alone would read them too fast.
-Partition corners sit on a 0.432 um grid in x and 2.16 um in y so that their
-pins land on the top's M4 and M5 tracks.
+The north strip carries the configuration, sequencer and link nets that
+run past a partition (about 360 at partition 0). Each such net gets a
+BUFx4 repeater in the north strip above each channel, one partition width
+apart, and drops down a channel to the pins it serves. A segment whose only
+loads are standard cells is driven by the previous repeater directly. No
+later repair may remove a repeater, because on placement estimates the tree
+stage's repair took out 124 of them, and the routed hops then ran twice the
+partition width (run top-15).
+
+The through-bus crosses the partitions on M6 in the band over each
+partition's RAM row (see Layers). Stage 1 and the inverters after its flops
+sit in a fence of about 600 um2 in the top region's north-west corner,
+above the DQ state RAMs and at band height, and the ``wdb_in`` pins enter
+the west edge from 106.4 um up. Each of the 512 nets gets a BUFx8 repeater
+east of the DQ state RAMs, at the top region's east edge and in each of
+the first three channels, all at band height, and the repeater in the
+channel west of partition 3 drives stage 2 directly. Stage 2 sits in the
+east strip at band height, in a grid of flop and inverter pairs that fills
+the band's rows, beside the ``wdb_out`` buffers. The bus's nets are kept
+from every later repair, whose buffers would land on a partition and be
+moved into a strip.
+
+The hop from stage 1 to stage 2 is about 1,090 um and must fit one cycle.
+On M6 at 11.9 ohm/um and 0.18 fF/um, a 190 um segment is 2.3 kohm and
+34 fF. A BUFx4 at SS drives it in about 110 ps (35 ps intrinsic, 45 ps for
+its drive into the segment and about 30 ps in the wire), a BUFx8 in about
+85 ps. Six segments of 140 to 200 um then take about 500 ps, and with the
+flop's clock-to-output (105 ps), the inverter after it (45 ps), setup and
+uncertainty (60 ps) and 5% OCV on the data and the unshared clock (about
+90 ps) the hop needs about 800 ps of the 1,000. The same segment on M2
+(46 ohm/um) takes about 195 ps, which is why the hop missed by 265 ps
+while the strip's router put the bus on M2 and M4 (run top-16). Stage 2
+to the ``wdb_out`` ports is then a few microns. Port budgets count from
+the registers' mean clock arrival (see Clock tree), so stage 2 meets the
+550 ps output delay if its own clock is near that mean.
+
+Each partition's input link registers, and a copy of the configuration
+registers for each partition, sit in the channel at its west pins, those
+of partition 0 in the east 8.3 um of the top region. They take the top
+region's values one cycle later, which the partitions never see: the
+configuration is static while probing. The registers that take each
+partition's outputs sit in the top region. In the channel they were
+clocked with the partition, about 400 ps after the top region's clock
+gates, and the far partitions' returns into those gates' enables missed
+by 387 ps (run top-16). From the top region the only long path is the
+partition's own output register to its capture register. Standard cells
+are never placed over a partition, and repair buffers that land on one are
+moved off before timing repair. Before routing, signal wires are estimated
+on M4, because the north strip's long nets run on M2, M4 and M6, and M6
+alone would read them too fast. Partition corners sit on a 0.432 um grid in
+x and 2.16 um in y so that their pins land on the top's M4 and M5 tracks.
 
 Layers
 ------
 
 Signals use M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9
 carry power only. ASAP7's M7 is vertical only, so the top's west-to-east
-nets (the through-bus above all) run on M2, M4 and M6 in the north strip,
-about 1,300 tracks once half of M2 is held back there for the pins of its
-cells, and on M6 in a band over each partition's RAM row. The
-partition keeps M6 free there except a VDD and VSS strap pair along its
-north edge, and its abstract is written with exact obstructions so that
-the band shows free to the top. The band has about 730 M6 tracks, but the
-top's global router counts only 3 of the 8 tracks in each of its gcells
-there, and in a probe it took a 90 um detour through a channel rather than
-cross a partition on M7. Sized to the band, the through-bus overflowed it
-(runs top-11 and top-12), which is why the north strip carries it. The
-cause is the router's treatment of a block: for every layer that a block
-obstructs, it keeps only half the tracks of the layer above, and none of
-the top routing layer. The abstract obstructs M5 over the whole core, so
-M6 keeps 4 tracks a gcell over the band and 3 after the 5% reserve (237
-per gcell column over the band), and its M6 obstruction below the band
-leaves M7 nothing over the logic region. Probes with the 512 first-hop
-nets alone, with the abstract's M5 obstruction ending below the band and a
-top-level M5 blockage over the band instead, gave the band 625 free M6
-tracks a column, and with the bus's ends at band height 454 of the 512
-nets took the band's M6. That abstract is not built yet. At
-21.6 um the strip's global route put up to 516 long wires on M2 and the
-detailed router stalled there (run top-13), so the strip is 32.4 um tall.
-Wires between the strips and a partition's west pins run down the
-channels.
+nets run on M2, M4 and M6 in the north strip, about 1,300 tracks once half
+of M2 is held back there for the pins of its cells, and the through-bus
+runs on M6 in a band over each partition's RAM row, from 74.16 um above
+the partition's south edge to the top of its core. The partition keeps M6
+free there except a VDD and VSS strap pair along its north edge, and runs
+its RAM straps and command wires on M5.
+
+The global router keeps only half of the tracks of the layer above any
+obstruction of a block, and none of the top routing layer. With the
+partition's M5 over the band in its abstract, the band offered 3 of its 8
+M6 tracks a gcell after the 5% reserve (237 a gcell column), and the
+through-bus overflowed it (runs top-11 and top-12). The abstract therefore
+obstructs M1 to M4 over the core, M5 over the core below the band and M6
+below the band out to the die's edges, and the partition's own M5 shapes
+in the band are clipped out of it. The top
+blocks its own M5 over each band instead, so that no top wire can meet the
+partition's M5 there. Probes with the 512 first-hop nets alone gave the
+band 625 free M6 tracks a column this way, and with the bus's ends at band
+height 454 of the 512 nets took the band's M6. With the ends in the north
+strip, 494 of them stayed on the strip's M2 and M4, which is why the
+repeaters and stage 2 sit at band height. At 21.6 um the strip's global
+route put up to 516 long wires on M2 and the detailed router stalled there
+(run top-13), so the strip is 32.4 um tall. Wires between the strips and a
+partition's west pins run down the channels.
 
 Power grid
 ----------

@@ -97,13 +97,19 @@ module brt_top (
 
   // Link registers towards the partitions
   logic [3:0]  seq_end_q;
-  logic [5:0]  seq_next_point_q [PARTS];
-  logic [3:0]  seq_next_probe_q [PARTS];
-  logic [3:0]  seq_sweep_probe_q [PARTS];
+  logic [PARTS-1:0][5:0] seq_next_point_q;
+  logic [PARTS-1:0][3:0] seq_next_probe_q;
+  logic [PARTS-1:0][3:0] seq_sweep_probe_q;
   logic [3:0]  seq_sweep_pc_q;
   logic [3:0]  res_ready_q;
   logic [3:0]  win_req_q;
-  logic [10:0] win_addr_q [PARTS];
+  logic [PARTS-1:0][10:0] win_addr_q;
+  logic [PARTS-1:0][7:0] cfg_bursts_q;
+  logic [PARTS-1:0][7:0] cfg_thresh_q;
+  logic [PARTS-1:0][15:0] cfg_rsv_row_q;
+  logic [PARTS-1:0][5:0] cfg_mon_lat_q;
+  logic [PARTS-1:0][11:0] cfg_lease_max_q;
+  logic [PARTS-1:0][11:0] cfg_open_wait_q;
 
   // Partition pins
   logic [3:0]   part_done [PARTS];
@@ -312,7 +318,7 @@ module brt_top (
     .wdb_out     (wdb_out)
   );
 
-  // Link registers, one set per partition
+  // Link registers from the partitions
   brt_clkgate u_link_gate (
     .clk         (phy_clk),
     .enable      (1'b1),
@@ -322,18 +328,12 @@ module brt_top (
 
   always_ff @(posedge link_clock) begin
     if (!phy_reset_n) begin
-      seq_end_q <= '0;
-      res_ready_q <= '0;
-      win_req_q <= '0;
       done_q <= '0;
       short_q <= '0;
       viol_q <= '0;
       res_valid_q <= '0;
       win_ack_q <= '0;
     end else begin
-      seq_end_q <= {PARTS{announce}};
-      res_ready_q <= res_request;
-      win_req_q <= win_request;
       for (int p = 0; p < PARTS; p++) begin
         done_q[4*p +: 4] <= part_done[p];
         short_q[4*p +: 4] <= part_short[p];
@@ -346,17 +346,52 @@ module brt_top (
 
   always_ff @(posedge link_clock) begin
     for (int p = 0; p < PARTS; p++) begin
-      seq_next_point_q[p] <= next_point;
-      seq_next_probe_q[p] <= next_probe;
-      seq_sweep_probe_q[p] <= sweep_probe;
-      seq_sweep_pc_q[p] <= sweep_pc;
-      win_addr_q[p] <= win_address;
       res_channel_q[2*p +: 2] <= part_res_channel[p];
       res_pair_q[4*p +: 4] <= part_res_pair[p];
       res_edges_q[20*p +: 20] <= part_res_edges[p];
       win_rdata_q[32*p +: 32] <= part_win_rdata[p];
     end
     res_pc_q <= part_res_pc;
+  end
+
+  // Link registers towards the partitions, one set per partition beside
+  // its pins. Each set has a gate of its own, because synthesis would
+  // otherwise merge the four sets into one in the top region.
+  for (genvar p = 0; p < PARTS; p++) begin : g_link
+    logic part_clock;
+
+    brt_clkgate u_gate (
+      .clk         (phy_clk),
+      .enable      (1'b1),
+      .test_enable (scan_en),
+      .gated_clock (part_clock)
+    );
+
+    always_ff @(posedge part_clock) begin
+      if (!phy_reset_n) begin
+        seq_end_q[p] <= 1'b0;
+        res_ready_q[p] <= 1'b0;
+        win_req_q[p] <= 1'b0;
+      end else begin
+        seq_end_q[p] <= announce;
+        res_ready_q[p] <= res_request[p];
+        win_req_q[p] <= win_request[p];
+      end
+    end
+
+    always_ff @(posedge part_clock) begin
+      seq_next_point_q[p] <= next_point;
+      seq_next_probe_q[p] <= next_probe;
+      seq_sweep_probe_q[p] <= sweep_probe;
+      seq_sweep_pc_q[p] <= sweep_pc;
+      win_addr_q[p] <= win_address;
+      cfg_bursts_q[p] <= cfg_bursts;
+      cfg_thresh_q[p] <= cfg_thresh;
+      cfg_rsv_row_q[p] <= cfg_rsv_row;
+      cfg_mon_lat_q[p] <= cfg_mon_lat;
+      cfg_lease_max_q[p] <= cfg_lease_max;
+      cfg_open_wait_q[p] <= cfg_open_wait;
+    end
   end
 
   // Partitions
@@ -367,12 +402,12 @@ module brt_top (
     .phy_cmd         (phy_cmd[0 +: 192]),
     .ctl_lease       (ctl_lease[0 +: 96]),
     .mon_data        (mon_data[0 +: 1024]),
-    .cfg_bursts      (cfg_bursts),
-    .cfg_thresh      (cfg_thresh),
-    .cfg_rsv_row     (cfg_rsv_row),
-    .cfg_mon_lat     (cfg_mon_lat),
-    .cfg_lease_max   (cfg_lease_max),
-    .cfg_open_wait   (cfg_open_wait),
+    .cfg_bursts      (cfg_bursts_q[0]),
+    .cfg_thresh      (cfg_thresh_q[0]),
+    .cfg_rsv_row     (cfg_rsv_row_q[0]),
+    .cfg_mon_lat     (cfg_mon_lat_q[0]),
+    .cfg_lease_max   (cfg_lease_max_q[0]),
+    .cfg_open_wait   (cfg_open_wait_q[0]),
     .seq_end         (seq_end_q[0]),
     .seq_next_point  (seq_next_point_q[0]),
     .seq_next_probe  (seq_next_probe_q[0]),
@@ -404,12 +439,12 @@ module brt_top (
     .phy_cmd         (phy_cmd[192 +: 192]),
     .ctl_lease       (ctl_lease[96 +: 96]),
     .mon_data        (mon_data[1024 +: 1024]),
-    .cfg_bursts      (cfg_bursts),
-    .cfg_thresh      (cfg_thresh),
-    .cfg_rsv_row     (cfg_rsv_row),
-    .cfg_mon_lat     (cfg_mon_lat),
-    .cfg_lease_max   (cfg_lease_max),
-    .cfg_open_wait   (cfg_open_wait),
+    .cfg_bursts      (cfg_bursts_q[1]),
+    .cfg_thresh      (cfg_thresh_q[1]),
+    .cfg_rsv_row     (cfg_rsv_row_q[1]),
+    .cfg_mon_lat     (cfg_mon_lat_q[1]),
+    .cfg_lease_max   (cfg_lease_max_q[1]),
+    .cfg_open_wait   (cfg_open_wait_q[1]),
     .seq_end         (seq_end_q[1]),
     .seq_next_point  (seq_next_point_q[1]),
     .seq_next_probe  (seq_next_probe_q[1]),
@@ -441,12 +476,12 @@ module brt_top (
     .phy_cmd         (phy_cmd[384 +: 192]),
     .ctl_lease       (ctl_lease[192 +: 96]),
     .mon_data        (mon_data[2048 +: 1024]),
-    .cfg_bursts      (cfg_bursts),
-    .cfg_thresh      (cfg_thresh),
-    .cfg_rsv_row     (cfg_rsv_row),
-    .cfg_mon_lat     (cfg_mon_lat),
-    .cfg_lease_max   (cfg_lease_max),
-    .cfg_open_wait   (cfg_open_wait),
+    .cfg_bursts      (cfg_bursts_q[2]),
+    .cfg_thresh      (cfg_thresh_q[2]),
+    .cfg_rsv_row     (cfg_rsv_row_q[2]),
+    .cfg_mon_lat     (cfg_mon_lat_q[2]),
+    .cfg_lease_max   (cfg_lease_max_q[2]),
+    .cfg_open_wait   (cfg_open_wait_q[2]),
     .seq_end         (seq_end_q[2]),
     .seq_next_point  (seq_next_point_q[2]),
     .seq_next_probe  (seq_next_probe_q[2]),
@@ -478,12 +513,12 @@ module brt_top (
     .phy_cmd         (phy_cmd[576 +: 192]),
     .ctl_lease       (ctl_lease[288 +: 96]),
     .mon_data        (mon_data[3072 +: 1024]),
-    .cfg_bursts      (cfg_bursts),
-    .cfg_thresh      (cfg_thresh),
-    .cfg_rsv_row     (cfg_rsv_row),
-    .cfg_mon_lat     (cfg_mon_lat),
-    .cfg_lease_max   (cfg_lease_max),
-    .cfg_open_wait   (cfg_open_wait),
+    .cfg_bursts      (cfg_bursts_q[3]),
+    .cfg_thresh      (cfg_thresh_q[3]),
+    .cfg_rsv_row     (cfg_rsv_row_q[3]),
+    .cfg_mon_lat     (cfg_mon_lat_q[3]),
+    .cfg_lease_max   (cfg_lease_max_q[3]),
+    .cfg_open_wait   (cfg_open_wait_q[3]),
     .seq_end         (seq_end_q[3]),
     .seq_next_point  (seq_next_point_q[3]),
     .seq_next_probe  (seq_next_probe_q[3]),

@@ -68,9 +68,7 @@ check floorplan-bad-inputs make check-floorplan-selftest
 
 # Partition views, then the top's synthesis and its early sign-off
 check part-abstract make part-abstract PART_ABSTRACT_SOURCE=3_place
-# CI builds no partition tree, so the top's synthesis takes the placed
-# partition's layout view too
-check top-synth make top-synth PART_LEF=$(pwd)/build/handoff/brt_part/brt_part.lef
+check top-synth make top-synth
 check top-early signoff run signoff/brt_top.toml --early build/top/results/asap7/brt_top/base/1_2_yosys.v --out build/ci/top-early
 
 echo "ci: failed checks: ${failures[*]:-none}"

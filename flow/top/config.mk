@@ -21,10 +21,9 @@ export SIGNOFF_MODE ?= func
 export SDC_FILE = $(TOP_ROOT)/flow/constraints/brt_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Partition views: timing as handed off, layout from the partition after
-# its tree (see part-tree-lef)
+# Partition views as handed off
 export PART_VIEWS ?= $(TOP_ROOT)/build/handoff/brt_part
-export PART_LEF ?= $(TOP_ROOT)/build/part/abstract/brt_part.lef
+export PART_LEF ?= $(PART_VIEWS)/brt_part.lef
 
 # Cells and corners
 # The DQ state RAM has a typical view only, and the clock gate of the RTL is

@@ -66,20 +66,16 @@ foreach place [dict get $geometry parts] {
 }
 
 # Put the through-bus's first stage at the west edge beside its ports, and
-# its second in the channel west of the last partition, with the wdb_out
-# buffers in the east strip. Across the whole strip in one cycle, stage 1
-# to stage 2 missed by 141 ps before repair (run top-9). From that channel
-# the first hop is about 900 um and the second about 190 um, which splits
-# the cycle and the output budget about evenly. Once placed, the second
-# stage moves up into the north strip (repeaters.tcl). Fenced there from
-# the start, it pulled the wdb_out buffers into the east fence's north end,
-# and global placement diverged (GPL-0305).
-# The first stage sits north of the DQ state RAMs, next to the north strip.
-# From the full height of the west edge, its outputs squeezed between and
-# beside the RAMs to reach the strip, and the RAMs' pin edge took 313
-# router violations and most of the top's DRC markers (run top-15). The
-# fence holds its 1,024 cells and their port buffers (about 240 um2) at
-# about 40%.
+# its second in the east strip with the wdb_out buffers. The hop between
+# them crosses the die on the band's M6 in one cycle. In the north strip
+# the router put it on M2 and M4, where stage 1 to stage 2 missed by 265 ps
+# and stage 2 to the ports by 141 ps (run top-16). Once placed, the second
+# stage moves to band height (repeaters.tcl).
+# The first stage sits north of the DQ state RAMs, at band height. From the
+# full height of the west edge, its outputs squeezed between and beside
+# the RAMs, and the RAMs' pin edge took 313 router violations and most of
+# the top's DRC markers (run top-15). The fence holds its 512 flops, their
+# inverters and their port buffers (about 270 um2) at about 45%.
 set east_x [dict get $geometry east_x]
 set north_bottom [expr { $die_h - $north_h }]
 set west_bottom [expr { [dict get $geometry ram_top] + $halo }]
@@ -87,8 +83,7 @@ set west_east [top_snap [expr { $core_x0 + 600.0 / ($north_bottom - $halo - $wes
 set west [top_fence $block west_stage $dbu [list $core_x0 $west_bottom $west_east [expr { $north_bottom - $halo }]]]
 set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
   $core_x1 [expr { $die_h - $north_h - $halo }]]]
-set last_part [lindex [dict get $geometry parts] end 0]
-set stage2 [dict get $channel_groups [$last_part getName]]
+set stage2 $east
 set counts [dict create west_stage 0 stage_2 0]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -116,6 +111,21 @@ foreach bterm [$block getBTerms] {
         if { [string match wdb_in* $name] } {
           $west addInst $inst
           dict incr counts west_stage
+
+          # Fence the inverter after the stage flop with it. Placed at the
+          # top region's east edge, where its load pulled it, it left the
+          # flop to drive about 300 um of wire.
+          foreach output [$inst getITerms] {
+            if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+              continue
+            }
+            foreach cell [top_net_cells [$output getNet]] {
+              if { $cell ne $inst && [$cell getGroup] eq "NULL" && ![regexp {^(DFF|SDF)} [[$cell getMaster] getName]] } {
+                $west addInst $cell
+                dict incr counts west_stage
+              }
+            }
+          }
           continue
         }
         $stage2 addInst $inst
@@ -149,18 +159,17 @@ proc top_is_flop { inst } {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
-# Return the link register behind the gate on a partition pin's net: the
-# flop that drives the gate's inputs for a partition input, or that takes
-# its output for a partition output. Only a flop that shares its net with
+# Return the link register behind the gate on a partition input's net, the
+# flop that drives the gate's inputs. Only a flop that shares its net with
 # the gate alone counts, which leaves out the reset and the shared sources.
-proc top_link_flops { gate pin_net toward_partition } {
+proc top_link_flops { gate pin_net } {
   set flops {}
   foreach iterm [$gate getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || $net eq $pin_net || [$iterm getSigType] ne "SIGNAL" } {
       continue
     }
-    if { $toward_partition ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+    if { ![$iterm isInputSignal] } {
       continue
     }
     set cells [top_net_cells $net]
@@ -176,11 +185,10 @@ proc top_link_flops { gate pin_net toward_partition } {
   return $flops
 }
 
-# Put each partition's link registers into the channel at its west pins,
-# the first partition's into the east edge of the top region. The link
-# register itself is fenced with the gate between it and the pin (the
-# reset gate of an output, the inverter of an input), so that neither its
-# data nor its reset crosses the die.
+# Put the link registers of each partition's inputs into the channel at its
+# west pins, the first partition's into the east edge of the top region.
+# Each is fenced with the inverter between it and the pin, so that its
+# output does not cross the die.
 foreach place [dict get $geometry parts] {
   lassign $place part x y
   set name [string map {. _} channel_[$part getName]]
@@ -189,6 +197,13 @@ foreach place [dict get $geometry parts] {
   foreach iterm [$part getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+
+    # Leave the registers of the partition's outputs to the top region.
+    # From the channel, the far partitions' returns crossed the die in the
+    # next cycle into clock-gate enables and missed by 387 ps (run top-16).
+    if { [$iterm isOutputSignal] } {
       continue
     }
     set cells [top_net_cells $net]
@@ -207,7 +222,7 @@ foreach place [dict get $geometry parts] {
     if { [top_is_flop $cell] } {
       continue
     }
-    foreach flop [top_link_flops $cell $net [$iterm isInputSignal]] {
+    foreach flop [top_link_flops $cell $net] {
       $group addInst $flop
       dict incr counts $name
     }

@@ -60,12 +60,33 @@ proc top_geometry {} {
     lappend places [list [lindex $parts $index] [expr { $top_w + $index * $part_pitch }] $south_h]
   }
 
-  # Through-bus stage 2 in the north strip, 60 um wide, over the last
-  # partition just east of its channel, so that the repeaters count it in
-  # the last partition's segment
-  set stage2_x [top_snap [expr { $top_w + 3 * $part_pitch }] $site_x]
-  set stage2 [list $stage2_x [expr { $die_h - $north_h + 0.54 }] \
-    [expr { $stage2_x + 60.048 }] [expr { $die_h - $margin - 0.27 }]]
+  # The band over the RAM row, where the partition leaves M6 to the top:
+  # from the top of its widest M5 obstruction, which covers the core below
+  # the band, to the top of its widest M1 obstruction, the core's
+  set band_bottom 0
+  set band_top 0
+  set widest [dict create M1 0 M5 0]
+  foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if { $layer ni {M1 M5} || [$box getDX] <= [dict get $widest $layer] } {
+      continue
+    }
+    dict set widest $layer [$box getDX]
+    if { $layer eq "M5" } {
+      set band_bottom [$box yMax]
+    } else {
+      set band_top [$box yMax]
+    }
+  }
+  if { $band_bottom >= $band_top } {
+    utl::error FLW 921 "The partition's layout view leaves no band over its RAM row."
+  }
+  set band [list [expr { $south_h + double($band_bottom) / $dbu }] [expr { $south_h + double($band_top) / $dbu }]]
+
+  # Through-bus stage 2 in the east strip at band height, beside the
+  # wdb_out buffers
+  set stage2 [list [top_snap [expr { $east_x + 1.0 }] $site_x] [top_snap [lindex $band 0] 0.27] \
+    [expr { $die_w - $margin - 0.27 }] [top_snap_down [lindex $band 1] 0.27]]
 
   # DQ state RAMs stacked in the middle of the top region, pins west
   set ram_gap 4.32
@@ -77,7 +98,7 @@ proc top_geometry {} {
   set ram_y [top_snap [expr { $south_h + ($part_h - $stack) / 2.0 }] 2.16]
   set ram_top [expr { $ram_y + $stack }]
 
-  return [dict create dbu $dbu die [list 0 0 $die_w $die_h] stage2 $stage2 \
+  return [dict create dbu $dbu die [list 0 0 $die_w $die_h] stage2 $stage2 band $band \
     ram_x $ram_x ram_y $ram_y ram_gap $ram_gap ram_top $ram_top \
     core [list $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]] \
     part_w $part_w part_h $part_h channel $channel parts $places rams $rams top_w $top_w \

@@ -17,16 +17,17 @@ export TOP_RAM_MASTER = $(TOP_RAM)
 # global placement)
 export TOP_ASPECT = 6.7
 export CHANNEL_WIDTH = 8.1
-export EAST_STRIP_WIDTH = 10.8
+# The east strip holds the wdb_out buffers and the through-bus's second
+# stage, whose 512 flops and inverters take about 220 um2 at band height
+export EAST_STRIP_WIDTH = 16.2
 export SOUTH_STRIP_HEIGHT = 10.8
-# The north strip carries every west-to-east net, the through-bus among
-# them, and its second stage. Over a partition the global router gives the
-# M6 band only 3 of its 8 tracks a gcell (run top-12), so the band cannot
-# take the 512 bus bits. In 21.6 um the global route filled M2 with up to
-# 516 long wires and M4 with 374, and left M6 nearly empty (run top-13),
-# and detailed routing stalled on M2. At 32.4 um, with half of M2 held back
-# for pin access, M2, M4 and M6 give about 1,300 tracks for up to 950
-# nets.
+# The north strip carries the west-to-east nets other than the through-bus,
+# which runs on the M6 band over the partitions. In 21.6 um the global
+# route filled M2 with up to 516 long wires and M4 with 374, and left M6
+# nearly empty (run top-13), and detailed routing stalled on M2. At 32.4
+# um, with half of M2 held back for pin access, M2, M4 and M6 give about
+# 1,300 tracks, and the strip keeps that height now that the bus has left
+# it, so that the outline and the bumps stand.
 export NORTH_STRIP_HEIGHT = 32.4
 
 # Pins

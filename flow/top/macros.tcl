@@ -25,3 +25,16 @@ foreach inst [dict get $geometry rams] {
   puts [format "Placed %s at (%.3f, %.3f)" [$inst getName] $x $y]
   set y [top_snap [expr { $y + double([[$inst getMaster] getHeight]) / $dbu + $gap }] 2.16]
 }
+
+# Block the top's M5 over each partition's band. The partition's straps
+# and command wires run there on M5, but its layout view leaves M5 open
+# over the band, so that the global router offers the band's M6 in full.
+lassign [dict get $geometry band] band_bottom band_top
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach place [dict get $geometry parts] {
+  lassign $place inst x y
+  odb::dbObstruction_create [ord::get_db_block] $m5 [expr { round(($x + 1.08) * $dbu) }] \
+    [expr { round($band_bottom * $dbu) }] [expr { round(($x + [dict get $geometry part_w] - 1.08) * $dbu) }] \
+    [expr { round($band_top * $dbu) }]
+}
+puts [format "M5 blocked over the partitions' bands from y %.3f to %.3f um" $band_bottom $band_top]

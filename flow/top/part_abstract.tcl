@@ -81,20 +81,64 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Reserve M1 to M5 over the core. Pins lie on M4 and M5 in the margin
-# between core and die, so they stay open to the top.
-foreach name {M1 M2 M3 M4 M5} {
+# Reserve M1 to M4 over the core, and M5 below the band. Pins lie on M4
+# and M5 in the margin between core and die, so they stay open to the top.
+# The top blocks M5 over the band itself, where the partition's straps and
+# command wires run. The global router keeps only half of the tracks of
+# the layer above a block's obstruction, so an M5 obstruction over the band
+# would leave the through-bus 3 of the band's 8 M6 tracks a gcell.
+foreach name {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [$tech findLayer $name] \
     [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
 
-# Reserve M6 below the band out to the die's edges. In the 1.08 um margin
-# along the south edge the top's router bent M6 wires between the pins'
-# vias, which the deck forbids (run top-15: 9 bends, 12 spacing markers).
+# Reserve M6 below the band out to the die's edges, and M5 below the band
+# over the core. In the 1.08 um margin along the south edge the top's
+# router bent M6 wires between the pins' vias, which the deck forbids (run
+# top-15: 9 bends, 12 spacing markers).
 set die [$block getDieArea]
 odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [$die xMax] $band_bottom
+odb::dbObstruction_create $block [$tech findLayer M5] [$core xMin] [$core yMin] [$core xMax] $band_bottom
 set dbu [$block getDbUnitsPerMicron]
 puts [format "M6 open to the top above y %.3f um" [expr { double($band_bottom) / $dbu }]]
 
-write_abstract_lef -bloat_factor 0 $::env(ABSTRACT_DIR)/brt_part.lef
+set lef $::env(ABSTRACT_DIR)/brt_part.lef
+write_abstract_lef -bloat_factor 0 $lef
+
+# Clip the partition's own M5 wires out of the band. The top blocks M5
+# there itself, and every M5 obstruction of the block would cost the band
+# half of its M6 tracks in the global router's view.
+set band_x0 [expr { double([$core xMin]) / $dbu }]
+set band_x1 [expr { double([$core xMax]) / $dbu }]
+set band_y0 [expr { double($band_bottom) / $dbu }]
+set band_y1 [expr { double([$core yMax]) / $dbu }]
+set input [open $lef]
+set lines [split [read $input] "\n"]
+close $input
+set kept {}
+set in_obs 0
+set layer ""
+set clipped 0
+foreach line $lines {
+  if { [regexp {^\s*OBS\s*$} $line] } {
+    set in_obs 1
+  } elseif { $in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+  } elseif { $in_obs && $layer eq "M5" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] } {
+    if { $x0 >= $band_x0 && $x1 <= $band_x1 && $y1 > $band_y0 && $y0 < $band_y1 } {
+      incr clipped
+      if { $y0 < $band_y0 } {
+        lappend kept "${indent}RECT  $x0 $y0 $x1 $band_y0 ;"
+      }
+      if { $y1 > $band_y1 } {
+        lappend kept "${indent}RECT  $x0 $band_y1 $x1 $y1 ;"
+      }
+      continue
+    }
+  }
+  lappend kept $line
+}
+set output [open $lef w]
+puts -nonewline $output [join $kept "\n"]
+close $output
+puts "Clipped $clipped M5 shapes out of the band"
 puts "Wrote the layout view"

@@ -208,14 +208,34 @@ check_placement -verbose
 # Tie the always-on gates again. The later stages' repair no longer sees
 # their registers, since the timer passes no clock through a tied gate;
 # sign-off times them.
+# Give each clone a tie cell of its own beside it. With the original's tie
+# driving every clone across the die, the enable's slew reached 2.08 ns
+# (run top-16).
 close_always_on_gates
-set tie [lindex $::always_on_gates 0 1]
+set tie_net [lindex $::always_on_gates 0 1]
+set tie_master ""
+foreach iterm [$tie_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set tie_master [[$iterm getInst] getMaster]
+  }
+}
+if { $tie_master eq "" } {
+  utl::error FLW 943 "No tie cell drives [$tie_net getName]."
+}
+set block [ord::get_db_block]
 foreach inst $cloned_gates {
+  set tie [odb::dbInst_create $block $tie_master "[$inst getName]_tie"]
+  set net [odb::dbNet_create $block "[$inst getName]_enable"]
+  [$tie findITerm H] connect $net
+  lassign [$inst getLocation] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
   set iterm [$inst findITerm ENA]
   $iterm disconnect
-  $iterm connect $tie
+  $iterm connect $net
 }
-puts "Tied [llength $cloned_gates] cloned always-on clock gates"
+detailed_placement
+puts "Tied [llength $cloned_gates] cloned always-on clock gates, each to a tie cell of its own"
 
 # Join the new buffers to the supplies
 global_connect

@@ -14,6 +14,7 @@ set geometry [top_geometry]
 set dbu [dict get $geometry dbu]
 set block [ord::get_db_block]
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set bus_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set part_w [dict get $geometry part_w]
 set part_h [dict get $geometry part_h]
 set south_h [dict get $geometry south_h]
@@ -40,10 +41,10 @@ set strip_bottom [expr { $south_h + $part_h + 0.27 }]
 set strip_rows [expr { int(([lindex [dict get $geometry core] 3] - 0.27 - $strip_bottom) / 0.27) }]
 set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 
-# Move the through-bus's second stage from its channel into the north
-# strip above it, so that its wires join the strip without climbing the
-# channel. Each flop takes the inverter that follows it, in a grid of 32
-# pairs a row on every fourth row.
+# Move the through-bus's second stage into the east strip at band height,
+# so that the hop from stage 1 ends where the band's M6 does. Each flop
+# takes the inverter that follows it, in a grid of pairs that fills the
+# band's rows evenly.
 set stage2_pairs {}
 foreach bterm [$block getBTerms] {
   if { ![string match wdb_out* [$bterm getName]] } {
@@ -73,19 +74,34 @@ if { [llength $stage2_pairs] != 512 } {
   utl::error FLW 950 "Found [llength $stage2_pairs] second-stage flops of the through-bus, expected 512."
 }
 lassign [dict get $geometry stage2] stage2_x0 stage2_y0 stage2_x1 stage2_y1
-set column_pitch [expr { ($stage2_x1 - $stage2_x0) / 32.0 }]
+set pair_w 0.0
+foreach pair $stage2_pairs {
+  lassign $pair y flop inverter
+  set width [expr { double([[$flop getMaster] getWidth]) / $dbu }]
+  if { $inverter ne "" } {
+    set width [expr { $width + double([[$inverter getMaster] getWidth]) / $dbu }]
+  }
+  set pair_w [expr { max($pair_w, $width) }]
+}
+set columns [expr { int(($stage2_x1 - $stage2_x0) / ($pair_w + 0.216)) }]
+set rows [expr { int(ceil(512.0 / $columns)) }]
+set row_step [expr { int(($stage2_y1 - $stage2_y0) / 0.27) / $rows }]
+if { $columns < 1 || $row_step < 1 } {
+  utl::error FLW 951 "The second stage's 512 pairs do not fit the east strip at band height."
+}
+set column_pitch [expr { ($stage2_x1 - $stage2_x0) / $columns }]
 set index 0
 foreach pair [lsort -real -index 0 $stage2_pairs] {
   lassign $pair y flop inverter
-  set x [expr { round(($stage2_x0 + ($index % 32) * $column_pitch) / 0.054) * 0.054 }]
-  set y [expr { $stage2_y0 + ($index / 32) * 1.08 }]
+  set x [expr { round(($stage2_x0 + ($index % $columns) * $column_pitch) / 0.054) * 0.054 }]
+  set y [expr { $stage2_y0 + ($index / $columns) * $row_step * 0.27 }]
   $flop setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   if { $inverter ne "" } {
     $inverter setLocation [expr { round($x * $dbu) + [[$flop getMaster] getWidth] }] [expr { round($y * $dbu) }]
   }
   incr index
 }
-puts "Moved $index second-stage flops of the through-bus into the north strip"
+puts "Moved $index second-stage flops of the through-bus into the east strip at band height"
 
 # Return the segment of an x in DBU
 proc repeater_segment { x bounds } {
@@ -178,16 +194,39 @@ proc repeater_cells_only { loads } {
   return 1
 }
 
-# Place a repeater at a segment's end, on the next row of the north strip
-proc repeater_create { net segment } {
-  upvar 1 block block repeater_master repeater_master ends ends dbu dbu placed_counts placed_counts \
-    strip_bottom strip_bottom strip_rows strip_rows
+# Tell a through-bus net by its loads on the second stage
+proc repeater_to_stage2 { loads flops } {
+  foreach load $loads {
+    lassign $load kind term
+    if { $kind eq "iterm" && [dict exists $flops [[$term getInst] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place a repeater at a segment's end, on the next row of the north strip,
+# or of the band for the through-bus
+proc repeater_create { net segment on_band { x "" } } {
+  upvar 1 block block repeater_master repeater_master bus_master bus_master ends ends dbu dbu placed_counts placed_counts \
+    strip_bottom strip_bottom strip_rows strip_rows band_counts band_counts band_bottom band_bottom \
+    band_rows band_rows
   set name [scan::unique_name "[$net getName]_repeater_$segment"]
-  set inst [odb::dbInst_create $block $repeater_master $name]
-  set count [dict get $placed_counts $segment]
-  dict incr placed_counts $segment
-  set y [expr { round(($strip_bottom + 0.27 * (($count * 7) % $strip_rows)) * $dbu) }]
-  set x [expr { [lindex $ends $segment] - [$repeater_master getWidth] / 2 }]
+  set master [expr { $on_band ? $bus_master : $repeater_master }]
+  set inst [odb::dbInst_create $block $master $name]
+  if { $on_band } {
+    set count [dict get $band_counts $segment]
+    dict incr band_counts $segment
+    set y [expr { round(($band_bottom + 0.27 * (($count * 7) % $band_rows)) * $dbu) }]
+  } else {
+    set count [dict get $placed_counts $segment]
+    dict incr placed_counts $segment
+    set y [expr { round(($strip_bottom + 0.27 * (($count * 7) % $strip_rows)) * $dbu) }]
+  }
+  if { $x eq "" } {
+    set x [lindex $ends $segment]
+  }
+  set x [expr { $x - [$master getWidth] / 2 }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
@@ -206,19 +245,48 @@ proc repeater_move_loads { loads net } {
   }
 }
 
+# The through-bus's repeaters are BUFx8 and sit in the channels at band
+# height, so that its hops run on the band's M6. With its ends in the north strip, the
+# global router kept 494 of the 512 first-hop nets on the strip's M2 and M4
+# even with the band open (probe on run top-15's tree database). Their nets
+# are kept from later repair, whose buffers would land on the partitions
+# and be moved off them into the strips.
+lassign [dict get $geometry band] band_bottom band_top
+set ram_east 0
+foreach ram [dict get $geometry rams] {
+  set ram_east [expr { max($ram_east, [[$ram getBBox] xMax] + round(5.0 * $dbu)) }]
+}
+set band_bottom [expr { ceil($band_bottom / 0.27 - 1e-6) * 0.27 }]
+set band_rows [expr { int(($band_top - $band_bottom) / 0.27) - 1 }]
+set band_counts [dict create 0 0 1 0 2 0 3 0 4 0]
+set stage2_flops [dict create]
+foreach pair $stage2_pairs {
+  dict set stage2_flops [[lindex $pair 1] getName] 1
+}
+
 source [file join [file dirname [info script]] .. common scan.tcl]
 set repeaters 0
 set skipped 0
+set bus_nets 0
 set last_segment [llength $bounds]
 foreach crossing $crossings {
   lassign $crossing net driver_segment driver_x loads
   set segments [dict keys $loads]
+  set on_band [repeater_to_stage2 [concat {*}[dict values $loads]] $stage2_flops]
+  set chain [list $net]
 
-  # Reach the top region's east edge first from a driver deep in it
+  # Reach the top region's east edge first from a driver deep in it, for
+  # the through-bus by way of a repeater east of the DQ state RAMs
   set east_net $net
+  if { $on_band && $driver_segment == 0 && $ram_east - $driver_x > round(50 * $dbu) } {
+    set east_net [repeater_create $net 0 $on_band $ram_east]
+    lappend chain $east_net
+    incr repeaters
+  }
   if { $driver_segment == 0 && [tcl::mathfunc::max {*}$segments] > 0
     && [lindex $ends 0] - $driver_x > round(25 * $dbu) } {
-    set east_net [repeater_create $net 0]
+    set east_net [repeater_create $east_net 0 $on_band]
+    lappend chain $east_net
     incr repeaters
   }
 
@@ -230,7 +298,8 @@ foreach crossing $crossings {
       incr skipped
       continue
     }
-    set east_net [repeater_create $east_net $segment]
+    set east_net [repeater_create $east_net $segment $on_band]
+    lappend chain $east_net
     incr repeaters
     if { [dict exists $loads $segment] } {
       repeater_move_loads [dict get $loads $segment] $east_net
@@ -238,12 +307,20 @@ foreach crossing $crossings {
   }
   set west_net $net
   for { set segment [expr { $driver_segment - 1 }] } { $segment >= [tcl::mathfunc::min {*}$segments] } { incr segment -1 } {
-    set west_net [repeater_create $west_net $segment]
+    set west_net [repeater_create $west_net $segment $on_band]
+    lappend chain $west_net
     incr repeaters
     if { [dict exists $loads $segment] } {
       repeater_move_loads [dict get $loads $segment] $west_net
     }
   }
+  if { $on_band } {
+    foreach chain_net $chain {
+      $chain_net setDoNotTouch 1
+    }
+    incr bus_nets
+  }
 }
-puts "Repeaters: $repeaters on [llength $crossings] nets across the partitions, by segment $placed_counts,\
-  $skipped last segments driven directly"
+puts "Repeaters: $repeaters on [llength $crossings] nets across the partitions, by segment $placed_counts\
+  in the north strip and $band_counts at band height, $skipped last segments driven directly"
+puts "Through-bus nets at band height: $bus_nets"

@@ -44,11 +44,8 @@ proc strip_region { block name dbu boxes } {
 set south_top [dict get $geometry south_h]
 set north_bottom [expr { [lindex [dict get $geometry die] 3] - [dict get $geometry north_h] }]
 set east_x [dict get $geometry east_x]
-# The north strip leaves out the through-bus's second stage
-lassign [dict get $geometry stage2] stage2_x0 stage2_y0 stage2_x1 stage2_y1
 set regions [dict create \
-  north [strip_region $block north_strip $dbu [list [list $core_x0 $north_bottom $stage2_x0 $core_y1] \
-    [list $stage2_x1 $north_bottom $core_x1 $core_y1]]] \
+  north [strip_region $block north_strip $dbu [list [list $core_x0 $north_bottom $core_x1 $core_y1]]] \
   south [strip_region $block south_strip $dbu [list [list $core_x0 $core_y0 $core_x1 $south_top]]] \
   east [strip_region $block east_strip $dbu [list [list $east_x $south_top $core_x1 $north_bottom]]]]
 

@@ -13,7 +13,7 @@ TOP_ORFS_ARGS = DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TOP_ORFS_ARGS)
 
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/brt_top.json'))['files']))")
-TOP_VIEWS = $(PART_TREE_ABSTRACT)/brt_part.lef $(foreach corner,$(PART_ABSTRACT_CORNERS),$(PART_ABSTRACT)/brt_part_$(corner).lib)
+TOP_VIEWS = $(PART_ABSTRACT)/brt_part.lef $(foreach corner,$(PART_ABSTRACT_CORNERS),$(PART_ABSTRACT)/brt_part_$(corner).lib)
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) flow/top/config.mk
 TOP_FLOORPLAN_INPUTS = flow/top/config.mk flow/top/layout.mk $(TOP_VIEWS) flow/top/geometry.tcl flow/top/outline.tcl \
   flow/top/macros.tcl flow/top/post_floorplan.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/pins.tcl \
@@ -53,7 +53,7 @@ top-synth:
 
 # Set TOP_ABSTRACT_TARGET empty to build against the partition views as they stand,
 # while the partition's own sources are in change
-TOP_ABSTRACT_TARGET ?= part-abstract part-tree-lef
+TOP_ABSTRACT_TARGET ?= part-abstract
 top-floorplan: top-synth $(TOP_ABSTRACT_TARGET)
 	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS) clean_floorplan,floorplan)
 

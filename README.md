@@ -132,7 +132,7 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 | `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
 | `make part-place`, `part-cts`, `part-route`, `part-final` | The partition through each stage under `build/part` |
 | `make part-eco` | Repair of the tree database on the routed partition's extracted wires, then the route and finishing stages again, under `build/part-eco`; the partition that the top and sign-off take |
-| `make part-views`, `make part-tree-lef` | The partition's LEF and timing views from the repaired, routed partition in `build/handoff/brt_part` (timing, sign-off and hand-off), and the layout view after its tree that the top is placed against |
+| `make part-views` | The partition's LEF and timing views from the repaired, routed partition in `build/handoff/brt_part`, which the top is placed, timed, signed off and handed off with |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | The top through each stage under `build/top` |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's checks; hours |
 | `make handoff` | The views for chip integration in `build/handoff` |
