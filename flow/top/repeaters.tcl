@@ -194,11 +194,11 @@ proc repeater_cells_only { loads } {
   return 1
 }
 
-# Tell a through-bus net by its loads on the second stage
+# Tell a through-bus net by its loads on the second stage's data pins
 proc repeater_to_stage2 { loads flops } {
   foreach load $loads {
     lassign $load kind term
-    if { $kind eq "iterm" && [dict exists $flops [[$term getInst] getName]] } {
+    if { $kind eq "iterm" && [[$term getMTerm] getName] eq "D" && [dict exists $flops [[$term getInst] getName]] } {
       return 1
     }
   }
