@@ -6,12 +6,15 @@
 set_global_routing_layer_adjustment M2-M7 0.05
 
 
-# Hold back half of M2 over the north strip for the pins of its repeaters
+# Hold back 80% of M2 over the north strip for the pins of its repeaters
 # and port buffers. With the full M2 offered, the global route ran up to 516
 # long wires on M2 there and left M6 nearly empty, and detailed routing
-# stalled on M2 shorts and end-of-line keep-outs (run top-13).
+# stalled on M2 shorts and end-of-line keep-outs (run top-13). With half of
+# it held back, the link nets still ran on M2, where a 190 um segment takes
+# about 195 ps at SS against about 115 ps on M4, and the far links missed
+# by about 250 ps (run top-18a, global route).
 source [file join [file dirname [info script]] geometry.tcl]
 set geometry [top_geometry]
 lassign [dict get $geometry die] die_x0 die_y0 die_w die_h
 set north_bottom [expr { $die_h - [dict get $geometry north_h] }]
-set_global_routing_region_adjustment [list 0 $north_bottom $die_w $die_h] -layer M2 -adjustment 0.5
+set_global_routing_region_adjustment [list 0 $north_bottom $die_w $die_h] -layer M2 -adjustment 0.8

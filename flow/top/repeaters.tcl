@@ -3,7 +3,7 @@
 # A net that runs past a partition cannot be buffered over it: every buffer
 # that the resizer drops on the straight line would land inside a block,
 # and legalisation would scatter it far away. The top's long nets run east
-# and west in the north strip, so each such net gets one repeater a
+# and west in the north strip, so each such net gets one BUFx8 repeater a
 # segment, in the strip above the channel at the segment's west end. The
 # top region's east edge and the east strip serve as the outer segments'
 # ends. A repeater drives the loads of its own segment and the next
@@ -13,8 +13,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 set geometry [top_geometry]
 set dbu [dict get $geometry dbu]
 set block [ord::get_db_block]
-set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
-set bus_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set part_w [dict get $geometry part_w]
 set part_h [dict get $geometry part_h]
 set south_h [dict get $geometry south_h]
@@ -41,8 +40,9 @@ set strip_bottom [expr { $south_h + $part_h + 0.27 }]
 set strip_rows [expr { int(([lindex [dict get $geometry core] 3] - 0.27 - $strip_bottom) / 0.27) }]
 set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 
-# Move the through-bus's second stage into the east strip at band height,
-# so that the hop from stage 1 ends where the band's M6 does. Each flop
+# Move the through-bus's second stage into the east strip, in the lower 60%
+# of the band like the repeaters, so that the hop from stage 1 ends where
+# the band's M6 does. Each flop
 # takes the inverter that follows it, in a grid of pairs that fills the
 # band's rows evenly.
 set stage2_pairs {}
@@ -74,6 +74,7 @@ if { [llength $stage2_pairs] != 512 } {
   utl::error FLW 950 "Found [llength $stage2_pairs] second-stage flops of the through-bus, expected 512."
 }
 lassign [dict get $geometry stage2] stage2_x0 stage2_y0 stage2_x1 stage2_y1
+set stage2_y1 [expr { $stage2_y0 + 0.6 * ($stage2_y1 - $stage2_y0) }]
 set pair_w 0.0
 foreach pair $stage2_pairs {
   lassign $pair y flop inverter
@@ -208,12 +209,11 @@ proc repeater_to_stage2 { loads flops } {
 # Place a repeater at a segment's end, on the next row of the north strip,
 # or of the band for the through-bus
 proc repeater_create { net segment on_band { x "" } } {
-  upvar 1 block block repeater_master repeater_master bus_master bus_master ends ends dbu dbu placed_counts placed_counts \
+  upvar 1 block block repeater_master repeater_master ends ends dbu dbu placed_counts placed_counts \
     strip_bottom strip_bottom strip_rows strip_rows band_counts band_counts band_bottom band_bottom \
     band_rows band_rows
   set name [scan::unique_name "[$net getName]_repeater_$segment"]
-  set master [expr { $on_band ? $bus_master : $repeater_master }]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $repeater_master $name]
   if { $on_band } {
     set count [dict get $band_counts $segment]
     dict incr band_counts $segment
@@ -226,7 +226,7 @@ proc repeater_create { net segment on_band { x "" } } {
   if { $x eq "" } {
     set x [lindex $ends $segment]
   }
-  set x [expr { $x - [$master getWidth] / 2 }]
+  set x [expr { $x - [$repeater_master getWidth] / 2 }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
@@ -245,19 +245,21 @@ proc repeater_move_loads { loads net } {
   }
 }
 
-# The through-bus's repeaters are BUFx8 and sit in the channels at band
-# height, so that its hops run on the band's M6. With its ends in the north strip, the
-# global router kept 494 of the 512 first-hop nets on the strip's M2 and M4
-# even with the band open (probe on run top-15's tree database). Their nets
-# are kept from later repair, whose buffers would land on the partitions
-# and be moved off them into the strips.
+# The through-bus's repeaters sit in the channels in the lower 60% of the
+# band, so that its hops run on the band's M6. With its ends in the north
+# strip, the global router kept 494 of the 512 first-hop nets on the
+# strip's M2 and M4 even with the band open (probe on run top-15's tree
+# database), and with repeaters in the band's top rows, 3 um below the
+# strip, it still took the strip for some of them. Their nets are kept from
+# later repair, whose buffers would land on the partitions and be moved off
+# them into the strips.
 lassign [dict get $geometry band] band_bottom band_top
 set ram_east 0
 foreach ram [dict get $geometry rams] {
   set ram_east [expr { max($ram_east, [[$ram getBBox] xMax] + round(5.0 * $dbu)) }]
 }
 set band_bottom [expr { ceil($band_bottom / 0.27 - 1e-6) * 0.27 }]
-set band_rows [expr { int(($band_top - $band_bottom) / 0.27) - 1 }]
+set band_rows [expr { int(0.6 * ($band_top - $band_bottom) / 0.27) }]
 set band_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 set stage2_flops [dict create]
 foreach pair $stage2_pairs {
