@@ -270,11 +270,13 @@ covering run needs the routed layout says "not run yet".
        kept from repair.
      - High
      - The inverters after stage 1 are fenced with it, a repeater is added
-       east of the DQ state RAMs, and the bus's repeaters are BUFx8, which
-       brings the estimate to about 800 ps. The nets are not pre-routed.
-       The routed layer of each bus net is reported.
-     - ``make check-bus-layers`` and sign-off slack at the top (not run
-       yet).
+       east of the DQ state RAMs, and the bus's repeaters are BUFx8. The
+       nets are not pre-routed. The finding holds in a worse form: on the
+       global route a BUFx8 segment takes about 160 ps at SS even on M6,
+       and the hop misses by about 240 ps (run top-19). Open: the stages
+       must split the die's width (see the specification, Floorplan).
+     - ``make check-bus-layers`` and sign-off slack at the top (run
+       top-19).
    * - CR-5
      - The revised text named only M1 to M4 and M5 below the band as
        obstructed, so the partition's own M6 below the band would be hidden

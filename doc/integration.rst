@@ -34,24 +34,25 @@ part-15).
      - 1107.108 x 165.240 (6.70:1)
      - Core inset by 1.080 on each side (1104.948 x 163.080)
    * - Top region
-     - x 0 to 339.120
-     - 339.120 wide
+     - x 0 to 333.504
+     - 333.504 wide
      - AHB slave, crossing, registers, sequencer, the two DQ state RAMs
        stacked in its middle, delay-code serialiser, through-bus stage 1
        in its north-west corner, and the link registers of partition 0 in
        its east 8.3 um
    * - Partitions 0 to 3
-     - x 339.120, 530.496, 721.872 and 913.248, y 10.800
+     - x 333.504, 524.880, 716.256 and 907.632, y 10.800
      - 183.06 x 122.04 each
      - Partition ``i`` serves channels ``4i`` to ``4i + 3``
    * - Channels
-     - West of partitions 1, 2 and 3 (x from 522.180, 713.556 and 904.932)
+     - West of partitions 1, 2 and 3 (x from 516.564, 707.940 and 899.316)
      - 8.316 wide
-     - Link registers and clock branches of the partition to the east
+     - Link registers and clock branches of the partition to the east, and
+       the through-bus's repeaters at band height
    * - East strip
-     - x 1096.308 to 1107.108
-     - 10.800 wide
-     - ``wdb_out`` buffers
+     - x 1090.692 to 1107.108
+     - 16.416 wide
+     - ``wdb_out`` buffers and through-bus stage 2
    * - South strip
      - y 0 to 10.800
      - 10.800 tall
@@ -59,8 +60,8 @@ part-15).
    * - North strip
      - y 132.840 to 165.240
      - 32.400 tall
-     - Port buffers of the north edge, the west-to-east nets with their
-       repeaters, and through-bus stage 2 (x 913.2 to 973.3)
+     - Port buffers of the north edge, and the west-to-east nets other
+       than the through-bus with their repeaters
 
 All ports are buffered in the strips, and no port meets a partition pin
 directly. Pins are assigned to edge spans by the flow and placed on the M4

@@ -321,10 +321,10 @@ leave free, to the command register placed midway, and leave on the south
 edge.
 
 The top is a strip of 1107.11 x 165.24 um (6.7:1) along the south die edge.
-From west to east it holds the top's own region (333 um wide: AHB slave,
+From west to east it holds the top's own region (333.5 um wide: AHB slave,
 crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
 with pins facing west, the delay-code serialiser and through-bus stage 1),
-the four partitions with 8.3 um channels between them, and a 16.6 um east
+the four partitions with 8.3 um channels between them, and a 16.4 um east
 strip for the ``wdb_out`` buffers and through-bus stage 2. A 10.8 um strip
 along the south edge and a 32.4 um strip along the north edge hold a BUFx4
 for every top port (7,176 in all), since no top port may meet a partition
@@ -332,7 +332,7 @@ pin directly.
 
 The north strip carries the configuration, sequencer and link nets that
 run past a partition (about 360 at partition 0). Each such net gets a
-BUFx4 repeater in the north strip above each channel, one partition width
+BUFx8 repeater in the north strip above each channel, one partition width
 apart, and drops down a channel to the pins it serves. A segment whose only
 loads are standard cells is driven by the previous repeater directly. No
 later repair may remove a repeater, because on placement estimates the tree
@@ -345,26 +345,31 @@ sit in a fence of about 600 um2 in the top region's north-west corner,
 above the DQ state RAMs and at band height, and the ``wdb_in`` pins enter
 the west edge from 106.4 um up. Each of the 512 nets gets a BUFx8 repeater
 east of the DQ state RAMs, at the top region's east edge and in each of
-the first three channels, all at band height, and the repeater in the
+the first three channels, all at band height but clear of the band's top
+4 um, which lie within 3 um of the north strip, and the repeater in the
 channel west of partition 3 drives stage 2 directly. Stage 2 sits in the
-east strip at band height, in a grid of flop and inverter pairs that fills
-the band's rows, beside the ``wdb_out`` buffers. The bus's nets are kept
+east strip at the same height, in a grid of flop and inverter pairs that
+fills those rows, beside the ``wdb_out`` buffers. Every repeater at the top
+is a BUFx8. The bus's nets are kept
 from every later repair, whose buffers would land on a partition and be
 moved into a strip.
 
-The hop from stage 1 to stage 2 is about 1,090 um and must fit one cycle.
+The hop from stage 1 to stage 2 is about 1,080 um and must fit one cycle.
 On M6 at 11.9 ohm/um and 0.18 fF/um, a 190 um segment is 2.3 kohm and
-34 fF. A BUFx4 at SS drives it in about 110 ps (35 ps intrinsic, 45 ps for
-its drive into the segment and about 30 ps in the wire), a BUFx8 in about
-85 ps. Six segments of 140 to 200 um then take about 500 ps, and with the
-flop's clock-to-output (105 ps), the inverter after it (45 ps), setup and
-uncertainty (60 ps) and 5% OCV on the data and the unshared clock (about
-90 ps) the hop needs about 800 ps of the 1,000. The same segment on M2
-(46 ohm/um) takes about 195 ps, which is why the hop missed by 265 ps
-while the strip's router put the bus on M2 and M4 (run top-16). Stage 2
-to the ``wdb_out`` ports is then a few microns. Port budgets count from
-the registers' mean clock arrival (see Clock tree), so stage 2 meets the
-550 ps output delay if its own clock is near that mean.
+34 fF, so its wire delay is only about 30 ps. At SS, however, a BUFx8
+segment of that length takes about 160 ps on the global route's
+parasitics, because the buffer's own delay and the slew it passes on
+dominate at 0.63 V (run top-19). At about 1.2 ps/um, one cycle less the
+flops' own delays, the setup and the uncertainty reaches about 660 um. The
+same segment on M2 (46 ohm/um) takes about 200 to 270 ps, which is why the
+hop missed by 265 ps while the strip's router put the bus on M2 and M4
+(run top-16). With both stages at the die's ends, as built, the hop still
+misses by about 240 ps. The die is 1,107 um wide and the bus crosses it in
+three hops, with 420 ps left of each port budget after the 550 ps delay
+and the uncertainty. Stage 1 about 250 um from the west edge and stage 2
+about 250 um from the east edge would leave about 610 um for the middle
+hop. That placement is not built yet. Port budgets count from the
+registers' mean clock arrival (see Clock tree).
 
 Each partition's input link registers, and a copy of the configuration
 registers for each partition, sit in the channel at its west pins, those
@@ -387,8 +392,11 @@ Layers
 
 Signals use M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9
 carry power only. ASAP7's M7 is vertical only, so the top's west-to-east
-nets run on M2, M4 and M6 in the north strip, about 1,300 tracks once half
-of M2 is held back there for the pins of its cells, and the through-bus
+nets run on M4 and M6 in the north strip, about 1,200 tracks, with 80% of
+M2 held back there for the pins of its cells. With half of M2 offered, the
+link nets ran 67% of their length on M2, where a 190 um hop takes about
+195 ps at SS against about 115 ps on M4, and the far links missed by about
+250 ps (run top-18a). The through-bus
 runs on M6 in a band over each partition's RAM row, from 74.16 um above
 the partition's south edge to the top of its core. The partition keeps M6
 free there except a VDD and VSS strap pair along its north edge, and runs

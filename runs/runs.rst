@@ -325,6 +325,42 @@ the RAMs.
      - 35 (router), 5 LVS shorts
      - 5,449 (42,629 cells)
      - Clock entry, partition tree and the through-bus
+   * - part-19
+     - brt_part
+     - Run part-18 through its repair stage, routed again and finished;
+       the partition in runs top-18 and top-19
+     - +0.010 (sign-off)
+     - 0.000 (sign-off)
+     - -0.020 (sign-off, SS); -0.019 at FF
+     - 0
+     - 32 (router), 3 LVS shorts
+     - 5,438
+     - Partition sign-off
+   * - top-18a
+     - brt_top
+     - Through-bus on the band's M6 with stage 2 in the east strip, link
+       registers per partition, returns in the top region; against run
+       part-18's views before its repair; global route only, a probe
+     - -0.313 (global route, gates open; through-bus)
+     - not recorded
+     - not recorded
+     - 0 after 9 extra iterations
+     - not routed
+     - not recorded
+     - Through-bus on the band and the far links
+   * - top-18
+     - brt_top
+     - As top-18a against run part-19, BUFx8 repeaters, the bus's
+       repeaters in the band's lower 60%, 80% of the north strip's M2
+       held back; stopped in detailed routing
+     - -1.252 (global route of its own, gates open; through-bus on a
+       congested route)
+     - not recorded
+     - not recorded
+     - 0 after 23 extra iterations
+     - not routed
+     - not recorded
+     - Through-bus on the band and the far links
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

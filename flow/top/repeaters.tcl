@@ -40,9 +40,9 @@ set strip_bottom [expr { $south_h + $part_h + 0.27 }]
 set strip_rows [expr { int(([lindex [dict get $geometry core] 3] - 0.27 - $strip_bottom) / 0.27) }]
 set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 
-# Move the through-bus's second stage into the east strip, in the lower 60%
-# of the band like the repeaters, so that the hop from stage 1 ends where
-# the band's M6 does. Each flop
+# Move the through-bus's second stage into the east strip at band height,
+# clear of its top 4 um like the repeaters, so that the hop from stage 1
+# ends where the band's M6 does. Each flop
 # takes the inverter that follows it, in a grid of pairs that fills the
 # band's rows evenly.
 set stage2_pairs {}
@@ -74,7 +74,7 @@ if { [llength $stage2_pairs] != 512 } {
   utl::error FLW 950 "Found [llength $stage2_pairs] second-stage flops of the through-bus, expected 512."
 }
 lassign [dict get $geometry stage2] stage2_x0 stage2_y0 stage2_x1 stage2_y1
-set stage2_y1 [expr { $stage2_y0 + 0.6 * ($stage2_y1 - $stage2_y0) }]
+set stage2_y1 [expr { $stage2_y1 - 4.0 }]
 set pair_w 0.0
 foreach pair $stage2_pairs {
   lassign $pair y flop inverter
@@ -245,21 +245,23 @@ proc repeater_move_loads { loads net } {
   }
 }
 
-# The through-bus's repeaters sit in the channels in the lower 60% of the
-# band, so that its hops run on the band's M6. With its ends in the north
-# strip, the global router kept 494 of the 512 first-hop nets on the
-# strip's M2 and M4 even with the band open (probe on run top-15's tree
-# database), and with repeaters in the band's top rows, 3 um below the
-# strip, it still took the strip for some of them. Their nets are kept from
-# later repair, whose buffers would land on the partitions and be moved off
-# them into the strips.
+# The through-bus's repeaters sit in the channels at band height, so that
+# its hops run on the band's M6. With its ends in the north strip, the
+# global router kept 494 of the 512 first-hop nets on the strip's M2 and M4
+# even with the band open (probe on run top-15's tree database). From the
+# band's top rows, 3 um below the strip, it still took the strip for some
+# (run top-18a), so the top 4 um stay free. Held to the lower 60% of the
+# band, the 512 nets had about 440 straight tracks, and 40% of their length
+# left M6 (run top-18). Their nets are kept from later repair, whose
+# buffers would land on the partitions and be moved off them into the
+# strips.
 lassign [dict get $geometry band] band_bottom band_top
 set ram_east 0
 foreach ram [dict get $geometry rams] {
   set ram_east [expr { max($ram_east, [[$ram getBBox] xMax] + round(5.0 * $dbu)) }]
 }
 set band_bottom [expr { ceil($band_bottom / 0.27 - 1e-6) * 0.27 }]
-set band_rows [expr { int(0.6 * ($band_top - $band_bottom) / 0.27) }]
+set band_rows [expr { int(($band_top - 4.0 - $band_bottom) / 0.27) }]
 set band_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 set stage2_flops [dict create]
 foreach pair $stage2_pairs {
