@@ -361,6 +361,28 @@ the RAMs.
      - not routed
      - not recorded
      - Through-bus on the band and the far links
+   * - top-19
+     - brt_top
+     - As top-18 with the bus's repeaters and stage 2 clear of the band's
+       top 4 um; routed, GDS and sign-off
+     - -0.488 (sign-off; -0.238 at global route, gates open)
+     - -96.5 (sign-off)
+     - -0.023 (sign-off, FF)
+     - 0 after 5 extra iterations
+     - 214 (router), 22 LVS shorts
+     - 32,157 cells
+     - Through-bus on the band and the far links
+   * - top-20
+     - brt_top
+     - Probe: stage 1 at x = 205 um, stage 2 in the north strip west of
+       partition 3's channel; global route only
+     - -0.666 (global route, gates open; through-bus)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - Through-bus on the band and the far links
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

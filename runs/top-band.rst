@@ -124,10 +124,70 @@ carries 26 of 153 mm). The bus crosses 1,107 um in three hops, so the
 stages must split the distance: stage 1 about 250 um from the west edge
 and stage 2 about 250 um from the east edge leave about 610 um for the
 middle hop, which the 420 ps input and output budgets can carry at that
-speed. That placement is the next change, judged at global route.
+speed. A probe of that placement (run top-20: stage 1 fenced at x = 205 to 250 um
+above the DQ state RAMs, stage 2 in the north strip just west of partition
+3's channel, band repeaters at the top region's east edge and in the first
+two channels) read worse on its global route: -665.6 ps from stage 1 to
+stage 2 (59 endpoints), -70.3 ps into ``wdb_out`` and -52.0 ps from
+``wdb_in``. Its middle hop still ran from the band up into the north
+strip, and it was not analysed further.
+The placement of the two stages stays open.
+
+Routed result
+-------------
+
+Run top-19 was routed (214 router violations after the 6th iteration),
+finished and signed off with ``--record``. Against run top-16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - top-16
+     - top-19
+   * - Setup at SS, worst and endpoints
+     - -386.6 ps, 703 (far returns)
+     - -488.2 ps, 605 (stage 1 to stage 2)
+   * - Setup at TT, FF
+     - -193.3, -82.5 ps
+     - -328.7, -219.9 ps
+   * - Hold at SS, FF (endpoints)
+     - -72.3 (490), -74.7 ps (721)
+     - -20.7 (22), -22.8 ps (54)
+   * - Flat setup across a partition boundary at SS
+     - -370.8 ps
+     - -312.7 ps (``res_ready_q[3]`` into partition 3)
+   * - Port registers against the mean
+     - 118 ps off (fails)
+     - within the 50 ps
+   * - Slew over 320 ps at SS
+     - 1,423 pins, worst 2.08 ns
+     - 1,095 pins, worst 803 ps
+   * - LVS shorts
+     - 255
+     - 22
+   * - Cells at the top
+     - 34,290
+     - 32,157
+   * - Through-bus length on M6, on M2
+     - 0%, 186 mm
+     - 63%, 99 mm (``make check-bus-layers``)
+
+The far returns and the configuration copies no longer lead the setup
+report. What leads is the through-bus, whose routed hop is slower than on
+its global route, and the ready copy that the DQ state memory shares with
+partition 3's pin (see below).
+
+The ready copy. In run top-19 each channel holds 90 of its 91 link
+registers. The one for ``res_ready`` stayed in the top region, because the
+DQ state memory reads it too, and the path to partition 3's pin, which
+carries 207 ps of setup into the partition, misses by 312.7 ps in flat
+timing. A separate copy for the DQ state memory was written and passed the
+bench, and was taken back until the next layout run, so that the commit of
+run top-19's figures holds the RTL that was laid out.
 
 Not done
 --------
 
 Run top-18 was stopped in detailed routing once run top-19's global route
-was read. Run top-18a was a probe and was not routed.
+was read. Runs top-18a and top-20 were probes and were not routed.
