@@ -102,7 +102,6 @@ module brt_top (
   logic [PARTS-1:0][3:0] seq_sweep_probe_q;
   logic [3:0]  seq_sweep_pc_q;
   logic [3:0]  res_ready_q;
-  logic [3:0]  res_ready_copy_q;
   logic [3:0]  win_req_q;
   logic [PARTS-1:0][10:0] win_addr_q;
   logic [PARTS-1:0][7:0] cfg_bursts_q;
@@ -274,7 +273,7 @@ module brt_top (
     .res_pc        (res_pc_q),
     .res_pair      (res_pair_q),
     .res_edges     (res_edges_q),
-    .res_ready_pin (res_ready_copy_q),
+    .res_ready_pin (res_ready_q),
     .res_ready     (res_request),
     .dq_req        (dq_req),
     .dq_write      (dq_write),
@@ -327,18 +326,14 @@ module brt_top (
     .gated_clock (link_clock)
   );
 
-  // The DQ state memory reads its own copy of the ready sent to the
-  // partitions, so that the copy in each channel drives only the pin
   always_ff @(posedge link_clock) begin
     if (!phy_reset_n) begin
-      res_ready_copy_q <= '0;
       done_q <= '0;
       short_q <= '0;
       viol_q <= '0;
       res_valid_q <= '0;
       win_ack_q <= '0;
     end else begin
-      res_ready_copy_q <= res_request;
       for (int p = 0; p < PARTS; p++) begin
         done_q[4*p +: 4] <= part_done[p];
         short_q[4*p +: 4] <= part_short[p];
