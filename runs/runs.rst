@@ -391,3 +391,14 @@ are in the top clock tree record, run top-11 in the top global routing
 record, and runs part-13 and part-14 in the partition routing record.
 
 Cell counts at the first synthesis are in the cell count record.
+
+Clean rebuild. ``make signoff`` from a clean checkout of commit b984d9f
+rebuilt the partition in 1 h 46 min (run part-20). Its route left 32
+violations and its ``signoff run --record`` gave every figure of run
+part-19 (setup +9.6 ps, hold -19.8 ps at SS), SIGNOFF OPEN on routing, ir,
+lvs, slack and electrical. The top stopped at its tree stage:
+``[ERROR FLW-0940] No timed register below always-on gate
+g_link\[0\].u_gate.u_icg``, after ``Found 1 clones of always-on clock
+gates``. With the top RTL of commit ed9316b the same tree stage completed
+in 4 min, so the separate ready copy is out of the RTL again. The top was
+not routed in that session.

@@ -22,103 +22,105 @@ carries the long wires. The routed partition (run part-14) is in
 
 ## Status
 
-Nothing is signed off. The figures below come from runs part-17 (the
-partition inside the top) and top-16, built from the committed flow at
-commit 0594476 and signed off by `signoff run` at commit 0dcd57e, the
-top's with `--record`, and from the project's checks on those runs. The partition's
-run is SIGNOFF OPEN (24 checks pass; open: routing, ir, lvs, slack). The
-top's first two runs ended in SIGNOFF FAIL on pending rows that no longer
-applied (the IR drop, which passed, and the record row, which the second
-run wrote to `runs/signoff.csv`); the third run on the same layout is
-SIGNOFF OPEN with 22 checks passing (open: macros, routing, drc, lvs,
-slack, clocks, electrical, levels). `make signoff` as one command has
-not yet run to its end: the stages were built one make target at a time.
-`make handoff` (with `HANDOFF_STAGES` empty, on these databases) wrote
-every view for integration into `build/handoff`, and its check found four
-copies of the handed-off partition in the top's GDS.
+Nothing is signed off. The figures below come from runs part-19 (the
+partition inside the top: run part-18 after its repair stage) and top-19,
+built from the committed flow at commit ed9316b and signed off by
+`signoff run --record` on those databases, and from the project's checks
+on them. Where a row names run part-17 or top-16, the check was not
+repeated on the later runs, because the machine that held their databases
+was replaced before it had run. `make signoff` as one command has not yet
+run to its end: the stages were built one make target at a time. A rebuild
+from a clean checkout of commit b984d9f reproduced the partition (run
+part-20: every figure of run part-19, SIGNOFF OPEN with the same open
+checks) and stopped at the top's tree stage with FLW-0940 (no timed
+register below the always-on gate `g_link[0]`). With the RTL of commit
+ed9316b, the top's tree stage of that rebuild completed, so the RTL change
+of b984d9f, the DQ state memory's own ready copy, is taken out again.
 
-Run top-16 moved the PHY clock to the PHY edge between partitions 0 and 1,
-which put the top's registers at a mean of 702 ps instead of 960 ps, kept
-every repeater through repair, and moved the through-bus's first stage
-above the DQ state RAMs. Setup at SS moved from -445.4 to -386.6 ps, now
-on the links from the partitions back into the top region; the
-through-bus's worst is -265.4 ps. The partition's tree without the tree
-builder's latency balancing and with its monitor registers hung early
-(run part-18, routed, not yet in the top) cuts the partition's register
-mean from 418 to 284 ps. The bench's power loads now follow the interface
-in every input, and the idle ratio fell from 49.2% to 23.5%.
+The partition's run is SIGNOFF OPEN (23 checks pass; open: routing, ir,
+lvs, slack, electrical). The top's run is SIGNOFF OPEN (22 checks pass;
+open: routing, drc, lvs, slack, clocks, electrical, levels). Against run
+top-16, run top-19 puts the through-bus on M6 over the partitions' RAM row,
+gives each partition its own link and configuration registers in its
+channel and captures the partitions' outputs in the top region. The far
+links no longer lead the setup report, the port registers meet the 50 ps
+bar, hold misses fell from -74.7 to -22.8 ps, and LVS shorts from 255 to
+22. What leads now is the through-bus's middle hop, about 1,080 um from
+stage 1 to stage 2, which no register-to-register path crosses in one
+cycle at SS with BUFx8 repeaters (see Open).
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | +2.6 ps; TT +115.7 ps | `signoff run`, run part-17 |
-| Hold, partition | 8 ps uncertainty, SS and FF | -25.7 ps at SS and -17.3 ps at FF on 7 and 13 `ctl_cmd` inputs | `signoff run`, run part-17 |
-| Slew and capacitance, partition | Liberty's 320 ps | met at every corner (worst 277 ps) | `signoff run`, run part-17 |
-| PHY clock, setup, top | 1.0 GHz | -386.6 ps at SS (TNS -79.7 ns, 703 endpoints) on links from the partitions' channels into the top region, through-bus -265.4 ps, `wdb_out` -141.2 ps; -193.3 ps at TT, -82.5 ps at FF | `signoff run`, run top-16 |
-| Hold, top | 8 ps uncertainty | -72.3 ps at SS on `ctl_cmd` into partition 1, -74.7 ps at FF on `res_edges` into the top (721 endpoints) | `signoff run`, run top-16 |
-| Shift mode, top | 100 MHz | setup +240.6 ps at SS; hold as in `func` | `signoff run`, run top-16 |
-| Flat timing, both levels | as above | `func`: setup -386.6 ps at SS, -370.8 ps across a boundary (the top's `mon_lat` register into partition 3), -82.5 ps at FF; hold -54.1 ps at SS, -84.1 ps at FF | `make check-flat-timing`, runs part-17 and top-16 |
-| Clock insertion delay, top | port registers within 50 ps of the mean | mean 702 ps at SS, skew 263 ps; port registers 118 ps off (the through-bus's second stage) | `signoff run`, run top-16 |
+| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | +9.6 ps; TT +120.6 ps, FF +180.8 ps | `signoff run`, run part-19 |
+| Hold, partition | 8 ps uncertainty, SS and FF | -19.8 ps at SS and -18.6 ps at FF on 11 and 17 `ctl_cmd` inputs | `signoff run`, run part-19 |
+| Slew and capacitance, partition | Liberty's 320 ps | 39 inputs in channel 0 over at SS, worst 334 ps | `signoff run`, run part-19 |
+| PHY clock, setup, top | 1.0 GHz | -488.2 ps at SS (TNS -96.5 ns, 605 endpoints), through-bus stage 1 to stage 2; -328.7 ps at TT, -219.9 ps at FF | `signoff run`, run top-19 |
+| Hold, top | 8 ps uncertainty | -20.7 ps at SS on `ctl_cmd` into partition 1 (22 endpoints), -22.8 ps at FF on partition 0's `res_edges` into the top (54 endpoints) | `signoff run`, run top-19 |
+| Shift mode, top | 100 MHz | setup -44.8 ps at SS on two `win_addr` copies; hold as in `func` | `signoff run`, run top-19 |
+| Flat timing, both levels | as above | `func`: setup -488.2 ps at SS, -312.7 ps across a boundary (the top's `res_ready_q[3]` into partition 3), -219.9 ps at FF; hold -48.2 ps at SS, -34.8 ps at FF; `shift` not run on these runs | `make check-flat-timing`, runs part-19 and top-19 |
+| Clock, partition | | mean 257 ps at SS, skew 95 ps, port registers within 40 ps | `signoff run`, run part-19 |
+| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | port registers within 50 ps; clock slew 74.7 ps at TT on 12 pins of the DQ state memory's read register; mean 702 ps at SS in run top-16 | `signoff run`, run top-19 |
+| Slew and capacitance, top | Liberty's 320 ps | 1,095 pins over at SS, worst 803 ps on the channels' link registers; 5 outputs over their capacitance limit | `signoff run`, run top-19 |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload` |
-| Partition cells | at most 52,000 | 43,712 routed, taps, fill and decap aside | `signoff run`, run part-17 |
-| Top own cells | at most 24,000 | 34,290 routed, 5,994 hold buffers, 2,841 repeaters and 7,176 port buffers among them (over) | `make check-targets-top`, run top-16 |
+| Partition cells | at most 52,000 | 42,463 routed, taps, fill and decap aside | `signoff run`, run part-19 |
+| Top own cells | at most 24,000 | 32,157 routed (over); 7,176 of them port buffers | `signoff run`, run top-19 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | partition 15.0%, top 4.3% | `make check-targets-part` and `-top`, runs part-17 and top-16 |
-| Partition outline | 3:2, long side south, 54% routed, die at most 22,341 um2 | 183.06 x 122.04 um (22,341 um2, 1.50), 54.5% | `signoff run`, run part-17 |
-| Top outline | about 7:1, channels at most 10 um, die at most 192,000 um2 | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `make check-targets-top`, run top-16 |
-| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-top` |
-| Static IR drop, partition share | 0.5% at full load | 0.77% on VDD at channel 1's RAM (over) | `signoff run`, run part-17 |
-| Static IR drop, top share | 1.9% | 1.53% on VDD, with the bumps as one 50 um array, 44 of each rail | `signoff run`, run top-16 |
+| SLVT share | at most 25% of cells | partition 15.0% (run part-17), top 4.0% (run top-19) | `make check-targets-part` and `-top` |
+| Partition outline | 3:2, long side south, 54% routed, die at most 22,341 um2 | 183.06 x 122.04 um (22,341 um2, 1.50), 54.1% | `signoff run`, run part-19 |
+| Top outline | about 7:1, channels at most 10 um, die at most 192,000 um2 | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-19 |
+| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-top`, runs part-19 and top-19 |
+| Static IR drop, partition share | 0.5% at full load | 0.77% on VDD and VSS at channel 1's RAM (over) | `signoff run`, run part-19 |
+| Static IR drop, top share | 1.9% | 1.49 to 1.56% | `signoff run`, run top-19 |
 | Static IR drop, combined | 3% at 1.25 times full load | 2.88% at a partition's worst cell, 1.76% at the top's own cells (map in `runs/ir_top.png`) | `make check-ir`, runs part-17 and top-16 |
 | Idle standard-cell power | at most 15% of full load | 23.5% (19.7 against 83.6 mW, the through-bus's 10,959 cells left out of both) | `make check-power-ratios`, runs part-17 and top-16 |
 | One channel per partition | at most 40% of full load | 44.6% of standard-cell power, 40.7% of total power | `make check-power-ratios`, runs part-17 and top-16 |
-| No SRAM enabled while idle | none | none | `make check-power-ratios` |
-| Routing and LVS, partition | clean | 21 routing violations at RAM pin edges, 3 LVS shorts | `signoff run`, run part-17 |
-| Routing and LVS, top | clean | 149 routing violations, all at the DQ state RAMs' pin edge; 255 LVS shorts | `signoff run`, run top-16 |
-| DRC | the kit's deck | partition: no marker in the windows the deck ran; top: 105 markers, all but one at the DQ state RAMs' pin edge | `signoff run`, runs part-17 and top-16 |
-| Gate-level simulation | bench on both netlists | passes at both levels (synthesised and final) | `signoff run`, runs part-17 and top-16 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-17 and top-16 |
+| No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-17 and top-16 |
+| Routing and LVS, partition | clean | 32 routing violations at the RAM pin edges of channels 0 and 2, 3 LVS shorts | `signoff run`, run part-19 |
+| Routing and LVS, top | clean | 214 routing violations, 116 at the DQ state RAMs' pin edge and 98 at the partitions' west pins; 22 LVS shorts | `signoff run`, run top-19 |
+| DRC | the kit's deck | partition: no marker in the windows the deck ran (run part-19); top: fails in run top-19, count not kept; 105 markers in run top-16, all but one at the DQ state RAMs' pin edge | `signoff run` |
+| Gate-level simulation | bench on both netlists | passes at both levels (synthesised and final) | `signoff run`, runs part-19 and top-19 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-19 and top-19 |
 
 Own checks on the routed databases: the scan-shift simulation passes on
-the top's 18 chains (run top-16) and the partition's four (run part-17),
-the layout targets pass at both levels (runs part-17 and top-16), and the
-four-state simulation passes on the RTL.
-The through-bus check fails: 2,418 of its nets run more than 10% of their
-length along the bus off M4 and M6, with 186 mm on M2 (run top-16). Cells
-and power by class and unit are in `make report-classes`.
+the top's 18 chains (run top-19) and the partition's four (run part-19),
+the layout targets pass at both levels (runs part-19 and top-19), and the
+four-state simulation passes on the RTL. The through-bus check fails: 708
+of its nets run more than 10% of their length along the bus off M4 and
+M6, with 63% of the bus on M6 and 99 mm on M2 (run top-19). Power ratios,
+cells and power by class (`make report-classes`) and the combined IR drop
+were started on runs part-19 and top-19 and did not finish before that
+machine was replaced, so their rows above are from runs part-17 and top-16.
+Runs, records and pending rows are in `runs/` and `signoff/pending`.
 
 Open, in the order of the next pass:
 
-- The links between the far partitions and the top region: setup misses
-  by up to -386.6 ps from the partitions' link registers in the channels
-  into the top's registers and clock gates, and -370.8 ps flat from the
-  top's configuration into partition 3. They need a register stage near
-  the top region or a proven multicycle, and the returns into the clock
-  gates' enables a closer look.
-- The through-bus on a low-resistance layer by construction: the cause of
-  the band's lost M6 tracks is found (the global router halves the layer
-  above a block's obstruction), and with the abstract's M5 obstruction
-  ending below the band the band offers 625 M6 tracks a column instead of
-  237. Stage 2's clock also comes 118 ps late against the mean.
-- The partition of run part-18 (tree without balancing, monitor registers
-  early, south margin kept free of M4) through its repair stage, and the
-  top built against its routed abstract and views.
-- Hold at the top: the resizer stops at its buffer limit (5,994 hold
-  buffers; 34,290 cells against 24,000).
-- Routing at the DQ state RAMs' pin edge between the two RAMs (149
-  violations, 255 LVS shorts, 104 DRC markers).
-- Power: the idle ratio is 23.5% and the partial ratio 44.6% and 40.7%.
-  At idle the top's own clock tree draws 3.0 mW, its repair buffers 2.4
-  mW and its hold buffers 1.4 mW; the partition's clock tree 1.8 mW.
-- The partition's IR share (0.77% against 0.5%) and its routing at the
-  RAM pin edges.
-- `scan::unique_name` keeps the backslashes of escaped bus bits in the
-  names it makes; the top's final stage renames them. The power grid
-  script's comment still gives the bumps of an earlier outline.
+- The through-bus's middle hop. A BUFx8 segment of 190 um takes about
+  160 ps at SS even on M6, because the buffer's delay and the slew it
+  passes on dominate at 0.63 V, so one cycle reaches about 660 um. The
+  stages must split the die: stage 1 about 250 um from the west edge and
+  stage 2 about 250 um from the east edge. A probe with stage 2 in the
+  north strip read worse (run top-20); a probe with both stages at band
+  height is described in `runs/top-band.rst`.
+- The DQ state memory's own copy of the results' ready (flat -312.7 ps
+  into partition 3): with it the top's tree stage finds no timed register
+  below `g_link[0]`'s gate, cause not yet found.
+- The channels' link registers are driven over a partition width by the
+  previous repeater (slew up to 803 ps).
+- Top routing at the DQ state RAMs' pin edge and at the partitions' west
+  pins (214 violations, 22 LVS shorts).
+- Partition: hold on `ctl_cmd` (-19.8 ps), 39 slew pins in channel 0
+  after the repair stage, which runs no design repair, 32 router
+  violations and 3 LVS shorts at the RAM pin edges, IR 0.77%.
+- Power ratios (idle 23.5%, partial 44.6% and 40.7% in runs part-17 and
+  top-16), and the top's cells (32,157 against 24,000).
+- `make signoff` as one run from a clean checkout, then the hand-off views
+  and the release from it.
 
-RTL freeze. The RTL is frozen at commit 0244797, whose last change made a
-sequencer short pulse settle the later of two owed sweeps, after the bench's
-`short` and `load_change` runs found probing stopped for good. No RTL has
-changed since. CI runs coverage from this commit on.
+RTL freeze. The RTL was frozen at commit 0244797. Since then the top has
+changed for layout only: each partition's link and configuration registers
+have their own clock gate (commit 981a2b1), since synthesis had merged the
+four copies into one, and the bench passed on it. CI runs coverage
+from the freeze on.
 
 ## Using the repository
 
