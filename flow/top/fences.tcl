@@ -57,51 +57,60 @@ proc top_net_cells { net } {
 # Fence each partition's channel, west of it. The first partition's lies
 # along the top region's east edge.
 set channel [dict get $geometry channel]
+# The last partition's channel ends below the through-bus's second stage.
 set channel_groups [dict create]
 foreach place [dict get $geometry parts] {
   lassign $place part x y
   set name [string map {. _} channel_[$part getName]]
+  set top_y [expr { $y + [dict get $geometry part_h] - $halo }]
+  if { $place eq [lindex [dict get $geometry parts] end] } {
+    set top_y [expr { [lindex [dict get $geometry stage2] 1] - $halo }]
+  }
   dict set channel_groups [$part getName] [top_fence $block $name $dbu [list [expr { $x - $channel + $halo }] \
-    [expr { $y + $halo }] [expr { $x - $halo }] [expr { $y + [dict get $geometry part_h] - $halo }]]]
+    [expr { $y + $halo }] [expr { $x - $halo }] $top_y]]
 }
 
-# Put the through-bus's first stage at the west edge beside its ports, and
-# its second in the east strip with the wdb_out buffers. The hop between
-# them crosses the die on the band's M6 in one cycle. In the north strip
-# the router put it on M2 and M4, where stage 1 to stage 2 missed by 265 ps
-# and stage 2 to the ports by 141 ps (run top-16). Once placed, the second
-# stage moves to band height (repeaters.tcl).
-# The first stage sits north of the DQ state RAMs, at band height. From the
-# full height of the west edge, its outputs squeezed between and beside
-# the RAMs, and the RAMs' pin edge took 313 router violations and most of
-# the top's DRC markers (run top-15). The fence holds its 512 flops, their
-# inverters and their port buffers (about 270 um2) at about 45%.
+# Fence the through-bus's stages at band height: stage 1 in the top
+# region east of the DQ state RAMs, stage 2 in the channel west of the last
+# partition, and the wdb_out buffers in the east strip. From the west edge
+# to the east strip, the middle hop ran about 1,080 um, which one cycle
+# does not reach at SS (run top-19, -488.2 ps). Once placed, stage 2
+# moves into a grid in its channel (repeaters.tcl).
+# The wdb_in buffers sit at their pins as BUFx8 in SLVT and drive the
+# input hop to stage 1. Left free, they went next to stage 1, and the
+# port's own driver took 290 ps over the 250 um (run top-21a, global
+# route).
 set east_x [dict get $geometry east_x]
 set north_bottom [expr { $die_h - $north_h }]
-set west_bottom [expr { [dict get $geometry ram_top] + $halo }]
-set west_east [top_snap [expr { $core_x0 + 600.0 / ($north_bottom - $halo - $west_bottom) }] 0.432]
-set west [top_fence $block west_stage $dbu [list $core_x0 $west_bottom $west_east [expr { $north_bottom - $halo }]]]
+lassign [dict get $geometry stage1] stage1_x0 stage1_y0 stage1_x1 stage1_y1
+set west [top_fence $block west_stage $dbu [list $stage1_x0 $stage1_y0 $stage1_x1 $stage1_y1]]
 set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
   $core_x1 [expr { $die_h - $north_h - $halo }]]]
-set stage2 $east
-set counts [dict create west_stage 0 stage_2 0]
+set stage2 [top_fence $block stage_2 $dbu [dict get $geometry stage2]]
+lassign [dict get $geometry band] band_bottom band_top
+set ports [top_fence $block west_ports $dbu [list $core_x0 [expr { $band_bottom - 4.0 }] [expr { $core_x0 + 4.32 }] \
+  [expr { $band_top + 1.0 }]]]
+set input_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set counts [dict create west_stage 0 stage_2 0 east_stage 0 west_ports 0]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![string match wdb_* $name] } {
     continue
   }
-  # Step through the port buffer to the stage register, and fence the
-  # buffer with it
+  # Step through the port buffer to the stage register
   foreach iterm [[$bterm getNet] getITerms] {
     set buffer [$iterm getInst]
     set region [$buffer getRegion]
     if { $region ne "NULL" } {
       $region removeInst $buffer
     }
-    if { [string match wdb_in* $name] } {
-      $west addInst $buffer
-    } else {
+    if { [string match wdb_out* $name] } {
       $east addInst $buffer
+      dict incr counts east_stage
+    } else {
+      $buffer swapMaster $input_buffer
+      $ports addInst $buffer
+      dict incr counts west_ports
     }
     foreach other [$buffer getITerms] {
       if { [$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL" || [$other getNet] eq [$bterm getNet] } {
@@ -231,10 +240,15 @@ foreach place [dict get $geometry parts] {
 
 # Keep the top's own logic in the top region. Global placement starts every
 # cell at the core's centre, which lies inside a partition.
-set top_w [dict get $geometry top_w]
+set top_x1 [expr { [dict get $geometry top_w] - $channel }]
+set ports_y0 [expr { $band_bottom - 4.0 - $halo }]
+set ports_x1 [expr { $core_x0 + 4.32 + $halo }]
 set group [top_fence $block top_region $dbu \
-  [list $core_x0 $south_h [expr { $top_w - $channel }] $west_bottom] \
-  [list [expr { $west_east + $halo }] $west_bottom [expr { $top_w - $channel }] $north_bottom]]
+  [list $core_x0 $south_h $top_x1 $ports_y0] \
+  [list $ports_x1 $ports_y0 $top_x1 [expr { $stage1_y0 - $halo }]] \
+  [list $ports_x1 [expr { $stage1_y0 - $halo }] [expr { $stage1_x0 - $halo }] $north_bottom] \
+  [list [expr { $stage1_x1 + $halo }] [expr { $stage1_y0 - $halo }] $top_x1 $north_bottom] \
+  [list [expr { $stage1_x0 - $halo }] [expr { $stage1_y1 + $halo }] [expr { $stage1_x1 + $halo }] $north_bottom]]
 dict set counts top_region 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL" && ![top_is_port_buffer $inst] } {

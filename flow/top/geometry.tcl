@@ -83,10 +83,32 @@ proc top_geometry {} {
   }
   set band [list [expr { $south_h + double($band_bottom) / $dbu }] [expr { $south_h + double($band_top) / $dbu }]]
 
-  # Through-bus stage 2 in the east strip at band height, beside the
-  # wdb_out buffers
-  set stage2 [list [top_snap [expr { $east_x + 1.0 }] $site_x] [top_snap [lindex $band 0] 0.27] \
-    [expr { $die_w - $margin - 0.27 }] [top_snap_down [lindex $band 1] 0.27]]
+  # Through-bus stage 1 in the top region east of the DQ state RAMs, and
+  # stage 2 in the channel west of the last partition, both at band height.
+  # Stage 2 keeps the channel below the partition's west pins to its link
+  # registers.
+  set pin_top 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box xMin] == 0 } {
+          set pin_top [expr { max($pin_top, [$box yMax]) }]
+        }
+      }
+    }
+  }
+  # Both keep clear of the band's top 4 um, as the repeaters do.
+  set stage1_y1 [top_snap_down [expr { [lindex $band 1] - 4.0 }] 0.27]
+  set stage1_x1 [top_snap_down $::env(THROUGH_BUS_STAGE1_X) $grid_x]
+  set stage1_x0 [top_snap_down [expr { $stage1_x1 - $::env(THROUGH_BUS_STAGE1_AREA) / ($stage1_y1 - [lindex $band 0]) }] $grid_x]
+  set stage1 [list $stage1_x0 [lindex $band 0] $stage1_x1 $stage1_y1]
+  set last_x [lindex $places end 1]
+  set stage2 [list [top_snap [expr { $last_x - $channel + $margin }] $site_x] \
+    [top_snap [expr { $south_h + double($pin_top) / $dbu + 2.0 }] 0.27] \
+    [top_snap_down [expr { $last_x - $margin }] $site_x] $stage1_y1]
 
   # DQ state RAMs stacked in the middle of the top region, pins west
   set ram_gap 4.32
@@ -98,7 +120,7 @@ proc top_geometry {} {
   set ram_y [top_snap [expr { $south_h + ($part_h - $stack) / 2.0 }] 2.16]
   set ram_top [expr { $ram_y + $stack }]
 
-  return [dict create dbu $dbu die [list 0 0 $die_w $die_h] stage2 $stage2 band $band \
+  return [dict create dbu $dbu die [list 0 0 $die_w $die_h] stage1 $stage1 stage2 $stage2 band $band \
     ram_x $ram_x ram_y $ram_y ram_gap $ram_gap ram_top $ram_top \
     core [list $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]] \
     part_w $part_w part_h $part_h channel $channel parts $places rams $rams top_w $top_w \

@@ -17,9 +17,18 @@ export TOP_RAM_MASTER = $(TOP_RAM)
 # global placement)
 export TOP_ASPECT = 6.7
 export CHANNEL_WIDTH = 8.1
-# The east strip holds the wdb_out buffers and the through-bus's second
-# stage, whose 512 flops and inverters take about 220 um2 at band height
+# The east strip holds the wdb_out buffers
 export EAST_STRIP_WIDTH = 16.2
+
+# Through-bus stage 1, east edge and fenced area at band height. The bus
+# crosses the die in three hops. A hop of one cycle reaches about 660 um
+# at SS (run top-19), and the input and output hops have about 390 ps
+# after their 550 ps budgets. Stage 2 sits in the channel west of the last
+# partition, about 200 um from the east edge, so stage 1 ends at 270 um
+# and leaves the middle hop about 630 um. Its 512 flops and inverters take
+# about 230 um2 of the 600.
+export THROUGH_BUS_STAGE1_X = 270
+export THROUGH_BUS_STAGE1_AREA = 600
 export SOUTH_STRIP_HEIGHT = 10.8
 # The north strip carries the west-to-east nets other than the through-bus,
 # which runs on the M6 band over the partitions. In 21.6 um the global

@@ -42,10 +42,10 @@ set_io_pin_constraint -region bottom:$channel_span -pin_names {phy_clk}
 # Delay-code bus under the top region
 set_io_pin_constraint -region bottom:0-$top_w -pin_names {dcb_valid dcb_data*}
 
-# Through-bus from west to east. Its inputs enter north of the DQ state
-# RAMs, beside the first stage's fence, and need about 50 um of the edge at
-# two tracks apart.
-set die_h [lindex [dict get $geometry die] 3]
-set west_span [format "%.3f-%.3f" [expr { [dict get $geometry ram_top] - 10.0 }] [expr { $die_h - 1.0 }]]
+# Through-bus from west to east, at band height like its stages. Its
+# inputs need about 50 um of the edge at two tracks apart, a little more
+# than the band.
+lassign [dict get $geometry band] band_bottom band_top
+set west_span [format "%.3f-%.3f" [expr { $band_bottom - 4.0 }] [expr { $band_top + 1.0 }]]
 set_io_pin_constraint -region left:$west_span -pin_names {wdb_in*}
 set_io_pin_constraint -region right:* -pin_names {wdb_out*}

@@ -77,11 +77,12 @@ source [file join $top_flow_dir .. common balance_gates.tcl]
 balance_always_on_gates [concat [always_on_gate_insts] $cloned_gates] BUFx12_ASAP7_75t_L slow
 detailed_placement
 
-# Drive the partitions' clock pins from a trunk of BUFx12 stages along
-# the south strip, from the clock port both ways, at most 60 um apart, with
-# a branch up each channel to the partition's west clock pin. Buffers set
-# the delay at both corners, as they do in the tree, and the delay chains
-# below then bring each partition's registers to the top's mean.
+# Drive the partitions' clock pins from a tree of BUFx12 stages along the
+# south strip, from the middle of the partition row. It splits into two
+# halves and each half into two channels, so that every pin sees the same
+# buffers and wire. A chain from the port at x = 526 um reached the pins
+# at 130 to 408 ps at SS (run top-16). Stages stand at most 60 um apart,
+# and a branch climbs each channel to the partition's west clock pin.
 proc top_trunk_buffer { name net x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
@@ -94,25 +95,16 @@ proc top_trunk_buffer { name net x y } {
   return $output
 }
 
-# Run one arm of the trunk from the port through the channels of its pins,
-# nearest first
-proc top_trunk_arm { net port_x pins } {
-  upvar 1 trunk_y trunk_y branch_y branch_y pitch pitch half_channel half_channel dbu dbu count count
-  set x $port_x
-  set trunk $net
-  foreach entry $pins {
-    lassign $entry pin_x iterm
-    set channel_x [expr { $pin_x - round($half_channel * $dbu) }]
-    set step [expr { $channel_x >= $x ? $pitch : -$pitch }]
-    while { abs($channel_x - $x) > $pitch } {
-      incr x $step
-      set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
-    }
-    set x $channel_x
-    set trunk [top_trunk_buffer "partition_trunk_[incr count]" $trunk $x $trunk_y]
-    set branch [top_trunk_buffer "partition_branch_[incr count]" $trunk $x $branch_y]
-    $iterm connect $branch
+# Run the trunk from x0 to x1 in equal steps of at most the pitch, and
+# return the net at x1
+proc top_trunk_run { net x0 x1 } {
+  upvar 1 trunk_y trunk_y pitch pitch count count
+  set steps [expr { max(1, int(ceil(abs($x1 - $x0) / double($pitch)))) }]
+  for { set step 1 } { $step <= $steps } { incr step } {
+    set x [expr { $x0 + round(($x1 - $x0) * double($step) / $steps) }]
+    set net [top_trunk_buffer "partition_trunk_[incr count]" $net $x $trunk_y]
   }
+  return $net
 }
 
 source [file join $top_flow_dir geometry.tcl]
@@ -126,21 +118,29 @@ set pitch [expr { round(60.0 * $dbu) }]
 set port_net [lindex $::partition_clock_pins 0 1]
 set port_box [[[ord::get_db_block] findBTerm phy_clk] getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
-set west {}
-set east {}
+set leaves {}
 foreach entry $::partition_clock_pins {
   set iterm [lindex $entry 0]
-  set pin_x [lindex [$iterm getAvgXY] 1]
-  if { $pin_x - round($half_channel * $dbu) < $port_x - $pitch / 2 } {
-    lappend west [list $pin_x $iterm]
-  } else {
-    lappend east [list $pin_x $iterm]
-  }
+  lappend leaves [list [expr { [lindex [$iterm getAvgXY] 1] - round($half_channel * $dbu) }] $iterm]
+}
+set leaves [lsort -integer -index 0 $leaves]
+if { [llength $leaves] != 4 } {
+  utl::error FLW 944 "Found [llength $leaves] partition clock pins, expected 4."
 }
 set count 0
-top_trunk_arm $port_net $port_x [lsort -integer -decreasing -index 0 $west]
-top_trunk_arm $port_net $port_x [lsort -integer -index 0 $east]
-puts "Partition clock trunk: $count buffers"
+set middle_x [expr { ([lindex $leaves 0 0] + [lindex $leaves 3 0]) / 2 }]
+set middle [top_trunk_run $port_net $port_x $middle_x]
+foreach half {{0 1} {2 3}} {
+  set half_x [expr { ([lindex $leaves [lindex $half 0] 0] + [lindex $leaves [lindex $half 1] 0]) / 2 }]
+  set half_net [top_trunk_run $middle $middle_x $half_x]
+  foreach index $half {
+    lassign [lindex $leaves $index] channel_x iterm
+    set leaf [top_trunk_run $half_net $half_x $channel_x]
+    set branch [top_trunk_buffer "partition_branch_[incr count]" $leaf $channel_x $branch_y]
+    $iterm connect $branch
+  }
+}
+puts "Partition clock tree: $count buffers, split at x = [expr { $middle_x / $dbu }] um"
 detailed_placement
 
 # Delay the partitions' clock pins to the top's registers

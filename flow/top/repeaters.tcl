@@ -40,11 +40,9 @@ set strip_bottom [expr { $south_h + $part_h + 0.27 }]
 set strip_rows [expr { int(([lindex [dict get $geometry core] 3] - 0.27 - $strip_bottom) / 0.27) }]
 set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 
-# Move the through-bus's second stage into the east strip at band height,
-# clear of its top 4 um like the repeaters, so that the hop from stage 1
-# ends where the band's M6 does. Each flop
-# takes the inverter that follows it, in a grid of pairs that fills the
-# band's rows evenly.
+# Move the through-bus's second stage into a grid in its channel at band
+# height. Each flop takes the inverter that follows it, which drives the
+# hop over the last partition to the wdb_out buffers in the east strip.
 set stage2_pairs {}
 foreach bterm [$block getBTerms] {
   if { ![string match wdb_out* [$bterm getName]] } {
@@ -73,8 +71,21 @@ foreach bterm [$block getBTerms] {
 if { [llength $stage2_pairs] != 512 } {
   utl::error FLW 950 "Found [llength $stage2_pairs] second-stage flops of the through-bus, expected 512."
 }
+
+# The stages' inverters drive the hops' first segments, 65 to 190 um of
+# M6, which an INVx1 took 79 ps to reach the next repeater's input with
+# (run top-19). INVx4 in SLVT, like the bus's repeaters.
+set stage_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+set stage2_inverters [dict create]
+foreach pair $stage2_pairs {
+  set inverter [lindex $pair 2]
+  if { $inverter ne "" } {
+    $inverter swapMaster $stage_inverter
+    dict set stage2_inverters [$inverter getName] 1
+  }
+}
+
 lassign [dict get $geometry stage2] stage2_x0 stage2_y0 stage2_x1 stage2_y1
-set stage2_y1 [expr { $stage2_y1 - 4.0 }]
 set pair_w 0.0
 foreach pair $stage2_pairs {
   lassign $pair y flop inverter
@@ -85,24 +96,33 @@ foreach pair $stage2_pairs {
   set pair_w [expr { max($pair_w, $width) }]
 }
 set columns [expr { int(($stage2_x1 - $stage2_x0) / ($pair_w + 0.216)) }]
-set rows [expr { int(ceil(512.0 / $columns)) }]
-set row_step [expr { int(($stage2_y1 - $stage2_y0) / 0.27) / $rows }]
-if { $columns < 1 || $row_step < 1 } {
-  utl::error FLW 951 "The second stage's 512 pairs do not fit the east strip at band height."
+set rows [expr { int(ceil(512.0 / max($columns, 1))) }]
+set free_rows [expr { int(($stage2_y1 - $stage2_y0) / 0.27) }]
+if { $columns < 1 || $rows > $free_rows } {
+  utl::error FLW 951 "The second stage's 512 pairs do not fit its channel at band height."
 }
 set column_pitch [expr { ($stage2_x1 - $stage2_x0) / $columns }]
 set index 0
 foreach pair [lsort -real -index 0 $stage2_pairs] {
   lassign $pair y flop inverter
   set x [expr { round(($stage2_x0 + ($index % $columns) * $column_pitch) / 0.054) * 0.054 }]
-  set y [expr { $stage2_y0 + ($index / $columns) * $row_step * 0.27 }]
+  set row [expr { ($index / $columns) * $free_rows / $rows }]
+  set y [expr { $stage2_y0 + $row * 0.27 }]
   $flop setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   if { $inverter ne "" } {
     $inverter setLocation [expr { round($x * $dbu) + [[$flop getMaster] getWidth] }] [expr { round($y * $dbu) }]
   }
   incr index
 }
-puts "Moved $index second-stage flops of the through-bus into the east strip at band height"
+# Keep the hop from stage 2 to the wdb_out buffers from repeaters and
+# repair, whose buffers would land on the last partition
+foreach pair $stage2_pairs {
+  set inverter [lindex $pair 2]
+  if { $inverter ne "" } {
+    [[$inverter findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts "Moved $index second-stage flops of the through-bus into $columns columns and $rows of $free_rows rows of its channel"
 
 # Return the segment of an x in DBU
 proc repeater_segment { x bounds } {
@@ -209,11 +229,15 @@ proc repeater_to_stage2 { loads flops } {
 # Place a repeater at a segment's end, on the next row of the north strip,
 # or of the band for the through-bus
 proc repeater_create { net segment on_band { x "" } } {
-  upvar 1 block block repeater_master repeater_master ends ends dbu dbu placed_counts placed_counts \
-    strip_bottom strip_bottom strip_rows strip_rows band_counts band_counts band_bottom band_bottom \
-    band_rows band_rows
+  upvar 1 block block repeater_master repeater_master bus_repeater_master bus_repeater_master ends ends \
+    dbu dbu placed_counts placed_counts strip_bottom strip_bottom strip_rows strip_rows \
+    band_counts band_counts band_bottom band_bottom band_rows band_rows
   set name [scan::unique_name "[$net getName]_repeater_$segment"]
-  set inst [odb::dbInst_create $block $repeater_master $name]
+  set master $repeater_master
+  if { $on_band } {
+    set master $bus_repeater_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   if { $on_band } {
     set count [dict get $band_counts $segment]
     dict incr band_counts $segment
@@ -226,7 +250,7 @@ proc repeater_create { net segment on_band { x "" } } {
   if { $x eq "" } {
     set x [lindex $ends $segment]
   }
-  set x [expr { $x - [$repeater_master getWidth] / 2 }]
+  set x [expr { $x - [$master getWidth] / 2 }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
@@ -255,11 +279,10 @@ proc repeater_move_loads { loads net } {
 # left M6 (run top-18). Their nets are kept from later repair, whose
 # buffers would land on the partitions and be moved off them into the
 # strips.
+# The bus's repeaters are SLVT, which the top uses little of (4.0% of its
+# cells in run top-19, against the 25% allowed).
 lassign [dict get $geometry band] band_bottom band_top
-set ram_east 0
-foreach ram [dict get $geometry rams] {
-  set ram_east [expr { max($ram_east, [[$ram getBBox] xMax] + round(5.0 * $dbu)) }]
-}
+set bus_repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set band_bottom [expr { ceil($band_bottom / 0.27 - 1e-6) * 0.27 }]
 set band_rows [expr { int(($band_top - 4.0 - $band_bottom) / 0.27) }]
 set band_counts [dict create 0 0 1 0 2 0 3 0 4 0]
@@ -279,14 +302,17 @@ foreach crossing $crossings {
   set on_band [repeater_to_stage2 [concat {*}[dict values $loads]] $stage2_flops]
   set chain [list $net]
 
-  # Reach the top region's east edge first from a driver deep in it, for
-  # the through-bus by way of a repeater east of the DQ state RAMs
-  set east_net $net
-  if { $on_band && $driver_segment == 0 && $ram_east - $driver_x > round(50 * $dbu) } {
-    set east_net [repeater_create $net 0 $on_band $ram_east]
-    lappend chain $east_net
-    incr repeaters
+  # Drive the through-bus from stage 1 by the stronger inverter
+  if { $on_band } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]] } {
+        [$iterm getInst] swapMaster $stage_inverter
+      }
+    }
   }
+
+  # Reach the top region's east edge first from a driver deep in it
+  set east_net $net
   if { $driver_segment == 0 && [tcl::mathfunc::max {*}$segments] > 0
     && [lindex $ends 0] - $driver_x > round(25 * $dbu) } {
     set east_net [repeater_create $east_net 0 $on_band]

@@ -99,3 +99,11 @@ TOP_IMAGE_STAGE ?= 3_place
 top-image:
 	QT_QPA_PLATFORM=offscreen TOP_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb TOP_IMAGE=$(TOP_WORK)/placed.png \
 	  openroad -no_splash -no_init -exit flow/top/image.tcl
+
+# Timing of the tree database on a global route of its own, with the
+# always-on gates open, to judge a layout before detailed routing
+.PHONY: top-grt-timing
+top-grt-timing: top-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/grt_timing.tcl RUN_LOG_NAME_STEM=5_0_grt_timing NUM_CORES=8 \
+	  > $(TOP_WORK)/grt_timing.log 2>&1 || { echo "top: global-route timing failed, see $(TOP_WORK)/grt_timing.log"; exit 1; }
+	@sed -n '/^Global-route timing/,$$p' $(TOP_WORK)/grt_timing.log
