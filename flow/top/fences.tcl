@@ -78,7 +78,7 @@ foreach place [dict get $geometry parts] {
 # moves into a grid in its channel (repeaters.tcl).
 # The wdb_in buffers sit at their pins as BUFx8 in SLVT and drive the
 # input hop to stage 1. Left free, they went next to stage 1, and the
-# port's own driver took 290 ps over the 250 um (run top-21a, global
+# port's own driver took 290 ps over the 250 um (run top-21b, global
 # route).
 set east_x [dict get $geometry east_x]
 set north_bottom [expr { $die_h - $north_h }]
