@@ -323,9 +323,11 @@ edge.
 The top is a strip of 1107.11 x 165.24 um (6.7:1) along the south die edge.
 From west to east it holds the top's own region (333.5 um wide: AHB slave,
 crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
-with pins facing west, the delay-code serialiser and through-bus stage 1),
+with pins facing west, the delay-code serialiser and through-bus stage 1
+east of the RAMs),
 the four partitions with 8.3 um channels between them, and a 16.4 um east
-strip for the ``wdb_out`` buffers and through-bus stage 2. A 10.8 um strip
+strip for the ``wdb_out`` buffers. Through-bus stage 2 sits in the channel
+west of partition 3. A 10.8 um strip
 along the south edge and a 32.4 um strip along the north edge hold a BUFx4
 for every top port (7,176 in all), since no top port may meet a partition
 pin directly.
@@ -340,35 +342,32 @@ stage's repair took out 124 of them, and the routed hops then ran twice the
 partition width (run top-15).
 
 The through-bus crosses the partitions on M6 in the band over each
-partition's RAM row (see Layers). Stage 1 and the inverters after its flops
-sit in a fence of about 600 um2 in the top region's north-west corner,
-above the DQ state RAMs and at band height, and the ``wdb_in`` pins enter
-the west edge from 106.4 um up. Each of the 512 nets gets a BUFx8 repeater
-east of the DQ state RAMs, at the top region's east edge and in each of
-the first three channels, all at band height but clear of the band's top
-4 um, which lie within 3 um of the north strip, and the repeater in the
-channel west of partition 3 drives stage 2 directly. Stage 2 sits in the
-east strip at the same height, in a grid of flop and inverter pairs that
-fills those rows, beside the ``wdb_out`` buffers. Every repeater at the top
-is a BUFx8. The bus's nets are kept
-from every later repair, whose buffers would land on a partition and be
-moved into a strip.
+partition's RAM row (see Layers), in three hops of one cycle each. The
+``wdb_in`` pins enter the west edge at band height, and each drives a BUFx8
+in SLVT at the pin. Stage 1 and its inverters sit in a fence of 600 um2 at
+band height that ends 270 um from the west edge, east of the DQ state
+RAMs. Stage 2 sits in the channel west of partition 3, in a grid of flop
+and inverter pairs above that partition's west pins and clear of the
+band's top 4 um, and its inverters drive the last hop over partition 3 to
+the ``wdb_out`` buffers in the east strip. Each stage inverter is an INVx4
+in SLVT. Between the stages each of the 512 nets gets a BUFx8 repeater in
+SLVT at the top region's east edge and in the first two channels, at band
+height but clear of its top 4 um, which lie within 3 um of the north
+strip. The bus's nets are kept from every later repair, whose buffers
+would land on a partition and be moved into a strip.
 
-The hop from stage 1 to stage 2 is about 1,080 um and must fit one cycle.
-On M6 at 11.9 ohm/um and 0.18 fF/um, a 190 um segment is 2.3 kohm and
-34 fF, so its wire delay is only about 30 ps. At SS, however, a BUFx8
-segment of that length takes about 160 ps on the global route's
-parasitics, because the buffer's own delay and the slew it passes on
-dominate at 0.63 V (run top-19). At about 1.2 ps/um, one cycle less the
-flops' own delays, the setup and the uncertainty reaches about 660 um. The
-same segment on M2 (46 ohm/um) takes about 200 to 270 ps, which is why the
-hop missed by 265 ps while the strip's router put the bus on M2 and M4
-(run top-16). With both stages at the die's ends, as built, the hop still
-misses by about 240 ps. The die is 1,107 um wide and the bus crosses it in
-three hops, with 420 ps left of each port budget after the 550 ps delay
-and the uncertainty. Stage 1 about 250 um from the west edge and stage 2
-about 250 um from the east edge would leave about 610 um for the middle
-hop. That placement is not built yet. Port budgets count from the
+The hop lengths follow from the segment delay. On the global route, a
+190 um segment driven by an LVT BUFx8 took 137 ps on M6 and 265 to 272 ps
+on M2 at SS (run top-21a). Segments that the global router sends round the
+north strip run on its M2 at 46 ohm/um, where the wire alone takes about
+150 to 170 ps, against about 40 ps on M6 at 11.9 ohm/um. In SLVT the M6
+segment takes about 100 ps (run top-21b). With both stages at the die's
+ends the middle hop was about 1,080 um and missed by 390 ps on the global
+route (run top-21a). Stage 1 at 270 um and stage 2 at 900 um leave about
+630 um for it, which met with 207.6 ps to spare on the global route even
+through segments on M2 (run top-21b). The input and output
+hops have about 420 ps left of their budgets after the 550 ps delay and
+the uncertainty, for about 270 and 200 um. Port budgets count from the
 registers' mean clock arrival (see Clock tree).
 
 Each partition's input link registers, and a copy of the configuration
@@ -466,17 +465,43 @@ always-on gates. Sign-off times them through the tied gates unaided.
 
 ``phy_clk`` enters on the PHY edge in the channel between partitions 0
 and 1 (x about 526 um), which the PHY can reach anywhere along that edge.
-From there the farthest partition clock pin and the top region's west end
-lie 383 and 526 um away, where the top-region entry of run top-15 had
-partition 3's pin 573 um away. At the top the tree is buffered every 60 um, with leaf clusters of at most
+At the top the tree is buffered every 60 um, with leaf clusters of at most
 25 um, because branches left to run 100 to 200 um unbuffered along the
 strip drift apart between corners. The tree builder builds it for the
 top's own registers only. The partitions' clock pins are taken off its net
-and driven from a trunk of their own: BUFx12 stages at most 60 um apart
-along the middle of the south strip, one arm west and one east from the
-clock port, with a branch up each channel to the partition's west clock
-pin. Buffers rather than wires set its delay, so it tracks the tree
-between corners. After the
+and driven from a tree of their own along the middle of the south strip.
+From the port a run of BUFx12 stages reaches the middle of the partition
+row (x = 616 um), where the tree splits into a west and an east half. Each
+half runs 191 um to the middle of its two partitions and splits again,
+and each of the four arms runs 96 um to a channel, where a branch buffer
+climbs to the partition's west clock pin. Stages stand at most 60 um
+apart and evenly within each run, so every pin sees nine BUFx12 stages
+and the same wire. The four pins agree within 2.3 ps at SS (run top-21b,
+412.0 to 414.3 ps), where the chain of run top-16 gave 130 to 408 ps.
+
+The budget of the partitions' insertion delay at SS is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay
+   * - Port to the middle of the row, 92 um, two stages
+     - about 90 ps
+   * - Middle to the four channels, 287 um, six stages
+     - about 270 ps
+   * - Branch up the channel to the pin
+     - about 50 ps
+   * - Partition's own tree, from its timing view
+     - 257 ps, with 95 ps of skew inside (run part-19)
+   * - Partition registers, mean
+     - about 670 ps
+
+The top's own registers sit at a mean of about 660 ps after the tree
+builder and the always-on gates' balancing (run top-21b), so the
+partitions come within a few ps of it before any balancing stage, and the
+95 ps of skew inside a partition stays the main term of the skew between
+a top register and a partition register. After the
 tree, BUFx12 stages go ahead of the top's tree at its root until no
 partition's registers (the pin's arrival plus the mean of the view's clock
 tree path) come later than the top's mean at the slow corner, and then

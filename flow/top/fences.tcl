@@ -84,10 +84,10 @@ set east_x [dict get $geometry east_x]
 set north_bottom [expr { $die_h - $north_h }]
 lassign [dict get $geometry stage1] stage1_x0 stage1_y0 stage1_x1 stage1_y1
 set west [top_fence $block west_stage $dbu [list $stage1_x0 $stage1_y0 $stage1_x1 $stage1_y1]]
-set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $south_h + $halo }] \
-  $core_x1 [expr { $die_h - $north_h - $halo }]]]
-set stage2 [top_fence $block stage_2 $dbu [dict get $geometry stage2]]
 lassign [dict get $geometry band] band_bottom band_top
+set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $band_bottom - 4.0 }] \
+  $core_x1 [expr { min($band_top + 1.0, $die_h - $north_h - $halo) }]]]
+set stage2 [top_fence $block stage_2 $dbu [dict get $geometry stage2]]
 set ports [top_fence $block west_ports $dbu [list $core_x0 [expr { $band_bottom - 4.0 }] [expr { $core_x0 + 4.32 }] \
   [expr { $band_top + 1.0 }]]]
 set input_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]

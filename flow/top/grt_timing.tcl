@@ -46,39 +46,43 @@ puts "Middle hop"
 report_checks -path_delay max -from [get_pins -hierarchical u_wdb.stage1*/CLK] -to $stage2 \
   -fields {slew cap input_pins nets} -digits 1
 
-# Take the worst middle hop apart by net: the guides' length by layer and
+# Take a hop's worst path apart by net: the guides' length by layer and
 # the layer changes
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set path [lindex [find_timing_paths -path_delay max -from [get_pins -hierarchical u_wdb.stage1*/CLK] -to $stage2] 0]
-set seen [dict create]
-puts "Worst middle hop by net: guide length by layer (um), layer changes"
-foreach point [get_property $path points] {
-  set net [get_nets -quiet -of_objects [get_property $point pin]]
-  if { $net eq "" || [dict exists $seen [get_full_name $net]] } {
-    continue
-  }
-  dict set seen [get_full_name $net] 1
-  set db_net [sta::sta_to_db_net $net]
-  set lengths [dict create]
-  set changes 0
-  set last ""
-  foreach guide [$db_net getGuides] {
-    set box [$guide getBox]
-    set layer [$guide getLayer]
-    set length [expr { double(max([$box dx], [$box dy])) / $dbu }]
-    dict set lengths [$layer getName] [expr { [dict exists $lengths [$layer getName]] ? [dict get $lengths [$layer getName]] + $length : $length }]
-    if { $last ne "" && $last ne [$layer getName] } {
-      incr changes
+proc grt_path_layers { label path } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set seen [dict create]
+  puts "$label by net: guide length by layer (um), layer changes"
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if { $net eq "" || [dict exists $seen [get_full_name $net]] } {
+      continue
     }
-    set last [$layer getName]
+    dict set seen [get_full_name $net] 1
+    set lengths [dict create]
+    set changes 0
+    set last ""
+    foreach guide [[sta::sta_to_db_net $net] getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      set length [expr { double(max([$box dx], [$box dy])) / $dbu }]
+      dict set lengths $layer [expr { [dict exists $lengths $layer] ? [dict get $lengths $layer] + $length : $length }]
+      if { $last ne "" && $last ne $layer } {
+        incr changes
+      }
+      set last $layer
+    }
+    set text {}
+    dict for { layer length } $lengths {
+      lappend text [format "%s %.0f" $layer $length]
+    }
+    puts [format "  %-70s %-40s %3d" [get_full_name $net] [join $text ", "] $changes]
   }
-  set text {}
-  dict for { layer length } $lengths {
-    lappend text [format "%s %.0f" $layer $length]
-  }
-  puts [format "  %-70s %-40s %3d" [get_full_name $net] [join $text ", "] $changes]
 }
+grt_path_layers "Worst middle hop" \
+  [lindex [find_timing_paths -path_delay max -from [get_pins -hierarchical u_wdb.stage1*/CLK] -to $stage2] 0]
+grt_path_layers "Worst input hop" [lindex [find_timing_paths -path_delay max -from [get_ports wdb_in*] -to $stage1] 0]
+grt_path_layers "Worst output hop" [lindex [find_timing_paths -path_delay max -to [get_ports wdb_out*]] 0]
 report_tns -digits 1
 puts "Output hop"
 report_checks -path_delay max -to [get_ports wdb_out*] -digits 1
@@ -90,6 +94,7 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 
 # Length of the bus's kept nets by layer, from the global route's guides
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set lengths [dict create]
 set nets 0
 foreach net [$block getNets] {

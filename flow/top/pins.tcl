@@ -42,10 +42,11 @@ set_io_pin_constraint -region bottom:$channel_span -pin_names {phy_clk}
 # Delay-code bus under the top region
 set_io_pin_constraint -region bottom:0-$top_w -pin_names {dcb_valid dcb_data*}
 
-# Through-bus from west to east, at band height like its stages. Its
-# inputs need about 50 um of the edge at two tracks apart, a little more
-# than the band.
+# Through-bus from west to east, at band height on both edges like its
+# stages. Its 512 bits need about 50 um of an edge at two tracks apart, a
+# little more than the band. From the full east edge, the last hop's nets
+# left the band for the strips (run top-21c: -213.8 ps into wdb_out).
 lassign [dict get $geometry band] band_bottom band_top
 set west_span [format "%.3f-%.3f" [expr { $band_bottom - 4.0 }] [expr { $band_top + 1.0 }]]
 set_io_pin_constraint -region left:$west_span -pin_names {wdb_in*}
-set_io_pin_constraint -region right:* -pin_names {wdb_out*}
+set_io_pin_constraint -region right:$west_span -pin_names {wdb_out*}
