@@ -383,6 +383,52 @@ the RAMs.
      - not routed
      - not recorded
      - Through-bus on the band and the far links
+   * - top-21a
+     - brt_top
+     - Flow of run top-19 against the placed partition's views of a clean
+       rebuild; global route only
+     - -0.390 (global route, gates open; through-bus middle hop)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - Through-bus stages at band height
+   * - top-21b
+     - brt_top
+     - Stage 1 at 270 um and stage 2 in the channel west of partition 3,
+       SLVT repeaters, partitions' balanced clock tree; global route only
+     - +0.208 middle hop, -0.183 input hop, -0.237 output hop (global
+       route, gates open)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - Through-bus stages at band height
+   * - top-21c
+     - brt_top
+     - As top-21b with the ``wdb_in`` buffers at their pins; global route
+       only
+     - +0.015 middle hop, -0.012 input hop, -0.214 output hop (global
+       route, gates open)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - Through-bus stages at band height
+   * - top-21d
+     - brt_top
+     - As top-21c with the ``wdb_out`` pins and buffers at band height;
+       global route only
+     - +0.189 middle hop, -0.085 input hop (global route, gates open)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - Through-bus stages at band height
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

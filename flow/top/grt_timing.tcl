@@ -54,7 +54,11 @@ proc grt_path_layers { label path } {
   set seen [dict create]
   puts "$label by net: guide length by layer (um), layer changes"
   foreach point [get_property $path points] {
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    set pin [get_property $point pin]
+    if { $pin eq "NULL" || $pin eq "" || [get_property $pin is_port] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
     if { $net eq "" || [dict exists $seen [get_full_name $net]] } {
       continue
     }
@@ -81,7 +85,7 @@ proc grt_path_layers { label path } {
 }
 grt_path_layers "Worst middle hop" \
   [lindex [find_timing_paths -path_delay max -from [get_pins -hierarchical u_wdb.stage1*/CLK] -to $stage2] 0]
-grt_path_layers "Worst input hop" [lindex [find_timing_paths -path_delay max -from [get_ports wdb_in*] -to $stage1] 0]
+grt_path_layers "Worst input hop" [lindex [find_timing_paths -path_delay max -to $stage1] 0]
 grt_path_layers "Worst output hop" [lindex [find_timing_paths -path_delay max -to [get_ports wdb_out*]] 0]
 report_tns -digits 1
 puts "Output hop"

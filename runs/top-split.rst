@@ -1,0 +1,111 @@
+Through-bus stages at band height and the partitions' clock tree
+================================================================
+
+Run top-19 missed setup at SS by 488.2 ps on the through-bus's middle hop,
+from stage 1 at the west edge to stage 2 in the east strip, about 1,080 um.
+Runs top-21a to top-21d were judged at global route, each in a fresh
+session on the tree database with the always-on gates opened
+(``make top-grt-timing``), against the placed partition's views of a
+clean rebuild (``make part-abstract PART_ABSTRACT_SOURCE=3_place``). Those
+views carry 715.5 ps of clock insertion inside the partition, against 257
+ps in the routed partition, so every path that crosses a partition
+boundary reads several hundred ps worse than it will (worst slack about
+-850 ps on ``res_edges`` and ``res_ready`` in every run of this table).
+Only the through-bus, which stays at the top, is compared here.
+
+Where a segment's delay goes
+----------------------------
+
+Run top-21a is the flow of commit 4494bfd, the layout of run top-19. Its
+worst middle hop on the global route, with the length of each net's guides
+by layer (``Worst middle hop by net``):
+
+.. code-block:: text
+
+   Delay  Time            net driven, guide length by layer (um)
+    74.9  1319.3 ^ stage1[401]/QN
+   128.6  1447.9 v INVx1          M6 172
+   126.0  1573.8 v repeater       M2 145
+   159.7  1733.5 v repeater       M2 196, M3 27
+   272.5  2006.0 v repeater       M2 193, M3 24
+   264.6  2270.6 v repeater       M6 189
+   137.3  2408.0 v repeater       M2 191, M3 45
+   169.0  2577.0 v wdb_out[401]/D                 slack -390.4
+
+Each line holds the wire delay into the cell and the cell's own delay. A
+segment of about 190 um behind an LVT BUFx8 takes 137 ps where its net
+runs on M6 and 265 to 272 ps where it runs on M2, and the last wire alone
+takes 169 ps on M2 (slew 510 ps at the flop). The nets on M2 leave the
+band up a channel (the M3 length) and run in the north strip, whose M2 has
+46 ohm/um against M6's 11.9. So the 55 to 70 ps by which the band record
+found a segment slower than the estimate are not in the buffer or the
+coupling: the M6 segment is about 35 ps over the estimate (input slew and
+a ten-via stack at each end), and the slow segments are those that the
+global router moved to the strip. Of the bus's guides, 61.4% of the length
+is on M6 and 17.7% on M2.
+
+The split
+---------
+
+The middle hop shortened to about 630 um. Stage 1 ends 270 um from the
+west edge, at band height east of the DQ state RAMs, and stage 2 sits in
+the channel west of partition 3 in 3 columns over 171 of its 227 rows
+above the partition's west pins. Between them each bit gets three
+repeaters, at the top region's east edge and in the first two channels.
+The repeaters are BUFx8 in SLVT and the stages' inverters INVx4 in SLVT,
+since an INVx1 took 128.6 ps into the first 172 um. The top used 4.0% SLVT
+in run top-19, and the bus's repeaters, stage inverters and ``wdb_in``
+buffers add 3,072 SLVT cells, about 9% of the top's cells, against the 25%
+allowed.
+
+.. list-table:: Through-bus on the global route, worst slack at SS
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Input hop
+     - Middle hop
+     - Output hop
+   * - top-21a
+     - flow of run top-19
+     - +155.9 ps
+     - -390.4 ps
+     - +91.3 ps
+   * - top-21b
+     - split at band height, SLVT repeaters, INVx4 stage inverters
+     - -183.3 ps
+     - +207.6 ps
+     - -236.8 ps
+   * - top-21c
+     - ``wdb_in`` buffers fenced at their pins as BUFx8 in SLVT
+     - -11.8 ps
+     - +14.7 ps
+     - -213.8 ps
+
+In run top-21b the ``wdb_in`` buffers were free and sat beside stage 1,
+so the port's own driver took 290 ps over the 250 um. At the pins (run
+top-21c) the input hop is down to -11.8 ps, of which two hold buffers and
+a repair buffer take about 200 ps. The middle hop of run top-21c reads
++14.7 ps with three of its four segments on M2 and stage 2 clocked 165 ps
+before stage 1 (85 ps in run top-21b). The output hop's inverter drove
+the last 190 um to a ``wdb_out`` buffer anywhere on the east edge, and
+that wire took 463 ps. Run top-21d puts the ``wdb_out`` pins and their
+buffers at band height too.
+
+Partition clock tree
+--------------------
+
+The partitions' clock pins hang on a tree of their own from the middle of
+the partition row (x = 616 um), split into two halves of 191 um and then
+into four arms of 96 um, nine BUFx12 stages to each pin. In run top-21b
+the four pins see 412.0, 412.8, 413.5 and 414.3 ps at SS, where the
+chain of run top-16 gave 130 to 408 ps. The balancing stages after it
+are driven by the placed views' 715.5 ps inside the partition in these
+runs and mean nothing until the routed views are read.
+
+Not done
+--------
+
+Runs top-21a to top-21d were not routed. The detour of about 10% of the
+bus's segments into the north strip is not explained: the band offers
+about 625 free M6 tracks a column for 512 nets.
