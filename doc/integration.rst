@@ -38,8 +38,8 @@ part-15).
      - 333.504 wide
      - AHB slave, crossing, registers, sequencer, the two DQ state RAMs
        stacked in its middle, delay-code serialiser, through-bus stage 1
-       in its north-west corner, and the link registers of partition 0 in
-       its east 8.3 um
+       east of the RAMs (x 255.7 to 270.0, y 85.0 to 127.7), and the link
+       registers of partition 0 in its east 8.3 um
    * - Partitions 0 to 3
      - x 333.504, 524.880, 716.256 and 907.632, y 10.800
      - 183.06 x 122.04 each
@@ -48,15 +48,17 @@ part-15).
      - West of partitions 1, 2 and 3 (x from 516.564, 707.940 and 899.316)
      - 8.316 wide
      - Link registers and clock branches of the partition to the east, and
-       the through-bus's repeaters at band height
+       the through-bus's repeaters at band height in the first two;
+       through-bus stage 2 in the third, above partition 3's west pins
+       (y 66.4 to 127.7)
    * - East strip
      - x 1090.692 to 1107.108
      - 16.416 wide
-     - ``wdb_out`` buffers and through-bus stage 2
+     - ``wdb_out`` buffers
    * - South strip
      - y 0 to 10.800
      - 10.800 tall
-     - Port buffers of the south edge, the partitions' clock trunk
+     - Port buffers of the south edge, the partitions' clock tree
    * - North strip
      - y 132.840 to 165.240
      - 32.400 tall
@@ -95,13 +97,12 @@ and M5 tracks by the pin placer:
      - 0 to 339.12 (296.2 to 299.7 in run top-15)
      - M5
      - ``dcb_valid``, ``dcb_data``
-   * - West, north of the DQ state RAMs
-     - 106.40 to 164.24 (14.9 to 131.1 in run top-15, which used the full
-       height)
+   * - West, at the height of the partitions' RAM row
+     - 80.96 to 132.76
      - M4
      - ``wdb_in``
-   * - East
-     - Full height (19.8 to 128.6 in run top-15)
+   * - East, at the same height
+     - 80.96 to 132.76
      - M4
      - ``wdb_out``
 
@@ -125,9 +126,9 @@ of the run you receive.
   bit order, which reverses the 64 bytes (the "Retrainer interface",
   section "Through-bus"). Neither edge is in numeric order. In run top-15,
   where both buses used the full height, each ``wdb_out[8(63 - j) + b]``
-  lay within 5.1 um in y of the ``wdb_in[8j + b]`` that it carries. From
-  run top-16 the ``wdb_in`` pins take the upper part of the west edge
-  only, so that pairing no longer holds and the LEF gives the order.
+  lay within 5.1 um in y of the ``wdb_in[8j + b]`` that it carries. Both
+  buses now share one span of 51.8 um at the height of the partitions' RAM
+  row, and the LEF gives the order.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh. The
 supply pins are the M9 straps.
@@ -146,18 +147,20 @@ each other.
      - Distribution
    * - ``phy_clk``
      - South edge, in the channel between partitions 0 and 1
-     - A tree over the top's registers, and a separate trunk to the four
-       partitions' clock pins
+     - A tree over the top's registers, and a separate balanced tree to the
+       four partitions' clock pins
    * - ``ahb_clk``
      - North edge, over the top region (x 268.9 um in run top-15)
      - A tree over the top's ``ahb_clk`` registers
 
 The top's ``phy_clk`` tree is built from BUFx12 buffers at most 60 um
 apart, with leaf clusters of at most 25 um. The partitions' clock pins are
-driven from a trunk of BUFx12 stages along the middle of the south strip,
-at most 60 um apart. It runs from the port west to partition 0 and east to
-partitions 1, 2 and 3, with a branch up to each partition's west clock
-pin. BUFx12 stages are then added at the root of the top's tree until no
+driven from a tree of BUFx12 stages along the middle of the south strip.
+It runs from the port to the middle of the partition row (x = 616 um) and
+splits there into two halves, each of which splits again into two arms,
+with a branch up to each partition's west clock pin, so that every pin
+sees nine stages and the same wire (412.0 to 414.3 ps at SS in run
+top-21b). BUFx12 stages are then added at the root of the top's tree until no
 partition's registers come later than the mean of the top's registers at
 the slow corner, and ahead of each partition's clock pin until its
 registers meet that mean. In run top-15 the clock entered on the north

@@ -81,6 +81,11 @@ allowed.
      - -11.8 ps
      - +14.7 ps
      - -213.8 ps
+   * - top-21d
+     - ``wdb_out`` pins and buffers at band height
+     - -84.9 ps
+     - +188.8 ps
+     - -42.5 ps
 
 In run top-21b the ``wdb_in`` buffers were free and sat beside stage 1,
 so the port's own driver took 290 ps over the 250 um. At the pins (run
@@ -90,7 +95,17 @@ a repair buffer take about 200 ps. The middle hop of run top-21c reads
 before stage 1 (85 ps in run top-21b). The output hop's inverter drove
 the last 190 um to a ``wdb_out`` buffer anywhere on the east edge, and
 that wire took 463 ps. Run top-21d puts the ``wdb_out`` pins and their
-buffers at band height too.
+buffers at band height too, and that wire fell to 329 ps.
+
+What is left in the port hops is where the global router puts their
+wires and when the stage registers are clocked. In run top-21d the output
+hop's wire runs 111 um down the channel on M3 and 183 um on M4 round the
+south strip (18 layer changes), and the input hop's last 191 um lie on the
+top region's M2 behind a hold buffer and a repair buffer. Stage 1 is
+clocked 152 ps before the registers' mean, from which the port budgets
+count, and the middle hop gains what the input hop loses. At the tree
+stage both halves of the bus's gate were within 35 ps of the mean, on
+clock wires estimated as M5.
 
 Partition clock tree
 --------------------
