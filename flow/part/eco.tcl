@@ -8,6 +8,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_tree.odb 4_cts.sdc
 set block [ord::get_db_block]
 
+# Keep the project's don't-use list. ORFS's run target applies none, and
+# hold repair took HB4xp67 delay cells without it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Open the always-on gates before anything is timed, so that their
 # registers are repaired too
 source flow/common/open_gates.tcl
@@ -33,17 +37,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the hold buffers off the command inputs. They sit in a chain on
-# each ctl_cmd net ahead of its fanout, and cost the one-cycle command path
-# about 110 ps (run part-15). Hold repair below puts back only what the
-# endpoints need. The resizer's own buffer removal crashes on these nets
-# (signal 11 in estimateSlewsAfterBufferRemoval), so setup repair runs
-# without it.
+# Take the hold buffers off the command inputs that feed the one-cycle
+# command path. They sit in a chain on each ctl_cmd net ahead of its
+# fanout, and cost that path about 110 ps (run part-15). A chain whose
+# output has short_branch_slack of setup slack feeds only bits that pass
+# straight to the command register, so it stays, with its routed wires.
+# The resizer's own buffer removal crashes on these nets (signal 11 in
+# estimateSlewsAfterBufferRemoval), so setup repair runs without it.
+set short_branch_slack 100
+estimate_parasitics -placement
 set hold_buffers {}
+set kept 0
 foreach bterm [$block getBTerms] {
   if { ![string match ctl_cmd* [$bterm getName]] } {
     continue
   }
+  set chain {}
   set net [$bterm getNet]
   while { $net ne "NULL" } {
     set loads {}
@@ -56,10 +65,19 @@ foreach bterm [$block getBTerms] {
       break
     }
     set inst [[lindex $loads 0] getInst]
-    lappend hold_buffers [$inst getName]
+    lappend chain [$inst getName]
     set net [[$inst findITerm Y] getNet]
   }
+  if { [llength $chain] == 0 } {
+    continue
+  }
+  if { [get_property [get_pins [lindex $chain end]/Y] slack_max] < $short_branch_slack } {
+    lappend hold_buffers {*}$chain
+  } else {
+    incr kept [llength $chain]
+  }
 }
+puts "ECO: keeping $kept hold buffers on the ctl_cmd inputs' short branches"
 puts "ECO: removing [llength $hold_buffers] hold buffers from the ctl_cmd inputs"
 
 # Note the nets around those buffers, whose extracted wires no longer apply
@@ -135,11 +153,81 @@ proc eco_report { label } {
 }
 eco_report "Before the repair"
 
-# Repair setup, then hold. The hold margin is the few ps by which flat
-# timing reads hold inside a partition worse than the partition alone.
+# Repair setup
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+
+# Delay the command register's short branches
+# The ctl_cmd bits that reach the command register through little more
+# than its input multiplexer miss hold, while the same D pins end the
+# injector's one-cycle path from the other ctl_cmd bits. Hold repair
+# buffers those D pins, or the port net ahead of the fanout when the D
+# nets are held, and spends the long path's setup slack either way. Each
+# round here puts a BUFx2 ahead of the first pin on each short path that
+# still has short_branch_slack of setup slack, where it has left the long
+# path. The 30 ps target is about what the second route took off the
+# repair's own hold figure in runs part-17 and part-19 (25 to 31 ps).
+proc delay_short_branches { ports target keep buffer rounds } {
+  set inserted 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    # Take the pins first, as timing queries invalidate the found paths
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -from $ports -slack_max $target \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set pins {}
+      foreach pin [lreverse [[$path_end path] pins]] {
+        if { [$pin is_load] && ![$pin is_top_level_port] } {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      lappend paths $pins
+    }
+
+    set branches [dict create]
+    set blocked 0
+    foreach pins $paths {
+      set branch ""
+      foreach pin $pins {
+        if { [get_property [get_pins $pin] slack_max] >= $keep } {
+          set branch $pin
+          break
+        }
+      }
+      if { $branch eq "" } {
+        incr blocked
+      } else {
+        dict set branches $branch 1
+      }
+    }
+    puts "ECO: round $round, [llength $paths] short paths under $target ps, [dict size $branches] branches to delay, $blocked without room"
+    if { [dict size $branches] == 0 } {
+      break
+    }
+
+    # insert_buffer crashes (signal 11) when it has to name the buffer itself
+    foreach pin [dict keys $branches] {
+      incr inserted
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+        -buffer_name command_delay_$inserted -net_name command_delay_net_$inserted
+    }
+  }
+  return $inserted
+}
+set delays [delay_short_branches [get_ports ctl_cmd*] 30 $short_branch_slack BUFx2_ASAP7_75t_L 10]
+puts "ECO: $delays delay buffers on the ctl_cmd short branches"
+
+# Repair hold elsewhere. The margin is the few ps by which flat timing
+# reads hold inside a partition worse than the partition alone.
+repair_timing -hold -hold_margin 5 -verbose
+
+# Repair slew and capacitance, then what that cost
+# The 10% slew margin leaves room for the second route, after which run
+# part-19's slews came out up to 4% over the limit.
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 eco_report "After the repair"
+report_checks -path_delay min -from [get_ports ctl_cmd*] -group_path_count 12 -endpoint_path_count 1 \
+  -format end -digits 1
 close_always_on_gates
 
 # Legalise the new and resized cells, with every other cell held in place

@@ -136,6 +136,7 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 | `make part-eco` | Repair of the tree database on the routed partition's extracted wires, then the route and finishing stages again, under `build/part-eco`; the partition that the top and sign-off take |
 | `make part-views` | The partition's LEF and timing views from the repaired, routed partition in `build/handoff/brt_part`, which the top is placed, timed, signed off and handed off with |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | The top through each stage under `build/top` |
+| `make top-grt-timing` | The top's tree database on a global route of its own with the always-on gates open, with each through-bus hop taken apart by layer; judges a layout before detailed routing |
 | `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's checks; hours |
 | `make handoff` | The views for chip integration in `build/handoff` |
 | `make check-flat-timing` | Flat timing of both levels' final netlists with each copy's parasitics, in both modes at the slow and fast corners, from the `signoff run` folders |
