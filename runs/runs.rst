@@ -429,6 +429,41 @@ the RAMs.
      - not routed
      - not recorded
      - Through-bus stages at band height
+   * - part-21
+     - brt_part
+     - Clean rebuild's partition through the changed repair stage (hold
+       buffers kept on the command register's short branches, design
+       repair); routed, GDS and sign-off
+     - +0.0002 (sign-off)
+     - 0.000
+     - +0.008 (sign-off, FF)
+     - not recorded
+     - 27 (router), 2 LVS shorts
+     - 5,463.6
+     - Partition repair stage: command hold and slews
+   * - part-22
+     - brt_part
+     - Clean rebuild of commit 4494bfd: synthesis to the repair stage and
+       views; sign-off
+     - +0.0096 (sign-off)
+     - 0.000
+     - -0.020 (sign-off, SS)
+     - not recorded
+     - 32 (router), 3 LVS shorts
+     - 5,438.1
+     - Clean rebuild, below
+   * - top-22
+     - brt_top
+     - Flow of commit e6b40cd from a clean checkout against run part-22:
+       stages at band height, balanced partition clock tree; routed, GDS
+       and sign-off
+     - -0.280 (sign-off; +0.264 middle hop at global route)
+     - -3.83 (sign-off)
+     - -0.050 (sign-off, FF)
+     - 0 after 13 extra iterations
+     - 139 (router), 13 LVS shorts, 25 DRC markers
+     - 27,720 cells
+     - Through-bus stages at band height
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
@@ -447,4 +482,8 @@ lvs, slack and electrical. The top stopped at its tree stage:
 g_link\[0\].u_gate.u_icg``, after ``Found 1 clones of always-on clock
 gates``. With the top RTL of commit ed9316b the same tree stage completed
 in 4 min, so the separate ready copy is out of the RTL again. The top was
-not routed in that session.
+not routed in that session. A second clean checkout, of commit 4494bfd,
+rebuilt the partition to its views in about 1 h 50 min (run part-22, every
+figure of run part-19 again), and after a pull to commit e6b40cd the top
+went from synthesis to GDS in 1 h 27 min (run top-22, 12 threads in
+detailed routing, 27.8 GB at its peak).

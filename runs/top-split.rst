@@ -118,6 +118,77 @@ chain of run top-16 gave 130 to 408 ps. The balancing stages after it
 are driven by the placed views' 715.5 ps inside the partition in these
 runs and mean nothing until the routed views are read.
 
+Run top-22: routed and signed off
+---------------------------------
+
+Run top-22 is the flow of commit e6b40cd (run top-21d's layout) built from
+a clean checkout against the routed partition of the same checkout (run
+part-22), routed (139 router violations after the 6th iteration),
+finished and signed off with ``--record``. With the routed views the
+partitions' registers sit 227.4 ps behind their clock pins, and the tree
+stage gave each pin the same three balancing buffers (pins at 375.4 to
+377.7 ps at SS, top mean 679.9 ps). On its own global route the bus read
++263.5 ps on the middle hop, -51.4 ps on the input hop and +6.5 ps on the
+output hop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - top-19
+     - top-22
+   * - Setup at SS, worst and endpoints
+     - -488.2 ps, 605 (stage 1 to stage 2)
+     - -279.9 ps, 69 (top region into the channels' configuration copies)
+   * - ``wdb_out`` outputs at SS
+     - 
+     - -119.0 ps, 71 endpoints
+   * - Setup at TT, FF
+     - -328.7, -219.9 ps
+     - -90.7, -17.9 ps
+   * - Hold at SS, FF (endpoints)
+     - -20.7 (22), -22.8 ps (54)
+     - -47.8 (216), -49.9 ps (285)
+   * - Port registers against the mean
+     - within 50 ps
+     - stage 2 83.4 ps late (fails)
+   * - Slew over 320 ps at SS
+     - 1,095 pins, worst 803 ps
+     - 1,097 pins, worst 949 ps (stage 1's data pins)
+   * - Router violations, LVS shorts
+     - 214, 22
+     - 139, 13
+   * - IR drop on VDD, top share 1.9%
+     - 1.49 to 1.56%
+     - 2.08% at stage 2 in its channel
+   * - Through-bus on M6, on M2 (``make check-bus-layers``)
+     - 63%, 99 mm
+     - 72.2%, 29.2 mm
+   * - SLVT share
+     - 4.0%
+     - 12.9% (3,589 of 27,720 cells)
+
+The middle hop no longer shows among the worst paths. What leads now:
+
+- The channels' copies of the configuration and sequencer registers. The
+  last hop of such a net runs from its repeater in the north strip down
+  the channel to the register, and in run top-22 the worst of them
+  (``cfg_mon_lat_q[19]``, in the channel west of partition 3, which stage
+  2 now shares) ends with 175.6 ps of wire and 530 ps of slew behind a
+  BUFx24 that the repair put in. The same copies take the hold misses
+  (``u_regs.bursts[2]`` to ``cfg_bursts_q[2]``, -47.8 ps at SS), whose
+  cause was not traced in this run.
+- Stage 2 is clocked 83.4 ps after the registers' mean, which costs the
+  output hop and fails the port registers' 50 ps bar. At the tree stage
+  its gate's registers were within 35 ps of the gated branches' mean on
+  clock wires estimated as M5.
+- Stage 1's data pins see up to 949 ps of slew: the ``wdb_in`` buffer at
+  the west edge drives 250 um, and the router put those wires on the top
+  region's M2 (``make check-bus-layers``: 464 of the 2,048 bus nets run
+  more than 10% of their length on M2).
+- The top's VDD drop of 2.08% lies at stage 2, whose 512 flops and
+  inverters stand in the 6 um channel.
+
 Not done
 --------
 

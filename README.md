@@ -14,105 +14,105 @@ channel).
 
 ![Routed top](runs/top_routed.png)
 
-The routed top (run top-16): the top's own region in the west, with the
-through-bus's first stage above the two DQ state RAMs, the four partitions
-as blocks with 8.3 um channels between them, and the north strip that
-carries the long wires. The routed partition (run part-14) is in
+The routed top (run top-22): the top's own region in the west with the two
+DQ state RAMs and through-bus stage 1 east of them, the four partitions as
+blocks with 8.3 um channels between them, the through-bus on M6 across the
+band over the partitions' RAM row, and the north strip that carries the
+other long wires. The routed partition (run part-14) is in
 `runs/part_routed.png`, and the placed partition in `runs/part_placed.png`.
 
 ## Status
 
-Nothing is signed off. The figures below come from runs part-19 (the
-partition inside the top: run part-18 after its repair stage) and top-19,
-built from the committed flow at commit ed9316b and signed off by
-`signoff run --record` on those databases, and from the project's checks
-on them. Where a row names run part-17 or top-16, the check was not
-repeated on the later runs, because the machine that held their databases
-was replaced before it had run. `make signoff` as one command has not yet
-run to its end: the stages were built one make target at a time. A rebuild
-from a clean checkout of commit b984d9f reproduced the partition (run
-part-20: every figure of run part-19, SIGNOFF OPEN with the same open
-checks) and stopped at the top's tree stage with FLW-0940 (no timed
-register below the always-on gate `g_link[0]`). With the RTL of commit
-ed9316b, the top's tree stage of that rebuild completed, so the RTL change
-of b984d9f, the DQ state memory's own ready copy, is taken out again.
+Nothing is signed off. The top's figures below come from run top-22, built
+at commit e6b40cd from a clean checkout (the partition of that checkout,
+run part-22, at its views) and signed off by `signoff run --record`. The
+partition's come from run part-21, the same partition through the repair
+stage of commit 16da64e, signed off with `--record`. Run part-22 gave
+every figure of run part-19 again (setup +9.6 ps, hold -19.8 ps), so the
+top of run top-22 has not yet been placed against the partition of run
+part-21. `make signoff` as one command has not run to its end: the stages
+and checks were run one make target at a time in one clean checkout.
+Where a row names an older run, the check was not repeated on these runs.
 
 The partition's run is SIGNOFF OPEN (23 checks pass; open: routing, ir,
-lvs, slack, electrical). The top's run is SIGNOFF OPEN (22 checks pass;
-open: routing, drc, lvs, slack, clocks, electrical, levels). Against run
-top-16, run top-19 puts the through-bus on M6 over the partitions' RAM row,
-gives each partition its own link and configuration registers in its
-channel and captures the partitions' outputs in the top region. The far
-links no longer lead the setup report, the port registers meet the 50 ps
-bar, hold misses fell from -74.7 to -22.8 ps, and LVS shorts from 255 to
-22. What leads now is the through-bus's middle hop, about 1,080 um from
-stage 1 to stage 2, which no register-to-register path crosses in one
-cycle at SS with BUFx8 repeaters (see Open).
+lvs, electrical). The top's run is SIGNOFF OPEN (open: routing, drc, lvs,
+ir, slack, clocks, electrical, levels; see below). Against run top-19,
+run top-22 splits the through-bus at band height (stage 1 at 270 um from
+the west edge, stage 2 in the channel west of partition 3), drives the
+partitions' clock pins from a balanced tree, and puts both ends of the bus
+at band height. The middle hop, which missed by 488.2 ps, no longer shows
+among the worst paths. What leads now are the channels' copies of the
+configuration and sequencer registers, whose last hop from the north strip
+down a channel reaches the register with up to 530 ps of slew (see Open).
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | +9.6 ps; TT +120.6 ps, FF +180.8 ps | `signoff run`, run part-19 |
-| Hold, partition | 8 ps uncertainty, SS and FF | -19.8 ps at SS and -18.6 ps at FF on 11 and 17 `ctl_cmd` inputs | `signoff run`, run part-19 |
-| Slew and capacitance, partition | Liberty's 320 ps | 39 inputs in channel 0 over at SS, worst 334 ps | `signoff run`, run part-19 |
-| PHY clock, setup, top | 1.0 GHz | -488.2 ps at SS (TNS -96.5 ns, 605 endpoints), through-bus stage 1 to stage 2; -328.7 ps at TT, -219.9 ps at FF | `signoff run`, run top-19 |
-| Hold, top | 8 ps uncertainty | -20.7 ps at SS on `ctl_cmd` into partition 1 (22 endpoints), -22.8 ps at FF on partition 0's `res_edges` into the top (54 endpoints) | `signoff run`, run top-19 |
-| Shift mode, top | 100 MHz | setup -44.8 ps at SS on two `win_addr` copies; hold as in `func` | `signoff run`, run top-19 |
-| Flat timing, both levels | as above | `func`: setup -488.2 ps at SS, -312.7 ps across a boundary (the top's `res_ready_q[3]` into partition 3), -219.9 ps at FF; hold -48.2 ps at SS, -34.8 ps at FF; `shift` not run on these runs | `make check-flat-timing`, runs part-19 and top-19 |
+| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | +0.2 ps (output `ctl_lease[90]`); TT +109.8 ps, FF +166.6 ps | `signoff run`, run part-21 |
+| Hold, partition | 8 ps uncertainty, SS and FF | +29.3 ps at SS, +8.0 ps at FF (scan input); `ctl_cmd` +47.2 and +16.5 ps | `signoff run`, run part-21 |
+| Slew and capacitance, partition | Liberty's 320 ps | 36 pins in channel 0 over at SS (41 at FF), worst 329 ps at SS and 337 ps at FF, all loads of one BUFx10 | `signoff run`, run part-21 |
+| PHY clock, setup, top | 1.0 GHz | -279.9 ps at SS (TNS -3.83 ns, 69 endpoints) into the channels' configuration copies; `wdb_out` outputs -119.0 ps (71 endpoints, -2.43 ns); TT -90.7 ps, FF -17.9 ps | `signoff run`, run top-22 |
+| Hold, top | 8 ps uncertainty | -47.8 ps at SS (216 endpoints, -4.80 ns), -49.9 ps at FF (285 endpoints, -7.88 ns), top region into the channels' configuration copies (`cfg_bursts_q`) | `signoff run`, run top-22 |
+| Shift mode, top | 100 MHz | setup -42.2 ps at SS on one `win_addr` copy; hold as in `func` | `signoff run`, run top-22 |
+| Flat timing, both levels | as above | not run on runs part-21 and top-22; on runs part-19 and top-19 `func`: setup -488.2 ps at SS, -312.7 ps across a boundary (the top's `res_ready_q[3]` into partition 3), -219.9 ps at FF; hold -48.2 ps at SS, -34.8 ps at FF; `shift` not run on these runs | `make check-flat-timing`, runs part-19 and top-19 |
 | Clock, partition | | mean 257 ps at SS, skew 95 ps, port registers within 40 ps | `signoff run`, run part-19 |
-| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | port registers within 50 ps; clock slew 74.7 ps at TT on 12 pins of the DQ state memory's read register; mean 702 ps at SS in run top-16 | `signoff run`, run top-19 |
-| Slew and capacitance, top | Liberty's 320 ps | 1,095 pins over at SS, worst 803 ps on the channels' link registers; 5 outputs over their capacitance limit | `signoff run`, run top-19 |
+| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | clock slew passes; through-bus stage 2, 512 port registers, 83.4 ps after the mean of 628 ps at SS (79.9 to 83.2 ps at TT and FF); partition clock pins within 2.3 ps of each other at the tree stage | `signoff run`, run top-22 |
+| Slew and capacitance, top | Liberty's 320 ps | 1,097 pins over at SS, worst 949 ps at through-bus stage 1's data pins and up to 530 ps at the channels' copy registers; capacitance passes | `signoff run`, run top-22 |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload` |
-| Partition cells | at most 52,000 | 42,463 routed, taps, fill and decap aside | `signoff run`, run part-19 |
-| Top own cells | at most 24,000 | 32,157 routed (over); 7,176 of them port buffers | `signoff run`, run top-19 |
+| Partition cells | at most 52,000 | 42,825 routed, taps, fill and decap aside | run part-21 |
+| Top own cells | at most 24,000 | 27,720 routed, taps, fill and decap aside (over) | `make check-targets-top`, run top-22 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | partition 15.0% (run part-17), top 4.0% (run top-19) | `make check-targets-part` and `-top` |
+| SLVT share | at most 25% of cells | partition 15.0% (run part-17), top 12.9% (3,589 of 27,720) | `make check-targets-part` and `-top`, run top-22 |
 | Partition outline | 3:2, long side south, 54% routed, die at most 22,341 um2 | 183.06 x 122.04 um (22,341 um2, 1.50), 54.1% | `signoff run`, run part-19 |
 | Top outline | about 7:1, channels at most 10 um, die at most 192,000 um2 | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-19 |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-top`, runs part-19 and top-19 |
-| Static IR drop, partition share | 0.5% at full load | 0.77% on VDD and VSS at channel 1's RAM (over) | `signoff run`, run part-19 |
-| Static IR drop, top share | 1.9% | 1.49 to 1.56% | `signoff run`, run top-19 |
+| Static IR drop, partition share | 0.5% at full load | 0.77% on VDD and VSS at channel 1's RAM (over) | `signoff run`, run part-21 |
+| Static IR drop, top share | 1.9% | 2.08% on VDD at through-bus stage 2 in the channel west of partition 3 (over); VSS passes | `signoff run`, run top-22 |
 | Static IR drop, combined | 3% at 1.25 times full load | 2.88% at a partition's worst cell, 1.76% at the top's own cells (map in `runs/ir_top.png`) | `make check-ir`, runs part-17 and top-16 |
 | Idle standard-cell power | at most 15% of full load | 23.5% (19.7 against 83.6 mW, the through-bus's 10,959 cells left out of both) | `make check-power-ratios`, runs part-17 and top-16 |
 | One channel per partition | at most 40% of full load | 44.6% of standard-cell power, 40.7% of total power | `make check-power-ratios`, runs part-17 and top-16 |
 | No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-17 and top-16 |
-| Routing and LVS, partition | clean | 32 routing violations at the RAM pin edges of channels 0 and 2, 3 LVS shorts | `signoff run`, run part-19 |
-| Routing and LVS, top | clean | 214 routing violations, 116 at the DQ state RAMs' pin edge and 98 at the partitions' west pins; 22 LVS shorts | `signoff run`, run top-19 |
-| DRC | the kit's deck | partition: no marker in the windows the deck ran (run part-19); top: fails in run top-19, count not kept; 105 markers in run top-16, all but one at the DQ state RAMs' pin edge | `signoff run` |
-| Gate-level simulation | bench on both netlists | passes at both levels (synthesised and final) | `signoff run`, runs part-19 and top-19 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-19 and top-19 |
+| Routing and LVS, partition | clean | 27 routing violations at the RAM pin edges of channels 0 and 2 (26 M4 shorts against the RAMs' supply shapes), 2 LVS shorts | `signoff run`, run part-21 |
+| Routing and LVS, top | clean | 139 routing violations, 64 at the DQ state RAMs' pin edge and 75 at the partitions' west pins in the channels; 13 LVS shorts | `signoff run`, run top-22 |
+| DRC | the kit's deck | partition: no marker in the windows the deck ran (run part-21); top: 25 markers in 378 of 1,887 windows, at the DQ state RAMs' pin edge, the partitions' west pins and 4 grid vias beside partition 3 | `signoff run`, runs part-21 and top-22 |
+| Gate-level simulation | bench on both netlists | passes at both levels (synthesised and final) | `signoff run`, runs part-21 and top-22 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-21 and top-22 |
 
-Own checks on the routed databases: the scan-shift simulation passes on
-the top's 18 chains (run top-19) and the partition's four (run part-19),
-the layout targets pass at both levels (runs part-19 and top-19), and the
-four-state simulation passes on the RTL. The through-bus check fails: 708
-of its nets run more than 10% of their length along the bus off M4 and
-M6, with 63% of the bus on M6 and 99 mm on M2 (run top-19). Power ratios,
-cells and power by class (`make report-classes`) and the combined IR drop
-were started on runs part-19 and top-19 and did not finish before that
-machine was replaced, so their rows above are from runs part-17 and top-16.
-Runs, records and pending rows are in `runs/` and `signoff/pending`.
+Own checks on the routed databases: the layout targets pass on the top of
+run top-22 (`make check-targets-top`: 12.9% SLVT, channels 8.32 um, no
+signal above M7), and the through-bus check fails there: 464 of its 2,048
+nets run more than 10% of their length along the bus off M4 and M6, with
+72.2% of the bus on M6 and 29.2 mm on M2 (`make check-bus-layers`). The
+scan-shift simulation, the four-state simulation, flat timing, the clock
+latency check, the power ratios, cells by class and the combined IR drop
+were not run on runs part-21 and top-22; their rows above name the runs
+that last gave them. Runs, records and pending rows are in `runs/` and
+`signoff/pending` (the through-bus split in `runs/top-split.rst`, the
+partition's repair stage in `runs/part-eco-hold.rst`).
 
 Open, in the order of the next pass:
 
-- The through-bus's middle hop. A BUFx8 segment of 190 um takes about
-  160 ps at SS even on M6, because the buffer's delay and the slew it
-  passes on dominate at 0.63 V, so one cycle reaches about 660 um. The
-  stages must split the die: stage 1 about 250 um from the west edge and
-  stage 2 about 250 um from the east edge. A probe with stage 2 in the
-  north strip read worse (run top-20); a probe with both stages at band
-  height is described in `runs/top-band.rst`.
-- The DQ state memory's own copy of the results' ready (flat -312.7 ps
-  into partition 3): with it the top's tree stage finds no timed register
-  below `g_link[0]`'s gate, cause not yet found.
-- The channels' link registers are driven over a partition width by the
-  previous repeater (slew up to 803 ps).
+- The channels' copies of the configuration and sequencer registers:
+  setup -279.9 ps and hold -47.8 ps at SS. The last hop runs from a
+  north-strip repeater down the channel with up to 530 ps of slew, worst
+  in the channel that stage 2 now shares.
+- Through-bus stage 2 is clocked 83.4 ps after the mean, which fails the
+  port registers' bar and costs the output hop (-119.0 ps); stage 1's data
+  pins see 949 ps of slew over 250 um of the top region's M2. About 10% of
+  the bus's segments leave the band for the north strip's M2 on the global
+  route, and the cause is not found.
+- The top's IR drop at stage 2 (2.08% against 1.9%).
+- The DQ state memory's own copy of the results' ready: with it the top's
+  tree stage finds no timed register below `g_link[0]`'s gate (FLW-0940),
+  cause not yet found.
 - Top routing at the DQ state RAMs' pin edge and at the partitions' west
-  pins (214 violations, 22 LVS shorts).
-- Partition: hold on `ctl_cmd` (-19.8 ps), 39 slew pins in channel 0
-  after the repair stage, which runs no design repair, 32 router
-  violations and 3 LVS shorts at the RAM pin edges, IR 0.77%.
-- Power ratios (idle 23.5%, partial 44.6% and 40.7% in runs part-17 and
-  top-16), and the top's cells (32,157 against 24,000).
+  pins (139 violations, 13 LVS shorts).
+- Partition: 36 slew pins on one BUFx10 in channel 0, whose design repair
+  at a 10% margin missed what the second route added (a 20% margin buffers
+  it in the repair session, not yet routed), setup +0.2 ps, 27 router
+  violations and 2 LVS shorts at the RAM pin edges, IR 0.77%.
+- The top against the partition of run part-21, then power ratios (idle
+  23.5%, partial 44.6% and 40.7% in runs part-17 and top-16), cells by
+  class, flat timing and combined IR on the new runs.
 - `make signoff` as one run from a clean checkout, then the hand-off views
   and the release from it.
 
