@@ -9,11 +9,11 @@ edge and leaves on the east edge for the neighbouring block. The ports,
 registers and protocol rules are given in the "Retrainer interface", and the
 architecture in the "Read-eye retrainer specification".
 
-Each figure below names the run that produced it. Run top-16 is the last
-complete routed run of the top, the first with the PHY clock on the south
-edge, with run part-17 (run part-15 after its repair stage) as its
-partition. Its outline and pins are those of run top-15 apart from the
-clock and ``wdb_in`` pins.
+Each figure below names the run that produced it. Run top-22 is the last
+complete routed run of the top, with run part-22 as its partition, and
+the outline, regions and pin spans below are its own. Figures that name
+earlier runs (top-15 and top-16 with their partitions) were not measured
+again on it, and the block is not signed off (see the README).
 
 Outline and pins
 ----------------
