@@ -54,8 +54,8 @@ down a channel reaches the register with up to 530 ps of slew (see Open).
 | Hold, top | 8 ps uncertainty | -47.8 ps at SS (216 endpoints, -4.80 ns), -49.9 ps at FF (285 endpoints, -7.88 ns), top region into the channels' configuration copies (`cfg_bursts_q`) | `signoff run`, run top-22 |
 | Shift mode, top | 100 MHz | setup -42.2 ps at SS on one `win_addr` copy; hold as in `func` | `signoff run`, run top-22 |
 | Flat timing, both levels | as above | not run on runs part-21 and top-22; on runs part-19 and top-19 `func`: setup -488.2 ps at SS, -312.7 ps across a boundary (the top's `res_ready_q[3]` into partition 3), -219.9 ps at FF; hold -48.2 ps at SS, -34.8 ps at FF; `shift` not run on these runs | `make check-flat-timing`, runs part-19 and top-19 |
-| Clock, partition | | mean 257 ps at SS, skew 95 ps, port registers within 40 ps | `signoff run`, run part-19 |
-| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | clock slew passes; through-bus stage 2, 512 port registers, 83.4 ps after the mean of 628 ps at SS (79.9 to 83.2 ps at TT and FF); partition clock pins within 2.3 ps of each other at the tree stage | `signoff run`, run top-22 |
+| Clock, partition | | 230.6 ps from the clock pin to the registers' mean at SS, skew 95.4 ps (64.0 ps at FF) | `make check-clock-latency`, runs part-22 and top-22 |
+| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 628.0 ps at SS (skew 213.8 ps), 406.2 ps at FF (163.8 ps); partitions' registers 614.9 to 637.8 ps at SS, their clock pins 384.3 to 407.2 ps; clock slew passes; through-bus stage 2's 512 port registers 83.4 ps after the mean (fails) | `signoff run` and `make check-clock-latency`, run top-22 |
 | Slew and capacitance, top | Liberty's 320 ps | 1,097 pins over at SS, worst 949 ps at through-bus stage 1's data pins and up to 530 ps at the channels' copy registers; capacitance passes | `signoff run`, run top-22 |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload` |
 | Partition cells | at most 52,000 | 42,825 routed, taps, fill and decap aside | run part-21 |
