@@ -53,7 +53,7 @@ down a channel reaches the register with up to 530 ps of slew (see Open).
 | PHY clock, setup, top | 1.0 GHz | -279.9 ps at SS (TNS -3.83 ns, 69 endpoints) into the channels' configuration copies; `wdb_out` outputs -119.0 ps (71 endpoints, -2.43 ns); TT -90.7 ps, FF -17.9 ps | `signoff run`, run top-22 |
 | Hold, top | 8 ps uncertainty | -47.8 ps at SS (216 endpoints, -4.80 ns), -49.9 ps at FF (285 endpoints, -7.88 ns), top region into the channels' configuration copies (`cfg_bursts_q`) | `signoff run`, run top-22 |
 | Shift mode, top | 100 MHz | setup -42.2 ps at SS on one `win_addr` copy; hold as in `func` | `signoff run`, run top-22 |
-| Flat timing, both levels | as above | not run on runs part-21 and top-22; on runs part-19 and top-19 `func`: setup -488.2 ps at SS, -312.7 ps across a boundary (the top's `res_ready_q[3]` into partition 3), -219.9 ps at FF; hold -48.2 ps at SS, -34.8 ps at FF; `shift` not run on these runs | `make check-flat-timing`, runs part-19 and top-19 |
+| Flat timing, both levels | as above | `func`: setup -279.9 ps at SS (TNS -16.5 ns), across a boundary -177.7 ps (the top's `res_ready_q[3]` into partition 3), -36.8 ps at FF; hold -47.8 ps at SS and -49.9 ps at FF, into a partition -42.0 ps at SS (`ctl_cmd` to partition 1's command register); `shift`: setup -42.2 ps at SS, +206.1 ps at FF, hold as in `func` | `make check-flat-timing`, runs part-22 and top-22 |
 | Clock, partition | | 230.6 ps from the clock pin to the registers' mean at SS, skew 95.4 ps (64.0 ps at FF) | `make check-clock-latency`, runs part-22 and top-22 |
 | Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 628.0 ps at SS (skew 213.8 ps), 406.2 ps at FF (163.8 ps); partitions' registers 614.9 to 637.8 ps at SS, their clock pins 384.3 to 407.2 ps; clock slew passes; through-bus stage 2's 512 port registers 83.4 ps after the mean (fails) | `signoff run` and `make check-clock-latency`, run top-22 |
 | Slew and capacitance, top | Liberty's 320 ps | 1,097 pins over at SS, worst 949 ps at through-bus stage 1's data pins and up to 530 ps at the channels' copy registers; capacitance passes | `signoff run`, run top-22 |
@@ -81,11 +81,11 @@ Own checks on the routed databases: the layout targets pass on the top of
 run top-22 (`make check-targets-top`: 12.9% SLVT, channels 8.32 um, no
 signal above M7), and the through-bus check fails there: 464 of its 2,048
 nets run more than 10% of their length along the bus off M4 and M6, with
-72.2% of the bus on M6 and 29.2 mm on M2 (`make check-bus-layers`). The
-scan-shift simulation, the four-state simulation, flat timing, the clock
-latency check, the power ratios, cells by class and the combined IR drop
-were not run on runs part-21 and top-22; their rows above name the runs
-that last gave them. Runs, records and pending rows are in `runs/` and
+72.2% of the bus on M6 and 29.2 mm on M2 (`make check-bus-layers`). Flat
+timing and the clock latency check ran on runs part-22 and top-22. The
+scan-shift simulation, the four-state simulation, the power ratios, cells
+by class and the combined IR drop were not run on these runs; their rows
+above name the runs that last gave them. Runs, records and pending rows are in `runs/` and
 `signoff/pending` (the through-bus split in `runs/top-split.rst`, the
 partition's repair stage in `runs/part-eco-hold.rst`).
 
