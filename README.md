@@ -35,8 +35,9 @@ and checks were run one make target at a time in one clean checkout.
 Where a row names an older run, the check was not repeated on these runs.
 
 The partition's run is SIGNOFF OPEN (23 checks pass; open: routing, ir,
-lvs, electrical). The top's run is SIGNOFF OPEN (open: routing, drc, lvs,
-ir, slack, clocks, electrical, levels; see below). Against run top-19,
+lvs, electrical). The top's run is SIGNOFF FAIL (20 checks pass; open: routing, drc,
+lvs, slack, clocks, electrical, levels; failed: ir, whose 2.08% had no
+pending row in that checkout and now has one; see below). Against run top-19,
 run top-22 splits the through-bus at band height (stage 1 at 270 um from
 the west edge, stage 2 in the channel west of partition 3), drives the
 partitions' clock pins from a balanced tree, and puts both ends of the bus
