@@ -89,9 +89,8 @@ part-route: part-cts
 # never reported.
 PART_ECO_WORK = build/part-eco
 PART_ECO_RESULTS = $(PART_ECO_WORK)/results/asap7/brt_part/base
-# Its route takes 4 threads, as in run part-17.
 PART_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  $(subst NUM_CORES=8,NUM_CORES=4,$(subst WORK_HOME=$(PART_WORK),WORK_HOME=$(PART_ECO_WORK),$(PART_ORFS_ARGS)))
+  $(subst WORK_HOME=$(PART_WORK),WORK_HOME=$(PART_ECO_WORK),$(PART_ORFS_ARGS))
 PART_ECO_INPUTS = $(PART_FINAL_INPUTS) flow/part/eco.tcl flow/common/open_gates.tcl $(PART_SDC) \
   $(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/6_final.spef
 

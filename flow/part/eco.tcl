@@ -220,9 +220,10 @@ puts "ECO: $delays delay buffers on the ctl_cmd short branches"
 repair_timing -hold -hold_margin 5 -verbose
 
 # Repair slew and capacitance, then what that cost
-# The 10% slew margin leaves room for the second route, after which run
-# part-19's slews came out up to 4% over the limit.
-repair_design -slew_margin 10 -verbose
+# The 20% slew margin leaves room for the second route. With 10%, one
+# BUFx10's 128 loads read 273 ps before it and 329 ps after it (run
+# part-21).
+repair_design -slew_margin 20 -verbose
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 eco_report "After the repair"
