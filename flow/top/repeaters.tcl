@@ -202,9 +202,9 @@ foreach net [$block getNets] {
   lappend crossings [list $net $driver_segment $driver_x $loads]
 }
 
-# Tell loads that are all standard cells, such as the second stage or the
-# port buffers in the east strip. The previous repeater drives them across
-# the partition directly, so they need no repeater of their own.
+# Tell loads that are all standard cells, such as the second stage. The
+# previous band repeater drives them across the partition directly, so
+# they need no repeater of their own.
 proc repeater_cells_only { loads } {
   foreach load $loads {
     lassign $load kind term
@@ -323,7 +323,11 @@ foreach crossing $crossings {
   # Chain east, then west, from the driver's segment
   set east_end [tcl::mathfunc::max {*}$segments]
   for { set segment [expr { $driver_segment + 1 }] } { $segment <= $east_end } { incr segment } {
-    if { $segment == $east_end && $east_net ne $net && [repeater_cells_only [dict get $loads $segment]] } {
+    # Other nets keep this repeater, since their previous one stands in the
+    # north strip. Without it, the configuration copies in the channel west
+    # of the last partition were driven from a buffer in the previous
+    # channel, 190 um away, and missed setup by 280 ps (run top-22).
+    if { $on_band && $segment == $east_end && $east_net ne $net && [repeater_cells_only [dict get $loads $segment]] } {
       repeater_move_loads [dict get $loads $segment] $east_net
       incr skipped
       continue
