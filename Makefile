@@ -217,33 +217,55 @@ top-final: private export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/top/final_names.
 -include tests/analysis.mk
 
 # Full sign-off from a clean checkout: both levels to GDS, the partition's
-# views, the command at each level, then the project's own checks. Every
-# step runs even when an earlier one fails, and the summary lists them.
-SIGNOFF_STEPS = part-views top-final
-SIGNOFF_CHECKS = signoff-part signoff-top check-scan-part check-scan-top check-xprop \
-  check-targets-part check-targets-top check-flat-timing check-clock-latency check-bus-layers \
-  power-runs check-power-ratios report-classes check-ir
+# views, the command at each level, then the project's own checks. The
+# partition's checks run beside the top's layout, and the top's checks
+# beside the power runs, so that the whole takes about 4 hours on 15 cores
+# rather than 6. Every check runs even when an earlier one fails, and the
+# summary lists them.
+SIGNOFF_BESIDE_TOP = signoff-part check-scan-part check-targets-part check-xprop
+SIGNOFF_AFTER_TOP = signoff-top check-scan-top check-targets-top power-runs
+SIGNOFF_LAST = check-flat-timing check-clock-latency check-bus-layers check-power-ratios \
+  report-classes check-ir
+SIGNOFF_CHECKS = $(SIGNOFF_BESIDE_TOP) $(SIGNOFF_AFTER_TOP) $(SIGNOFF_LAST)
+SIGNOFF_LOG = build/make-signoff
+
+# Run make targets side by side, each with its log, and list the failures
+# in $(SIGNOFF_LOG)/failed
+define signoff_group
+for target in $(1); do \
+  ( echo "signoff: running $$target"; \
+    if $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; then \
+      echo "signoff: $$target passed"; \
+    else \
+      echo "signoff: $$target FAILED, see $(SIGNOFF_LOG)/$$target.log"; echo $$target >> $(SIGNOFF_LOG)/failed; \
+    fi; \
+    echo "signoff: $$target: $$(tail -1 $(SIGNOFF_LOG)/$$target.log)" ) & \
+done; \
+wait
+endef
 
 .PHONY: signoff signoff-part signoff-top
 signoff:
-	@mkdir -p build/make-signoff
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: building $$step"; \
-	  $(MAKE) --no-print-directory $$step > build/make-signoff/$$step.log 2>&1 \
-	    || { echo "signoff: $$step failed, see build/make-signoff/$$step.log"; exit 1; }; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	@mkdir -p $(SIGNOFF_LOG)
+	@rm -f $(SIGNOFF_LOG)/failed
+	@echo "signoff: building part-views"
+	@$(MAKE) --no-print-directory part-views > $(SIGNOFF_LOG)/part-views.log 2>&1 \
+	  || { echo "signoff: part-views failed, see $(SIGNOFF_LOG)/part-views.log"; exit 1; }
+	@$(call signoff_group,top-final $(SIGNOFF_BESIDE_TOP))
+	@if grep -qx top-final $(SIGNOFF_LOG)/failed 2>/dev/null; then \
+	  echo "signoff: top-final failed, see $(SIGNOFF_LOG)/top-final.log"; exit 1; fi
+	@$(call signoff_group,$(SIGNOFF_AFTER_TOP))
+	@for check in $(SIGNOFF_LAST); do \
 	  echo "signoff: running $$check"; \
-	  if $(MAKE) --no-print-directory $$check > build/make-signoff/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then \
 	    echo "signoff: $$check passed"; \
 	  else \
-	    echo "signoff: $$check FAILED, see build/make-signoff/$$check.log"; failed="$$failed $$check"; \
+	    echo "signoff: $$check FAILED, see $(SIGNOFF_LOG)/$$check.log"; echo $$check >> $(SIGNOFF_LOG)/failed; \
 	  fi; \
-	  tail -1 build/make-signoff/$$check.log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	  tail -1 $(SIGNOFF_LOG)/$$check.log; \
+	done
+	@if [ -s $(SIGNOFF_LOG)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed)"; exit 1; fi
+	@echo "signoff: every step passed"
 
 # The command's verdict: OPEN (exit 0) while every miss is listed in signoff/pending
 signoff-part:
