@@ -201,6 +201,7 @@ check-floorplan-selftest: part-gp
 
 # Top level
 -include flow/top/top.mk
+-include flow/top/eco.mk
 
 # Names in the top's final netlist and SPEF
 # The repeater and port-buffer names keep stray backslashes from escaped bus

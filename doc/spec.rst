@@ -553,6 +553,19 @@ the tree database and runs the flow's own route stages on it (run
 part-17: setup +2.6 ps, 21 router violations, 3 LVS shorts, hold -25.7 ps
 at SS on 7 ``ctl_cmd`` inputs).
 
+The top's tree stage repairs hold on placement estimates too, and the
+routed clock wires then put up to 50 ps more skew between the top region's
+registers and the late-clocked delay-code bus and link copies (run top-22:
+hold -47.8 ps at SS and -49.9 ps at FF). ``make top-eco`` repairs hold on
+the top's tree database with the routed extraction read onto it, after the
+final stage's renaming, with the tree stage's 10 ps margin, and runs the
+route and final stages again under ``build/top-eco``. On run top-22's
+databases the repair read hold at -54.1 ps before and +10.0 ps after, with
+463 hold buffers and setup unchanged at -279 ps. A route in the repair's
+own session was tried first and stopped, with 345,000 violations and 25 GB
+in its first pass over the old wires. The stage stays outside the default
+chain until a routed run of it is signed off.
+
 Scan
 ----
 
