@@ -235,7 +235,7 @@ SIGNOFF_LOG = build/make-signoff
 define signoff_group
 for target in $(1); do \
   ( echo "signoff: running $$target"; \
-    if $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; then \
+    if $(MAKE) --no-print-directory $$target SIGNOFF_RUN_ARGS=--record > $(SIGNOFF_LOG)/$$target.log 2>&1; then \
       echo "signoff: $$target passed"; \
     else \
       echo "signoff: $$target FAILED, see $(SIGNOFF_LOG)/$$target.log"; echo $$target >> $(SIGNOFF_LOG)/failed; \
@@ -269,11 +269,13 @@ signoff:
 	@echo "signoff: every step passed"
 
 # The command's verdict: OPEN (exit 0) while every miss is listed in signoff/pending
+# make signoff records each level's figures in runs/signoff.csv
+SIGNOFF_RUN_ARGS ?=
 signoff-part:
-	signoff run signoff/brt_part.toml
+	signoff run signoff/brt_part.toml $(SIGNOFF_RUN_ARGS)
 
 signoff-top:
-	signoff run signoff/brt_top.toml
+	signoff run signoff/brt_top.toml $(SIGNOFF_RUN_ARGS)
 
 # Views for chip integration, from the signed-off databases of both levels:
 # layouts, abstracts, timing views by corner and mode, netlists, extracted
