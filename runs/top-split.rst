@@ -195,3 +195,61 @@ Not done
 Runs top-21a to top-21d were not routed. The detour of about 10% of the
 bus's segments into the north strip is not explained: the band offers
 about 625 free M6 tracks a column for 512 nets.
+
+Cause of the configuration copies' miss
+---------------------------------------
+
+The repeater script lets the previous repeater drive a net's last segment
+directly when that segment holds only standard cells. That serves stage 2,
+whose band repeater in channel 1|2 drives it across partition 2 on M6. It
+also caught the configuration and sequencer copies in the channel west of
+partition 3 (91 nets), whose previous repeater stands in the north strip.
+The resizer then put a buffer low in channel 1|2 beside that channel's own
+copy, and the copy west of partition 3 hung 190 um east of it
+(``cfg_mon_lat_q[19]``: BUFx24 at 712.4, 34.8 um, register at 903.7,
+34.8 um). Commit 80532a6 keeps the direct drive for the through-bus alone,
+and segment 3 now gets 99 north-strip repeaters instead of 9 (run top-23).
+
+Probes top-23b and top-23c: stage 2 in the east strip
+-----------------------------------------------------
+
+The output hop missed by 119.0 ps in run top-22 while the middle hop had
+263.5 ps to spare at global route, so one segment can move from the output
+hop to the middle hop. Probe top-23b puts stage 2 in the east strip at band
+height (4 columns of 128 rows) and the ``wdb_out`` buffers in a 4.32 um
+column along the east edge, and gives the last channel's link registers
+the whole channel height again. It was taken to global route with the
+gates open, against the views of run part-23 (``make top-grt-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, slow corner, ps
+     - top-22 (stage 2 in channel 2|3)
+     - top-23b (stage 2 in the east strip)
+   * - Input hop
+     - -51.4
+     - -70.2
+   * - Middle hop
+     - +263.5
+     - +153.9
+   * - Output hop
+     - +6.5
+     - +197.1
+   * - Worst setup
+     - -400.3 (``cfg_mon_lat_q[20]``)
+     - -291.7 (``u_part3/res_ready``)
+   * - Stage 2 clock against the stage 1 clock
+     - 
+     - +76.2
+
+The worst paths at global route are now the links of partition 3, which
+cross four north-strip segments: ``res_ready`` and ``rst_n`` into it
+(-291.7 and -279.6 ps) and ``win_rdata`` out of it (-207.2 ps). Each
+north-strip segment of about 190 um takes 130 to 250 ps with its BUFx8,
+where a band segment on M4 takes about 150 ps. Probe top-23c held back
+70% of M4 over the north strip, on the same tree database, to push those
+nets up to M6. They went down to M2 instead: the segment after
+``cfg_mon_lat_1_repeater_1`` went from 200.5 to 290.8 ps, and
+``cfg_mon_lat_q[19]`` from -187.2 to -431.1 ps. Neither probe was routed,
+and the change of top-23b is not in the repository yet.
