@@ -239,9 +239,6 @@ gates open, against the views of run part-23 (``make top-grt-timing``).
    * - Worst setup
      - -400.3 (``cfg_mon_lat_q[20]``)
      - -291.7 (``u_part3/res_ready``)
-   * - Stage 2 clock against the stage 1 clock
-     - 
-     - +76.2
 
 The worst paths at global route are now the links of partition 3, which
 cross four north-strip segments: ``res_ready`` and ``rst_n`` into it
