@@ -48,13 +48,12 @@ part-15).
      - West of partitions 1, 2 and 3 (x from 516.564, 707.940 and 899.316)
      - 8.316 wide
      - Link registers and clock branches of the partition to the east, and
-       the through-bus's repeaters at band height in the first two;
-       through-bus stage 2 in the third, above partition 3's west pins
-       (y 66.4 to 127.7)
+       the through-bus's repeaters at band height
    * - East strip
      - x 1090.692 to 1107.108
      - 16.416 wide
-     - ``wdb_out`` buffers
+     - Through-bus stage 2 at band height (x 1091.772 to 1100.628), and the
+       ``wdb_out`` buffers in a column along the east edge
    * - South strip
      - y 0 to 10.800
      - 10.800 tall

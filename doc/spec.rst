@@ -326,8 +326,7 @@ crossing, registers, sequencer, the two DQ state RAMs stacked in its middle
 with pins facing west, the delay-code serialiser and through-bus stage 1
 east of the RAMs),
 the four partitions with 8.3 um channels between them, and a 16.4 um east
-strip for the ``wdb_out`` buffers. Through-bus stage 2 sits in the channel
-west of partition 3. A 10.8 um strip
+strip for through-bus stage 2 and the ``wdb_out`` buffers. A 10.8 um strip
 along the south edge and a 32.4 um strip along the north edge hold a BUFx4
 for every top port (7,176 in all), since no top port may meet a partition
 pin directly.
@@ -335,8 +334,9 @@ pin directly.
 The north strip carries the configuration, sequencer and link nets that
 run past a partition (about 360 at partition 0). Each such net gets a
 BUFx8 repeater in the north strip above each channel, one partition width
-apart, and drops down a channel to the pins it serves. A segment whose only
-loads are standard cells is driven by the previous repeater directly. No
+apart, and drops down a channel to the pins it serves. Only the
+through-bus drives a last segment that holds nothing but standard cells
+from the previous repeater, which for the bus stands at band height. No
 later repair may remove a repeater, because on placement estimates the tree
 stage's repair took out 124 of them, and the routed hops then ran twice the
 partition width (run top-15).
@@ -346,14 +346,14 @@ partition's RAM row (see Layers), in three hops of one cycle each. The
 ``wdb_in`` pins enter the west edge at band height, and each drives a BUFx8
 in SLVT at the pin. Stage 1 and its inverters sit in a fence of 600 um2 at
 band height that ends 270 um from the west edge, east of the DQ state
-RAMs. Stage 2 sits in the channel west of partition 3, in a grid of flop
-and inverter pairs above that partition's west pins and clear of the
-band's top 4 um, and its inverters drive the last hop over partition 3 to
-the ``wdb_out`` buffers in the east strip. Each stage inverter is an INVx4
-in SLVT. Between the stages each of the 512 nets gets a BUFx8 repeater in
-SLVT at the top region's east edge and in the first two channels, at band
-height but clear of its top 4 um, which lie within 3 um of the north
-strip. The bus's nets are kept from every later repair, whose buffers
+RAMs. Stage 2 sits in the west part of the east strip, in a grid of four
+columns of flop and inverter pairs at band height, clear of the band's top
+4 um, and its inverters drive the short last hop to the ``wdb_out``
+buffers, which stand in a 4.32 um column along the east edge. Each stage
+inverter is an INVx4 in SLVT. Between the stages each of the 512 nets gets
+a BUFx8 repeater in SLVT at the top region's east edge and in the three
+channels, at band height but clear of its top 4 um, which lie within 3 um
+of the north strip. The bus's nets are kept from every later repair, whose buffers
 would land on a partition and be moved into a strip.
 
 The hop lengths follow from the segment delay. On the global route, a
@@ -363,11 +363,15 @@ north strip run on its M2 at 46 ohm/um, where the wire alone takes about
 150 to 170 ps, against about 40 ps on M6 at 11.9 ohm/um. In SLVT the M6
 segment takes about 100 ps (run top-21b). With both stages at the die's
 ends the middle hop was about 1,080 um and missed by 390 ps on the global
-route (run top-21a). Stage 1 at 270 um and stage 2 at 900 um leave about
+route (run top-21a). Stage 1 at 270 um and stage 2 at 900 um left about
 630 um for it, which met with 207.6 ps to spare on the global route even
-through segments on M2 (run top-21b). The input and output
-hops have about 420 ps left of their budgets after the 550 ps delay and
-the uncertainty, for about 270 and 200 um. Port budgets count from the
+through segments on M2 (run top-21b), while the output hop of about 200 um
+over partition 3 missed by 119.0 ps once routed (run top-22) and by
+331.5 ps in run top-23. With stage 2 in the east strip the middle hop takes
+four segments, about 830 um, and met with 153.9 ps to spare on the global
+route, and the output hop with 197.1 ps (probe top-23b, not yet routed).
+The input hop has about 420 ps left of its budget after the 550 ps delay
+and the uncertainty, for about 270 um. Port budgets count from the
 registers' mean clock arrival (see Clock tree).
 
 Each partition's input link registers, and a copy of the configuration

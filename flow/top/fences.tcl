@@ -57,25 +57,23 @@ proc top_net_cells { net } {
 # Fence each partition's channel, west of it. The first partition's lies
 # along the top region's east edge.
 set channel [dict get $geometry channel]
-# The last partition's channel ends below the through-bus's second stage.
 set channel_groups [dict create]
 foreach place [dict get $geometry parts] {
   lassign $place part x y
   set name [string map {. _} channel_[$part getName]]
   set top_y [expr { $y + [dict get $geometry part_h] - $halo }]
-  if { $place eq [lindex [dict get $geometry parts] end] } {
-    set top_y [expr { [lindex [dict get $geometry stage2] 1] - $halo }]
-  }
   dict set channel_groups [$part getName] [top_fence $block $name $dbu [list [expr { $x - $channel + $halo }] \
     [expr { $y + $halo }] [expr { $x - $halo }] $top_y]]
 }
 
 # Fence the through-bus's stages at band height: stage 1 in the top
-# region east of the DQ state RAMs, stage 2 in the channel west of the last
-# partition, and the wdb_out buffers in the east strip. From the west edge
-# to the east strip, the middle hop ran about 1,080 um, which one cycle
-# does not reach at SS (run top-19, -488.2 ps). Once placed, stage 2
-# moves into a grid in its channel (repeaters.tcl).
+# region east of the DQ state RAMs, stage 2 in the east strip, and the
+# wdb_out buffers in a column along the east edge. From the west edge to
+# the east strip, the middle hop ran about 1,080 um, which one cycle does
+# not reach at SS (run top-19, -488.2 ps), and from stage 1 it takes four
+# segments. With stage 2 in the channel west of the last partition, the
+# output hop missed by 119.0 ps while the middle hop had 263.5 ps to spare
+# (run top-22). Once placed, stage 2 moves into a grid (repeaters.tcl).
 # The wdb_in buffers sit at their pins as BUFx8 in SLVT and drive the
 # input hop to stage 1. Left free, they went next to stage 1, and the
 # port's own driver took 290 ps over the 250 um (run top-21b, global
@@ -85,7 +83,7 @@ set north_bottom [expr { $die_h - $north_h }]
 lassign [dict get $geometry stage1] stage1_x0 stage1_y0 stage1_x1 stage1_y1
 set west [top_fence $block west_stage $dbu [list $stage1_x0 $stage1_y0 $stage1_x1 $stage1_y1]]
 lassign [dict get $geometry band] band_bottom band_top
-set east [top_fence $block east_stage $dbu [list [expr { $east_x + $halo }] [expr { $band_bottom - 4.0 }] \
+set east [top_fence $block east_stage $dbu [list [expr { $core_x1 - [dict get $geometry port_column] }] [expr { $band_bottom - 4.0 }] \
   $core_x1 [expr { min($band_top + 1.0, $die_h - $north_h - $halo) }]]]
 set stage2 [top_fence $block stage_2 $dbu [dict get $geometry stage2]]
 set ports [top_fence $block west_ports $dbu [list $core_x0 [expr { $band_bottom - 4.0 }] [expr { $core_x0 + 4.32 }] \

@@ -84,31 +84,16 @@ proc top_geometry {} {
   set band [list [expr { $south_h + double($band_bottom) / $dbu }] [expr { $south_h + double($band_top) / $dbu }]]
 
   # Through-bus stage 1 in the top region east of the DQ state RAMs, and
-  # stage 2 in the channel west of the last partition, both at band height.
-  # Stage 2 keeps the channel below the partition's west pins to its link
-  # registers.
-  set pin_top 0
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] ne "SIGNAL" } {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if { [$box xMin] == 0 } {
-          set pin_top [expr { max($pin_top, [$box yMax]) }]
-        }
-      }
-    }
-  }
-  # Both keep clear of the band's top 4 um, as the repeaters do.
+  # stage 2 in the east strip, both at band height and clear of the band's
+  # top 4 um, as the repeaters are. Stage 2 takes the strip's west part,
+  # and the wdb_out buffers a column of 4.32 um along the east edge.
   set stage1_y1 [top_snap_down [expr { [lindex $band 1] - 4.0 }] 0.27]
   set stage1_x1 [top_snap_down $::env(THROUGH_BUS_STAGE1_X) $grid_x]
   set stage1_x0 [top_snap_down [expr { $stage1_x1 - $::env(THROUGH_BUS_STAGE1_AREA) / ($stage1_y1 - [lindex $band 0]) }] $grid_x]
   set stage1 [list $stage1_x0 [lindex $band 0] $stage1_x1 $stage1_y1]
-  set last_x [lindex $places end 1]
-  set stage2 [list [top_snap [expr { $last_x - $channel + $margin }] $site_x] \
-    [top_snap [expr { $south_h + double($pin_top) / $dbu + 2.0 }] 0.27] \
-    [top_snap_down [expr { $last_x - $margin }] $site_x] $stage1_y1]
+  set port_column 4.32
+  set stage2 [list [top_snap [expr { $east_x + $margin }] $site_x] [top_snap [lindex $band 0] 0.27] \
+    [top_snap_down [expr { $die_w - 2 * $margin - $port_column }] $site_x] $stage1_y1]
 
   # DQ state RAMs stacked in the middle of the top region, pins west
   set ram_gap 4.32
@@ -124,5 +109,5 @@ proc top_geometry {} {
     ram_x $ram_x ram_y $ram_y ram_gap $ram_gap ram_top $ram_top \
     core [list $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]] \
     part_w $part_w part_h $part_h channel $channel parts $places rams $rams top_w $top_w \
-    south_h $south_h north_h $north_h east_x $east_x]
+    south_h $south_h north_h $north_h east_x $east_x port_column $port_column]
 }

@@ -40,9 +40,9 @@ set strip_bottom [expr { $south_h + $part_h + 0.27 }]
 set strip_rows [expr { int(([lindex [dict get $geometry core] 3] - 0.27 - $strip_bottom) / 0.27) }]
 set placed_counts [dict create 0 0 1 0 2 0 3 0 4 0]
 
-# Move the through-bus's second stage into a grid in its channel at band
+# Move the through-bus's second stage into a grid in the east strip at band
 # height. Each flop takes the inverter that follows it, which drives the
-# hop over the last partition to the wdb_out buffers in the east strip.
+# short hop to the wdb_out buffers along the east edge.
 set stage2_pairs {}
 foreach bterm [$block getBTerms] {
   if { ![string match wdb_out* [$bterm getName]] } {
@@ -99,7 +99,7 @@ set columns [expr { int(($stage2_x1 - $stage2_x0) / ($pair_w + 0.216)) }]
 set rows [expr { int(ceil(512.0 / max($columns, 1))) }]
 set free_rows [expr { int(($stage2_y1 - $stage2_y0) / 0.27) }]
 if { $columns < 1 || $rows > $free_rows } {
-  utl::error FLW 951 "The second stage's 512 pairs do not fit its channel at band height."
+  utl::error FLW 951 "The second stage's 512 pairs do not fit the east strip at band height."
 }
 set column_pitch [expr { ($stage2_x1 - $stage2_x0) / $columns }]
 set index 0
@@ -115,14 +115,14 @@ foreach pair [lsort -real -index 0 $stage2_pairs] {
   incr index
 }
 # Keep the hop from stage 2 to the wdb_out buffers from repeaters and
-# repair, whose buffers would land on the last partition
+# repair, since it is short
 foreach pair $stage2_pairs {
   set inverter [lindex $pair 2]
   if { $inverter ne "" } {
     [[$inverter findITerm Y] getNet] setDoNotTouch 1
   }
 }
-puts "Moved $index second-stage flops of the through-bus into $columns columns and $rows of $free_rows rows of its channel"
+puts "Moved $index second-stage flops of the through-bus into $columns columns and $rows of $free_rows rows of the east strip"
 
 # Return the segment of an x in DBU
 proc repeater_segment { x bounds } {
