@@ -27,7 +27,9 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$|_port_buffer\d*$")
 REPEATER = re.compile(r"_repeater_\d+")
 CLOCK_TREE = re.compile(r"(^|[./])(clkbuf_|clkload\d|delaybuf_|clock_delay_|partition_trunk_|partition_branch_)")
 REPAIR = re.compile(r"^(wire|load_slew|rebuffer|split|max_length|place)\d+$")
-HOLD = re.compile(r"^hold\d+$")
+# The partition's repair stage names its delay buffers on the command
+# inputs' short branches itself
+HOLD = re.compile(r"^(hold|command_delay_)\d+$")
 CLONE = re.compile(r"^clone\d+$")
 RTL_INSTANCE = re.compile(r"^(u_\w+|g_\w+\[\d+\])")
 
