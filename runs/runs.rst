@@ -464,6 +464,52 @@ the RAMs.
      - 139 (router), 13 LVS shorts, 25 DRC markers
      - 27,720 cells
      - Through-bus stages at band height
+   * - part-23
+     - brt_part
+     - Repair stage at a 20% slew margin on the routed partition of run
+       part-22 (clean checkout), route on 8 threads, views; sign-off in
+       ``make signoff``
+     - +0.0015 (sign-off)
+     - 0.000
+     - +0.004 (sign-off, FF)
+     - not recorded
+     - 28 (router), 3 LVS shorts
+     - 5,464.0
+     - First full ``make signoff``
+   * - top-23
+     - brt_top
+     - Commit 8650616 against run part-23: the configuration copies west
+       of partition 3 with a repeater of their own; routed, GDS and
+       sign-off in ``make signoff``
+     - -0.332 (sign-off, ``wdb_out``; -0.171 into partition 3)
+     - -13.73 (sign-off, outputs and registers)
+     - -0.062 (sign-off, FF)
+     - 0
+     - 289 (router), 24 LVS shorts, 36 DRC markers
+     - 28,016 cells
+     - First full ``make signoff``
+   * - top-23b
+     - brt_top
+     - As top-23 with stage 2 in the east strip; global route only
+     - +0.154 middle hop, +0.197 output hop, -0.292 worst (global route,
+       gates open)
+     - -7.63 (global route)
+     - -0.036 (global route, SS)
+     - 0
+     - not routed
+     - not recorded
+     - Through-bus stages at band height
+   * - top-23c
+     - brt_top
+     - Tree database of top-23b, 70% of M4 held back over the north strip;
+       global route only
+     - -0.431 (global route, gates open)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - Through-bus stages at band height
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -1,30 +1,30 @@
 name,figure,value
 brt_part,bench_burst_rate_pct,100
-brt_part,cell_area_um2,5463.61
+brt_part,cell_area_um2,5464.04
 brt_part,core_area_um2,21686.3
 brt_part,die_area_um2,22340.6
 brt_part,die_aspect,1.5
 brt_part,excepted_endpoints,8
 brt_part,exceptions,6
-brt_part,hold_slack_ns,0.008047
+brt_part,hold_slack_ns,0.004453
 brt_part,period_ns,1
-brt_part,power_mw,13.1531
-brt_part,setup_slack_ns,0.000196
+brt_part,power_mw,13.1553
+brt_part,setup_slack_ns,0.001535
 brt_part,synth_cells,32750
 brt_part,timed_endpoints,23234
-brt_part,wire_length_um,274354
+brt_part,wire_length_um,274496
 brt_top,bench_burst_rate_pct,100
-brt_top,cell_area_um2,4445.49
+brt_top,cell_area_um2,4435.94
 brt_top,core_area_um2,180195
 brt_top,die_area_um2,182939
 brt_top,die_aspect,6.7
 brt_top,excepted_endpoints,3508
 brt_top,exceptions,13
-brt_top,hold_slack_ns,-0.049912
+brt_top,hold_slack_ns,-0.061527
 brt_top,max_delays_ns,8
 brt_top,period_ns,1
-brt_top,power_mw,85.2737
-brt_top,setup_slack_ns,-0.279867
+brt_top,power_mw,85.2344
+brt_top,setup_slack_ns,-0.331537
 brt_top,synth_cells,14871
 brt_top,timed_endpoints,30515
-brt_top,wire_length_um,1.06277e+06
+brt_top,wire_length_um,1.08336e+06
