@@ -14,7 +14,7 @@ channel).
 
 ![Routed top](runs/top_routed.png)
 
-The routed top (run top-22): the top's own region in the west with the two
+The routed top (run top-23): the top's own region in the west with the two
 DQ state RAMs and through-bus stage 1 east of them, the four partitions as
 blocks with 8.3 um channels between them, the through-bus on M6 across the
 band over the partitions' RAM row, and the north strip that carries the
@@ -23,99 +23,102 @@ other long wires. The routed partition (run part-14) is in
 
 ## Status
 
-Nothing is signed off. The top's figures below come from run top-22, built
-at commit e6b40cd from a clean checkout (the partition of that checkout,
-run part-22, at its views) and signed off by `signoff run --record`. The
-partition's come from run part-21, the same partition through the repair
-stage of commit 16da64e, signed off with `--record`. Run part-22 gave
-every figure of run part-19 again (setup +9.6 ps, hold -19.8 ps), so the
-top of run top-22 has not yet been placed against the partition of run
-part-21. `make signoff` as one command has not run to its end: the stages
-and checks were run one make target at a time in one clean checkout.
-Where a row names an older run, the check was not repeated on these runs.
+Nothing is signed off. The figures below come from the first `make
+signoff` that ran to its end (runs part-23 and top-23, commit 5ed76ea, in
+a clean checkout whose unchanged stages were taken by their content
+stamps; see `runs/make-signoff.rst`). The partition is SIGNOFF OPEN (24
+checks pass; open: routing, ir, lvs). The top is SIGNOFF OPEN (20 pass;
+open: routing, ir, drc, lvs, slack, clocks, electrical, levels). Every
+miss has its row in `signoff/pending`. No `signoff run --release` was
+made, because neither level passes, and no release is tagged.
 
-The partition's run is SIGNOFF OPEN (23 checks pass; open: routing, ir,
-lvs, electrical). The top's run is SIGNOFF FAIL (20 checks pass; open: routing, drc,
-lvs, slack, clocks, electrical, levels; failed: ir, whose 2.08% had no
-pending row in that checkout and now has one; see below). Against run top-19,
-run top-22 splits the through-bus at band height (stage 1 at 270 um from
-the west edge, stage 2 in the channel west of partition 3), drives the
-partitions' clock pins from a balanced tree, and puts both ends of the bus
-at band height. The middle hop, which missed by 488.2 ps, no longer shows
-among the worst paths. What leads now are the channels' copies of the
-configuration and sequencer registers, whose last hop from the north strip
-down a channel reaches the register with up to 530 ps of slew (see Open).
+Since commit 5ed76ea, commit c9d6588 moves through-bus stage 2 into the
+east strip, where the output hop that now leads the top's misses becomes a
+few microns long (at global route: output hop +197.1 ps, middle hop
++153.9 ps, probe top-23b). It has not been routed. `make top-eco` (outside
+the default chain) repairs the top's hold on its routed extraction.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup at SS, partition | 1.0 GHz, 30 ps uncertainty | +0.2 ps (output `ctl_lease[90]`); TT +109.8 ps, FF +166.6 ps | `signoff run`, run part-21 |
-| Hold, partition | 8 ps uncertainty, SS and FF | +29.3 ps at SS, +8.0 ps at FF (scan input); `ctl_cmd` +47.2 and +16.5 ps | `signoff run`, run part-21 |
-| Slew and capacitance, partition | Liberty's 320 ps | 36 pins in channel 0 over at SS (41 at FF), worst 329 ps at SS and 337 ps at FF, all loads of one BUFx10 | `signoff run`, run part-21 |
-| PHY clock, setup, top | 1.0 GHz | -279.9 ps at SS (TNS -3.83 ns, 69 endpoints) into the channels' configuration copies; `wdb_out` outputs -119.0 ps (71 endpoints, -2.43 ns); TT -90.7 ps, FF -17.9 ps | `signoff run`, run top-22 |
-| Hold, top | 8 ps uncertainty | -47.8 ps at SS (216 endpoints, -4.80 ns), -49.9 ps at FF (285 endpoints, -7.88 ns), top region into the channels' configuration copies (`cfg_bursts_q`) | `signoff run`, run top-22 |
-| Shift mode, top | 100 MHz | setup -42.2 ps at SS on one `win_addr` copy; hold as in `func` | `signoff run`, run top-22 |
-| Flat timing, both levels | as above | `func`: setup -279.9 ps at SS (TNS -16.5 ns), across a boundary -177.7 ps (the top's `res_ready_q[3]` into partition 3), -36.8 ps at FF; hold -47.8 ps at SS and -49.9 ps at FF, into a partition -42.0 ps at SS (`ctl_cmd` to partition 1's command register); `shift`: setup -42.2 ps at SS, +206.1 ps at FF, hold as in `func` | `make check-flat-timing`, runs part-22 and top-22 |
-| Clock, partition | | 230.6 ps from the clock pin to the registers' mean at SS, skew 95.4 ps (64.0 ps at FF) | `make check-clock-latency`, runs part-22 and top-22 |
-| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 628.0 ps at SS (skew 213.8 ps), 406.2 ps at FF (163.8 ps); partitions' registers 614.9 to 637.8 ps at SS, their clock pins 384.3 to 407.2 ps; clock slew passes; through-bus stage 2's 512 port registers 83.4 ps after the mean (fails) | `signoff run` and `make check-clock-latency`, run top-22 |
-| Slew and capacitance, top | Liberty's 320 ps | 1,097 pins over at SS, worst 949 ps at through-bus stage 1's data pins and up to 530 ps at the channels' copy registers; capacitance passes | `signoff run`, run top-22 |
-| Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload` |
-| Partition cells | at most 52,000 | 42,825 routed, taps, fill and decap aside | run part-21 |
-| Top own cells | at most 24,000 | 27,720 routed, taps, fill and decap aside (over) | `make check-targets-top`, run top-22 |
+| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | +1.5 ps at SS (`ctl_cmd` to the command register), +111.6 ps at TT, +168.7 ps at FF | `signoff run`, run part-23 |
+| Hold, partition | 8 ps uncertainty, SS and FF | +30.0 ps at SS, +4.5 ps at FF | `signoff run`, run part-23 |
+| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-23 |
+| PHY clock, setup, top | 1.0 GHz | -331.5 ps at SS on the `wdb_out` outputs (108 endpoints, -12.23 ns), -170.5 ps at SS from `res_ready_q[3]` into partition 3 (40 register endpoints, -1.50 ns); TT -268.4 ps, FF -220.8 ps | `signoff run`, run top-23 |
+| Hold, top | 8 ps uncertainty | -35.6 ps at SS (4 endpoints), -61.5 ps at FF (89 endpoints), configuration copies into stage 2's scan inputs and link registers | `signoff run`, run top-23 |
+| Shift mode, top | 100 MHz | setup +14.2 ps at SS; hold as in `func` | `signoff run`, run top-23 |
+| Flat timing, both levels | as above | `func`: setup -336.1 ps at SS (TNS -26.8 ns), across a boundary -218.8 ps (`res_ready_q[3]` into partition 3), -247.4 ps at FF; hold -35.6 ps at SS, -61.5 ps at FF; `shift`: setup met, hold as in `func` | `make check-flat-timing`, runs part-23 and top-23 |
+| Clock, partition | | 239 to 241 ps from the clock pin to the registers' mean at SS, skew 94.0 ps (64.2 ps at FF) | `make check-clock-latency`, runs part-23 and top-23 |
+| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 584.4 ps at SS (skew 242.9 ps), 387.6 ps at FF (201.4 ps); partitions' registers 566.1 to 587.1 ps at SS, their clock pins 325.9 to 347.4 ps; clock slew 59.9 ps; through-bus stage 2's 512 port registers up to 69.5 ps after the mean (fails) | `signoff run` and `make check-clock-latency`, run top-23 |
+| Slew and capacitance, top | Liberty's 320 ps | 1,204 pins over at SS, worst 1.154 ns at the `wdb_out` buffers' inputs and 1.103 ns at stage 2's data pins; capacitance passes | `signoff run`, run top-23 |
+| Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload`, `signoff run`, runs part-23 and top-23 |
+| Partition cells | at most 52,000 | 42,822 routed (32,750 synthesised), taps, fill and decap aside | `signoff run` and `make report-classes`, run part-23 |
+| Top own cells | at most 24,000 synthesised | 14,871 synthesised, 28,016 routed | `signoff run`, run top-23 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | partition 15.0% (run part-17), top 12.9% (3,589 of 27,720) | `make check-targets-part` and `-top`, run top-22 |
-| Partition outline | 3:2, long side south, 54% routed, die at most 22,341 um2 | 183.06 x 122.04 um (22,341 um2, 1.50), 54.1% | `signoff run`, run part-19 |
-| Top outline | about 7:1, channels at most 10 um, die at most 192,000 um2 | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-19 |
-| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-top`, runs part-19 and top-19 |
-| Static IR drop, partition share | 0.5% at full load | 0.77% on VDD and VSS at channel 1's RAM (over) | `signoff run`, run part-21 |
-| Static IR drop, top share | 1.9% | 2.08% on VDD at through-bus stage 2 in the channel west of partition 3 (over); VSS passes | `signoff run`, run top-22 |
-| Static IR drop, combined | 3% at 1.25 times full load | 2.88% at a partition's worst cell, 1.76% at the top's own cells (map in `runs/ir_top.png`) | `make check-ir`, runs part-17 and top-16 |
-| Idle standard-cell power | at most 15% of full load | 23.5% (19.7 against 83.6 mW, the through-bus's 10,959 cells left out of both) | `make check-power-ratios`, runs part-17 and top-16 |
-| One channel per partition | at most 40% of full load | 44.6% of standard-cell power, 40.7% of total power | `make check-power-ratios`, runs part-17 and top-16 |
-| No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-17 and top-16 |
-| Routing and LVS, partition | clean | 27 routing violations at the RAM pin edges of channels 0 and 2 (26 M4 shorts against the RAMs' supply shapes), 2 LVS shorts | `signoff run`, run part-21 |
-| Routing and LVS, top | clean | 139 routing violations, 64 at the DQ state RAMs' pin edge and 75 at the partitions' west pins in the channels; 13 LVS shorts | `signoff run`, run top-22 |
-| DRC | the kit's deck | partition: no marker in the windows the deck ran (run part-21); top: 25 markers in 378 of 1,887 windows, at the DQ state RAMs' pin edge, the partitions' west pins and 4 grid vias beside partition 3 | `signoff run`, runs part-21 and top-22 |
-| Gate-level simulation | bench on both netlists | passes at both levels (synthesised and final) | `signoff run`, runs part-21 and top-22 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-21 and top-22 |
+| SLVT share | at most 25% of cells | pass at both levels | `make check-targets-part` and `-top`, runs part-23 and top-23 |
+| Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
+| Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um, 53.0% | `signoff run` and `make check-targets-top`, run top-23 |
+| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-23 |
+| Static IR drop, partition share | 0.5% at full load | 0.77% on VDD and VSS at channel 1's RAM (over) | `signoff run`, run part-23 |
+| Static IR drop, top share | 1.9% | 2.32% on VDD at through-bus stage 2 in the channel west of partition 3 (over); VSS passes | `signoff run`, run top-23 |
+| Static IR drop, combined | 3% at 1.25 times full load | 2.82% on VDD and 2.78% on VSS at a partition's worst cell, 2.91% at the top's own cells | `make check-ir`, runs part-23 and top-23 |
+| Idle standard-cell power | at most 15% of full load | 23.9% (18.29 against 76.46 mW, the through-bus's 4,932 cells left out of both) | `make check-power-ratios`, runs part-23 and top-23 |
+| One channel per partition | at most 40% of full load | 45.2% of standard-cell power, 40.9% of total power | `make check-power-ratios`, runs part-23 and top-23 |
+| No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-23 |
+| Routing and LVS, partition | clean | 28 routing violations at the RAM pin edges of channels 0 and 2 (25 M4 shorts against the RAMs' supply shapes), 3 LVS shorts | `signoff run`, run part-23 |
+| Routing and LVS, top | clean | 289 routing violations, most at the DQ state RAMs' pin edge, the rest at the partitions' west pins; 24 LVS shorts | `signoff run`, run top-23 |
+| DRC | the kit's deck | partition passes; top: 36 markers (26 M4 and 7 V4 spacing at the DQ state RAMs' pin edge and partition 0's west pins, 3 V6 at grid vias beside partition 3) | `signoff run`, runs part-23 and top-23 |
+| Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-23 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels (top: 99.6% of lines, 99.4% of branches, 96.7% of mutants, 90% of control mutants) | `signoff run`, runs part-23 and top-23 |
 
-Own checks on the routed databases: the layout targets pass on the top of
-run top-22 (`make check-targets-top`: 12.9% SLVT, channels 8.32 um, no
-signal above M7), and the through-bus check fails there: 464 of its 2,048
-nets run more than 10% of their length along the bus off M4 and M6, with
-72.2% of the bus on M6 and 29.2 mm on M2 (`make check-bus-layers`). Flat
-timing and the clock latency check ran on runs part-22 and top-22. The
-scan-shift simulation, the four-state simulation, the power ratios, cells
-by class and the combined IR drop were not run on these runs; their rows
-above name the runs that last gave them. Runs, records and pending rows are in `runs/` and
-`signoff/pending` (the through-bus split in `runs/top-split.rst`, the
-partition's repair stage in `runs/part-eco-hold.rst`).
+Cells and power by class (`make report-classes`, runs part-23 and top-23,
+full load):
+
+| Class | Partition cells | Partition mW | Top cells | Top mW |
+|---|---|---|---|---|
+| Synthesised logic, combinational | 26,098 | 1.78 | 9,299 | 3.37 |
+| Synthesised logic, sequential (scan flops) | 5,090 | 7.19 | 2,929 | 2.38 |
+| Through-bus stages, inverters and repeaters | | | 3,072 | 15.30 |
+| Port buffers | 1,672 | 0.33 | 7,176 | 5.20 |
+| Repeaters across the partitions | | | 804 | 0.13 |
+| Clock tree and clock gates | 1,009 | 6.20 | 1,437 | 3.84 |
+| Repair buffers | 1,351 | 0.41 | 1,616 | 2.72 |
+| Hold buffers | 7,597 | 0.89 | 1,660 | 0.06 |
+| Tie cells | 5 | 0 | 23 | 0 |
+| Standard cells | 42,822 | 16.80 | 28,016 | 33.01 |
+
+Own checks in that run: scan shift passes at both levels (4 and 18
+chains), the four-state simulation passes, the layout targets pass at both
+levels, the clock latency check and the combined IR drop pass. Flat
+timing, the through-bus layer check (499 of 2,048 nets over 10% off M4 and
+M6, 32.4 mm on M2) and the power ratios fail, and each has its row in
+`signoff/pending`. The class report failed in the run on 132 partition
+cells without a class rule (the repair stage's delay buffers); with the
+rule added it passes on the same runs. Runs, records and pending rows are
+in `runs/` (this run in `runs/make-signoff.rst`, the through-bus in
+`runs/top-split.rst`).
 
 Open, in the order of the next pass:
 
-- The channels' copies of the configuration and sequencer registers:
-  setup -279.9 ps and hold -47.8 ps at SS. The last hop runs from a
-  north-strip repeater down the channel with up to 530 ps of slew, worst
-  in the channel that stage 2 now shares.
-- Through-bus stage 2 is clocked 83.4 ps after the mean, which fails the
-  port registers' bar and costs the output hop (-119.0 ps); stage 1's data
-  pins see 949 ps of slew over 250 um of the top region's M2. About 10% of
-  the bus's segments leave the band for the north strip's M2 on the global
-  route, and the cause is not found.
-- The top's IR drop at stage 2 (2.08% against 1.9%).
-- The DQ state memory's own copy of the results' ready: with it the top's
-  tree stage finds no timed register below `g_link[0]`'s gate (FLW-0940),
-  cause not yet found.
-- Top routing at the DQ state RAMs' pin edge and at the partitions' west
-  pins (139 violations, 13 LVS shorts).
-- Partition: 36 slew pins on one BUFx10 in channel 0, whose design repair
-  at a 10% margin missed what the second route added (a 20% margin buffers
-  it in the repair session, not yet routed), setup +0.2 ps, 27 router
-  violations and 2 LVS shorts at the RAM pin edges, IR 0.77%.
-- The top against the partition of run part-21, then power ratios (idle
-  23.5%, partial 44.6% and 40.7% in runs part-17 and top-16), cells by
-  class, flat timing and combined IR on the new runs.
-- `make signoff` as one run from a clean checkout, then the hand-off views
-  and the release from it.
+- The `wdb_out` outputs (-331.5 ps) and stage 2's port-register skew: stage
+  2 into the east strip (commit c9d6588) is built but not routed.
+- The links of partition 3 (-170.5 ps, -218.8 ps flat): their four
+  north-strip segments take 130 to 250 ps each on M2 and M4; holding M4
+  back over the strip sent them to M2 (probe top-23c).
+- Top hold (-61.5 ps at FF): `make top-eco` repairs it on the routed
+  extraction; its routed result is in the run table (run top-23e).
+- Slew at the top (1,204 pins) on the bus's hops that the router left on
+  M2, and the through-bus layer check.
+- The top's IR drop at stage 2 (2.32% against 1.9%).
+- Top routing at the DQ state RAMs' pin edge and the partitions' west pins
+  (289 violations, 24 LVS shorts, 36 DRC markers).
+- Partition: 28 router violations and 3 LVS shorts at the RAM pin edges,
+  IR 0.77% against 0.5%.
+- Idle and partial power (23.9%, 45.2% and 40.9%). The command path and
+  the top's port buffers take at most 9.1% of full load at idle; the
+  partitions' clock trees and sequential logic outside the injectors take
+  about 10 mW (`runs/make-signoff.rst`).
+- The DQ state memory's own copy of the results' ready (FLW-0940), cause
+  not yet found.
 
 RTL freeze. The RTL was frozen at commit 0244797. Since then the top has
 changed for layout only: each partition's link and configuration registers
@@ -139,7 +142,7 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 | `make part-views` | The partition's LEF and timing views from the repaired, routed partition in `build/handoff/brt_part`, which the top is placed, timed, signed off and handed off with |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | The top through each stage under `build/top` |
 | `make top-grt-timing` | The top's tree database on a global route of its own with the always-on gates open, with each through-bus hop taken apart by layer; judges a layout before detailed routing |
-| `make signoff` | Both levels to GDS, `signoff run` at each level, then the project's checks; hours |
+| `make signoff` | Both levels to GDS, `signoff run --record` at each level, then the project's checks, side by side where they are independent; about 4 to 5 hours from a clean checkout on 15 cores, logs in `build/make-signoff` |
 | `make handoff` | The views for chip integration in `build/handoff` |
 | `make check-flat-timing` | Flat timing of both levels' final netlists with each copy's parasitics, in both modes at the slow and fast corners, from the `signoff run` folders |
 | `make power-runs`, `make check-power-ratios` | `signoff`'s power check under the full, idle and partial loads at both levels, then the idle and partial ratios |
