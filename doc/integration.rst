@@ -9,11 +9,14 @@ edge and leaves on the east edge for the neighbouring block. The ports,
 registers and protocol rules are given in the "Retrainer interface", and the
 architecture in the "Read-eye retrainer specification".
 
-Each figure below names the run that produced it. Run top-22 is the last
-complete routed run of the top, with run part-22 as its partition, and
-the outline, regions and pin spans below are its own. Figures that name
-earlier runs (top-15 and top-16 with their partitions) were not measured
-again on it, and the block is not signed off (see the README).
+Each figure below names the run that produced it. Runs top-23 and
+part-23, from the first ``make signoff`` that ran to its end, are the last
+complete routed runs, and the outline and pin spans below are theirs. The
+regions are those of the repository's floorplan, which has since moved
+through-bus stage 2 from the channel west of partition 3 into the east
+strip; that floorplan has not been routed. Figures that name earlier runs
+(top-15 and top-16 with their partitions) were not measured again, and the
+block is not signed off (see the README).
 
 Outline and pins
 ----------------
@@ -184,34 +187,34 @@ insertion delay below.
      - ``ahb_clk``, mean over its registers
      - ``ahb_clk``, skew at the port registers
    * - SS (0.63 V, 100 C)
-     - 702.5 ps
-     - 726.1 to 763.1 ps
-     - 263.3 ps
-     - 118.2 ps
-     - 189.8 ps
-     - 13.6 ps
+     - 584.4 ps
+     - 566.1 to 587.1 ps
+     - 242.9 ps
+     - 69.5 ps
+     - 193.0 ps
+     - not recorded
    * - TT (0.70 V, 25 C)
-     - 545.1 ps
+     - 458.6 ps
      - not measured
      - not measured
-     - 100.9 ps
-     - 140.6 ps
-     - 10.4 ps
+     - 76.8 ps
+     - 143.3 ps
+     - not recorded
    * - FF (0.77 V, 0 C)
-     - 455.9 ps
-     - 440.5 to 454.7 ps
-     - 215.9 ps
-     - 90.2 ps
-     - 112.8 ps
-     - 10.0 ps
+     - 387.6 ps
+     - 349.8 to 365.4 ps
+     - 211.8 ps
+     - 78.6 ps
+     - 115.4 ps
+     - not recorded
 
-The figures are from run top-16 with the partitions of run part-17: the
-port-register skew and the TT mean from ``signoff run``, the rest from
-``make check-clock-latency``. The port registers over the 50 ps limit are
-the through-bus's second stage, which sits about 120 ps after the mean at
-SS. The partition's own tree reads 365 ps at SS in the flat timing, where
-its timing view gives 293 ps, so the partitions' registers sit 24 to 61 ps
-after the top's.
+The figures are from runs top-23 and part-23: the port-register skew and
+the TT means from ``signoff run``, the rest from ``make
+check-clock-latency``. The partitions' clock pins see 325.9 to 347.4 ps at
+SS (207.5 to 223.5 ps at FF), and each partition's own tree adds 239 to
+241 ps (142 ps at FF) with 94.0 ps of skew (64.2 ps). The port registers
+over the 50 ps limit are the through-bus's second stage, 512 registers up
+to 69.5 ps after the mean at SS.
 
 For comparison, the records of run top-15 give these figures for the
 north-edge clock.
@@ -377,18 +380,21 @@ The static drops are:
      - Run
    * - Top (estimate)
      - 1.9%
-     - 1.53% on VDD (10.7 mV), 1.49% on VSS (10.4 mV), with the bumps as
-       one 50 um array
-     - top-16
+     - 2.32% on VDD (16.3 mV) at through-bus stage 2 in the channel west of
+       partition 3, over its share; 1.75% on VSS (12.3 mV)
+     - top-23
    * - Partition (estimate)
      - 0.5%
      - 0.77% on each rail (5.39 mV) at channel 1's RAM, over its share
-     - part-17
+     - part-23
    * - Both levels at 1.25 times full load, against 3% (estimate)
      -
-     - 2.88% on VDD at a partition's worst cell, 1.76% on VSS at the top's
-       own cells
-     - part-17 and top-16
+     - 2.82% on VDD and 2.78% on VSS at a partition's worst cell (top at
+       its pins plus the partition), 2.91% on VDD at the top's own cells
+     - part-23 and top-23
+
+The full-load IR maps of both levels are written by ``make check-ir`` and
+handed off with the views.
 
 PHY and controller
 ------------------
@@ -562,9 +568,8 @@ RAMs' cell delays. These figures rest on the models and are estimates:
   104 inputs, run part-15).
 * The slew at the RAMs' clock pins.
 * The RAM power, which sign-off counts as 2.0 mW for each 64x256 RAM and
-  1.5 mW for each 256x64 RAM whether it is enabled or not. Of the 124.3 mW
-  at full load in runs part-15 and top-15 (through-bus excluded), 35.0 mW
-  are RAMs.
+  1.5 mW for each enabled 256x64 RAM. Of the 111.5 mW at full load in
+  runs part-23 and top-23 (through-bus excluded), 35.0 mW are RAMs.
 * The IR drops at both levels, since the RAM power is part of the load.
   The partition's worst point is at channel 1's RAM.
 * The partition's outline, which is set around the model's footprint of
