@@ -568,7 +568,8 @@ RAMs' cell delays. These figures rest on the models and are estimates:
   104 inputs, run part-15).
 * The slew at the RAMs' clock pins.
 * The RAM power, which sign-off counts as 2.0 mW for each 64x256 RAM and
-  1.5 mW for each enabled 256x64 RAM. Of the 111.5 mW at full load in
+  1.5 mW for each 256x64 RAM whether it is enabled or not, and the power
+  ratios count it for each enabled RAM. Of the 111.5 mW at full load in
   runs part-23 and top-23 (through-bus excluded), 35.0 mW are RAMs.
 * The IR drops at both levels, since the RAM power is part of the load.
   The partition's worst point is at channel 1's RAM.
