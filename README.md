@@ -32,6 +32,13 @@ open: routing, ir, drc, lvs, slack, clocks, electrical, levels). Every
 miss has its row in `signoff/pending`. No `signoff run --release` was
 made, because neither level passes, and no release is tagged.
 
+`make handoff` then built the views for chip integration from the same
+databases in 506 s (GDS, abstract LEF, Liberty at three corners in both
+modes, netlists and SPEF of both levels, the SDC of both modes, the power
+table and the IR maps). The static IR maps at full load are in
+`runs/ir_top.png` and `runs/ir_part.png`; drops scale with the load, so
+1.25 times full load reads 1.25 times these.
+
 Since commit 5ed76ea, commit c9d6588 moves through-bus stage 2 into the
 east strip, where the output hop that now leads the top's misses becomes a
 few microns long (at global route: output hop +197.1 ps, middle hop
