@@ -218,12 +218,49 @@ Repair stage at the top
 -----------------------
 
 ``make top-eco`` repaired hold on the tree database of run top-23 with
-its routed extraction read onto it: before, hold -60.9 ps and setup
--353.1 ps on the flow's extraction with the gates open; after, hold
-+10.0 ps with 423 hold buffers and setup unchanged. Its first route was
-stopped by a memory watchdog at 2 GB free, beside the top's sign-off, and
-was started again once the sign-off had ended. Its result is in the run
-table (run top-23e).
+its routed extraction read onto it (run top-23e). On the flow's own
+extraction with the gates open, hold read -60.9 ps before and +10.0 ps
+after, with 423 hold buffers, and setup stayed at -353.1 ps. Its first
+route was stopped by a memory watchdog at 2 GB free, beside the top's
+sign-off, and ran again once that had ended (60 min on 12 threads, 30.0 GB,
+235 violations). ``signoff run`` on its database, with ``-D results``
+pointing at ``build/top-eco``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.19218 ns, u_regs.mon_lat[3]$_SDFFE_PN1P_/QN to cfg_mon_lat_q[20]$_DFF_P_/D; 59 of 13537 endpoints miss
+   fail output_setup/func/SS: -0.3271 ns, u_wdb.wdb_out[221]$_DFF_P_/QN to wdb_out[221]; 114 of 1707 endpoints miss
+   fail hold/func/FF: -0.005741 ns, cfg_bursts_q[24]$_DFF_P_/QN to u_wdb.wdb_out[416]$_DFF_P_/SI; 1 of 13506 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-23
+     - top-23e
+   * - Hold at SS, FF
+     - -35.6 ps (4), -61.5 ps (89)
+     - met, -5.7 ps (1)
+   * - Setup at SS, registers and outputs
+     - -170.5 ps (40), -331.5 ps (108)
+     - -192.2 ps (59), -327.1 ps (114)
+   * - Slew over the limit at SS
+     - 1,204 pins
+     - 966 pins
+   * - Router violations, LVS shorts
+     - 289, 24
+     - 235, 23
+   * - IR drop on VDD
+     - 2.32%
+     - 2.55%
+
+The repair takes hold to within 6 ps at FF, on one scan input of stage 2.
+The second route moved the north-strip wires, so one configuration copy
+west of partition 3 leads the register misses again (-192.2 ps), as the
+links of partition 3 did before. The stage stays outside the default chain
+until it runs on the floorplan with stage 2 in the east strip, whose
+scan inputs then lie elsewhere. The routing and DRC checks of this run
+had not ended when these figures were taken.
 
 Not done
 --------

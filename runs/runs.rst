@@ -510,6 +510,18 @@ the RAMs.
      - not routed
      - not recorded
      - Through-bus stages at band height
+   * - top-23e
+     - brt_top
+     - ``make top-eco`` on run top-23: hold repaired on the tree database
+       with the routed extraction (423 buffers), routed again; sign-off
+       with ``-D results`` on its database
+     - -0.327 (sign-off, ``wdb_out``; -0.192 on registers)
+     - -13.67 (sign-off)
+     - -0.006 (sign-off, FF, 1 endpoint; SS met)
+     - 0
+     - 235 (router), 23 LVS shorts
+     - not recorded
+     - First full ``make signoff``
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
