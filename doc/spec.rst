@@ -567,8 +567,11 @@ route and final stages again under ``build/top-eco``. On run top-22's
 databases the repair read hold at -54.1 ps before and +10.0 ps after, with
 463 hold buffers and setup unchanged at -279 ps. A route in the repair's
 own session was tried first and stopped, with 345,000 violations and 25 GB
-in its first pass over the old wires. The stage stays outside the default
-chain until a routed run of it is signed off.
+in its first pass over the old wires. On run top-23, routed again and
+signed off (run top-23e), hold was met at SS and missed by 5.7 ps at FF on
+one scan input of stage 2, against -35.6 and -61.5 ps before. The stage
+stays outside the default chain until it has run on the floorplan with
+stage 2 in the east strip.
 
 Scan
 ----

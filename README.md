@@ -43,7 +43,8 @@ Since commit 5ed76ea, commit c9d6588 moves through-bus stage 2 into the
 east strip, where the output hop that now leads the top's misses becomes a
 few microns long (at global route: output hop +197.1 ps, middle hop
 +153.9 ps, probe top-23b). It has not been routed. `make top-eco` (outside
-the default chain) repairs the top's hold on its routed extraction.
+the default chain) repairs the top's hold on its routed extraction (run
+top-23e: hold met at SS, -5.7 ps at FF).
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -112,7 +113,9 @@ Open, in the order of the next pass:
   north-strip segments take 130 to 250 ps each on M2 and M4; holding M4
   back over the strip sent them to M2 (probe top-23c).
 - Top hold (-61.5 ps at FF): `make top-eco` repairs it on the routed
-  extraction; its routed result is in the run table (run top-23e).
+  extraction. Routed again and signed off (run top-23e), hold was met at
+  SS and missed by 5.7 ps at FF on one scan input; it is not yet in the
+  default chain.
 - Slew at the top (1,204 pins) on the bus's hops that the router left on
   M2, and the through-bus layer check.
 - The top's IR drop at stage 2 (2.32% against 1.9%).
