@@ -252,9 +252,9 @@ signoff:
 	@echo "signoff: building part-views"
 	@$(MAKE) --no-print-directory part-views > $(SIGNOFF_LOG)/part-views.log 2>&1 \
 	  || { echo "signoff: part-views failed, see $(SIGNOFF_LOG)/part-views.log"; exit 1; }
-	@$(call signoff_group,top-final $(SIGNOFF_BESIDE_TOP))
-	@if grep -qx top-final $(SIGNOFF_LOG)/failed 2>/dev/null; then \
-	  echo "signoff: top-final failed, see $(SIGNOFF_LOG)/top-final.log"; exit 1; fi
+	@$(call signoff_group,top-eco $(SIGNOFF_BESIDE_TOP))
+	@if grep -qx top-eco $(SIGNOFF_LOG)/failed 2>/dev/null; then \
+	  echo "signoff: top-eco failed, see $(SIGNOFF_LOG)/top-eco.log"; exit 1; fi
 	@$(call signoff_group,$(SIGNOFF_AFTER_TOP))
 	@for check in $(SIGNOFF_LAST); do \
 	  echo "signoff: running $$check"; \
@@ -284,9 +284,9 @@ signoff-top:
 # stay where part-views writes them. Set HANDOFF_STAGES empty to take the
 # databases as they stand.
 HANDOFF_DIR ?= $(HANDOFF)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
 HANDOFF_PART_RESULTS ?= $(PART_ECO_RESULTS)
-HANDOFF_STAGES ?= top-final part-views
+HANDOFF_STAGES ?= top-eco part-views
 
 .PHONY: handoff
 handoff: $(HANDOFF_STAGES)

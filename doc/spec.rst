@@ -570,8 +570,8 @@ own session was tried first and stopped, with 345,000 violations and 25 GB
 in its first pass over the old wires. On run top-23, routed again and
 signed off (run top-23e), hold was met at SS and missed by 5.7 ps at FF on
 one scan input of stage 2, against -35.6 and -61.5 ps before. The stage
-stays outside the default chain until it has run on the floorplan with
-stage 2 in the east strip.
+is part of the default chain, and the top's sign-off, checks and hand-off
+read its database.
 
 Scan
 ----

@@ -8,7 +8,7 @@ design = "designs/brt_top.json"
 patience = 3
 
 [vars]
-results = "build/top/results/asap7/brt_top/base"
+results = "build/top-eco/results/asap7/brt_top/base"
 part = "build/part-eco/results/asap7/brt_part/base"
 abstract = "build/handoff/brt_part"
 part_report = "build/signoff/brt_part/report.json"

@@ -159,7 +159,7 @@ check-bus-layers:
 
 # Cells and power by class and by unit
 CLASSES_PART_NETLIST ?= build/part-eco/results/asap7/brt_part/base/6_final.v
-CLASSES_TOP_NETLIST ?= build/top/results/asap7/brt_top/base/6_final.v
+CLASSES_TOP_NETLIST ?= build/top-eco/results/asap7/brt_top/base/6_final.v
 CLASSES_WORK ?= $(ANALYSIS)/classes
 CLASSES_REPORT = python3 tests/classes.py --part $(CLASSES_PART_NETLIST) --top $(CLASSES_TOP_NETLIST)
 

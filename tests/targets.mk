@@ -1,7 +1,7 @@
 # Layout targets of both levels
 
 TARGETS_PART_ODB ?= build/part-eco/results/asap7/brt_part/base/6_final.odb
-TARGETS_TOP_ODB ?= build/top/results/asap7/brt_top/base/6_final.odb
+TARGETS_TOP_ODB ?= build/top-eco/results/asap7/brt_top/base/6_final.odb
 TARGETS_WORK ?= build/targets
 TARGETS_SELFTEST_LEVELS ?= part top
 TARGETS_CHECK = openroad -exit -no_init -no_splash -threads 4 tests/targets.tcl

@@ -5,7 +5,7 @@ SCAN_SHIFT_WORK ?= build/scan_shift
 
 # Netlists and the stitch reports of the runs that wrote them
 SCAN_PART_NETLIST ?= build/part-eco/results/asap7/brt_part/base/6_final.v
-SCAN_TOP_NETLIST ?= build/top/results/asap7/brt_top/base/6_final.v
+SCAN_TOP_NETLIST ?= build/top-eco/results/asap7/brt_top/base/6_final.v
 SCAN_PART_STITCH_LOG ?= build/part/logs/asap7/brt_part/base/3_3_place_gp.log
 SCAN_TOP_STITCH_LOG ?= build/top/logs/asap7/brt_top/base/3_3_place_gp.log
 

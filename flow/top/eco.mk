@@ -2,8 +2,7 @@
 
 # Hold is repaired on the tree database with the routed top's extraction
 # read onto it, and the flow's route and final stages then run again under
-# build/top-eco. The stage stands apart from the default chain until a
-# routed run shows what it gains.
+# build/top-eco, whose database the top's sign-off and hand-off read.
 TOP_ECO_WORK = build/top-eco
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/brt_top/base
 TOP_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
