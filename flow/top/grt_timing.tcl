@@ -24,7 +24,7 @@ set_false_path -to [get_pins $borrowed_pins]
 
 # Route as the route stage does
 source [file join $top_flow_dir pre_global_route.tcl]
-global_route -congestion_iterations 30 -congestion_report_iter_step 5
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -resistance_aware
 estimate_parasitics -global_routing
 
 # Summary

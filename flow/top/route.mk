@@ -5,7 +5,15 @@
 # whose RAM pin edges left overflow under any larger reserve. The flow's
 # repair after global routing is skipped, because its incremental routing
 # stops on any overflow that the repair makes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -critical_nets_percentage 10
+
+# Layer assignment by resistance
+# Without it the router puts the long repeater segments of the links and
+# the configuration copies on M2 and M4, where one 190 um segment takes
+# 130 to 250 ps at SS. With the worst tenth of the nets by slack assigned
+# by resistance they go to M6 and M7 (probe top-23d).
+export ENABLE_RESISTANCE_AWARE = 1
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
