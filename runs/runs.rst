@@ -510,6 +510,17 @@ the RAMs.
      - not routed
      - not recorded
      - Through-bus stages at band height
+   * - top-23d
+     - brt_top
+     - Tree database of top-23b, global route with resistance-aware layer
+       assignment of the worst 10% of nets by slack; global route only
+     - -0.058 (global route, gates open, ``ctl_lease``)
+     - -2.09 (global route)
+     - -0.019 (global route, SS)
+     - 0
+     - not routed
+     - not recorded
+     - Through-bus stages at band height
    * - top-23e
      - brt_top
      - ``make top-eco`` on run top-23: hold repaired on the tree database

@@ -250,3 +250,65 @@ nets up to M6. They went down to M2 instead: the segment after
 ``cfg_mon_lat_1_repeater_1`` went from 200.5 to 290.8 ps, and
 ``cfg_mon_lat_q[19]`` from -187.2 to -431.1 ps. Neither probe was routed,
 and the change of top-23b is not in the repository yet.
+
+Probe top-23d: layer assignment by resistance
+---------------------------------------------
+
+The north-strip segments of probe top-23b are slow because the global
+router gives every net the same layer cost, so a 190 um repeater segment
+lands on M2 or M4 as readily as on M6. At SS a 190 um segment on M6
+(11.9 ohm/um, 0.176 fF/um in the platform's extraction rules) adds about
+30 to 38 ps of wire to the BUFx8's own delay, where the M2 and M4 legs of
+top-23b took 130 to 250 ps in all. OpenROAD's global router can assign
+layers by resistance for the nets of worst slack (``-resistance_aware``
+with ``-critical_nets_percentage``). Probe top-23d routed the tree
+database of top-23b globally with it for the worst 10% of the nets, which
+covers the bus's 2,560 kept nets, the links and the configuration copies,
+and timed the result at the slow corner with the gates open.
+
+.. code-block:: text
+
+   Probe: resistance-aware, critical nets 10%
+   worst slack max -57.7
+   tns max -2088.3
+   worst slack min -19.0
+   u_part3/res_ready by net: guide length by layer (um), layer changes
+     res_ready_q_3_repeater_0_out               M1 1, M2 1, M3 1, M4 1, M5 1, M6 188, M7 14  12
+     res_ready_q_3_repeater_0_out_repeater_1_out M1 1, M2 1, M3 1, M4 1, M5 1, M6 192, M7 20  12
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, slow corner, ps
+     - top-23b
+     - top-23d
+   * - ``u_part3/res_ready``
+     - -291.7
+     - +11.4
+   * - ``u_part3/rst_n``
+     - -279.6
+     - +209.4
+   * - ``win_rdata_q[104]``
+     - -207.2
+     - +128.8
+   * - ``cfg_mon_lat_q[19]``
+     - -187.2
+     - +109.4
+   * - Worst setup
+     - -291.7
+     - -57.7 (``ctl_lease[186]``)
+   * - TNS
+     - -7,633.7
+     - -2,088.3
+   * - Worst hold at SS
+     - -35.6
+     - -19.0
+
+Every north-strip segment of those paths now lies on M6 with its vertical
+legs on M7, and each BUFx8 or BUFx16f segment takes 70 to 95 ps. The
+worst paths are now the ``ctl_lease`` outputs of the partitions (-57.7 ps
+at 16 bits) and ``u_part1/res_ready`` (-22.7 ps). The global route closed
+without overflow (the route stops on overflow otherwise). The probe did
+not print the through-bus hops, which ``make top-grt-timing`` reports.
+The setting is in the top's route stage, and the top was routed with it in
+the next ``make signoff``.

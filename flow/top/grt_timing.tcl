@@ -87,6 +87,9 @@ grt_path_layers "Worst middle hop" \
   [lindex [find_timing_paths -path_delay max -from [get_pins -hierarchical u_wdb.stage1*/CLK] -to $stage2] 0]
 grt_path_layers "Worst input hop" [lindex [find_timing_paths -path_delay max -to $stage1] 0]
 grt_path_layers "Worst output hop" [lindex [find_timing_paths -path_delay max -to [get_ports wdb_out*]] 0]
+grt_path_layers "Worst path" [lindex [find_timing_paths -path_delay max] 0]
+grt_path_layers "Worst path into a partition" \
+  [lindex [find_timing_paths -path_delay max -to [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]] 0]
 report_tns -digits 1
 puts "Output hop"
 report_checks -path_delay max -to [get_ports wdb_out*] -digits 1
