@@ -262,9 +262,10 @@ lands on M2 or M4 as readily as on M6. At SS a 190 um segment on M6
 top-23b took 130 to 250 ps in all. OpenROAD's global router can assign
 layers by resistance for the nets of worst slack (``-resistance_aware``
 with ``-critical_nets_percentage``). Probe top-23d routed the tree
-database of top-23b globally with it for the worst 10% of the nets, which
-covers the bus's 2,560 kept nets, the links and the configuration copies,
-and timed the result at the slow corner with the gates open.
+database of top-23b globally with it for the worst 10% of the nets by
+slack (about 3,400 of its 33,949 signal nets), and timed the result at the
+slow corner with the gates open. Which nets fell in that set was not
+listed.
 
 .. code-block:: text
 
