@@ -570,8 +570,11 @@ own session was tried first and stopped, with 345,000 violations and 25 GB
 in its first pass over the old wires. On run top-23, routed again and
 signed off (run top-23e), hold was met at SS and missed by 5.7 ps at FF on
 one scan input of stage 2, against -35.6 and -61.5 ps before. The stage
-is part of the default chain, and the top's sign-off, checks and hand-off
-read its database.
+now repairs setup on the routed wires before hold, with a 5 ps margin,
+because nothing after the tree stage repairs it; on run top-23's databases
+that took the worst setup from -353.1 to -255.9 ps, mostly by sizing. The
+stage is part of the default chain, and the top's sign-off, checks and
+hand-off read its database.
 
 Scan
 ----

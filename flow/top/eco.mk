@@ -1,8 +1,9 @@
 # Top repair stage
 
-# Hold is repaired on the tree database with the routed top's extraction
-# read onto it, and the flow's route and final stages then run again under
-# build/top-eco, whose database the top's sign-off and hand-off read.
+# Setup and then hold are repaired on the tree database with the routed
+# top's extraction read onto it, and the flow's route and final stages then
+# run again under build/top-eco, whose database the top's sign-off and
+# hand-off read.
 TOP_ECO_WORK = build/top-eco
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/brt_top/base
 TOP_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -15,7 +16,7 @@ top-eco: top-final
 	@mkdir -p $(TOP_WORK)/stamps $(TOP_ECO_RESULTS)
 	@sum=$$($(call top_sum,$(TOP_ECO_INPUTS))); \
 	if [ "$$sum" != "$$(cat $(TOP_WORK)/stamps/eco 2>/dev/null)" ]; then \
-	  echo "top: repairing hold on the routed top's parasitics"; \
+	  echo "top: repairing setup and hold on the routed top's parasitics"; \
 	  rm -f $(TOP_WORK)/stamps/eco $(TOP_ECO_RESULTS)/*; \
 	  cp $(TOP_RESULTS)/4_cts.odb $(TOP_ECO_RESULTS)/4_tree.odb; \
 	  cp $(TOP_RESULTS)/4_cts.sdc $(TOP_ECO_RESULTS)/4_cts.sdc; \

@@ -1,4 +1,4 @@
-# Hold repair on the routed top's extracted wires
+# Setup and hold repair on the routed top's extracted wires
 
 # The tree stage repairs hold on placement estimates, and the routed clock
 # wires then put up to 50 ps more skew between the top region's registers
@@ -46,6 +46,15 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Repair setup on the routed wires first, since no stage after the tree
+# stage repairs it. On run top-23's databases this took the worst setup
+# from -353.1 to -255.9 ps, mostly by sizing, before the hold repair.
+repair_timing -setup -setup_margin 5 -max_buffer_percent 2 -repair_tns 100 -verbose
+puts "ECO: after the setup repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
 
 # Repair hold with the tree stage's 10 ps margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose

@@ -148,7 +148,7 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 | `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
 | `make part-place`, `part-cts`, `part-route`, `part-final` | The partition through each stage under `build/part` |
 | `make part-eco` | Repair of the tree database on the routed partition's extracted wires, then the route and finishing stages again, under `build/part-eco`; the partition that the top and sign-off take |
-| `make top-eco` | Hold repair of the top's tree database on its routed extraction, then the route and final stages again, under `build/top-eco`; the top that sign-off and hand-off take |
+| `make top-eco` | Setup and hold repair of the top's tree database on its routed extraction, then the route and final stages again, under `build/top-eco`; the top that sign-off and hand-off take |
 | `make part-views` | The partition's LEF and timing views from the repaired, routed partition in `build/handoff/brt_part`, which the top is placed, timed, signed off and handed off with |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | The top through each stage under `build/top` |
 | `make top-grt-timing` | The top's tree database on a global route of its own with the always-on gates open, with each through-bus hop taken apart by layer; judges a layout before detailed routing |
