@@ -571,8 +571,12 @@ in its first pass over the old wires. On run top-23, routed again and
 signed off (run top-23e), hold was met at SS and missed by 5.7 ps at FF on
 one scan input of stage 2, against -35.6 and -61.5 ps before. The stage
 now repairs setup on the routed wires before hold, with a 5 ps margin,
-because nothing after the tree stage repairs it; on run top-23's databases
-that took the worst setup from -353.1 to -255.9 ps, mostly by sizing. The
+because nothing after the tree stage repairs it, and then slew with the
+partition's 20% margin. On run top-23's databases its own timing went from
+-353.1 ps to -112.2 ps on one endpoint (``u_part3/res_ready``), with 112
+hold buffers and 404 slew buffers, but a net that the repair changes is
+timed there on its placement estimate, so only the second route gives the
+figure. The
 stage is part of the default chain, and the top's sign-off, checks and
 hand-off read its database.
 

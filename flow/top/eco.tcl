@@ -35,6 +35,10 @@ foreach inst [always_on_gate_insts] {
   lappend borrowed_pins [string map {\\ ""} "[$inst getName]/ENA"]
 }
 set_false_path -to [get_pins $borrowed_pins]
+
+# Estimate every net before the extraction is read, so that the nets that
+# the repair makes or changes get a placement estimate, not a wire load
+estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
 puts "ECO: before the repair"
 report_worst_slack -min -digits 1
@@ -48,8 +52,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup on the routed wires first, since no stage after the tree
-# stage repairs it. On run top-23's databases this took the worst setup
-# from -353.1 to -255.9 ps, mostly by sizing, before the hold repair.
+# stage repairs it. A net that the repair changes loses its extracted
+# wire and is timed on its placement estimate until the second route.
 repair_timing -setup -setup_margin 5 -max_buffer_percent 2 -repair_tns 100 -verbose
 puts "ECO: after the setup repair"
 report_worst_slack -max -digits 1
@@ -58,7 +62,15 @@ report_worst_slack -min -digits 1
 
 # Repair hold with the tree stage's 10 ps margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+
+# Repair slew and capacitance, then what that cost
+# The partition's 20% slew margin left no pin over the limit after its
+# second route (run part-23).
+repair_design -slew_margin 20 -verbose
+repair_timing -setup -setup_margin 5 -max_buffer_percent 2 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
 puts "ECO: after the repair"
+report_check_types -max_slew -violators -max_count 10
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
