@@ -74,14 +74,29 @@ Groups that never stop sit behind a gate whose functional enable is 1.
    * - Gate
      - Enabled while
    * - Partition always-on (one per partition)
-     - Always. Holds the reset flop, the configuration and link registers
-       and the point queue.
+     - Always. Holds the reset flops, the sequencer link, the point
+       tracking, the link controls and the configuration compare.
+   * - Partition configuration
+     - The compare saw the configuration pins differ from the registers in
+       the cycle before
+   * - Point queue
+     - An announcement is written (``seq_end`` registered)
+   * - Latency line
+     - A point change is entering or travelling in the line
+   * - Window registers
+     - A window request is held at the pins (``win_req`` registered)
+   * - Result registers
+     - A beat is shown on the pins or offered by a channel
    * - Channel always-on (one per channel)
-     - Always. Holds the command register, the lease entries and
-       acknowledgements, the bank open bits and the read counter.
+     - Always. Holds the command register, the fill flags, the lease
+       entries' valid bits and violation report, and the gate's own state.
+   * - Bank shadow (one per channel)
+     - The slot in C1 carries a row command
    * - Channel
      - The channel probes, leases ahead, holds or requests a lease, has
-       reads in flight or counts to write, or its edge finder runs
+       reads in flight or counts to write, or its edge finder runs. Holds
+       the lease entries' banks and state, the lease bound, the bank timers,
+       the fill candidates and the read counter as well.
    * - Monitor register
      - A read of the channel returns in this cycle
    * - Checker and accumulators
@@ -92,14 +107,27 @@ Groups that never stop sit behind a gate whose functional enable is 1.
      - The RAM is accessed (on the root clock, beside the channel gate), so
        a window read of an idle channel completes
    * - Top always-on group
-     - Always (registers, sequencer idle state, link registers from the
-       partitions)
+     - Always (register access control, sequencer idle state, link
+       controls from the partitions, the register write mark)
+   * - Register update
+     - A register access runs, a window access is held, or a violation is
+       on its way to the count
+   * - Sequencer events
+     - A result, a short pulse, a sweep end or a clear of ``EVENTS.SHORT``
+       reaches the owed flags or the short count
+   * - Result data from the partitions
+     - The probe path runs
+   * - Window data from the partitions
+     - A window request is held
    * - Top link (one per partition)
-     - Always. Holds the link and configuration registers towards the
+     - Always. Holds the sequencer and window link registers towards the
        partition, in the channel at its pins. Each copy has its own gate,
        because synthesis would merge the four copies into one.
+   * - Top configuration copies (one per partition)
+     - The cycle after a register write
    * - Sequencer slots, DQ state path, delay-code serialiser
-     - Probing runs, results are pending or frames are queued
+     - Probing runs, results are pending or frames are queued. The
+       sequencer slots hold the sweep count.
    * - Code step store (one per channel and DQ pair)
      - The pair's result is written
    * - DQ state RAMs
@@ -108,6 +136,18 @@ Groups that never stop sit behind a gate whose functional enable is 1.
 Every enable is forced to 1 while its domain's synchronised reset is
 asserted, so every flop sees the synchronous reset. Every gate's test enable
 is ``scan_en``.
+
+A register may sit behind a gate that is closed in cycles where its value
+would change, as long as nothing reads it there. Three rules of the design
+make this hold. A lease entry is set only while the channel gate is open,
+and the gate is open in the cycle after any entry is valid, so the entry
+state, the lease bound and the fill candidates are current whenever a valid
+entry or flag reads them. A probe starts two cycles ahead of the point
+start that clears the read counter, and ``part_done`` is held low in
+between. A request follows ``LEASE.OPEN_WAIT`` cycles (at least 14) after
+the channel gate opens, which leaves time for the four-slot rest count of
+each entry to catch up. The result pins hold the last beat while
+``res_valid`` is low.
 
 Injector
 --------
@@ -152,7 +192,9 @@ Each channel keeps one open bit per bank of each pseudo-channel (32 bits),
 decoded from every slot that leaves on ``phy_cmd``, controller's and
 retrainer's alike. ACT sets the bit. PRE clears it. PREab and REFab clear all
 bits of their pseudo-channel. The bits reset to open, so a bank counts as
-closed only after a PRE, PREab or REFab has been seen.
+closed only after a PRE, PREab or REFab has been seen. Their gate opens only
+for a slot in C1 whose row part carries a command, since no other slot can
+change them.
 
 The timers of the leased banks, which check the DRAM timing of the
 retrainer's own commands, stop while the channel's gate is closed. The wait
@@ -629,7 +671,8 @@ below are at the partition's pins.
      - 8, 8, 16, 6, 12, 12
      - in
      - Effective register values (``BURSTS`` 0 and ``MON_LAT`` below 8
-       already replaced), static while probing
+       already replaced), static while probing. A new value reaches the
+       partition's registers two cycles after it reaches the pins.
    * - ``seq_end``
      - 1
      - in

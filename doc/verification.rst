@@ -95,7 +95,7 @@ Runs
        points of 8 cycles, where a code frame fits only between sweeps:
        sweeps shaped by starving channels so that a pseudo-channel 1 sweep
        waits for the code frame of one channel alone (channel 14, then
-       channel 0), and a ``PROBE_BASE`` change in mid-sweep
+       channel 6, then channel 0), and a ``PROBE_BASE`` change in mid-sweep
    * - ``limits``
      - Closed eyes (counts of 255), probe offsets clamped at 0 and 255, moves
        refused at both ends of the code range, and ages at and next to 4,095
@@ -240,11 +240,11 @@ Not reached
 
 Coverage at the top leaves two branches, which are not excluded:
 ``EVENTS.VIOLATIONS`` and ``EVENTS.SHORT`` saturating at 0xFFFF
-(``brt_regs.sv`` line 150, ``brt_seq.sv`` line 261). Each takes 65,535
+(``brt_regs.sv`` line 165, ``brt_seq.sv`` line 282). Each takes 65,535
 events, far beyond the 40 s budget.
 
 The partition's own replacement of ``DWELL.BURSTS`` 0 and ``DRAM.MON_LAT``
-below 8 (``brt_part.sv`` lines 88 and 91) is excluded in both configurations,
+below 8 (``brt_part.sv`` lines 106 and 109) is excluded in both configurations,
 because the top already replaces these values before the partition pins.
 
 Mutants that no run catches:
@@ -255,18 +255,15 @@ Mutants that no run catches:
    * - Level, number
      - Mutant
      - Why no run catches it
-   * - Top 8
-     - ``~early`` stuck at 0 in the owed-flag update
-     - A short pulse before its own sweep has ended, with nothing owed, needs
-       a sweep shorter than the short pulse's delay. No input reaches it.
    * - Top 97
      - Channel 0's ``latest_pc`` never updated
      - Channel 0's code frames always go first, so it never has both sweeps
        owed when its short pulse arrives
-   * - Top 109
-     - The probe queue written on an announcement without probing
-     - The entry is overwritten by the next probing announcement before it
-       is read. No output changes.
+   * - Top 100
+     - The enable of partition 2's configuration copy gate stuck at 1
+     - Only extra clock edges. The copies take the registers' values, which
+       change only in the cycle that the gate's enable marks. No output
+       changes.
    * - Partition 2, 7, 8
      - Checker gate enable forced, error-count RAM gate enable forced, edge
        finder gate test enable inverted

@@ -60,6 +60,7 @@ module brt_chan
   localparam int LATENCY_LINE = 64;
 
   logic clock_on;
+  logic clock_shadow;
   logic clock_channel;
   logic clock_monitor;
   logic clock_check;
@@ -76,6 +77,13 @@ module brt_chan
     .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clock (clock_on)
+  );
+
+  brt_clkgate u_gate_shadow (
+    .clk         (clk),
+    .enable      (phy_cmd[ROW_VALID] | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clock (clock_shadow)
   );
 
   brt_clkgate u_gate_channel (
@@ -119,6 +127,7 @@ module brt_chan
 
   brt_inj u_inj (
     .clock_on       (clock_on),
+    .clock_shadow   (clock_shadow),
     .clock_channel  (clock_channel),
     .rst_n          (reset_n),
     .channel_enable (channel_enable),
@@ -138,7 +147,9 @@ module brt_chan
     .viol           (violation)
   );
 
-  // Count reads sent for the point on the command path
+  // Count reads sent for the point on the command path. The count is only
+  // read while the channel probes, and a probe starts two cycles ahead of
+  // the point start that clears the count, so it stops with the channel.
   logic [7:0] reads;
   logic [8:0] reads_sum;
   logic [7:0] reads_next;
@@ -146,13 +157,19 @@ module brt_chan
   assign reads_sum = {1'b0, reads} + {8'd0, read_sent};
   assign reads_next = point_start ? {7'd0, read_sent} : (reads_sum[8] ? 8'hFF : reads_sum[7:0]);
 
-  always_ff @(posedge clock_on) begin
+  always_ff @(posedge clock_channel) begin
     if (!reset_n) begin
       reads <= 8'd0;
+    end else begin
+      reads <= reads_next;
+    end
+  end
+
+  always_ff @(posedge clock_on) begin
+    if (!reset_n) begin
       part_done <= 1'b0;
       part_viol <= 1'b0;
     end else begin
-      reads <= reads_next;
       part_done <= ~point_pending & (~probe | (reads_next >= cfg_bursts));
       part_viol <= violation;
     end

@@ -3,6 +3,7 @@ module brt_inj
   import brt_pkg::*;
 (
   input  logic                 clock_on,
+  input  logic                 clock_shadow,
   input  logic                 clock_channel,
   input  logic                 rst_n,
   input  logic                 channel_enable,
@@ -331,33 +332,44 @@ module brt_inj
     end
   end
 
-  // Candidates, fill flags and the shadow
+  // Fill flags
   always_ff @(posedge clock_on) begin
     if (!rst_n) begin
       row_own <= 1'b0;
       rd_valid <= 1'b0;
-      last_second <= 1'b0;
       row_cand_valid <= 1'b0;
       col_ok <= 2'b00;
-      open <= '1;
     end else begin
       row_own <= fill_row;
       rd_valid <= fill_col;
-      if (fill_col) begin
-        last_second <= col_second;
-      end
       row_cand_valid <= row_next_valid;
       col_ok[0] <= probe & reading[read_pair] & read_ok[{read_pair, 1'b0}] & ~violate[{read_pair, 1'b0}];
       col_ok[1] <= probe & reading[read_pair] & read_ok[{read_pair, 1'b1}] & ~violate[{read_pair, 1'b1}];
+    end
+  end
 
-      // Decode the slot on phy_cmd into the open bits
-      if (c1_row_valid) begin
-        case (c1_row_op)
-          OP_ACT: open[{c1_row_pc, c1_row_bank}] <= 1'b1;
-          OP_PRE: open[{c1_row_pc, c1_row_bank}] <= 1'b0;
-          default: open[16*c1_row_pc +: 16] <= 16'd0;
-        endcase
-      end
+  // Decode the slot on phy_cmd into the open bits. Their gate opens only for
+  // a row command in C1, which stands in for its valid bit here.
+  always_ff @(posedge clock_shadow) begin
+    if (!rst_n) begin
+      open <= '1;
+    end else begin
+      case (c1_row_op)
+        OP_ACT: open[{c1_row_pc, c1_row_bank}] <= 1'b1;
+        OP_PRE: open[{c1_row_pc, c1_row_bank}] <= 1'b0;
+        default: open[16*c1_row_pc +: 16] <= 16'd0;
+      endcase
+    end
+  end
+
+  // Candidates. A valid flag is set only from a lease held in the cycle
+  // before, and then the channel clock runs, so a candidate is never read
+  // stale.
+  always_ff @(posedge clock_channel) begin
+    if (!rst_n) begin
+      last_second <= 1'b0;
+    end else if (fill_col) begin
+      last_second <= col_second;
     end
     row_cand_act <= row_next_act;
     row_cand_entry <= row_next_entry;
@@ -368,17 +380,38 @@ module brt_inj
     col_bank[1] <= bank[{read_pair, 1'b1}];
   end
 
-  // Lease entries
+  // Lease entries and violations
   always_ff @(posedge clock_on) begin
     if (!rst_n) begin
       valid <= '0;
+      pending <= '0;
+      viol <= 1'b0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (request[i]) begin
+          valid[i] <= 1'b1;
+        end else begin
+          valid[i] <= valid[i] & ~drop[i];
+        end
+      end
+
+      // Report violations one per cycle
+      viol <= |(pending | violate);
+      pending <= (pending | violate) & ((pending | violate) - 4'd1);
+    end
+  end
+
+  // Entry state. It changes only with a request or a valid entry, and the
+  // channel clock runs in the cycle after either. A closed bank's flag and
+  // the rest count drift while the gate is shut, but neither is read before
+  // the next request, which waits OPEN_WAIT cycles after the gate opens.
+  always_ff @(posedge clock_channel) begin
+    if (!rst_n) begin
       valid_slot <= '0;
       bank_open <= '0;
       owned <= '0;
       closing <= '0;
       expire <= '0;
-      pending <= '0;
-      viol <= 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
         rest[i] <= 3'd0;
       end
@@ -386,7 +419,6 @@ module brt_inj
       valid_slot <= valid;
       for (int i = 0; i < ENTRIES; i++) begin
         if (request[i]) begin
-          valid[i] <= 1'b1;
           bank[i] <= pick[request_pc];
           bank_open[i] <= 1'b0;
           owned[i] <= 1'b0;
@@ -396,7 +428,6 @@ module brt_inj
           if (c1_row_names[i]) begin
             bank_open[i] <= (c1_row_op == OP_ACT);
           end
-          valid[i] <= valid[i] & ~drop[i];
           owned[i] <= owned[i] | (valid[i] & c1_ack[i]);
           closing[i] <= valid[i] & ending[i];
           expire[i] <= valid[i] & near_end[i];
@@ -414,15 +445,12 @@ module brt_inj
           pair_pc[q] <= request_pc;
         end
       end
-
-      // Report violations one per cycle
-      viol <= |(pending | violate);
-      pending <= (pending | violate) & ((pending | violate) - 4'd1);
     end
   end
 
-  // Lease bound, ending 48 cycles ahead and stopping commands shortly before
-  always_ff @(posedge clock_on) begin
+  // Lease bound, ending 48 cycles ahead and stopping commands shortly before.
+  // Only the channel's timers read it.
+  always_ff @(posedge clock_channel) begin
     limit_close <= (cfg_lease_max > 12'(LEASE_MARGIN)) ? cfg_lease_max - 12'(LEASE_MARGIN) : 12'd0;
     limit_end <= (cfg_lease_max > 12'd4) ? cfg_lease_max - 12'd4 : 12'd0;
   end

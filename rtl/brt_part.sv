@@ -77,6 +77,8 @@ module brt_part
   end
 
   // Register the configuration, with small values replaced
+  logic        clock_config;
+  logic        config_change;
   logic [7:0]  bursts_q;
   logic [7:0]  thresh_q;
   logic [15:0] rsv_row_q;
@@ -84,7 +86,23 @@ module brt_part
   logic [11:0] lease_max_q;
   logic [11:0] open_wait_q;
 
+  // Clock the configuration only after its pins have changed. The compare
+  // is registered to keep it off the pins' budget, so a new value takes one
+  // cycle more. BURSTS 0 and MON_LAT below 8 never reach the pins, and would
+  // only hold the gate open.
   always_ff @(posedge clock_on) begin
+    config_change <= ({cfg_bursts, cfg_thresh, cfg_rsv_row, cfg_mon_lat - 6'd1, cfg_lease_max, cfg_open_wait}
+                      != {bursts_q, thresh_q, rsv_row_q, return_tap_q, lease_max_q, open_wait_q});
+  end
+
+  brt_clkgate u_gate_config (
+    .clk         (clk),
+    .enable      (config_change | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clock (clock_config)
+  );
+
+  always_ff @(posedge clock_config) begin
     bursts_q <= (cfg_bursts == 8'd0) ? 8'd1 : cfg_bursts;
     thresh_q <= cfg_thresh;
     rsv_row_q <= cfg_rsv_row;
@@ -158,13 +176,16 @@ module brt_part
   // Queue announced points until their data reach the accumulators
   localparam int QUEUE_DEPTH = 16;
 
+  logic                     clock_queue;
   logic [5:0]               queue_point [QUEUE_DEPTH];
   logic [PART_CHANNELS-1:0] queue_probe [QUEUE_DEPTH];
   logic [3:0]               queue_write;
   logic [3:0]               queue_read;
 
   // Delay the point change by the monitor latency and the check pipeline
-  logic [LATENCY_LINE-1:0]       change_line;
+  logic                     clock_line;
+  logic                     line_busy;
+  logic [LATENCY_LINE-1:0]  change_line;
   logic [ACC_STAGES-1:0]    change_stage;
   logic                     acc_restart;
   logic [5:0]               acc_point;
@@ -176,7 +197,6 @@ module brt_part
     if (!reset_n) begin
       queue_write <= 4'd0;
       queue_read <= 4'd0;
-      change_line <= '0;
       change_stage <= '0;
       acc_point <= 6'd0;
       acc_probe <= '0;
@@ -184,7 +204,6 @@ module brt_part
       if (end_q) begin
         queue_write <= queue_write + 4'd1;
       end
-      change_line <= {change_line[LATENCY_LINE-2:0], point_start};
       change_stage <= {change_stage[ACC_STAGES-2:0], change_line[return_tap_q]};
       if (acc_restart) begin
         queue_read <= queue_read + 4'd1;
@@ -194,7 +213,33 @@ module brt_part
     end
   end
 
-  always_ff @(posedge clock_on) begin
+  // Shift the line only while a point change travels in it
+  assign line_busy = point_start | (|change_line);
+
+  brt_clkgate u_gate_line (
+    .clk         (clk),
+    .enable      (line_busy | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clock (clock_line)
+  );
+
+  always_ff @(posedge clock_line) begin
+    if (!reset_n) begin
+      change_line <= '0;
+    end else begin
+      change_line <= {change_line[LATENCY_LINE-2:0], point_start};
+    end
+  end
+
+  // Write a queue entry with each announcement
+  brt_clkgate u_gate_queue (
+    .clk         (clk),
+    .enable      (end_q | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clock (clock_queue)
+  );
+
+  always_ff @(posedge clock_queue) begin
     if (end_q) begin
       queue_point[queue_write] <= next_point_q;
       queue_probe[queue_write] <= next_probe_q;
@@ -291,6 +336,20 @@ module brt_part
     end else if (res_load) begin
       res_valid <= |beat_valid;
     end
+  end
+
+  // Clock the beat while one is shown or offered. The pins then hold the
+  // last beat while res_valid is low, where they followed channel 3.
+  logic clock_result;
+
+  brt_clkgate u_gate_result (
+    .clk         (clk),
+    .enable      (res_valid | (|beat_valid) | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clock (clock_result)
+  );
+
+  always_ff @(posedge clock_result) begin
     if (res_load) begin
       res_channel <= beat_channel;
       res_pc <= beat_pc[beat_channel];
@@ -324,6 +383,20 @@ module brt_part
         win_hold <= win_hold - 2'd1;
       end
     end
+  end
+
+  // Clock the address and data only while a request is held at the pins,
+  // which it is from before the read is issued until after its data return
+  logic clock_window;
+
+  brt_clkgate u_gate_window (
+    .clk         (clk),
+    .enable      (win_req_q | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clock (clock_window)
+  );
+
+  always_ff @(posedge clock_window) begin
     win_addr_q <= win_addr;
     if (win_fetch) begin
       win_rdata <= win_data[win_addr_q[10:9]];

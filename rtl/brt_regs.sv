@@ -23,6 +23,7 @@ module brt_regs (
   output logic [5:0]   cfg_mon_lat,
   output logic [11:0]  cfg_lease_max,
   output logic [11:0]  cfg_open_wait,
+  output logic         cfg_write,
 
   // Event counters
   input  logic [15:0]  viol,
@@ -54,6 +55,8 @@ module brt_regs (
   localparam logic [3:0] REG_SWEEPS = 4'd10;
 
   logic reg_clock;
+  logic update_clock;
+  logic update;
 
   logic [7:0]  bursts;
   logic [5:0]  mon_lat;
@@ -83,9 +86,21 @@ module brt_regs (
   assign is_register = ~is_count_window & ~is_dq_window;
   assign events_write = access & write & is_register & (addr[3:0] == REG_EVENTS);
   assign short_clear = events_write & (|wdata[31:16]);
+  assign cfg_write = access & write & is_register;
+
+  // Clock the registers, the read data and the counter only for an access
+  // or a violation on its way
+  assign update = access | dq_req | (|win_req) | (|viol) | (viol_sum != 5'd0);
+
+  brt_clkgate u_update_gate (
+    .clk         (clk),
+    .enable      (update | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clock (update_clock)
+  );
 
   // Configuration registers
-  always_ff @(posedge reg_clock) begin
+  always_ff @(posedge update_clock) begin
     if (!rst_n) begin
       enable <= 1'b0;
       load <= 3'd0;
@@ -139,7 +154,7 @@ module brt_regs (
 
   assign violations_next = {1'b0, violations} + {12'd0, viol_sum};
 
-  always_ff @(posedge reg_clock) begin
+  always_ff @(posedge update_clock) begin
     if (!rst_n) begin
       viol_sum <= 5'd0;
       violations <= 16'd0;
@@ -213,7 +228,7 @@ module brt_regs (
     end
   end
 
-  always_ff @(posedge reg_clock) begin
+  always_ff @(posedge update_clock) begin
     if (access && is_register) begin
       rdata <= register_value;
     end else if (dq_req && dq_ack) begin

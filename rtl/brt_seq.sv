@@ -38,6 +38,8 @@ module brt_seq (
 
   logic seq_clock;
   logic sweep_clock;
+  logic event_clock;
+  logic events;
 
   // Sweep in force
   logic        running;
@@ -99,6 +101,17 @@ module brt_seq (
     .gated_clock (sweep_clock)
   );
 
+  // Owed frames and the short count change only with a result, a short
+  // pulse, a sweep end or a clear
+  assign events = (|short) | (|resolved) | sweep_end | short_clear | (short_total != 5'd0);
+
+  brt_clkgate u_event_gate (
+    .clk         (clk),
+    .enable      (events | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clock (event_clock)
+  );
+
   // Pick the sweep that follows
   always_comb begin
     candidate_pc = running ? ~pc : pc;
@@ -152,15 +165,11 @@ module brt_seq (
       pc <= 1'b0;
       start <= 2'd0;
       settle <= SETTLED;
-      sweeps <= 32'd0;
     end else begin
       if (fire) begin
         settle <= 3'd0;
       end else if (!settled) begin
         settle <= settle + 3'd1;
-      end
-      if (sweep_end) begin
-        sweeps <= sweeps + 32'd1;
       end
       if (begin_sweep) begin
         running <= 1'b1;
@@ -171,6 +180,15 @@ module brt_seq (
         pc <= upcoming_pc;
         start <= upcoming_start;
       end
+    end
+  end
+
+  // Count sweeps, which end only while the probe path runs
+  always_ff @(posedge sweep_clock) begin
+    if (!rst_n) begin
+      sweeps <= 32'd0;
+    end else if (sweep_end) begin
+      sweeps <= sweeps + 32'd1;
     end
   end
 
@@ -211,7 +229,7 @@ module brt_seq (
   // With both pseudo-channels owed, the earlier sweep's results have come
   // already, since results and short pulses come in sweep order, so the
   // pulse belongs to the later sweep.
-  always_ff @(posedge seq_clock) begin
+  always_ff @(posedge event_clock) begin
     if (!rst_n) begin
       pending <= 32'd0;
       early_short <= 16'd0;
@@ -253,7 +271,7 @@ module brt_seq (
 
   assign short_next = {1'b0, short_count} + {12'd0, short_total};
 
-  always_ff @(posedge seq_clock) begin
+  always_ff @(posedge event_clock) begin
     if (!rst_n) begin
       short_total <= 5'd0;
       short_count <= 16'd0;

@@ -33,6 +33,8 @@ module brt_top (
   logic phy_reset_n;
   logic ahb_reset_n;
   logic link_clock;
+  logic result_clock;
+  logic window_clock;
 
   // Crossing
   logic        ahb_start;
@@ -62,6 +64,8 @@ module brt_top (
   logic [5:0]  cfg_mon_lat;
   logic [11:0] cfg_lease_max;
   logic [11:0] cfg_open_wait;
+  logic        cfg_write;
+  logic        cfg_load;
 
   // Sequencer
   logic        active;
@@ -220,6 +224,7 @@ module brt_top (
     .cfg_mon_lat   (cfg_mon_lat),
     .cfg_lease_max (cfg_lease_max),
     .cfg_open_wait (cfg_open_wait),
+    .cfg_write     (cfg_write),
     .viol          (viol_q),
     .short_count   (short_count),
     .sweeps        (sweeps),
@@ -344,27 +349,64 @@ module brt_top (
     end
   end
 
-  always_ff @(posedge link_clock) begin
+  // Result beats are read only where a beat is asked for, and the probe
+  // path runs then
+  brt_clkgate u_result_gate (
+    .clk         (phy_clk),
+    .enable      (active | ~phy_reset_n),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     for (int p = 0; p < PARTS; p++) begin
       res_channel_q[2*p +: 2] <= part_res_channel[p];
       res_pair_q[4*p +: 4] <= part_res_pair[p];
       res_edges_q[20*p +: 20] <= part_res_edges[p];
-      win_rdata_q[32*p +: 32] <= part_win_rdata[p];
     end
     res_pc_q <= part_res_pc;
   end
 
+  // Window data return while the window request is held
+  brt_clkgate u_window_gate (
+    .clk         (phy_clk),
+    .enable      ((|win_request) | ~phy_reset_n),
+    .test_enable (scan_en),
+    .gated_clock (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    for (int p = 0; p < PARTS; p++) begin
+      win_rdata_q[32*p +: 32] <= part_win_rdata[p];
+    end
+  end
+
+  // Mark the cycle after a register write, in which the copies take it
+  always_ff @(posedge link_clock) begin
+    cfg_load <= cfg_write;
+  end
+
   // Link registers towards the partitions, one set per partition beside
-  // its pins. Each set has a gate of its own, because synthesis would
-  // otherwise merge the four sets into one in the top region.
+  // its pins. Each set has gates of its own, because synthesis would
+  // otherwise merge the four sets into one in the top region. The
+  // configuration copies are clocked only in the cycle after a register
+  // write, when the registers have taken it.
   for (genvar p = 0; p < PARTS; p++) begin : g_link
     logic part_clock;
+    logic config_clock;
 
     brt_clkgate u_gate (
       .clk         (phy_clk),
       .enable      (1'b1),
       .test_enable (scan_en),
       .gated_clock (part_clock)
+    );
+
+    brt_clkgate u_config_gate (
+      .clk         (phy_clk),
+      .enable      (cfg_load | ~phy_reset_n),
+      .test_enable (scan_en),
+      .gated_clock (config_clock)
     );
 
     always_ff @(posedge part_clock) begin
@@ -385,6 +427,9 @@ module brt_top (
       seq_sweep_probe_q[p] <= sweep_probe;
       seq_sweep_pc_q[p] <= sweep_pc;
       win_addr_q[p] <= win_address;
+    end
+
+    always_ff @(posedge config_clock) begin
       cfg_bursts_q[p] <= cfg_bursts;
       cfg_thresh_q[p] <= cfg_thresh;
       cfg_rsv_row_q[p] <= cfg_rsv_row;

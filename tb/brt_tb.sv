@@ -1218,6 +1218,7 @@ module brt_tb;
     check_counts('1, 1);
     check_events();
     late_frames(14);
+    late_frames(6);
     late_frames(0);
   endtask
 
