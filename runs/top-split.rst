@@ -313,3 +313,73 @@ without overflow (the route stops on overflow otherwise). The probe did
 not print the through-bus hops, which ``make top-grt-timing`` reports.
 The setting is in the top's route stage, and the top was routed with it in
 the next ``make signoff``.
+
+Run top-24: one routed segment taken apart
+------------------------------------------
+
+Run top-24 is the top of the second ``make signoff`` (stage 2 in the east
+strip, layer assignment by resistance). Its routed middle hop takes 211 to
+259 ps for each 190 um BUFx8 segment at SS, against 72 to 75 ps at global
+route. The routed wires (decoded from the final database) and the
+extraction (``6_final.spef``) of one bit's segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Routed length by layer, um
+     - R, ohm
+     - Ground C, fF
+     - Coupling C, fF
+     - Stage delay, ps
+   * - ``u_wdb.stage1_102_repeater_0_out``
+     - M6 184.0, M3 62.0, M5 4.6, M4 3.9
+     - 4,696
+     - 8.7
+     - 41.2
+     - 86.3
+   * - ``..._repeater_1_out``
+     - M6 181.8, M3 63.2, M2 10.0
+     - 4,800
+     - 8.6
+     - 54.4
+     - 211.3
+   * - ``..._repeater_2_out``
+     - M6 184.3, M5 68.8, M4 6.5
+     - 3,840
+     - 8.7
+     - 57.0
+     - 258.8
+
+The segments do lie on M6, but each climbs about 62 um on M3 between the
+repeater in the channel and its track in the band, and the M3 leg adds
+about as much resistance as the 184 um on M6. Coupling to the neighbouring
+bus bits is 86% of each net's capacitance, about 0.3 fF/um against the
+platform's 0.176 fF/um for M6 in all, because the bits run side by side
+at the minimum pitch. The estimate of the band record (90 to 105 ps a
+segment) took M6's ground and coupling together at 0.176 fF/um and no
+vertical leg, which is where the other 110 to 150 ps go.
+
+The far links fare worse. The segments of ``win_rdata`` and
+``part_short`` from partition 3 run 190 um on M2 or M4 (198 to 221 ps
+each), where probe top-23d had them on M6. The flow's global route runs
+with the always-on gates tied, so the timer passes no clock to the link
+registers, they have no slack, and the layer assignment by resistance
+never counts them critical. The route stage now opens the gates while it
+routes, as the probe did, and ties them again before the database is
+written.
+
+.. code-block:: text
+
+   Startpoint: u_part3 (rising edge-triggered flip-flop clocked by phy_clk)
+   Endpoint: win_rdata_q[97]$_DFF_P_
+    466.8 1080.4 v u_part3/win_rdata[1] (brt_part)
+    221.4 1591.3 v part_win_rdata_1_repeater_2_out_repeater_1/Y (BUFx8_ASAP7_75t_L)
+    198.6 1789.9 v part_win_rdata_1_repeater_2_out_repeater_1_out_repeater_0/Y (BUFx8_ASAP7_75t_L)
+                 -167.2   slack (VIOLATED)
+
+Left for the next run: vertical legs on M5 rather than M3 (the repeaters
+stand at band height, but a bit's track may lie anywhere in the band's
+height), and coupling, which a wider spacing on the bus's wires would cut
+at the cost of band tracks (512 bus bits in about 730 tracks leave no room
+for double spacing over the whole bus).

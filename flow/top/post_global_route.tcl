@@ -13,3 +13,8 @@ if { [llength $bus_pins] > 0 } {
   report_checks -path_delay max -to $bus_pins -digits 1
 }
 report_checks -path_delay min -digits 1
+
+# Tie the always-on gates again before the database is written
+if { $::route_opened_gates } {
+  close_always_on_gates
+}

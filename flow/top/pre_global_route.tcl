@@ -18,3 +18,24 @@ set geometry [top_geometry]
 lassign [dict get $geometry die] die_x0 die_y0 die_w die_h
 set north_bottom [expr { $die_h - [dict get $geometry north_h] }]
 set_global_routing_region_adjustment [list 0 $north_bottom $die_w $die_h] -layer M2 -adjustment 0.8
+
+# Open the always-on gates while the global route runs. With them tied,
+# the timer passes no clock to their registers, so the links and the
+# configuration copies have no slack, the layer assignment by resistance
+# never counts them critical, and their 190 um segments stayed on M2 and M4
+# at 200 to 220 ps each (run top-24). Probe top-23d, which opened them, put
+# the same segments on M6 and M7.
+# A session that opened them already (make top-grt-timing) keeps its own.
+source [file join [file dirname [info script]] .. common open_gates.tcl]
+set ::route_opened_gates [expr { [llength [tied_clock_gates]] > 0 }]
+if { $::route_opened_gates } {
+  open_always_on_gates
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set borrowed_pins {}
+  foreach inst [always_on_gate_insts] {
+    lappend borrowed_pins [string map {\\ ""} "[$inst getName]/ENA"]
+  }
+  set_false_path -to [get_pins $borrowed_pins]
+}
