@@ -212,7 +212,12 @@ buffers at most 9.1%, so the floor is below 15% by this measure, with the
 trunk still to be separated from the top's tree. The rest of the idle
 power sits in the partitions' clock trees and their sequential logic
 outside the injectors (about 10 mW), which is where the next gating work
-lies. Nothing was changed for power in these runs.
+lies. Nothing was changed for power in these runs. The idle power record
+later split the same runs by register group and clock gate: outside the
+through-bus the top's port buffers draw 0.02 mW at idle, not the 3.02 mW
+bound above, and the floor is 10.93 mW (14.3% of full load) with every
+listed register clocked each cycle, 7.58 mW (9.9%) with the bank open bits
+and lease entries clocked only when they can change.
 
 Repair stage at the top
 -----------------------
