@@ -339,7 +339,12 @@ error-count RAMs form a row along the north edge, one per channel slice from
 west to east, mirrored in pairs (channel 0 MY, channel 1 R0, channel 2 MY,
 channel 3 R0) so that the pin edges of each pair face a shared column of
 23.95 um. That column holds both channels' accumulators, RAM interface and
-edge finders beside the RAM pins. The lower 74 um holds the injectors,
+edge finders beside the RAM pins. Each pin edge is moved into its column
+until a line of the global router's 0.57 um gcell grid lies 0.04 um inside
+it, which puts the RAMs at x = 1.56, 58.10, 91.62 and 148.73 um. Where the
+gcell that holds the pins lay mostly over the RAM, the router came down M5
+over the RAM and ran M4 through its obstruction and supply shapes to the
+pins (25 M4 shorts at channels 0 and 2 in run part-23). The lower 74 um holds the injectors,
 pattern generators and checkers. Pins are placed by script and fixed:
 
 .. list-table::
@@ -469,9 +474,15 @@ Power grid
 ----------
 
 The partition's grid has M1 and M2 followpins, M5 vertical straps and M6
-horizontal straps over the logic region, and one M6 strap pair in a 0.96 um
-band along the north edge. Over the RAM row only M5 straps run, fed from both
-ends. The top's grid has M7 vertical straps (0.288 um on a 5.4 um pitch, so
+horizontal straps over the logic region, one M6 strap pair in a 0.96 um
+band along the north edge and one in the RAM row's halo just below the
+through-bus band. Over the RAM row only M5 straps run, fed from both pairs.
+Each RAM draws about 3.1 mA through the six M5 straps that cross it, so the
+straps are 0.216 um wide. With 0.12 um straps and no pair below the row the
+drop at channel 1's RAM was 0.77% against the partition's 0.5% (run
+part-23); with both changes the flow's IR analysis reads 0.37% on each rail
+before routing (run part-24). The band keeps 717 of its 731 M6 tracks free
+for the 512 bus bits. The top's grid has M7 vertical straps (0.288 um on a 5.4 um pitch, so
 every channel gets both supplies), M8 horizontal and M9 vertical straps (1.6
 um on a 12.5 um pitch) and the followpins of its own rows. It joins the
 partitions' M6 straps from M7. The bumps form one array on a 50 um pitch

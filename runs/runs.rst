@@ -476,6 +476,19 @@ the RAMs.
      - 28 (router), 3 LVS shorts
      - 5,464.0
      - First full ``make signoff``
+   * - part-24
+     - brt_part
+     - RAM pin edges moved onto the gcell grid, 0.216 um M5 straps and an
+       M6 pair below the RAM row; placed, tree and global route, no
+       detailed route of the whole partition (stopped at a 9.5 GB memory
+       bound)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 2 in a route of the pin-edge nets alone (part-23's layout: 45)
+     - not recorded
+     - Partition IR drop and RAM pin edges
    * - top-23
      - brt_top
      - Commit 8650616 against run part-23: the configuration copies west

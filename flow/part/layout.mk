@@ -12,6 +12,11 @@ export CORE_AREA = 1.08 1.08 181.98 120.96
 export PART_MACRO_MASTER = $(PART_RAM)
 export PART_MACRO_ORIENTS = MY R0 MY R0
 export MACRO_PLACEMENT_TCL = flow/part/macros.tcl
+# The global router's gcell on this platform (GCELLGRID step 570 from the
+# die origin in the routed DEF), and how far inside each RAM's pin edge a
+# gcell line must lie
+export PART_GCELL = 0.57
+export PART_PIN_EDGE_INSET = 0.04
 export FOOTPRINT_TCL = flow/part/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

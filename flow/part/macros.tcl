@@ -28,7 +28,14 @@ for { set slice 0 } { $slice <= $slices } { incr slice } {
   lappend edges [expr { min([$core xMin] + $sites * $site_width, [$core xMax]) }]
 }
 
-# Place each RAM flush with the north edge, its pins toward its pair's column
+# Place each RAM flush with the north edge, its pins toward its pair's column.
+# The pin edge then moves into the column until a global routing gcell line
+# lies PART_PIN_EDGE_INSET inside it, so that the gcell holding the pins
+# lies outside the RAM. Where that gcell lay mostly over the RAM (0.52 of
+# its 0.57 um at channel 2), the router came down M5 over the RAM and ran
+# M4 through its obstruction and supply shapes to the pins (run part-23).
+set gcell [expr { round($::env(PART_GCELL) * $dbu) }]
+set inset [expr { round($::env(PART_PIN_EDGE_INSET) * $dbu) }]
 set channel 0
 foreach entry $rams orient $orients {
   set inst [lindex $entry 1]
@@ -36,9 +43,12 @@ foreach entry $rams orient $orients {
   set width [$master getWidth]
   set y [expr { [$core yMax] - [$master getHeight] }]
   if { $orient eq "MY" } {
-    set x [lindex $edges $channel]
+    set edge [expr { [lindex $edges $channel] + $width }]
+    set edge [expr { int(ceil(double($edge - $inset) / $gcell)) * $gcell + $inset }]
+    set x [expr { $edge - $width }]
   } else {
-    set x [expr { [lindex $edges [expr { $channel + 1 }]] - $width }]
+    set edge [expr { [lindex $edges [expr { $channel + 1 }]] - $width }]
+    set x [expr { int(floor(double($edge + $inset) / $gcell)) * $gcell - $inset }]
   }
   $inst setOrient $orient
   $inst setLocation $x $y

@@ -32,15 +32,25 @@ set logic_straps [expr { int(floor(($row_bottom - $::env(MACRO_ROWS_HALO_Y) - $s
 # count to the centre of a pair's first strap.
 set north_offset [expr { $core_height - $::env(PART_NORTH_STRAP_BAND) + $strap_spacing + $strap_width / 2 }]
 
+# South pair in the RAM row's halo, just below the through-bus band, so
+# that the M5 straps over the RAMs are fed from both ends. Before it the
+# nearest M6 pair lay 7.4 um below the RAM row.
+set south_offset [expr { $row_bottom - 2 * $strap_spacing - 1.5 * $strap_width }]
+
 # Standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The M5 straps are 0.216 um wide, as the RAMs draw their current through
+# them and their vias to the north pair. At 0.12 um the drop at channel 1's
+# RAM was 0.77% against the partition's 0.5% (run part-23).
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.348
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -number_of_straps $logic_straps
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $north_offset -number_of_straps 1
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $south_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
