@@ -133,8 +133,13 @@ Open, in the order of the next pass:
 RTL freeze. The RTL was frozen at commit 0244797. Since then the top has
 changed for layout only: each partition's link and configuration registers
 have their own clock gate (commit 981a2b1), since synthesis had merged the
-four copies into one, and the bench passed on it. CI runs coverage
-from the freeze on.
+four copies into one, and the bench passed on it. Commit a2956d9 adds
+clock gates for idle power at both levels (the partition's point queue,
+latency line, configuration, window and result registers, the injectors'
+bank open bits and entry state, and the top's window, result and
+configuration copies); the bench, coverage and mutants pass on it at both
+levels, and it has not yet been synthesised or laid out
+(`runs/idle-power.rst`). CI runs coverage from the freeze on.
 
 ## Using the repository
 
