@@ -60,7 +60,8 @@ Global and detailed route
 
 The global route closed without overflow (M6 25.4%, M2 12.4% of their
 resources) in 10 min 55 s on 4 threads. The detailed route left 128
-violations after its 6th iteration (run top-23: 289).
+violations after its 6th iteration (run top-23: 289), in 74.6 min on 12
+threads with 28.3 GB at its peak, beside the other work on the machine.
 
 Before the repair stage, timed on its own extraction with the gates open,
 run top-24 read setup -167.2 ps at SS (``win_rdata_q[97]``, a link from
@@ -84,8 +85,8 @@ through-bus split record) and hold -54.6 ps. The repair stage then read:
    worst slack max -131.3
    ECO: 997 new or resized cells
 
-The second route left 119 violations after its 6th iteration (58 min on
-12 threads), and the final stage wrote run top-24e.
+The second route left 119 violations after its 6th iteration (70.5 min on
+12 threads, 28.2 GB at its peak), and the final stage wrote run top-24e.
 
 Sign-off of run top-24e
 -----------------------
