@@ -546,6 +546,30 @@ the RAMs.
      - 235 (router), 23 LVS shorts
      - not recorded
      - First full ``make signoff``
+   * - top-24
+     - brt_top
+     - Commit 0579fd4 against run part-23: stage 2 in the east strip,
+       layer assignment by resistance at global route; routed and GDS in
+       the second ``make signoff``
+     - -0.167 (repair stage's own timing, gates open)
+     - not recorded
+     - -0.055 (repair stage's own timing, SS)
+     - 0
+     - 128 (router)
+     - not recorded
+     - Second make signoff
+   * - top-24e
+     - brt_top
+     - Repair stage of top-24 in the default chain (commit f61a0a9): setup,
+       hold and slew repaired on the routed extraction, routed again;
+       ``signoff run --record`` in ``make signoff``
+     - -0.132 (sign-off, middle hop)
+     - -1.41 (sign-off)
+     - -0.001 (sign-off, FF, 2 endpoints)
+     - 0
+     - 119 (router), 10 LVS shorts, 18 DRC markers
+     - 4,681.3 (the command's cell area)
+     - Second make signoff
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
