@@ -14,119 +14,121 @@ channel).
 
 ![Routed top](runs/top_routed.png)
 
-The routed top (run top-23): the top's own region in the west with the two
-DQ state RAMs and through-bus stage 1 east of them, the four partitions as
-blocks with 8.3 um channels between them, the through-bus on M6 across the
-band over the partitions' RAM row, and the north strip that carries the
-other long wires. The routed partition (run part-14) is in
-`runs/part_routed.png`, and the placed partition in `runs/part_placed.png`.
+The routed top (run top-24e): the top's own region in the west with the
+two DQ state RAMs and through-bus stage 1 east of them, the four
+partitions as blocks with 8.3 um channels between them, the through-bus on
+M6 across the band over the partitions' RAM row, stage 2 in the east
+strip, and the north strip that carries the other long wires. The routed
+partition (run part-14) is in `runs/part_routed.png`, and the placed
+partition in `runs/part_placed.png`.
 
 ## Status
 
-Nothing is signed off. The figures below come from the first `make
-signoff` that ran to its end (runs part-23 and top-23, commit 5ed76ea, in
-a clean checkout whose unchanged stages were taken by their content
-stamps; see `runs/make-signoff.rst`). The partition is SIGNOFF OPEN (24
-checks pass; open: routing, ir, lvs). The top is SIGNOFF OPEN (20 pass;
-open: routing, ir, drc, lvs, slack, clocks, electrical, levels). Every
-miss has its row in `signoff/pending`. No `signoff run --release` was
-made, because neither level passes, and no release is tagged.
+Nothing is signed off. The figures below come from the second `make
+signoff` (commit 0579fd4, moved to f61a0a9 before the top's repair stage,
+whose inputs alone differ; runs part-23, top-24 and top-24e; see
+`runs/make-signoff-24.rst`). It ran in a clean checkout whose unchanged
+partition stages were taken by their content stamps, so the partition's
+figures are run part-23's. The partition is SIGNOFF OPEN (24 checks pass;
+open: routing, ir, lvs). The top's own run read SIGNOFF FAIL only because
+its IR drop and port-register skew now pass while their rows still stood
+in `signoff/pending`; with the rows removed, `signoff run` on the same
+databases gives the verdict below. Every miss has its row in
+`signoff/pending`. No `signoff run --release` was made, because neither
+level passes, and no release is tagged.
 
-`make handoff` then built the views for chip integration from the same
-databases in 506 s (GDS, abstract LEF, Liberty at three corners in both
-modes, netlists and SPEF of both levels, the SDC of both modes, the power
-table and the IR maps). The static IR maps at full load are in
-`runs/ir_top.png` and `runs/ir_part.png`; drops scale with the load, so
-1.25 times full load reads 1.25 times these.
-
-Since commit 5ed76ea, commit c9d6588 moves through-bus stage 2 into the
-east strip, where the output hop that now leads the top's misses becomes a
-few microns long (at global route: output hop +197.1 ps, middle hop
-+153.9 ps, probe top-23b). It has not been routed. `make top-eco` (outside
-the default chain) repairs the top's hold on its routed extraction (run
-top-23e: hold met at SS, -5.7 ps at FF).
+Since commit f61a0a9, later commits change the design and flow in ways
+that no layout has run yet: the top's global route with the always-on
+gates open (so that the links and stage 2 get layer assignment by
+resistance), idle clock gates in the RTL (`runs/idle-power.rst`), and the
+partition's RAM pin edges and grid (`runs/partition-ir-and-pins.rst`).
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | +1.5 ps at SS (`ctl_cmd` to the command register), +111.6 ps at TT, +168.7 ps at FF | `signoff run`, run part-23 |
 | Hold, partition | 8 ps uncertainty, SS and FF | +30.0 ps at SS, +4.5 ps at FF | `signoff run`, run part-23 |
 | Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-23 |
-| PHY clock, setup, top | 1.0 GHz | -331.5 ps at SS on the `wdb_out` outputs (108 endpoints, -12.23 ns), -170.5 ps at SS from `res_ready_q[3]` into partition 3 (40 register endpoints, -1.50 ns); TT -268.4 ps, FF -220.8 ps | `signoff run`, run top-23 |
-| Hold, top | 8 ps uncertainty | -35.6 ps at SS (4 endpoints), -61.5 ps at FF (89 endpoints), configuration copies into stage 2's scan inputs and link registers | `signoff run`, run top-23 |
-| Shift mode, top | 100 MHz | setup +14.2 ps at SS; hold as in `func` | `signoff run`, run top-23 |
-| Flat timing, both levels | as above | `func`: setup -336.1 ps at SS (TNS -26.8 ns), across a boundary -218.8 ps (`res_ready_q[3]` into partition 3), -247.4 ps at FF; hold -35.6 ps at SS, -61.5 ps at FF; `shift`: setup met, hold as in `func` | `make check-flat-timing`, runs part-23 and top-23 |
-| Clock, partition | | 239 to 241 ps from the clock pin to the registers' mean at SS, skew 94.0 ps (64.2 ps at FF) | `make check-clock-latency`, runs part-23 and top-23 |
-| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 584.4 ps at SS (skew 242.9 ps), 387.6 ps at FF (201.4 ps); partitions' registers 566.1 to 587.1 ps at SS, their clock pins 325.9 to 347.4 ps; clock slew 59.9 ps; through-bus stage 2's 512 port registers up to 69.5 ps after the mean (fails) | `signoff run` and `make check-clock-latency`, run top-23 |
-| Slew and capacitance, top | Liberty's 320 ps | 1,204 pins over at SS, worst 1.154 ns at the `wdb_out` buffers' inputs and 1.103 ns at stage 2's data pins; capacitance passes | `signoff run`, run top-23 |
-| Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload`, `signoff run`, runs part-23 and top-23 |
+| PHY clock, setup, top | 1.0 GHz | -132.5 ps at SS (49 endpoints, -1.41 ns): the through-bus middle hop -132.5 ps, `res_ready_q[3]` into partition 3 -104.7 ps, links back from partition 3 -86.1 ps, the input hop -48.2 ps; -33.7 ps at TT (2), +36.8 ps at FF; outputs +30.1 ps at SS | `signoff run`, run top-24e |
+| Hold, top | 8 ps uncertainty | +4.8 ps at SS, +9.5 ps at TT, -1.1 ps at FF (2 scan inputs of the DQ state memory) | `signoff run`, run top-24e |
+| Shift mode, top | 100 MHz | setup +0.8 ps at SS; hold as in `func` | `signoff run`, run top-24e |
+| Flat timing, both levels | as above | `func`: setup -191.0 ps at SS (TNS -13.29 ns, `res_ready_q[3]` into partition 3), +36.8 ps at FF; hold -160.6 ps at SS and -172.6 ps at FF inside one level (not named by the check), -0.5 and -5.0 ps across a boundary; `shift`: setup +0.8 ps | `make check-flat-timing`, runs part-23 and top-24e |
+| Clock, partition | | 230.7 to 231.0 ps from the clock pin to the registers' mean at SS, skew 93.9 ps | `make check-clock-latency`, runs part-23 and top-24e |
+| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 817.3 ps at SS (skew 403.0 ps), 545.6 ps at FF; partitions' clock pins 587.7 to 595.1 ps at SS; port registers at most 41.0 ps from the mean (pass); clock slew 38.4 ps | `signoff run` and `make check-clock-latency`, run top-24e |
+| Slew and capacitance, top | Liberty's 320 ps | 671 pins over at SS, worst 0.670 ns at stage 2's data pins (the last segments on M2); capacitance passes | `signoff run`, run top-24e |
+| Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload`, `signoff run`, runs part-23 and top-24e |
 | Partition cells | at most 52,000 | 42,822 routed (32,750 synthesised), taps, fill and decap aside | `signoff run` and `make report-classes`, run part-23 |
-| Top own cells | at most 24,000 synthesised | 14,871 synthesised, 28,016 routed | `signoff run`, run top-23 |
+| Top own cells | at most 24,000 synthesised | 14,871 synthesised, 29,279 routed | `signoff run` and `make report-classes`, run top-24e |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
-| SLVT share | at most 25% of cells | pass at both levels | `make check-targets-part` and `-top`, runs part-23 and top-23 |
+| SLVT share | at most 25% of cells | pass at both levels | `make check-targets-part` and `-top`, runs part-23 and top-24e |
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
-| Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um, 53.0% | `signoff run` and `make check-targets-top`, run top-23 |
-| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-23 |
+| Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-24e |
+| Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-24e |
 | Static IR drop, partition share | 0.5% at full load | 0.77% on VDD and VSS at channel 1's RAM (over) | `signoff run`, run part-23 |
-| Static IR drop, top share | 1.9% | 2.32% on VDD at through-bus stage 2 in the channel west of partition 3 (over); VSS passes | `signoff run`, run top-23 |
-| Static IR drop, combined | 3% at 1.25 times full load | 2.82% on VDD and 2.78% on VSS at a partition's worst cell, 2.91% at the top's own cells | `make check-ir`, runs part-23 and top-23 |
-| Idle standard-cell power | at most 15% of full load | 23.9% (18.29 against 76.46 mW, the through-bus's 4,932 cells left out of both) | `make check-power-ratios`, runs part-23 and top-23 |
-| One channel per partition | at most 40% of full load | 45.2% of standard-cell power, 40.9% of total power | `make check-power-ratios`, runs part-23 and top-23 |
-| No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-23 |
+| Static IR drop, top share | 1.9% | 1.64% on VDD, 1.73% on VSS (pass) | `signoff run`, run top-24e |
+| Static IR drop, combined | 3% at 1.25 times full load | 2.83% on VDD and 2.78% on VSS at a partition's worst cell, 2.17% at the top's own cells | `make check-ir`, runs part-23 and top-24e |
+| Idle standard-cell power | at most 15% of full load | 24.4% (18.76 against 76.92 mW, the through-bus left out of both) | `make check-power-ratios`, runs part-23 and top-24e |
+| One channel per partition | at most 40% of full load | 45.5% of standard-cell power, 41.1% of total power | `make check-power-ratios`, runs part-23 and top-24e |
+| No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-24e |
 | Routing and LVS, partition | clean | 28 routing violations at the RAM pin edges of channels 0 and 2 (25 M4 shorts against the RAMs' supply shapes), 3 LVS shorts | `signoff run`, run part-23 |
-| Routing and LVS, top | clean | 289 routing violations, most at the DQ state RAMs' pin edge, the rest at the partitions' west pins; 24 LVS shorts | `signoff run`, run top-23 |
-| DRC | the kit's deck | partition passes; top: 36 markers (26 M4 and 7 V4 spacing at the DQ state RAMs' pin edge and partition 0's west pins, 3 V6 at grid vias beside partition 3) | `signoff run`, runs part-23 and top-23 |
-| Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-23 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels (top: 99.6% of lines, 99.4% of branches, 96.7% of mutants, 90% of control mutants) | `signoff run`, runs part-23 and top-23 |
+| Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
+| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-23 and top-24e |
+| Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-23 and top-24e |
 
-Cells and power by class (`make report-classes`, runs part-23 and top-23,
-full load):
+Cells and power by class (`make report-classes`, runs part-23 and
+top-24e, full load; the top's class report ran again with its rule for a
+repair buffer named `split`, see below):
 
 | Class | Partition cells | Partition mW | Top cells | Top mW |
 |---|---|---|---|---|
-| Synthesised logic, combinational | 26,098 | 1.78 | 9,299 | 3.37 |
+| Synthesised logic, combinational | 26,098 | 1.78 | 9,299 | 0.64 |
 | Synthesised logic, sequential (scan flops) | 5,090 | 7.19 | 2,929 | 2.38 |
-| Through-bus stages, inverters and repeaters | | | 3,072 | 15.30 |
-| Port buffers | 1,672 | 0.33 | 7,176 | 5.20 |
-| Repeaters across the partitions | | | 804 | 0.13 |
-| Clock tree and clock gates | 1,009 | 6.20 | 1,437 | 3.84 |
-| Repair buffers | 1,351 | 0.41 | 1,616 | 2.72 |
-| Hold buffers | 7,597 | 0.89 | 1,660 | 0.06 |
+| Through-bus stages, inverters, repeaters and their repair | | | 3,584 | 19.25 |
+| Port buffers | 1,672 | 0.33 | 7,176 | 4.02 |
+| Repeaters across the partitions | | | 794 | 0.13 |
+| Clock tree and clock gates | 1,009 | 6.20 | 1,490 | 4.21 |
+| Repair buffers | 1,351 | 0.41 | 1,963 | 3.25 |
+| Hold buffers | 7,597 | 0.89 | 2,021 | 1.12 |
 | Tie cells | 5 | 0 | 23 | 0 |
-| Standard cells | 42,822 | 16.80 | 28,016 | 33.01 |
+| Standard cells | 42,822 | 16.80 | 29,279 | 34.99 |
 
 Own checks in that run: scan shift passes at both levels (4 and 18
 chains), the four-state simulation passes, the layout targets pass at both
 levels, the clock latency check and the combined IR drop pass. Flat
-timing, the through-bus layer check (499 of 2,048 nets over 10% off M4 and
-M6, 32.4 mm on M2) and the power ratios fail, and each has its row in
-`signoff/pending`. The class report failed in the run on 132 partition
-cells without a class rule (the repair stage's delay buffers); with the
-rule added it passes on the same runs. Runs, records and pending rows are
-in `runs/` (this run in `runs/make-signoff.rst`, the through-bus in
+timing, the through-bus layer check (513 of 2,560 nets over 10% off M4 and
+M6, 34.36 mm on M2, the last segments into stage 2) and the power ratios
+fail, and each has its row in `signoff/pending`. The class report failed
+in the run on one repair buffer named `split` without a number; with the
+rule widened it passes on the same runs. Runs, records and pending rows
+are in `runs/` (this run in `runs/make-signoff-24.rst`, the through-bus in
 `runs/top-split.rst`).
 
 Open, in the order of the next pass:
 
-- The `wdb_out` outputs (-331.5 ps) and stage 2's port-register skew: stage
-  2 into the east strip (commit c9d6588) is built but not routed.
-- The links of partition 3 (-170.5 ps, -218.8 ps flat): their four
-  north-strip segments take 130 to 250 ps each on M2 and M4; holding M4
-  back over the strip sent them to M2 (probe top-23c).
-- Top hold (-61.5 ps at FF): `make top-eco` repairs it on the routed
-  extraction. Routed again and signed off (run top-23e), hold was met at
-  SS and missed by 5.7 ps at FF on one scan input; it is not yet in the
-  default chain.
-- Slew at the top (1,204 pins) on the bus's hops that the router left on
-  M2, and the through-bus layer check.
-- The top's IR drop at stage 2 (2.32% against 1.9%).
-- Top routing at the DQ state RAMs' pin edge and the partitions' west pins
-  (289 violations, 24 LVS shorts, 36 DRC markers).
+- Top setup (-132.5 ps): the through-bus middle hop, whose routed M6
+  segments take 211 to 259 ps with 62 um M3 legs and 86% coupling
+  capacitance, and the links of partition 3, whose north-strip segments
+  stayed on M2 and M4 because the flow's global route timed them with the
+  always-on gates tied. The route stage now opens the gates while it
+  routes (not yet run in a layout).
+- Top slew (671 pins) and the through-bus layer check: the last segments
+  into stage 2 lie on M2 for the same reason.
+- The top's clock tree: stage 2's gate in the east strip sits at the end
+  of an unbuffered wire, and the tree builder padded every other branch to
+  it (top mean 891.9 ps at the tree stage against 608.8 ps in run top-23,
+  817.3 ps routed). A buffered run to that gate is derived but not built.
+- Top routing at the partitions' west pins and the DQ state RAMs' pin edge
+  (119 violations, 10 LVS shorts, 18 DRC markers).
 - Partition: 28 router violations and 3 LVS shorts at the RAM pin edges,
-  IR 0.77% against 0.5%.
-- Idle and partial power (23.9%, 45.2% and 40.9%). The command path and
-  the top's port buffers take at most 9.1% of full load at idle; the
-  partitions' clock trees and sequential logic outside the injectors take
-  about 10 mW (`runs/make-signoff.rst`).
+  IR 0.77% against 0.5%. The fix is built and measured before routing
+  (IR 0.37%, 2 violations in a route of the pin-edge nets alone, run
+  part-24), and needs a full route, which takes about 17 GB.
+- Idle and partial power (24.4%, 45.5% and 41.1%). The idle clock gates of
+  commit a2956d9 are estimated at 11.1% idle and 37.1% partial if the
+  always-on trees shrink with their flops (17.6% and 41.3% if not), from
+  the run-23 power files; not yet laid out.
+- Flat hold of -160.6 ps at SS inside one level, which the check does not
+  name; each level alone meets hold at SS.
 - The DQ state memory's own copy of the results' ready (FLW-0940), cause
   not yet found.
 
