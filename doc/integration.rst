@@ -9,12 +9,10 @@ edge and leaves on the east edge for the neighbouring block. The ports,
 registers and protocol rules are given in the "Retrainer interface", and the
 architecture in the "Read-eye retrainer specification".
 
-Each figure below names the run that produced it. Runs top-23 and
-part-23, from the first ``make signoff`` that ran to its end, are the last
-complete routed runs, and the outline and pin spans below are theirs. The
-regions are those of the repository's floorplan, which has since moved
-through-bus stage 2 from the channel west of partition 3 into the east
-strip; that floorplan has not been routed. Figures that name earlier runs
+Each figure below names the run that produced it. Runs top-24e and
+part-23, from the second ``make signoff``, are the last complete routed
+runs, and the outline and pin spans below are theirs, with through-bus
+stage 2 in the east strip. Figures that name earlier runs
 (top-15 and top-16 with their partitions) were not measured again, and the
 block is not signed off (see the README).
 
@@ -187,34 +185,37 @@ insertion delay below.
      - ``ahb_clk``, mean over its registers
      - ``ahb_clk``, skew at the port registers
    * - SS (0.63 V, 100 C)
-     - 584.4 ps
-     - 566.1 to 587.1 ps
-     - 242.9 ps
-     - 69.5 ps
-     - 193.0 ps
-     - not recorded
+     - 817.3 ps
+     - 818.5 to 825.9 ps
+     - 403.0 ps
+     - 41.0 ps
+     - 195.2 ps
+     - 6.2 ps
    * - TT (0.70 V, 25 C)
-     - 458.6 ps
+     - 643.3 ps
      - not measured
      - not measured
-     - 76.8 ps
-     - 143.3 ps
-     - not recorded
+     - 33.6 ps
+     - 143.1 ps
+     - 5.1 ps
    * - FF (0.77 V, 0 C)
-     - 387.6 ps
-     - 349.8 to 365.4 ps
-     - 211.8 ps
-     - 78.6 ps
-     - 115.4 ps
-     - not recorded
+     - 545.6 ps
+     - 494.0 to 500.3 ps
+     - 320.0 ps
+     - 27.8 ps
+     - 113.9 ps
+     - 4.4 ps
 
-The figures are from runs top-23 and part-23: the port-register skew and
+The figures are from runs top-24e and part-23: the port-register skew and
 the TT means from ``signoff run``, the rest from ``make
-check-clock-latency``. The partitions' clock pins see 325.9 to 347.4 ps at
-SS (207.5 to 223.5 ps at FF), and each partition's own tree adds 239 to
-241 ps (142 ps at FF) with 94.0 ps of skew (64.2 ps). The port registers
-over the 50 ps limit are the through-bus's second stage, 512 registers up
-to 69.5 ps after the mean at SS.
+check-clock-latency``. The partitions' clock pins see 587.7 to 595.1 ps at
+SS (357.3 to 363.6 ps at FF), and each partition's own tree adds 230.7 to
+231.0 ps (136.6 to 136.8 ps at FF) with 93.9 ps of skew (63.9 ps). Every
+port register lies within 50 ps of the mean. The insertion delay is about
+230 ps longer than in run top-23 (584.4 ps at SS), because the tree was
+balanced against stage 2's gate at the far end of the east strip. The
+record of the second ``make signoff`` derives a shorter tree, which is not
+yet built.
 
 For comparison, the records of run top-15 give these figures for the
 north-edge clock.
@@ -380,18 +381,18 @@ The static drops are:
      - Run
    * - Top (estimate)
      - 1.9%
-     - 2.32% on VDD (16.3 mV) at through-bus stage 2 in the channel west of
-       partition 3, over its share; 1.75% on VSS (12.3 mV)
-     - top-23
+     - 1.64% on VDD (11.5 mV) at the clock tree's delay buffers by
+       partition 3, 1.73% on VSS (12.1 mV) at a through-bus repeater
+     - top-24e
    * - Partition (estimate)
      - 0.5%
      - 0.77% on each rail (5.39 mV) at channel 1's RAM, over its share
      - part-23
    * - Both levels at 1.25 times full load, against 3% (estimate)
      -
-     - 2.82% on VDD and 2.78% on VSS at a partition's worst cell (top at
-       its pins plus the partition), 2.91% on VDD at the top's own cells
-     - part-23 and top-23
+     - 2.83% on VDD and 2.78% on VSS at a partition's worst cell (top at
+       its pins plus the partition), 2.17% on VSS at the top's own cells
+     - part-23 and top-24e
 
 The full-load IR maps of both levels are written by ``make check-ir`` and
 handed off with the views.
@@ -569,8 +570,8 @@ RAMs' cell delays. These figures rest on the models and are estimates:
 * The slew at the RAMs' clock pins.
 * The RAM power, which sign-off counts as 2.0 mW for each 64x256 RAM and
   1.5 mW for each 256x64 RAM whether it is enabled or not, and the power
-  ratios count it for each enabled RAM. Of the 111.5 mW at full load in
-  runs part-23 and top-23 (through-bus excluded), 35.0 mW are RAMs.
+  ratios count it for each enabled RAM. Of the 111.9 mW at full load in
+  runs part-23 and top-24e (through-bus excluded), 35.0 mW are RAMs.
 * The IR drops at both levels, since the RAM power is part of the load.
   The partition's worst point is at channel 1's RAM.
 * The partition's outline, which is set around the model's footprint of
