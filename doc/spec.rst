@@ -568,6 +568,18 @@ a partition are moved into the nearer channel, since their nets would
 otherwise cross the partition, where the top's global router finds no
 vertical capacity.
 
+With through-bus stage 2 in the east strip, its gate (``clone_1_u_wdb``)
+stands at x = 1095 um, at the end of an unbuffered wire of about 290 um
+from the tree's nearest branch at x = 903 um. The tree builder balanced
+every other branch against that one, so the top's registers came to a
+mean of 891.9 ps at the tree stage (608.8 ps in run top-23) and each
+partition's clock pin took 11 BUFx12 stages to meet it (run top-24;
+817.3 ps routed in run top-24e). Stage 2's gate needs a buffered run of
+its own from the partitions' trunk along the south strip, at the same
+60 um stage pitch: about 190 um, four stages and about 170 ps beyond the
+east half's split, which puts its registers within the top's mean
+without padding the rest of the tree. That run is not built yet.
+
 Each RAM's clock comes from its own gate hung on the root of the tree, with
 the RAM as the gate's only load, so it reaches the RAM about 150 ps before
 the registers' clock. The RAM's 50 ps input hold is then met without hold
