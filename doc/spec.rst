@@ -576,9 +576,13 @@ mean of 891.9 ps at the tree stage (608.8 ps in run top-23) and each
 partition's clock pin took 11 BUFx12 stages to meet it (run top-24;
 817.3 ps routed in run top-24e). Stage 2's gate needs a buffered run of
 its own from the partitions' trunk along the south strip, at the same
-60 um stage pitch: about 190 um, four stages and about 170 ps beyond the
-east half's split, which puts its registers within the top's mean
-without padding the rest of the tree. That run is not built yet.
+60 um stage pitch: from the east arm's end in the channel west of
+partition 3 (x = 913 um) about 180 um, four stages of about 45 ps at SS as
+the trunk's own stages take. Taken off the tree builder's net as the
+partitions' pins are, the gate no longer sets the depth of the top's own
+tree, and the two are then balanced at the root as the partitions are.
+That run is not built yet, and these delays are estimates from the tree
+stage of run top-24.
 
 Each RAM's clock comes from its own gate hung on the root of the tree, with
 the RAM as the gate's only load, so it reaches the RAM about 150 ps before
