@@ -157,3 +157,46 @@ endpoints), ``u_part3/res_ready`` -104.7 ps, the links back from partition
 segments are taken apart in the through-bus split record. The routing
 markers lie at the partitions' west pins in the channels (82 of 115, on
 M4 and V4) and at the DQ state RAMs' pin edge (the rest).
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift (``check-scan-part``, ``check-scan-top``)
+     - pass: 4 chains in the partition, 18 at the top (136 s)
+   * - Four-state simulation (``check-xprop``)
+     - pass
+   * - Layout targets (``check-targets-part``, ``check-targets-top``)
+     - pass: 7 and 6 targets
+   * - Flat timing (``check-flat-timing``)
+     - fails: ``func`` setup -191.0 ps at SS (TNS -13.29 ns, ``res_ready_q[3]``
+       into partition 3), +36.8 ps at FF; hold -160.6 ps at SS and
+       -172.6 ps at FF (TNS -4.73 ns) on paths inside one level, which the
+       check does not print, and -0.5 and -5.0 ps across a boundary;
+       ``shift`` setup +0.8 ps at SS
+   * - Clock latency (``check-clock-latency``)
+     - pass: top registers 736.0 to 1,139.1 ps at SS (mean 817.3 ps),
+       partitions' registers 818.5 to 825.9 ps on average, pins 587.7 to
+       595.1 ps
+   * - Through-bus layers (``check-bus-layers``)
+     - fails: 513 of 2,560 nets more than 10% off M4 and M6, 34.36 mm on
+       M2, the last segments into stage 2 (up to 194.4 um, all on M2)
+   * - Power ratios (``check-power-ratios``)
+     - fails: idle 24.4% (18.76 against 76.92 mW), one channel a
+       partition 45.5% on cells and 41.1% in all; no RAM enabled while idle
+   * - Cells and power by class (``report-classes``)
+     - failed on one top cell without a class (a repair buffer named
+       ``split``, from the repair stage's setup repair); with the rule
+       widened it passes on the same runs, 29,279 top cells
+   * - Combined IR drop (``check-ir``)
+     - pass: 2.83% on VDD and 2.78% on VSS at a partition's worst cell,
+       2.17% at the top's own cells, at 1.25 times full load
+
+The flat hold figure was not traced in this session: each level alone
+meets hold at SS (+4.8 ps at the top, +30.0 ps in the partition), and the
+worst boundary path reads -0.5 ps, so the -160.6 ps lies on a path inside
+one level as the flat netlist times it.
