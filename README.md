@@ -37,6 +37,13 @@ databases gives the verdict below. Every miss has its row in
 `signoff/pending`. No `signoff run --release` was made, because neither
 level passes, and no release is tagged.
 
+`make handoff` then built the views for chip integration from the same
+databases in 504 s (GDS, abstract LEF, Liberty at three corners in both
+modes, netlists and SPEF of both levels, the SDC of both modes, the power
+table and the IR maps). The static IR maps at full load are in
+`runs/ir_top.png` (run top-24e) and `runs/ir_part.png` (run part-23);
+drops scale with the load, so 1.25 times full load reads 1.25 times these.
+
 Since commit f61a0a9, later commits change the design and flow in ways
 that no layout has run yet: the top's global route with the always-on
 gates open (so that the links and stage 2 get layer assignment by
