@@ -200,3 +200,27 @@ The flat hold figure was not traced in this session: each level alone
 meets hold at SS (+4.8 ps at the top, +30.0 ps in the partition), and the
 worst boundary path reads -0.5 ps, so the -160.6 ps lies on a path inside
 one level as the flat netlist times it.
+
+Verdict with the stale rows removed
+-----------------------------------
+
+``signoff run signoff/brt_top.toml`` ran again on run top-24e's databases
+in a checkout of commit f61a0a9 with the repository's updated
+``signoff/pending`` (no ``--record``, own output folder, 80 min beside the
+hand-off):
+
+.. code-block:: text
+
+   FAIL  record       12 of 17 items passed, 0 s
+         fail setup_slack_ns: -0.13247, recorded as -0.33154 (within 0.02)
+   SIGNOFF FAIL brt_top (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, electrical, levels
+
+Every check gave the figures of the first run, and IR and clocks pass. The
+``record`` check compared with that checkout's ``runs/signoff.csv``, which
+still held run top-23's figures. The repository's copy holds run
+top-24e's, as ``--record`` wrote them in ``make signoff``.
+
+``make handoff`` then built every view from run top-24e's and run
+part-23's databases in 504 s. Its read-back of the top's Liberty in
+``func`` mode gives 4.2 ps of setup and 7.0 ps of hold at the slow corner
+on the block's own ports.

@@ -32,8 +32,11 @@ partition stages were taken by their content stamps, so the partition's
 figures are run part-23's. The partition is SIGNOFF OPEN (24 checks pass;
 open: routing, ir, lvs). The top's own run read SIGNOFF FAIL only because
 its IR drop and port-register skew now pass while their rows still stood
-in `signoff/pending`; with the rows removed, `signoff run` on the same
-databases gives the verdict below. Every miss has its row in
+in `signoff/pending`. Repeated on the same databases with those rows
+removed, it gives 22 passed; open: routing, drc, lvs, slack, electrical,
+levels; and FAIL on `record` alone, because that checkout's
+`runs/signoff.csv` still held run top-23's figures (the repository's copy
+now holds run top-24e's). Every miss has its row in
 `signoff/pending`. No `signoff run --release` was made, because neither
 level passes, and no release is tagged.
 
