@@ -221,6 +221,6 @@ still held run top-23's figures. The repository's copy holds run
 top-24e's, as ``--record`` wrote them in ``make signoff``.
 
 ``make handoff`` then built every view from run top-24e's and run
-part-23's databases in 504 s. Its read-back of the top's Liberty in
-``func`` mode gives 4.2 ps of setup and 7.0 ps of hold at the slow corner
-on the block's own ports.
+part-23's databases in 504 s. Its read-back of the top's views in
+``func`` mode reports a worst slack of 4.2 ps for setup and 7.0 ps for
+hold at the slow corner.
