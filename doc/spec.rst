@@ -574,15 +574,21 @@ from the tree's nearest branch at x = 903 um. The tree builder balanced
 every other branch against that one, so the top's registers came to a
 mean of 891.9 ps at the tree stage (608.8 ps in run top-23) and each
 partition's clock pin took 11 BUFx12 stages to meet it (run top-24;
-817.3 ps routed in run top-24e). Stage 2's gate needs a buffered run of
-its own from the partitions' trunk along the south strip, at the same
-60 um stage pitch: from the east arm's end in the channel west of
-partition 3 (x = 913 um) about 180 um, four stages of about 45 ps at SS as
-the trunk's own stages take. Taken off the tree builder's net as the
-partitions' pins are, the gate no longer sets the depth of the top's own
-tree, and the two are then balanced at the root as the partitions are.
-That run is not built yet, and these delays are estimates from the tree
-stage of run top-24.
+817.3 ps routed in run top-24e). Stage 2 therefore gets a clock gate of its own before the tree is built:
+the through-bus gate's 512 stage-2 loads move to a second gate of the same
+kind beside them, with a tie cell of its own on the enable, and its clock
+pin is taken off the tree builder's net as the partitions' pins are. After
+the tree, a run of BUFx12 stages at the trunk's 60 um pitch drives it from
+the trunk's net in the channel west of partition 3: four stages east along
+the south strip (about 180 um) and two up the east strip (about 100 um).
+Below the gate, one buffer and 16 leaves, each at the middle of 32 flops,
+replace the tree builder's own tree, since a second call of the tree
+builder in the same session stops in its characterisation (CTS-0065). The
+gate is then delayed to the mean as every always-on gate is. On the new
+RTL at the tree stage (probe top-25a, against run part-23's views), stage
+2 came 31.7 ps ahead of the mean before one delay stage, the top's
+registers' mean fell to 688.5 ps (891.9 ps in run top-24) and each
+partition's clock pin needed 3 BUFx12 stages (11 in run top-24).
 
 Each RAM's clock comes from its own gate hung on the root of the tree, with
 the RAM as the gate's only load, so it reaches the RAM about 150 ps before

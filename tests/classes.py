@@ -25,7 +25,7 @@ BUFFER = re.compile(r"^BUF")
 SYNTHESISED = re.compile(r"^_\d+_$|\$_")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$|_port_buffer\d*$")
 REPEATER = re.compile(r"_repeater_\d+")
-CLOCK_TREE = re.compile(r"(^|[./])(clkbuf_|clkload\d|delaybuf_|clock_delay_|partition_trunk_|partition_branch_)")
+CLOCK_TREE = re.compile(r"(^|[./])(clkbuf_|clkload\d|delaybuf_|clock_delay_|partition_trunk_|partition_branch_|stage2_trunk_)")
 REPAIR = re.compile(r"^(wire|load_slew|rebuffer|split|max_length|place)\d*$")
 # The partition's repair stage names its delay buffers on the command
 # inputs' short branches itself

@@ -22,7 +22,7 @@ puts "Found [llength $cloned_gates] clones of always-on clock gates"
 # those over the partition's south half into the south strip. Their nets
 # then cross the partition, where the top's global router finds no
 # vertical capacity, and it overflowed on two such nets (run top-14). The
-# partitions' trunk runs along the south strip and stays.
+# partitions' trunk and the run to through-bus stage 2 stay in the strip.
 proc top_clock_cells_to_channels { } {
   source [file join $::top_flow_dir geometry.tcl]
   set geometry [top_geometry]
@@ -46,7 +46,8 @@ proc top_clock_cells_to_channels { } {
       }
     }
     lassign [$inst getLocation] x y
-    if { !$clock_cell || $y >= $south_top || [string match "partition_*" [$inst getName]] } {
+    if { !$clock_cell || $y >= $south_top || [string match "partition_*" [$inst getName]]
+        || [string match "stage2_trunk_*" [$inst getName]] } {
       continue
     }
     set width [[$inst getMaster] getWidth]
@@ -69,12 +70,6 @@ proc top_clock_cells_to_channels { } {
 }
 set ::top_flow_dir $top_flow_dir
 top_clock_cells_to_channels
-detailed_placement
-
-# Delay the always-on branches to the others, with their gates still open
-set_propagated_clock [all_clocks]
-source [file join $top_flow_dir .. common balance_gates.tcl]
-balance_always_on_gates [concat [always_on_gate_insts] $cloned_gates] BUFx12_ASAP7_75t_L slow
 detailed_placement
 
 # Drive the partitions' clock pins from a tree of BUFx12 stages along the
@@ -136,11 +131,83 @@ foreach half {{0 1} {2 3}} {
   foreach index $half {
     lassign [lindex $leaves $index] channel_x iterm
     set leaf [top_trunk_run $half_net $half_x $channel_x]
+    if { $index == 3 } {
+      set stage2_leaf $leaf
+    }
     set branch [top_trunk_buffer "partition_branch_[incr count]" $leaf $channel_x $branch_y]
     $iterm connect $branch
   }
 }
 puts "Partition clock tree: $count buffers, split at x = [expr { $middle_x / $dbu }] um"
+detailed_placement
+
+# Drive through-bus stage 2's gate from the last channel's trunk net by a
+# run along the south strip and up the east strip, in the trunk's stages,
+# then build the tree below the gate alone. The gate sits beside its flops
+# at the east edge, about 190 um east of the last channel and 100 um above
+# the trunk.
+lassign $::stage2_gate stage2_gate stage2_root
+lassign [[$stage2_gate findITerm CLK] getAvgXY] found gate_x gate_y
+set stage2_x [lindex $leaves 3 0]
+set stage2_net $stage2_leaf
+set stage2_count 0
+set steps [expr { max(1, int(ceil(abs($gate_x - $stage2_x) / double($pitch)))) }]
+for { set step 1 } { $step <= $steps } { incr step } {
+  set x [expr { $stage2_x + round(($gate_x - $stage2_x) * double($step) / $steps) }]
+  set stage2_net [top_trunk_buffer "stage2_trunk_[incr stage2_count]" $stage2_net $x $trunk_y]
+}
+set steps [expr { max(1, int(ceil(abs($gate_y - $trunk_y) / double($pitch)))) }]
+for { set step 1 } { $step <= $steps } { incr step } {
+  set y [expr { $trunk_y + round(($gate_y - $trunk_y) * double($step) / $steps) }]
+  set stage2_net [top_trunk_buffer "stage2_trunk_[incr stage2_count]" $stage2_net $gate_x $y]
+}
+[$stage2_gate findITerm CLK] connect $stage2_net
+
+# The gate's own tree: one buffer beside the gate and 16 leaves, each at
+# the middle of 32 flops, 8 rows of the strip's 4 columns. A second call
+# of the tree builder in this session stops in its characterisation
+# (CTS-0065).
+proc top_stage2_tree { gate } {
+  set gate_clock [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gate_clock getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $y $x $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups 16
+  set size [expr { int(ceil([llength $sinks] / double($groups))) }]
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set root [top_trunk_buffer clkbuf_stage2_root $gate_clock $gate_x $gate_y]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set members [lrange $sinks [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_y [lindex $member 0]
+      incr sum_x [lindex $member 1]
+    }
+    set leaf [top_trunk_buffer clkbuf_stage2_leaf_$group $root \
+      [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  return [llength $sinks]
+}
+set stage2_sinks [top_stage2_tree $stage2_gate]
+detailed_placement
+puts "Through-bus stage 2: its gate driven by a run of $stage2_count buffers from the last channel's trunk,\
+  $stage2_sinks flops on 16 leaves below it"
+
+# Delay the always-on branches to the others, with their gates still open
+set_propagated_clock [all_clocks]
+source [file join $top_flow_dir .. common balance_gates.tcl]
+balance_always_on_gates [concat [always_on_gate_insts] $cloned_gates] BUFx12_ASAP7_75t_L slow
 detailed_placement
 
 # Delay the partitions' clock pins to the top's registers
