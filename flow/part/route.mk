@@ -5,13 +5,16 @@
 # M4 track of its pin edge, and pin access into the RAM's blocked gcells
 # counts as overflow (377 of 478 overflowing gcells with the platform's 25%
 # reserve in run part-6). With 10% 5 gcells were left after 30 iterations
-# (run part-11), and with 5% none after 10 (run part-12). The detailed
-# router does not start on any overflow, so GENERATE_ARTIFACTS_ON_FAILURE
-# only keeps a failed route for inspection. The flow's repair after global
+# (run part-11), and with 5% none after 10 (run part-12). The flow's repair after global
 # routing is skipped, because its incremental routing stops on any overflow
 # that the repair makes; the tree stage's repair stands, and sign-off times
 # the routed layout.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# With the RAM pin edges on the gcell grid, the gcell that holds each
+# RAM's pins lies outside the RAM but has no horizontal capacity left, and
+# 15 such edges kept one net of overflow each after 30 iterations (all at
+# the four pin edges, run part-25). The detailed router, which routes on
+# tracks, starts on them; anything it leaves is in its report.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
