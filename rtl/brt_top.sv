@@ -65,7 +65,6 @@ module brt_top (
   logic [11:0] cfg_lease_max;
   logic [11:0] cfg_open_wait;
   logic        cfg_write;
-  logic        cfg_load;
 
   // Sequencer
   logic        active;
@@ -381,11 +380,6 @@ module brt_top (
     end
   end
 
-  // Mark the cycle after a register write, in which the copies take it
-  always_ff @(posedge link_clock) begin
-    cfg_load <= cfg_write;
-  end
-
   // Link registers towards the partitions, one set per partition beside
   // its pins. Each set has gates of its own, because synthesis would
   // otherwise merge the four sets into one in the top region. The
@@ -394,6 +388,7 @@ module brt_top (
   for (genvar p = 0; p < PARTS; p++) begin : g_link
     logic part_clock;
     logic config_clock;
+    logic config_load;
 
     brt_clkgate u_gate (
       .clk         (phy_clk),
@@ -402,9 +397,18 @@ module brt_top (
       .gated_clock (part_clock)
     );
 
+    // Mark the cycle after a register write, in which the copies take it,
+    // and every cycle of a reset and the one after it. The mark is kept
+    // beside the set's gate, since a gate's enable must settle ahead of the
+    // clock's edge at the gate, and the reset and the write decode reach the
+    // far channels too late for that from the top region.
+    always_ff @(posedge part_clock) begin
+      config_load <= cfg_write | ~phy_reset_n;
+    end
+
     brt_clkgate u_config_gate (
       .clk         (phy_clk),
-      .enable      (cfg_load | ~phy_reset_n),
+      .enable      (config_load),
       .test_enable (scan_en),
       .gated_clock (config_clock)
     );
