@@ -17,7 +17,24 @@ source [file join [file dirname [info script]] geometry.tcl]
 set geometry [top_geometry]
 lassign [dict get $geometry die] die_x0 die_y0 die_w die_h
 set north_bottom [expr { $die_h - [dict get $geometry north_h] }]
-set_global_routing_region_adjustment [list 0 $north_bottom $die_w $die_h] -layer M2 -adjustment 0.8
+# With the always-on gates open at global route, 80% still let the long
+# configuration and link segments run on M2 there; 95% takes them off it.
+set_global_routing_region_adjustment [list 0 $north_bottom $die_w $die_h] -layer M2 -adjustment 0.95
+
+# Hold back M2 over the partitions too. Their layout view leaves M2 free
+# in the pin margins outside the core, and the global route used the north
+# margin as a corridor: the middle hop's last two segments ran about 194 um
+# there on M2, at about 155 ps of wire each against about 75 ps on M4.
+# The partitions' pins are on M4 and M5. Held back, the middle hop went from
+# -35.9 to +24.2 ps and the setup TNS from -785 to -519 ps at global route
+# (probe top-25a, on the tree of the same database).
+set part_w [dict get $geometry part_w]
+set part_h [dict get $geometry part_h]
+foreach place [dict get $geometry parts] {
+  lassign $place part x y
+  set_global_routing_region_adjustment [list $x $y [expr { $x + $part_w }] [expr { $y + $part_h }]] \
+    -layer M2 -adjustment 0.95
+}
 
 # Open the always-on gates while the global route runs. With them tied,
 # the timer passes no clock to their registers, so the links and the
