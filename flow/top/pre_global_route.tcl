@@ -36,6 +36,16 @@ foreach place [dict get $geometry parts] {
     -layer M2 -adjustment 0.95
 }
 
+# Hold back 90% of M2 over the input hop's stretch of the top region, from
+# the west edge's wdb_in pins to stage 1 at band height. Its 260 um nets ran
+# on M2 from the port buffers to stage 1, and the hop missed by 41.2 ps at
+# global route; held back, it passed by 61.7 ps, and the setup TNS went from
+# -91.3 to -46.5 ps (probe top-25a, with the two adjustments above).
+lassign [dict get $geometry band] band_bottom band_top
+set stage1_x0 [lindex [dict get $geometry stage1] 0]
+set_global_routing_region_adjustment [list 0 [expr { $band_bottom - 4.0 }] $stage1_x0 [expr { $band_top + 1.0 }]] \
+  -layer M2 -adjustment 0.9
+
 # Open the always-on gates while the global route runs. With them tied,
 # the timer passes no clock to their registers, so the links and the
 # configuration copies have no slack, the layer assignment by resistance
