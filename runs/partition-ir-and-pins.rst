@@ -356,3 +356,55 @@ sections do not yet describe the moved RAMs, the wider straps or the halo
 pair. The stage folders under ``build/part`` now hold the floorplan,
 placement and tree of the followpin via trial and a stopped route, so the
 next run starts again from the floorplan.
+
+Run part-25: the full route
+---------------------------
+
+The third ``make signoff`` (clean checkout, commit d80bb5e for the route
+and later stages) built the partition with these changes and the RTL's
+idle clock gates, routed it, repaired it and routed it again (run
+part-25). Its global route left 15 edges with one net of overflow each
+after 30 iterations, every one at a gcell that holds a RAM's pins
+(capacity 0 horizontally, next to the pin edges at x 34.2, 57.6, 124.3 and
+148.2 um). The detailed router did not start on that, and the route stage
+now hands such overflow to it (commits 1e68cc3 and f146f30, the second for
+the flow's incremental route after its power recovery).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - part-23
+     - part-25
+   * - Static IR drop, VDD and VSS
+     - 0.77%
+     - 0.37% (pass)
+   * - Router violations after the repair stage
+     - 28
+     - 67: 51 within 8 um of channel 2's pin edge, 7 at channel 1's, 9
+       near channel 3's
+   * - LVS shorts
+     - 3
+     - 11
+   * - Setup at SS
+     - +1.5 ps
+     - -32.3 ps (36 endpoints, -0.48 ns)
+   * - Hold at SS, TT, FF
+     - +30.0, +18.2, +4.5 ps
+     - +22.8, +10.0, +4.3 ps
+
+The grid change holds: the drop is what the placed partition read. The
+pin-edge change does not: the route of the pin-edge nets alone left 2
+violations, but the full route leaves more than run part-23, most of them
+M2 to M4 shorts and end-of-line spacing among channel 2's RAM data nets
+and M3 and M4 spacing to the RAM's supply shapes, just east of its pin
+edge. The gcell that holds the pins has no horizontal capacity left once
+it lies outside the RAM, so the global route sends nothing through it and
+the detailed router meets the RAM data nets' escapes all at once in the
+next gcells. That is a reading of the reports, not a tested cause.
+
+The setup miss is new with the idle clock gates: ``ctl_cmd`` reaches the
+injector's ``phy_cmd`` registers, whose always-on gate clocks them at
+254.5 ps, 32 ps before the register that sign-off takes as the partition's
+mean (286.8 ps; the gates add a tree level), against which the 560 ps
+input budget counts.

@@ -570,6 +570,34 @@ the RAMs.
      - 119 (router), 10 LVS shorts, 18 DRC markers
      - 4,681.3 (the command's cell area)
      - Second make signoff
+   * - part-25
+     - brt_part
+     - Idle clock gates of the RTL, RAM pin edges on the gcell grid and the
+       denser grid over the RAM row, global route allowed to hand its 15
+       one-net overflows to the detailed router; routed, repaired, routed
+       again; ``signoff run --record`` in the third ``make signoff``
+       (commit d80bb5e)
+     - -0.032 (sign-off, 36 endpoints)
+     - -0.48 (sign-off)
+     - +0.004 (sign-off, FF)
+     - 15 edges of one net, left to the detailed router
+     - 67 (router), 11 LVS shorts, DRC passes
+     - 5,474.0 (the command's cell area)
+     - Partition IR drop and RAM pin edges
+   * - top-25a
+     - brt_top
+     - Probe against run part-23's views: stage 2's own gate and buffered
+       clock run, the links' gate enables from registers beside them, M2
+       held back over the partitions' pin margins, the north strip and
+       the input hop; tree and global routes with the gates open, no
+       detailed route
+     - -0.025 (global route)
+     - -0.047 (global route)
+     - +0.001 (global route)
+     - 0
+     - not routed
+     - not measured
+     - Top probe top-25a
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -47,17 +47,30 @@ table and the IR maps). The static IR maps at full load are in
 `runs/ir_top.png` (run top-24e) and `runs/ir_part.png` (run part-23);
 drops scale with the load, so 1.25 times full load reads 1.25 times these.
 
-Since commit f61a0a9, later commits change the design and flow in ways
-that no layout has run yet: the top's global route with the always-on
-gates open (so that the links and stage 2 get layer assignment by
-resistance), idle clock gates in the RTL (`runs/idle-power.rst`), and the
-partition's RAM pin edges and grid (`runs/partition-ir-and-pins.rst`).
+Since commit f61a0a9 the design and flow have changed, and a third `make
+signoff` from a clean checkout of commit d80bb5e is under way: its
+partition is run part-25, its top not yet finished. The partition now has
+the RTL's idle clock gates (`runs/idle-power.rst`) and its RAM pin edges
+on the global router's gcell grid with the denser grid over the RAM row
+(`runs/partition-ir-and-pins.rst`). Run part-25's own `signoff run` read
+SIGNOFF FAIL: its IR drop (0.37%) now passes while its row still stood in
+that checkout's `signoff/pending`, and setup misses by 32.3 ps at SS with
+no row there; the rows are now corrected. Its routing (67 violations) and
+LVS (11 shorts) are worse than run part-23's. The partition rows of the
+table below are run part-25's where they name it. The top's changes (its
+own gate and buffered run for through-bus stage 2, each link's gate
+enable from a register beside it, global route with the always-on gates
+open and M2 held back over the partitions' pin margins, the north strip
+and the input hop) were judged at global route on probe top-25a
+(`runs/top-25a.rst`): setup -24.8 ps and TNS -46.5 ps at SS, hold +1.1 ps,
+no overflow, against run part-23's views. The top rows still come from
+run top-24e.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | +1.5 ps at SS (`ctl_cmd` to the command register), +111.6 ps at TT, +168.7 ps at FF | `signoff run`, run part-23 |
-| Hold, partition | 8 ps uncertainty, SS and FF | +30.0 ps at SS, +4.5 ps at FF | `signoff run`, run part-23 |
-| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-23 |
+| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | -32.3 ps at SS (36 endpoints, -0.48 ns: `ctl_cmd` to the injector's `phy_cmd` registers), +79.8 ps at TT, +139.2 ps at FF | `signoff run`, run part-25 |
+| Hold, partition | 8 ps uncertainty, SS and FF | +22.8 ps at SS, +10.0 ps at TT, +4.3 ps at FF | `signoff run`, run part-25 |
+| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-25 |
 | PHY clock, setup, top | 1.0 GHz | -132.5 ps at SS (49 endpoints, -1.41 ns): the through-bus middle hop -132.5 ps, `res_ready_q[3]` into partition 3 -104.7 ps, links back from partition 3 -86.1 ps, the input hop -48.2 ps; -33.7 ps at TT (2), +36.8 ps at FF; outputs +30.1 ps at SS | `signoff run`, run top-24e |
 | Hold, top | 8 ps uncertainty | +4.8 ps at SS, +9.5 ps at TT, -1.1 ps at FF (2 scan inputs of the DQ state memory) | `signoff run`, run top-24e |
 | Shift mode, top | 100 MHz | setup +0.8 ps at SS; hold as in `func` | `signoff run`, run top-24e |
@@ -73,13 +86,13 @@ partition's RAM pin edges and grid (`runs/partition-ir-and-pins.rst`).
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
 | Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-24e |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-24e |
-| Static IR drop, partition share | 0.5% at full load | 0.77% on VDD and VSS at channel 1's RAM (over) | `signoff run`, run part-23 |
+| Static IR drop, partition share | 0.5% at full load | 0.37% on VDD and VSS (pass) | `signoff run`, run part-25 |
 | Static IR drop, top share | 1.9% | 1.64% on VDD, 1.73% on VSS (pass) | `signoff run`, run top-24e |
 | Static IR drop, combined | 3% at 1.25 times full load | 2.83% on VDD and 2.78% on VSS at a partition's worst cell, 2.17% at the top's own cells | `make check-ir`, runs part-23 and top-24e |
 | Idle standard-cell power | at most 15% of full load | 24.4% (18.76 against 76.92 mW, the through-bus left out of both) | `make check-power-ratios`, runs part-23 and top-24e |
 | One channel per partition | at most 40% of full load | 45.5% of standard-cell power, 41.1% of total power | `make check-power-ratios`, runs part-23 and top-24e |
 | No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-24e |
-| Routing and LVS, partition | clean | 28 routing violations at the RAM pin edges of channels 0 and 2 (25 M4 shorts against the RAMs' supply shapes), 3 LVS shorts | `signoff run`, run part-23 |
+| Routing and LVS, partition | clean | 67 routing violations, 51 within 8 um of channel 2's RAM pin edge, 7 at channel 1's, 9 near channel 3's; 11 LVS shorts | `signoff run`, run part-25 |
 | Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
 | DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-23 and top-24e |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
@@ -115,24 +128,28 @@ are in `runs/` (this run in `runs/make-signoff-24.rst`, the through-bus in
 
 Open, in the order of the next pass:
 
-- Top setup (-132.5 ps): the through-bus middle hop, whose routed M6
-  segments take 211 to 259 ps with 62 um M3 legs and 86% coupling
-  capacitance, and the links of partition 3, whose north-strip segments
-  stayed on M2 and M4 because the flow's global route timed them with the
-  always-on gates tied. The route stage now opens the gates while it
-  routes (not yet run in a layout).
+- Top setup (-132.5 ps in run top-24e): the through-bus middle hop, whose
+  routed M6 segments took 211 to 259 ps with 62 um M3 legs and 86%
+  coupling capacitance, and the links of partition 3. With the always-on
+  gates open during global route and M2 held back over the partitions'
+  pin margins, the north strip and the input hop, probe top-25a reads
+  -24.8 ps at global route (worst at a DQ state RAM's gate enable); not
+  yet routed.
 - Top slew (671 pins) and the through-bus layer check: the last segments
-  into stage 2 lie on M2 for the same reason.
-- The top's clock tree: stage 2's gate in the east strip sits at the end
-  of an unbuffered wire, and the tree builder padded every other branch to
-  it (top mean 891.9 ps at the tree stage against 608.8 ps in run top-23,
-  817.3 ps routed). A buffered run to that gate is derived but not built.
+  into stage 2 lay on M2 in the partitions' north pin margin
+  (`runs/top-25a.rst`).
+- The top's clock depth: stage 2 now has its own gate and a buffered run
+  (top mean 671.2 ps at the tree stage of probe top-25a against 891.9 ps
+  in run top-24); not yet routed.
 - Top routing at the partitions' west pins and the DQ state RAMs' pin edge
-  (119 violations, 10 LVS shorts, 18 DRC markers).
-- Partition: 28 router violations and 3 LVS shorts at the RAM pin edges,
-  IR 0.77% against 0.5%. The fix is built and measured before routing
-  (IR 0.37%, 2 violations in a route of the pin-edge nets alone, run
-  part-24), and needs a full route, which takes about 17 GB.
+  (119 violations, 10 LVS shorts, 18 DRC markers in run top-24e).
+- Partition routing: 67 router violations and 11 LVS shorts at the RAM pin
+  edges with the edges on the gcell grid (run part-25), where run part-23
+  left 28 and 3; the global route keeps 15 one-net overflows at those
+  edges and hands them to the detailed router. IR now passes (0.37%).
+- Partition setup (-32.3 ps at SS, run part-25): the injector's command
+  registers are clocked 32 ps before the partition's mean, which the idle
+  clock gates' added tree level moved.
 - Idle and partial power (24.4%, 45.5% and 41.1%). The idle clock gates of
   commit a2956d9 are estimated at 11.1% idle and 37.1% partial if the
   always-on trees shrink with their flops (17.6% and 41.3% if not), from
@@ -150,8 +167,10 @@ clock gates for idle power at both levels (the partition's point queue,
 latency line, configuration, window and result registers, the injectors'
 bank open bits and entry state, and the top's window, result and
 configuration copies); the bench, coverage and mutants pass on it at both
-levels, and it has not yet been synthesised or laid out
-(`runs/idle-power.rst`). CI runs coverage from the freeze on.
+levels (`runs/idle-power.rst`); the partition is laid out with it in run
+part-25. Commit f146f30 gives each link's configuration gate its enable
+from a register beside it, a cycle later for the reset term; the top's
+bench, coverage, mutants and X check pass on it. CI runs coverage from the freeze on.
 
 ## Using the repository
 
