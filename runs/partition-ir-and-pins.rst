@@ -408,3 +408,17 @@ injector's ``phy_cmd`` registers, whose always-on gate clocks them at
 254.5 ps, 32 ps before the register that sign-off takes as the partition's
 mean (286.8 ps; the gates add a tree level), against which the 560 ps
 input budget counts.
+
+The top of the same ``make signoff`` stopped in its global route's pin
+access: ``[ERROR DRT-0073] No access point for u_part0/mon_data[1016]``.
+Run part-25's layout view has 480 M5 shapes of the partition's own wires
+in the south pin margin off the pins' tracks, 187 of them beside a pin
+and reaching within 0.3 um of the die edge; run part-23's had 135 and 52
+(counted in the two views' obstructions). Next to ``mon_data[1016]`` at
+x = 173.244 um, the partition's wires take the tracks on both sides from
+y = 0.245 um up. The partition's route stage now keeps every M5 track in
+the south margin that carries no pin out of its router's reach (1,217
+runs of tracks beside the 1,216 pins, commit 97c1ad0), so each pin's wire
+runs straight into the core; the layout view drops the keep-outs, as it
+drops the M4 keep-out of the same margin. The partition is being routed
+again with it (run part-26).

@@ -48,8 +48,13 @@ table and the IR maps). The static IR maps at full load are in
 drops scale with the load, so 1.25 times full load reads 1.25 times these.
 
 Since commit f61a0a9 the design and flow have changed, and a third `make
-signoff` from a clean checkout of commit d80bb5e is under way: its
-partition is run part-25, its top not yet finished. The partition now has
+signoff` from a clean checkout of commit d80bb5e built the partition (run
+part-25), and its top stopped at global route, where the top's pin access
+found no access point for a partition pin (DRT-0073) among the
+partition's own M5 wires in its south pin margin. The partition is being
+routed again with those wires kept on the pins' tracks (run part-26,
+commit 97c1ad0), and the same checkout's `make signoff` then goes on to
+the top. The partition now has
 the RTL's idle clock gates (`runs/idle-power.rst`) and its RAM pin edges
 on the global router's gcell grid with the denser grid over the RAM row
 (`runs/partition-ir-and-pins.rst`). Run part-25's own `signoff run` read
