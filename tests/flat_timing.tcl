@@ -253,6 +253,15 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+# The borrowed enables are no path of the design, whose always-on gates
+# have their enable tied high, so the gates' own enable checks are left
+# out. Timed, they gave the flat hold miss of -172.6 ps at FF that no
+# level shows (runs part-23 and top-24e).
+if { [llength $held] > 0 } {
+  set_false_path -to [lmap entry $held { lindex $entry 1 }]
+  say "left the enable checks of the [llength $held] opened gates out"
+}
+
 # Read the parasitics again
 # Once the SDC has asked for an arrival, the timer keeps each net's reduced
 # model, which the SDC's later loads do not reach until the SPEF is read anew.
@@ -459,6 +468,17 @@ set pulses [sta::redirect_string_end]
 if { [regexp {VIOLATED} $pulses] } {
   fail pulse "pulse width violated"
   puts $pulses
+}
+
+# Name the worst endpoints over the whole design, inside a level too,
+# since the worst hold path of the flat design may lie inside one level
+foreach {check delay} {setup max hold min} {
+  say "worst $check endpoints over the whole design:"
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    puts [format "  %8.1f ps  %s -> %s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  report_checks -path_delay $delay -group_path_count 1 -fields {input_pin fanout} -digits 1
 }
 
 # Report the worst paths across a partition boundary
