@@ -420,5 +420,11 @@ y = 0.245 um up. The partition's route stage now keeps every M5 track in
 the south margin that carries no pin out of its router's reach (1,217
 runs of tracks beside the 1,216 pins, commit 97c1ad0), so each pin's wire
 runs straight into the core; the layout view drops the keep-outs, as it
-drops the M4 keep-out of the same margin. The partition is being routed
-again with it (run part-26).
+drops the M4 keep-out of the same margin. The partition was routed again
+with it (run part-26). Its first detailed route ended with 2,931
+violations, 2,722 of them within 1 um of the south edge, almost all M5
+spacing between each pin's wire and the keep-outs on the tracks beside
+it: the rule's spacing for wires that run 1.08 um side by side is more
+than the one free track leaves. The run was stopped in its repair stage,
+the keep-outs were taken out again (commit reverted), and the top's pin
+access on run part-25's view stays open.

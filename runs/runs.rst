@@ -598,6 +598,18 @@ the RAMs.
      - not routed
      - not measured
      - Top probe top-25a
+   * - part-26
+     - brt_part
+     - Run part-25 with the partition's M5 wires kept on the pins' tracks in
+       the south pin margin; first detailed route only, stopped in the
+       repair stage
+     - not measured
+     - not measured
+     - not measured
+     - 15 edges of one net, left to the detailed router
+     - 2,931 (router, first route), 2,722 at the south edge
+     - not measured
+     - Partition IR drop and RAM pin edges
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -51,10 +51,10 @@ Since commit f61a0a9 the design and flow have changed, and a third `make
 signoff` from a clean checkout of commit d80bb5e built the partition (run
 part-25), and its top stopped at global route, where the top's pin access
 found no access point for a partition pin (DRT-0073) among the
-partition's own M5 wires in its south pin margin. The partition is being
-routed again with those wires kept on the pins' tracks (run part-26,
-commit 97c1ad0), and the same checkout's `make signoff` then goes on to
-the top. The partition now has
+partition's own M5 wires in its south pin margin. Keeping those wires on
+the pins' tracks (run part-26) left 2,931 spacing violations at the
+partition's south edge, so that change is reverted, and the top's pin
+access on the partition's new layout view is open. The partition now has
 the RTL's idle clock gates (`runs/idle-power.rst`) and its RAM pin edges
 on the global router's gcell grid with the denser grid over the RAM row
 (`runs/partition-ir-and-pins.rst`). Run part-25's own `signoff run` read
@@ -152,6 +152,10 @@ Open, in the order of the next pass:
   edges with the edges on the gcell grid (run part-25), where run part-23
   left 28 and 3; the global route keeps 15 one-net overflows at those
   edges and hands them to the detailed router. IR now passes (0.37%).
+- The top's pin access on run part-25's layout view (DRT-0073 at
+  `mon_data[1016]`): the partition's router left 480 M5 jogs in its south
+  pin margin beside the pins (135 in run part-23). Keep-outs on the
+  tracks beside the pins broke the partition's own spacing (run part-26).
 - Partition setup (-32.3 ps at SS, run part-25): the injector's command
   registers are clocked 32 ps before the partition's mean, which the idle
   clock gates' added tree level moved.
