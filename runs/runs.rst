@@ -606,7 +606,7 @@ the RAMs.
      - not measured
      - not measured
      - not measured
-     - 15 edges of one net, left to the detailed router
+     - 12 edges of one net, left to the detailed router
      - 2,931 (router, first route), 2,722 at the south edge
      - not measured
      - Partition IR drop and RAM pin edges
