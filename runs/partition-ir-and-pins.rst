@@ -424,7 +424,46 @@ drops the M4 keep-out of the same margin. The partition was routed again
 with it (run part-26). Its first detailed route ended with 2,931
 violations, 2,722 of them within 1 um of the south edge, almost all M5
 spacing between each pin's wire and the keep-outs on the tracks beside
-it: the rule's spacing for wires that run 1.08 um side by side is more
-than the one free track leaves. The run was stopped in its repair stage,
+it: the kit's M5 spacing table asks 72 nm from any shape wider than
+25 nm, and each keep-out spanned a run of tracks, so the one free track
+beside a pin left 24 nm. The run was stopped in its repair stage,
 the keep-outs were taken out again (commit reverted), and the top's pin
 access on run part-25's view stays open.
+
+Run part-27: the pin wires kept on M5 over the pins
+---------------------------------------------------
+
+The count of shapes beside the pins did not name the pins that fail. The
+top's pin access was run alone on the top's tree database of the third
+``make signoff`` (against run part-25's view), with the view's
+obstructions edited in that session only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit of run part-25's view in the top's session
+     - Pin access
+   * - none
+     - no access point for ``u_part0/mon_data[1016]``
+   * - the neighbour's wire beside ``mon_data[1016]`` (x 173.280 um, from
+       y 0.245 um) removed
+     - no access point for ``u_part0/mon_data[1016]``
+   * - the pin's own wire (y 0.080 to 0.171 um) drawn up to the core
+     - no access point for ``u_part0/mon_data[628]``
+   * - the 12 pin wires that end at y 0.171 um drawn up to the core
+     - every pin has an access point
+
+Of the 1,216 south pins, run part-25's own wires leave M5 before the core
+at 392 pins (131 in run part-23). Only the 12 that leave on the first M6
+track above the pin (via at y 0.159 um, the pin ends at 0.132 um) stop
+the top; the 104 that leave on the next track (0.223 um) and the rest
+are reached. The partition's global route now keeps M6 out of the south
+margin up to the pins' top (commit bd141f8): the keep-out is taller than
+M6's width bar, so the 72 nm wide-shape spacing closes the track at
+0.159 um and leaves the one at 0.223 um open. The abstract drops it with
+the other margin keep-outs. Run part-27 is that change on run part-25's
+tree: ``make signoff`` at commit bd141f8, run in the third ``make
+signoff``'s build folder, so the partition's synthesis, floorplan,
+placement and tree stages stand by their content stamps and it starts at
+the global route (not a clean checkout).
+
