@@ -158,3 +158,46 @@ For comparison, run top-24 read -167.2 ps on its routed extraction before
 its repair stage. Probe e's middle hop is 40.8 ps better than c's on the same tree; part of that may
 be the router's own variation between two routes, which was not measured.
 The DQ state RAM's gate enable (-24.8 ps) is open.
+
+Third tree
+----------
+
+The third ``make signoff`` (commit d80bb5e) built the top through its
+tree stage against run part-25's views before its global route stopped
+on the partition's pin access. Probe f routed that tree globally with the
+current route settings, with the 12 pin wires that stop the pin access
+drawn up to the core in the session's copy of the partition view (see
+the partition IR and pin-edge record), and timed it at SS against run
+part-23's timing views, with the always-on gates open. The route did not
+overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, third tree
+     - f
+   * - Setup WNS (ps)
+     - -26.3 (``u_part0/ctl_cmd[16]``)
+   * - Setup TNS (ps)
+     - -623.2
+   * - Hold WNS (ps)
+     - +7.9
+   * - Input hop (ps)
+     - +3.2
+   * - Middle hop (ps)
+     - +84.9
+   * - Output hop (ps)
+     - +285.9
+   * - DQ state RAM gate enable (ps)
+     - -11.8
+   * - Through-bus on M6
+     - 77.5% of 476.8 mm of guides
+
+The worst endpoints are now the partitions' ``ctl_cmd`` pins, whose
+setup arcs in the timing view carry the partition's own input path to
+the injector's ``phy_cmd`` registers. That path misses by 32.3 ps inside
+run part-25, so the top's figure here, read against run part-23's views,
+is not the one the next build will give. The DQ state RAM gate enable
+comes from the PHY reset synchroniser's ``assert_stage[1]`` through a
+chain of ten fanout buffers of about 25 ps each and an ``OR3x1`` (arrival
+1,223.6 ps), against the gate's clock at 263.5 ps.
