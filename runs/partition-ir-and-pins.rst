@@ -467,3 +467,54 @@ signoff``'s build folder, so the partition's synthesis, floorplan,
 placement and tree stages stand by their content stamps and it starts at
 the global route (not a clean checkout).
 
+Its layout view has no pin wire that leaves M5 below y 0.299 um, and the
+top's pin access in the same ``make signoff`` completed on it (3,952
+pins). The global route kept the same 15 one-net overflows at the RAM pin
+edges. ``signoff run --record`` on run part-27 gave SIGNOFF OPEN, 24
+passed; open: routing, lvs, slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - part-25
+     - part-27
+   * - Router violations after the repair stage
+     - 67
+     - 35: 14 at channel 2's RAM pin edge, 13 at channel 3's, 5 at
+       channel 0's, 3 at channel 1's (24 M4 shorts)
+   * - First detailed route
+     - 175
+     - 157 (43 min, 17.5 GB)
+   * - LVS shorts
+     - 11
+     - 6
+   * - Setup at SS, TT, FF
+     - -32.3, +79.8, +139.2 ps
+     - -31.4 (46 endpoints, -0.64 ns), +86.9, +150.8 ps
+   * - Hold at SS, TT, FF
+     - +22.8, +10.0, +4.3 ps
+     - +24.1, +11.0, +4.5 ps
+   * - Static IR drop, VDD and VSS
+     - 0.37%
+     - 0.37%
+   * - DRC
+     - pass
+     - pass
+   * - Power at full load
+     - 11.223 mW
+     - 11.222 mW
+
+The setup miss is the same as in run part-25, and its cause is not the
+tree alone. The repair stage read -19.0 ps before its repair and +2.6 ps
+after it, with placement estimates on every net it changed, and the
+second route took that back. In run part-25's routed database the port
+net of ``ctl_cmd[87]`` (the pin at x 70.6 um on the north edge, its input
+buffer 16 um west of it) reads 20.0 fF and 4.5 kohm, and 21 of the 192
+``ctl_cmd`` port nets read more than 10 fF, where a 16 um net would read
+about 3 fF. Those nets lost a hold buffer in the repair stage and were
+routed again. The port arc then takes 56.7 ps and the ``BUFx2`` input
+buffer 67.2 ps. That is a reading of one path and of the port nets'
+extraction, and the detour itself was not looked at in the layout.
+
+

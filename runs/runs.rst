@@ -610,6 +610,33 @@ the RAMs.
      - 2,931 (router, first route), 2,722 at the south edge
      - not measured
      - Partition IR drop and RAM pin edges
+   * - top-25f
+     - brt_top
+     - Probe f: the third ``make signoff``'s top tree (against run part-25's
+       view, 12 pin wires drawn to the core in the session's copy) on a
+       global route with the current settings, timed at SS against run
+       part-23's timing views with the gates open
+     - -0.026 (global route, ``ctl_cmd`` into partition 0)
+     - -0.623 (global route)
+     - +0.008 (global route)
+     - 0
+     - not routed
+     - not measured
+     - Top probe top-25a
+   * - part-27
+     - brt_part
+     - Run part-25 with the partition's own M6 kept off the south pins'
+       height; routed, repaired, routed again; ``signoff run --record``
+       in ``make signoff`` at commit bd141f8, run in the third ``make
+       signoff``'s folder (stages through the tree taken by their content
+       stamps)
+     - -0.031 (sign-off, 46 endpoints)
+     - -0.64 (sign-off)
+     - +0.005 (sign-off, FF)
+     - 15 edges of one net, left to the detailed router
+     - 35 (router), 6 LVS shorts, DRC passes
+     - 5,465.4 (the command's cell area)
+     - Partition IR drop and RAM pin edges
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
