@@ -47,35 +47,35 @@ table and the IR maps). The static IR maps at full load are in
 `runs/ir_top.png` (run top-24e) and `runs/ir_part.png` (run part-23);
 drops scale with the load, so 1.25 times full load reads 1.25 times these.
 
-Since commit f61a0a9 the design and flow have changed, and a third `make
+Since commit f61a0a9 the design and flow have changed. A third `make
 signoff` from a clean checkout of commit d80bb5e built the partition (run
-part-25), and its top stopped at global route, where the top's pin access
-found no access point for a partition pin (DRT-0073) among the
-partition's own M5 wires in its south pin margin. Keeping those wires on
-the pins' tracks (run part-26) left 2,931 spacing violations at the
-partition's south edge, so that change is reverted, and the top's pin
-access on the partition's new layout view is open. The partition now has
-the RTL's idle clock gates (`runs/idle-power.rst`) and its RAM pin edges
-on the global router's gcell grid with the denser grid over the RAM row
-(`runs/partition-ir-and-pins.rst`). Run part-25's own `signoff run` read
-SIGNOFF FAIL: its IR drop (0.37%) now passes while its row still stood in
-that checkout's `signoff/pending`, and setup misses by 32.3 ps at SS with
-no row there; the rows are now corrected. Its routing (67 violations) and
-LVS (11 shorts) are worse than run part-23's. The partition rows of the
-table below are run part-25's where they name it. The top's changes (its
-own gate and buffered run for through-bus stage 2, each link's gate
-enable from a register beside it, global route with the always-on gates
-open and M2 held back over the partitions' pin margins, the north strip
-and the input hop) were judged at global route on probe top-25a
-(`runs/top-25a.rst`): setup -24.8 ps and TNS -46.5 ps at SS, hold +1.1 ps,
-no overflow, against run part-23's views. The top rows still come from
-run top-24e.
+part-25), and its top stopped at global route, where the top's pin
+access found no access point for 12 partition pins whose own wires leave
+M5 on the first M6 track above the pin. The partition's global route now
+keeps its own M6 off the south pins' height (commit bd141f8), and `make
+signoff` at that commit, run in the third one's build folder so that the
+partition's stages through the tree stand by their content stamps, built
+run part-27: the top's pin access completes on its view, and its own
+`signoff run --record` gives SIGNOFF OPEN (24 passed; open: routing,
+lvs, slack). Routing is 35 violations (67 in run part-25), LVS 6 shorts,
+setup -31.4 ps at SS on `ctl_cmd` into the injector's `phy_cmd`
+registers, and IR 0.37% passes (`runs/partition-ir-and-pins.rst`). The
+top of that run was still being built when these figures were written,
+so the top rows below still come from run top-24e. The top's changes
+since then (its own gate and buffered run for through-bus stage 2, each
+link's gate enable from a register beside it, global route with the
+always-on gates open and M2 held back over the partitions' pin margins,
+the north strip and the input hop) were judged at global route only, in
+probes top-25a and top-25f (`runs/top-25a.rst`). On the third `make
+signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
+`ctl_cmd` pins, against run part-23's timing views), TNS -623.2 ps, hold
++7.9 ps and the middle hop +84.9 ps at SS, with no overflow.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | -32.3 ps at SS (36 endpoints, -0.48 ns: `ctl_cmd` to the injector's `phy_cmd` registers), +79.8 ps at TT, +139.2 ps at FF | `signoff run`, run part-25 |
-| Hold, partition | 8 ps uncertainty, SS and FF | +22.8 ps at SS, +10.0 ps at TT, +4.3 ps at FF | `signoff run`, run part-25 |
-| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-25 |
+| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | -31.4 ps at SS (46 endpoints, -0.64 ns: `ctl_cmd` to the injector's `phy_cmd` registers), +86.9 ps at TT, +150.8 ps at FF | `signoff run`, run part-27 |
+| Hold, partition | 8 ps uncertainty, SS and FF | +24.1 ps at SS, +11.0 ps at TT, +4.5 ps at FF | `signoff run`, run part-27 |
+| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-27 |
 | PHY clock, setup, top | 1.0 GHz | -132.5 ps at SS (49 endpoints, -1.41 ns): the through-bus middle hop -132.5 ps, `res_ready_q[3]` into partition 3 -104.7 ps, links back from partition 3 -86.1 ps, the input hop -48.2 ps; -33.7 ps at TT (2), +36.8 ps at FF; outputs +30.1 ps at SS | `signoff run`, run top-24e |
 | Hold, top | 8 ps uncertainty | +4.8 ps at SS, +9.5 ps at TT, -1.1 ps at FF (2 scan inputs of the DQ state memory) | `signoff run`, run top-24e |
 | Shift mode, top | 100 MHz | setup +0.8 ps at SS; hold as in `func` | `signoff run`, run top-24e |
@@ -91,15 +91,15 @@ run top-24e.
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
 | Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-24e |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-24e |
-| Static IR drop, partition share | 0.5% at full load | 0.37% on VDD and VSS (pass) | `signoff run`, run part-25 |
+| Static IR drop, partition share | 0.5% at full load | 0.37% on VDD and VSS (pass) | `signoff run`, run part-27 |
 | Static IR drop, top share | 1.9% | 1.64% on VDD, 1.73% on VSS (pass) | `signoff run`, run top-24e |
 | Static IR drop, combined | 3% at 1.25 times full load | 2.83% on VDD and 2.78% on VSS at a partition's worst cell, 2.17% at the top's own cells | `make check-ir`, runs part-23 and top-24e |
 | Idle standard-cell power | at most 15% of full load | 24.4% (18.76 against 76.92 mW, the through-bus left out of both) | `make check-power-ratios`, runs part-23 and top-24e |
 | One channel per partition | at most 40% of full load | 45.5% of standard-cell power, 41.1% of total power | `make check-power-ratios`, runs part-23 and top-24e |
 | No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-24e |
-| Routing and LVS, partition | clean | 67 routing violations, 51 within 8 um of channel 2's RAM pin edge, 7 at channel 1's, 9 near channel 3's; 11 LVS shorts | `signoff run`, run part-25 |
+| Routing and LVS, partition | clean | 35 routing violations (14 at channel 2's RAM pin edge, 13 at channel 3's, 5 at channel 0's, 3 at channel 1's; 24 M4 shorts); 6 LVS shorts | `signoff run`, run part-27 |
 | Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
-| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-23 and top-24e |
+| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-27 and top-24e |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
 | Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-23 and top-24e |
 
@@ -148,17 +148,18 @@ Open, in the order of the next pass:
   in run top-24); not yet routed.
 - Top routing at the partitions' west pins and the DQ state RAMs' pin edge
   (119 violations, 10 LVS shorts, 18 DRC markers in run top-24e).
-- Partition routing: 67 router violations and 11 LVS shorts at the RAM pin
-  edges with the edges on the gcell grid (run part-25), where run part-23
+- Partition routing: 35 router violations and 6 LVS shorts at the RAM pin
+  edges with the edges on the gcell grid (run part-27), where run part-23
   left 28 and 3; the global route keeps 15 one-net overflows at those
-  edges and hands them to the detailed router. IR now passes (0.37%).
-- The top's pin access on run part-25's layout view (DRT-0073 at
-  `mon_data[1016]`): the partition's router left 480 M5 jogs in its south
-  pin margin beside the pins (135 in run part-23). Keep-outs on the
-  tracks beside the pins broke the partition's own spacing (run part-26).
-- Partition setup (-32.3 ps at SS, run part-25): the injector's command
-  registers are clocked 32 ps before the partition's mean, which the idle
-  clock gates' added tree level moved.
+  edges and hands them to the detailed router. IR passes (0.37%).
+- Partition setup (-31.4 ps at SS, run part-27) on `ctl_cmd` into the
+  injector's command registers: the repair stage reads +2.6 ps with
+  placement estimates on the nets it changes, and the second route takes
+  that back (21 of the 192 `ctl_cmd` port nets read over 10 fF after it);
+  the registers' always-on gate also clocks them about 30 ps before the
+  register that the input budget counts from. The same arcs make the
+  partitions' `ctl_cmd` pins the top's worst endpoints at global route
+  (probe top-25f).
 - Idle and partial power (24.4%, 45.5% and 41.1%). The idle clock gates of
   commit a2956d9 are estimated at 11.1% idle and 37.1% partial if the
   always-on trees shrink with their flops (17.6% and 41.3% if not), from
