@@ -24,12 +24,13 @@ partition in `runs/part_placed.png`.
 
 ## Status
 
-Nothing is signed off. The figures below come from the second `make
+Nothing is signed off. The top's figures below, and the partition's
+where a row names run part-23, come from the second `make
 signoff` (commit 0579fd4, moved to f61a0a9 before the top's repair stage,
 whose inputs alone differ; runs part-23, top-24 and top-24e; see
 `runs/make-signoff-24.rst`). It ran in a clean checkout whose unchanged
-partition stages were taken by their content stamps, so the partition's
-figures are run part-23's. The partition is SIGNOFF OPEN (24 checks pass;
+partition stages were taken by their content stamps, so its partition
+was run part-23. The partition is SIGNOFF OPEN (24 checks pass;
 open: routing, ir, lvs). The top's own run read SIGNOFF FAIL only because
 its IR drop and port-register skew now pass while their rows still stood
 in `signoff/pending`. Repeated on the same databases with those rows
