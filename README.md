@@ -30,7 +30,7 @@ signoff` (commit 0579fd4, moved to f61a0a9 before the top's repair stage,
 whose inputs alone differ; runs part-23, top-24 and top-24e; see
 `runs/make-signoff-24.rst`). It ran in a clean checkout whose unchanged
 partition stages were taken by their content stamps, so its partition
-was run part-23. The partition is SIGNOFF OPEN (24 checks pass;
+was run part-23. Run part-23 was SIGNOFF OPEN (24 checks pass;
 open: routing, ir, lvs). The top's own run read SIGNOFF FAIL only because
 its IR drop and port-register skew now pass while their rows still stood
 in `signoff/pending`. Repeated on the same databases with those rows
