@@ -518,3 +518,62 @@ buffer 67.2 ps. That is a reading of one path and of the port nets'
 extraction, and the detour itself was not looked at in the layout.
 
 
+
+The clock side of the same miss was taken apart on run part-25's routed
+database with sign-off's SS extraction, in a session whose figures
+matched sign-off's (-32.4 ps, 36 endpoints, capture at 254.5 ps, the
+reference register at 286.9 ps). Those two figures are not the same
+kind of arrival: setup from an input port counts the 560 ps from the
+reference register's late arrival, and the capture register's clock from
+its early arrival, with no common-path credit between the two. At SS the
+early and late arrivals of one register lie 42 to 46 ps apart (the 5%
+derate and the early and late slews), so a register exactly at the mean
+already loses about 43 ps. The tree stage balances the always-on
+branches by the midpoint of early and late, by which they sit 10 to 24 ps
+after the gated branches' mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, SS (ps)
+     - Early (capture)
+     - Late (launch)
+     - Midpoint
+   * - Gated branches, mean
+     - 243.8
+     - 285.7
+     - 264.7
+   * - ``g_chan[0]`` always-on branch
+     - 258.7
+     - 304.7
+     - 281.7
+   * - ``g_chan[1]``
+     - 253.6
+     - 297.6
+     - 275.6
+   * - ``g_chan[2]``
+     - 266.9
+     - 311.5
+     - 289.2
+   * - ``g_chan[3]``
+     - 257.2
+     - 299.1
+     - 278.1
+   * - Reference register (``u_edge/beat_pc``)
+     - 245.0
+     - 286.9
+     -
+
+Routing took about 54 ps off every branch against the tree stage's
+placement estimate and moved the branches by -6.9 to +8.2 ps against each
+other. Moving the whole ``g_chan[1]`` branch later cannot close the miss,
+because the ``ctl_lease`` outputs launched from the same branch have
++25.4 ps; the best whole-branch move leaves both at about -5 ps. A trial
+that puts a BUFx4 or BUFx2 ahead of single leaf buffers of the always-on
+branches (kept only where the launched paths and the ports' hold stay
+met), followed by one setup and one hold repair, read +4.5 ps setup and
++7.8 ps hold at SS on that database (11 clock buffers, 19 hold buffers,
+new nets on placement estimates, not routed, FF and shift not timed).
+That trial is not in the flow. It would have to run on the routed
+database, since the repair stage's own figure does not survive the second
+route.
