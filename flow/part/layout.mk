@@ -36,5 +36,5 @@ export SCAN_EXCLUDE =
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/part/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/part/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/part/post_detail_place.tcl
