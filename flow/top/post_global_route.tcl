@@ -15,6 +15,12 @@ if { [llength $bus_pins] > 0 } {
 report_checks -path_delay min -digits 1
 
 # Tie the always-on gates again before the database is written
+# Reconnecting the enables drops the global routes of the 17 enable nets,
+# and the detailed router then takes the database as not routed ("Global
+# routing failed" in the fourth make signoff), so those nets are routed
+# again incrementally.
 if { $::route_opened_gates } {
+  global_route -start_incremental
   close_always_on_gates
+  global_route -end_incremental
 }
