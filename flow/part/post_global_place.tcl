@@ -16,8 +16,10 @@ foreach inst [$block getInsts] {
     set row_bottom [expr { min($row_bottom, [[$inst getBBox] yMin]) }]
   }
 }
+# Two rows below the RAMs' 2 um halo (MACRO_ROWS_HALO_Y, which the flow
+# clears after the floorplan)
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set target_y [expr { $row_bottom - int($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron]) - 2 * $site_height }]
+set target_y [expr { $row_bottom - 2 * [$block getDbUnitsPerMicron] - 2 * $site_height }]
 set moved 0
 set kept {}
 foreach bterm [$block getBTerms] {
