@@ -32,3 +32,47 @@ now routes those nets again incrementally around the reconnection
 (commit 2fe0bf5). That commit was taken onto the same folder, ``make
 signoff`` was started again at 18:47, and its top's detailed route began
 at 19:06 (run top-27).
+
+First route
+-----------
+
+The detailed route ended its 6 iterations with 202 violations (119 in
+run top-24): 117 at the partitions' west pins in the channels and 85 in
+the top region at the DQ state RAMs' pin edge, most of them metal
+spacing (69), end-of-line keep-out (48), cut spacing (42) and shorts
+(32). The repair stage's own report on that route's extraction, with the
+always-on gates open, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage of run top-27
+     - Before
+     - After setup repair
+     - After the repair
+   * - Setup WNS (ps)
+     - -241.3 (``u_wdb.wdb_out[402]``, middle hop)
+     - -45.2 (``u_part0/ctl_cmd[180]``)
+     - -45.2
+   * - Setup TNS (ns)
+     - -13.33 (315 endpoints)
+     - -0.70 (92 endpoints)
+     -
+   * - Hold WNS (ps)
+     - -9.9 (609 endpoints, ``u_wdb.stage1``)
+     - -9.9
+     - +10.0
+
+The setup repair resized 600 cells (473 up, 127 to a faster threshold
+voltage), the hold repair put in 654 buffers, the slew repair 220, and
+1,788 cells changed in all. The middle hop read -7.7 ps on the global
+route of the same stage and -241.3 ps on the routed extraction, so the
+two still disagree far beyond the 10% that the bus's layer check asks
+for; what the detailed router did with the bus's segments was not yet
+looked at. The partitions' ``ctl_cmd`` pins are now the worst endpoints,
+as in probe f at global route: their timing view carries run part-27's
+own input path to the injector (-31.4 ps inside the partition).
+
+The repair stage's second route was running when this was written; the
+top's sign-off, the power runs and the project's checks follow it in the
+same ``make signoff``.

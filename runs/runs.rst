@@ -637,6 +637,19 @@ the RAMs.
      - 35 (router), 6 LVS shorts, DRC passes
      - 5,465.4 (the command's cell area)
      - Partition IR drop and RAM pin edges
+   * - top-27
+     - brt_top
+     - Fourth ``make signoff``: the top against run part-27's views, the
+       route stage with the gates open and their enable nets routed again
+       (commit 2fe0bf5 taken onto commit bd141f8); first detailed route
+     - -0.241 (repair stage, routed extraction, middle hop); -0.045 after
+       its setup repair
+     - -13.33 (before repair), -0.70 (after)
+     - -0.010 before repair, +0.010 after (repair stage)
+     - 0
+     - 202 (router, first route)
+     - not measured
+     - Fourth make signoff
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put
