@@ -60,9 +60,19 @@ run part-27: the top's pin access completes on its view, and its own
 `signoff run --record` gives SIGNOFF OPEN (24 passed; open: routing,
 lvs, slack). Routing is 35 violations (67 in run part-25), LVS 6 shorts,
 setup -31.4 ps at SS on `ctl_cmd` into the injector's `phy_cmd`
-registers, and IR 0.37% passes (`runs/partition-ir-and-pins.rst`). The
-top of that run was still being built when these figures were written,
-so the top rows below still come from run top-24e. The top's changes
+registers, and IR 0.37% passes (`runs/partition-ir-and-pins.rst`). Its top
+(run top-27) first stopped at detailed route, because the route stage's
+reconnection of the always-on gates' enables dropped those 17 nets'
+global routes; they are now routed again (commit 2fe0bf5), and the run
+was started again with that commit. Its first detailed route left 202
+violations (117 at the partitions' west pins, 85 at the DQ state RAMs'
+pin edge), and its repair stage read -241.3 ps on the middle hop before
+repair and -45.2 ps (the partitions' `ctl_cmd` pins, TNS -0.70 ns) with
+hold +10.0 ps after it (`runs/make-signoff-27.rst`). Its second route,
+the top's sign-off and the project's checks were still running when
+these figures were written, so the top rows below still come from run
+top-24e. The partition's `ctl_cmd` input buffers now go below the RAM
+row (commit 3b8f758, not yet laid out in full). The top's changes
 since then (its own gate and buffered run for through-bus stage 2, each
 link's gate enable from a register beside it, global route with the
 always-on gates open and M2 held back over the partitions' pin margins,
@@ -148,7 +158,10 @@ Open, in the order of the next pass:
   (top mean 671.2 ps at the tree stage of probe top-25a against 891.9 ps
   in run top-24); not yet routed.
 - Top routing at the partitions' west pins and the DQ state RAMs' pin edge
-  (119 violations, 10 LVS shorts, 18 DRC markers in run top-24e).
+  (119 violations, 10 LVS shorts, 18 DRC markers in run top-24e; 202
+  after run top-27's first route, 117 and 85).
+- The middle hop reads -7.7 ps on the global route and -241.3 ps on the
+  routed extraction of run top-27, cause not yet found.
 - Partition routing: 35 router violations and 6 LVS shorts at the RAM pin
   edges with the edges on the gcell grid (run part-27), where run part-23
   left 28 and 3; the global route keeps 15 one-net overflows at those
