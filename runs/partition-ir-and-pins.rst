@@ -512,10 +512,16 @@ second route took that back. In run part-25's routed database the port
 net of ``ctl_cmd[87]`` (the pin at x 70.6 um on the north edge, its input
 buffer 16 um west of it) reads 20.0 fF and 4.5 kohm, and 21 of the 192
 ``ctl_cmd`` port nets read more than 10 fF, where a 16 um net would read
-about 3 fF. Those nets lost a hold buffer in the repair stage and were
-routed again. The port arc then takes 56.7 ps and the ``BUFx2`` input
-buffer 67.2 ps. That is a reading of one path and of the port nets'
-extraction, and the detour itself was not looked at in the layout.
+about 3 fF. Run part-27 has 21 such nets as well (worst
+``ctl_cmd[180]`` at 19.8 fF, which starts its worst path). Its routed
+layout shows the detour: the pin at x 159.6 um lies above channel 3's
+RAM, whose M1 to M4 are blocked, with M6 kept out over the band, and the
+input buffer sits at (146.3, 114.5) um in the gap west of the RAM. The
+pin's wire runs down M5 over the RAM to y 73.8 um and back up the gap on
+M2 and M3 to the buffer. The port arc then takes 49.8 ps and the
+``BUFx2`` input buffer 55.3 ps. The ``ctl_cmd`` input buffers now go
+below the RAM row under their pins (commits 3b8f758 and 99ab7ad), so each
+pin net runs straight down on M5; that is not yet routed.
 
 
 
