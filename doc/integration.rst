@@ -486,9 +486,10 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and taken into their
-domain on the domain's clock. The edges in the table count rising edges of
-the domain's clock after the reset port changes, so the clock must run
-while a reset is applied. ``test_mode`` bypasses the reset synchronisers
+domain on the domain's clock. Hold each reset port low for at least four
+rising edges of its domain's clock. The edges in the table count rising
+edges of the domain's clock after the reset port changes, so the clock must
+run while a reset is applied. ``test_mode`` bypasses the reset synchronisers
 and must be held low in functional use. The full table of port behaviour
 is in the "Retrainer interface", section "Resets".
 

@@ -230,7 +230,9 @@ An entry is a request until the controller acknowledges it. The handshake:
 1. The injector sets entry ``i`` valid for a bank that it has seen closed (a
    PRE, PREab or REFab on ``phy_cmd`` since the last ACT) and that no other
    entry names. It makes at most one request per cycle and never while the
-   channel's ``release`` is set.
+   channel's ``release`` is set. A request made in the cycle of the first
+   slot with ``release`` can still show on ``ctl_lease`` in the next cycle,
+   for that cycle only, and no command follows it.
 2. The controller sets ``lease_ack[i]`` in slot ``s`` once it has no command
    of its own to that bank in flight. From slot ``s`` on it sends no command
    to the bank while ``ctl_lease`` shows the entry valid. The injector's first
@@ -280,12 +282,15 @@ Ending leases:
   its PRE leaves on ``phy_cmd``, or at once when its bank is closed. With
   every row part granted, every entry clears within 40 cycles of slot ``r``.
 * Lease bound. An entry is never valid for more than ``LEASE.MAX`` cycles.
-  The injector starts to end it 48 cycles before the bound and sends no
-  command to the bank in the last 4 cycles. An entry whose PRE found no
-  granted row part in time clears without a PRE, about 2 cycles before the
-  bound.
+  The injector starts to end it 48 cycles before the bound. No command to
+  the bank leaves on ``phy_cmd`` in cycles ``MAX`` - 3 to ``MAX`` of the
+  entry, cycle 1 being its first valid cycle on ``ctl_lease``. An entry
+  whose PRE found no granted row part in time clears without a PRE, about
+  2 cycles before the bound.
 * Sweep change. An entry that the next sweep does not use is precharged and
   cleared after its last read.
+* Unacknowledged request. The injector can clear a request that is not yet
+  acknowledged at any time, for example when the predicted sweep changes.
 * PHY-domain reset. All entries clear without a PRE (see Resets).
 
 Contract violation. A controller command in a valid part of slot ``t`` that
@@ -294,7 +299,8 @@ acknowledged (in slot ``t`` or before) breaks the contract. PREab and REFab
 name every bank of their pseudo-channel. The command still passes unchanged.
 No retrainer command names that bank in slot ``t`` or later, the entry reads
 invalid on ``ctl_lease`` from cycle ``t + 2``, and ``EVENTS.VIOLATIONS``
-counts one per entry hit (a PREab that hits two entries counts two).
+counts one per entry hit (a PREab that hits two entries counts two), and an
+entry that both parts of one slot name counts once.
 
 DRAM timing set
 ---------------
@@ -322,7 +328,7 @@ All values are in ``phy_clk`` cycles, one slot each.
    * - tRTP (RD to PRE, same bank)
      - 4
      - injector
-   * - tCCDL (RD to RD, same bank group)
+   * - tCCDL (RD to RD, same bank group of one pseudo-channel)
      - 2
      - injector, against every read on ``phy_cmd``
    * - tCCDS (RD to RD, other bank group)
@@ -330,10 +336,10 @@ All values are in ``phy_clk`` cycles, one slot each.
      - controller's grant
    * - tRRD (ACT to ACT, any bank)
      - 2
-     - injector, against every ACT on ``phy_cmd``
+     - injector, against every ACT on ``phy_cmd``, of either pseudo-channel
    * - tFAW (four ACTs)
      - 16
-     - injector, against every ACT on ``phy_cmd``
+     - injector, against every ACT on ``phy_cmd``, of either pseudo-channel
    * - tRFC (REFab to any row command)
      - 350
      - controller
@@ -452,8 +458,10 @@ These accesses receive the two-cycle ERROR response and change nothing:
 * an unmapped address (0x0008, 0x000C, 0x002C to 0x0FFC, 0x2000 to 0x7FFC),
 * a write to a read-only location,
 * a size other than a word, or an unaligned address,
-* a PHY-domain address while ``STATUS.PHY_READY`` is 0,
-* a PHY-domain access that is waiting when the PHY domain enters reset.
+* a PHY-domain address while ``STATUS.PHY_READY`` is 0.
+
+A PHY-domain access that is waiting when the PHY domain enters reset also
+receives the ERROR response, and a write may already have taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +480,7 @@ These accesses receive the two-cycle ERROR response and change nothing:
      - ``STATUS``
      - RO
      - AHB
-     - [0] ``PHY_READY`` (0)
+     - [0] ``PHY_READY`` (0 while the PHY domain is in reset)
    * - 0x0010
      - ``CTRL``
      - RW
@@ -525,7 +533,7 @@ Field notes:
   was written.
 * ``PHY_READY`` is 1 while the PHY domain is out of reset. After a PHY-domain
   reset it rises only once the crossing has no request left from before the
-  reset.
+  reset. An AHB-domain reset alone does not clear it.
 * ``LOAD`` is the number of channels of each partition that probe at once.
   Values above 4 act as 4. ``ENABLE`` 0 or ``LOAD`` 0 stops probing at the
   end of the sweep in force.
@@ -535,9 +543,9 @@ Field notes:
 * ``THRESH`` is the error count at which a point counts as outside the eye.
   ``PROBE_BASE`` is the offset of the first point from the main code.
 * ``MON_LAT`` values below 8 act as 8, so the effective range is 8 to 63.
-* ``MAX`` bounds every lease and must stay below tREFI. ``OPEN_WAIT`` is the
-  wait after a channel's clock gate opens before its first lease request. It
-  must be at least 14.
+* ``MAX`` bounds every lease. It must be at least 2 and stay below tREFI.
+  ``OPEN_WAIT`` is the wait after a channel's clock gate opens before its
+  first lease request. It must be at least 14.
 * ``VIOLATIONS`` counts contract violations and ``SHORT`` counts discarded
   sweeps, one per channel and event. Both saturate at 0xFFFF. A write with
   any 1 in [15:0] clears ``VIOLATIONS``, and a write with any 1 in [31:16]
@@ -578,7 +586,8 @@ Error-count window
 ------------------
 
 Each channel keeps 64 words of 32 counts. Word ``w = {pc, edge, k}`` holds
-the counts of the most recent measurement of that point. Lane ``j`` (0 to 7)
+the counts of the most recent measurement of that point. A point in which a
+probing channel checked no burst stores zero counts. Lane ``j`` (0 to 7)
 of word ``w`` of channel ``c`` is at 0x8000 + 0x800 x ``c`` + 0x20 x ``w`` +
 4 x ``j``. It holds the counts of DQ ``4j`` to ``4j + 3``, DQ ``4j + i`` in
 bits ``[8i +: 8]``. A count is the number of UIs in error summed over the
@@ -596,8 +605,9 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and taken into their
-domains on a clock edge. In the table, edge ``n`` is the ``n``-th rising edge
-of the domain's clock after the reset port changes.
+domains on a clock edge. Hold each reset port low for at least four rising
+edges of its domain's clock. In the table, edge ``n`` is the ``n``-th rising
+edge of the domain's clock after the reset port changes.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +653,9 @@ of the domain's clock after the reset port changes.
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - High and OKAY from edge 3 on. Transfers are ignored and
        ``ahb_hrdata`` is undefined.
-     - The slave leaves reset on edge 4 and accepts the next transfer. A
-       PHY-domain access waits until the crossing is clear.
+     - The slave leaves reset on edge 4, ignores a transfer sampled at
+       edge 4 and accepts transfers from edge 5 on. A PHY-domain access
+       waits until the crossing is clear.
    * - PHY-domain ports
      - Not affected. A PHY-domain write that the crossing accepted before
        the reset completes exactly once and whole. A read in flight is
@@ -701,7 +712,9 @@ Requests that meet on one resource
    * - A window read of a word the accumulators write
      - The write goes first and the read returns the new counts. A lane is
        always read whole from one version of the word. Until a point ends, its
-       word holds the counts of that point's previous measurement.
+       word holds the counts of that point's previous measurement. Between
+       the end of a point and the write of its counts, a read returns either
+       version, and never the old after the new.
    * - A register write while a sweep runs
      - ``DWELL.BURSTS`` applies within a few cycles, to the point in force
        included. ``DWELL.TIMEOUT`` applies from the next point. ``EDGE.THRESH``

@@ -146,8 +146,7 @@ entry or flag reads them. A probe starts two cycles ahead of the point
 start that clears the read counter, and ``part_done`` is held low in
 between. A request follows ``LEASE.OPEN_WAIT`` cycles (at least 14) after
 the channel gate opens, which leaves time for the four-slot rest count of
-each entry to catch up. The result pins hold the last beat while
-``res_valid`` is low.
+each entry to catch up.
 
 Injector
 --------
@@ -247,8 +246,8 @@ counts it.
 Checker width. The partition parameter ``CHECK_UIS`` is 8 by default and
 checks a burst in one cycle. At ``CHECK_UIS`` 4 the checker takes two passes
 per burst, the monitor data reach the accumulators one cycle later, and a
-read that returns in the cycle right after the previous return is not
-checked.
+read that returns in the cycle right after the previous checked return is
+not checked.
 
 Sequencing
 ----------
@@ -256,12 +255,14 @@ Sequencing
 With load ``L`` (``CTRL.LOAD``, at most 4) the probing set of each partition
 is the local channels ``(start + i) mod 4`` for ``i`` < ``L``. A set sweeps
 pseudo-channel 0 and then pseudo-channel 1, and then ``start`` advances by
-``L`` modulo 4. With load 4 every channel probes and sweeps alternate between
-the pseudo-channels. ``CTRL`` is sampled at the start of every sweep, so a new
-``LOAD`` can take effect between the two sweeps of a set. A stop (``ENABLE``
-0 or load 0) ends probing after the current sweep, and the leaving channels
-end their leases before their gates close. A later start continues the
-rotation (``pc`` and ``start``) instead of restarting it.
+the ``L`` of the set's pseudo-channel 1 sweep, modulo 4. With load 4 every
+channel probes and sweeps alternate between the pseudo-channels. ``CTRL`` is
+sampled at the start of every sweep, so a new ``LOAD`` can take effect
+between the two sweeps of a set. A stop (``ENABLE`` 0 or load 0) ends
+probing after the current sweep, and the leaving channels end their leases
+before their gates close. A later start continues the rotation (``pc`` and
+``start``) instead of restarting it. A PHY-domain reset restarts it at
+pseudo-channel 0 with ``start`` 0.
 
 A sweep of a channel's pseudo-channel starts only once the code frames of the
 channel's previous sweep of that pseudo-channel have been sent, so that a
@@ -726,23 +727,24 @@ below are at the partition's pins.
      - 4
      - out
      - Channel done with the current point. Low from cycle ``A + 2`` until
-       the channel is done with the next point. A channel that does not
-       probe drives it high except in cycles ``A + 2`` to ``A + 5``. The top
-       reads it from cycle ``A + 4`` on.
+       the channel is done with the next point. It rises in the cycle after
+       the channel's ``DWELL.BURSTS``-th read of the point leaves on
+       ``phy_cmd``. A channel that does not probe drives it high except in
+       cycles ``A + 2`` to ``A + 5``. The top reads it from cycle ``A + 4``
+       on.
    * - ``part_short``, ``part_viol``
      - 4, 4
      - out
      - One-cycle pulses: a discarded sweep, a contract violation (one pulse
-       per entry hit). A channel's short pulses and results come in sweep
-       order, and a short pulse settles the channel's oldest sweep still
-       owed results.
+       per entry hit). A short pulse belongs to the channel's latest sweep
+       and can come before the results of its earlier sweep.
    * - ``res_valid``, ``res_channel``, ``res_pc``, ``res_pair``,
        ``res_edges``
      - 1, 2, 1, 4, 20
      - out
      - Edge results of DQ ``2 res_pair`` and ``2 res_pair + 1``:
-       ``{R1, L1, R0, L0}`` at 5 bits each. A sweep sends pairs 0 to 15 in
-       order.
+       ``{R1, L1, R0, L0}`` at 5 bits each, valid only while ``res_valid``
+       is high. A sweep sends pairs 0 to 15 in order.
    * - ``res_ready``
      - 1
      - in

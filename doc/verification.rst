@@ -207,9 +207,9 @@ Found by the bench
 
 A short pulse settled the wrong owed sweep. The sequencer keeps an owed flag
 per channel and pseudo-channel, and the "Read-eye retrainer specification"
-(Partition ports) says that a short pulse settles the channel's oldest sweep
-still owed results. When both
-flags of a channel were set, ``rtl/brt_seq.sv`` cleared the flag of the
+(Partition ports) says that a short pulse belongs to the channel's latest
+sweep and can come before the results of its earlier sweep. When both flags
+of a channel were set, ``rtl/brt_seq.sv`` cleared the flag of the
 sweep that ended first. A short pulse comes about ``MON_LAT`` + 10
 cycles after its own sweep ends, and sweeps last at least 256 cycles, so it
 always belongs to the sweep that ended last. The discarded sweep's flag was
