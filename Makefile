@@ -23,10 +23,10 @@ PART_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 PART_SYNTH_INPUTS = $(PART_RTL) $(PART_SDC) flow/part/config.mk
 PART_FLOORPLAN_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/macros.tcl flow/part/pins.tcl \
   flow/part/pdn.tcl flow/part/post_floorplan.tcl flow/common/scan.tcl flow/common/gate_clocks.tcl
-PART_PLACE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/post_global_place.tcl flow/part/scan_stitch.tcl flow/part/post_detail_place.tcl \
-  flow/common/scan.tcl
+PART_PLACE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/post_global_place.tcl flow/part/command_buffers.tcl \
+  flow/part/scan_stitch.tcl flow/part/post_detail_place.tcl flow/common/scan.tcl
 PART_CTS_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/pre_cts.tcl \
-  flow/part/post_cts.tcl flow/common/open_gates.tcl \
+  flow/part/post_cts.tcl flow/part/command_buffers.tcl flow/common/open_gates.tcl \
   flow/common/balance_gates.tcl $(PART_SDC)
 PART_ROUTE_INPUTS = flow/part/config.mk flow/part/layout.mk flow/part/backend.mk flow/part/route.mk \
   flow/part/pre_global_route.tcl

@@ -583,3 +583,53 @@ new nets on placement estimates, not routed, FF and shift not timed).
 That trial is not in the flow. It would have to run on the routed
 database, since the repair stage's own figure does not survive the second
 route.
+
+Hold buffers of the ctl_cmd pins (probes part-28a and part-28b)
+----------------------------------------------------------------
+
+Probe part-28a ran the partition of commit 14c4855 from synthesis through
+the tree stage on a new machine (23 min, 8 threads) and then the flow's
+global route alone (17 min). The input buffer move of the placement stage
+ran (``Moved 192 ctl_cmd input buffers to y 71.620 um, below the RAM
+row``), but the tree stage's hold repair put a ``BUFx2`` hold buffer
+between every ``ctl_cmd`` pin and its input buffer, and placed those in
+the gaps between the RAMs. The pin nets over a RAM then ran down the RAM on
+M5 and back up into the gap, and the hold buffer drove back down to the
+input buffer below the row. The worst path started at ``ctl_cmd[116]``::
+
+   1   21.78   78.43   54.24  949.60 ^ ctl_cmd[116] (in)
+   1    8.65   60.19   58.23 1007.84 ^ hold4359/Y (BUFx2_ASAP7_75t_L)
+   2    2.08   19.34   38.96 1046.80 ^ input90/Y (BUFx2_ASAP7_75t_L)
+
+Probe part-28b took the same tree database, moved the first two buffers
+of each of the 165 pins that lie over a RAM (309 buffers) under the pin
+below the RAM row, legalised them (at most 1.2 um of displacement) and
+ran the same global route. The tree stage now does this after its repair
+(``move_command_buffers`` in the partition flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS, placement of commit 14c4855
+     - Probe part-28a
+     - Probe part-28b
+   * - Setup WNS (ps)
+     - -51.5 (``ctl_cmd[116]``)
+     - +2.5 (``ctl_cmd[46]``)
+   * - Setup TNS (ns)
+     - -0.31
+     - 0
+   * - Hold WNS before the repair stage (ps)
+     - -18.6
+     - -18.1
+   * - ``ctl_cmd`` pin nets over 10 fF
+     - 41 (worst 27.1 fF)
+     - 18 (worst 13.3 fF)
+   * - Overflow
+     - 8
+     - 0
+   * - Global route time
+     - 17 min
+     - 5 min
+
+Neither probe was routed in detail.

@@ -650,6 +650,28 @@ the RAMs.
      - 202 (router, first route)
      - not measured
      - Fourth make signoff
+   * - part-28a
+     - brt_part
+     - Probe: commit 14c4855 from synthesis on a new machine, global route
+       alone
+     - -0.051 (global route, ``ctl_cmd[116]``)
+     - -0.31
+     - -0.019 (SS, before the repair stage)
+     - 8
+     - not routed
+     - not measured
+     - Partition IR drop and RAM pin edges
+   * - part-28b
+     - brt_part
+     - Probe: part-28a's tree database with the ``ctl_cmd`` pins' buffers
+       moved under the pins below the RAM row; global route alone
+     - +0.003 (global route)
+     - 0
+     - -0.018 (SS, before the repair stage)
+     - 0
+     - not routed
+     - not measured
+     - Partition IR drop and RAM pin edges
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -43,6 +43,10 @@ estimate_parasitics -placement
 
 # Repair setup and hold against the tree
 repair_timing_helper
+
+# Move the hold buffers ahead of the ctl_cmd input buffers under their pins
+source flow/part/command_buffers.tcl
+move_command_buffers 1 2
 detailed_placement
 check_placement -verbose
 
