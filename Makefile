@@ -214,6 +214,7 @@ top-final: private export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/top/final_names.
 # Project checks beside sign-off
 -include flow/common/scan_shift.mk
 -include tests/xcheck.mk
+-include tests/uis4.mk
 -include tests/targets.mk
 -include tests/analysis.mk
 

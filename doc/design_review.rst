@@ -82,7 +82,8 @@ covering run needs the routed layout says "not run yet".
      - Gated flops miss the synchronous reset and start from random state.
      - High
      - Every gate's enable is forced to 1 while its domain's reset is
-       asserted.
+       asserted, except the code step stores' gates, whose flops have no
+       reset.
      - Sign-off gate-level simulation from random starts, and bench
        ``load_change`` (probing right after reset).
    * - DR-8

@@ -512,7 +512,9 @@ is in the "Retrainer interface", section "Resets".
        ``phy_rst_n`` rises the PHY domain leaves reset on edge 4 with its
        registers at their reset values, so firmware waits for ``PHY_READY``
        and writes again each register it had set, ``CTRL`` among them. The
-       DQ state records and error counts keep their contents.
+       DQ state records and error counts keep their contents, and the block
+       sets back any main code whose step the reset kept from the PHY, so
+       you do not rewrite the records.
    * - ``ahb_rst_n``
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from edge 3, and
        transfers are ignored. The PHY domain runs on, and a write that the

@@ -545,7 +545,10 @@ Field notes:
 * ``MON_LAT`` values below 8 act as 8, so the effective range is 8 to 63.
 * ``MAX`` bounds every lease. It must be at least 2 and stay below tREFI.
   ``OPEN_WAIT`` is the wait after a channel's clock gate opens before its
-  first lease request. It must be at least 14.
+  first lease request. When the gate opens to lease ahead for a sweep that
+  the channel joins while other channels probe, the wait is 14 cycles
+  instead, so that the lease is in place before that sweep starts.
+  ``OPEN_WAIT`` must be at least 14.
 * ``VIOLATIONS`` counts contract violations and ``SHORT`` counts discarded
   sweeps, one per channel and event. Both saturate at 0xFFFF. A write with
   any 1 in [15:0] clears ``VIOLATIONS``, and a write with any 1 in [31:16]
@@ -553,8 +556,9 @@ Field notes:
 * ``SWEEPS`` counts every sweep that ends, discarded or not, and wraps.
 
 Write ``DWELL``, ``EDGE``, ``DRAM`` and ``LEASE`` while probing is stopped,
-and set ``DRAM.MON_LAT`` before the first ``CTRL.ENABLE``. "Requests that meet
-on one resource" gives the outcome of a write while a sweep runs.
+and set ``DRAM.MON_LAT`` before the first ``CTRL.ENABLE``. A ``DRAM.MON_LAT``
+write while probing is stopped changes nothing but the latency. "Requests
+that meet on one resource" gives the outcome of a write while a sweep runs.
 
 DQ state records
 ----------------
@@ -581,6 +585,8 @@ pseudo-channel ``p``, DQ ``d``) is at 0x1000 + 4n.
 The records are not reset. Before you enable probing, write every record of
 the channels you probe with the main code equal to the code in the PHY, vote
 0 and age 0. A window write changes the record only, never the PHY's code.
+After a PHY-domain reset the block takes back every step that the reset kept
+from the PHY, so each record again holds the PHY's code without a rewrite.
 
 Error-count window
 ------------------
@@ -624,7 +630,8 @@ edge of the domain's clock after the reset port changes.
      - 0 from edge 5 on. Every entry has cleared without a PRE.
      - 0 until probing is enabled. The injector requests a lease only once
        its channel's timers have run for ``LEASE.OPEN_WAIT`` cycles without a
-       stop, counted from the end of reset or from the last time the
+       stop (14 cycles for a lease ahead of a sweep that the channel joins),
+       counted from the end of reset or from the last time the
        channel's gate opened, and it requests a bank only after it has seen
        a PRE, PREab or REFab to that bank on ``phy_cmd``. After reset the
        gate stays open for that count and then closes while nothing probes.
@@ -642,7 +649,10 @@ edge of the domain's clock after the reset port changes.
        one that was waiting.
      - The PHY domain leaves reset on edge 4. ``PHY_READY`` rises once the
        crossing is clear, and every PHY-domain register holds its reset
-       value. The DQ state records and error counts keep their contents.
+       value. The error counts keep their contents. The DQ state records
+       keep theirs, except that every main code whose step the reset kept
+       from the PHY is set back by that step. This takes about 260 cycles
+       from edge 4, and a DQ state window access waits until it is done.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +697,8 @@ Requests that meet on one resource
        other. At each RAM the lower-numbered partition goes first, then the
        other partition, then the window. Every access is a read and a write
        of one 64-bit word, and the RAM takes nothing else between them, so no
-       access is torn or lost. A window access waits while results flow.
+       access is torn or lost. A window access waits while results flow,
+       and while the records are restored after a PHY-domain reset.
    * - An error-count RAM: accumulator writes, edge-finder reads and window
        reads
      - Accumulator writes first, then edge-finder reads, then window reads.
@@ -708,7 +719,9 @@ Requests that meet on one resource
      - They take effect in arbitration order and neither is torn. If the
        update goes first, the written record stands, while the update's step
        still goes out in the code frame. If the write goes first, the update
-       applies to the written record.
+       applies to the written record. If a PHY-domain reset falls before that
+       code frame's last byte has gone out, the step is taken back out of the
+       written record's main code.
    * - A window read of a word the accumulators write
      - The write goes first and the read returns the new counts. A lane is
        always read whole from one version of the word. Until a point ends, its
@@ -720,9 +733,14 @@ Requests that meet on one resource
        included. ``DWELL.TIMEOUT`` applies from the next point. ``EDGE.THRESH``
        applies to every count the edge finder reads after the write.
        ``EDGE.PROBE_BASE`` applies from the next mask frame. ``DRAM.RSV_ROW``
-       applies to the next ACT. ``DRAM.MON_LAT`` applies at once, so the reads
-       in flight are counted for the wrong point. ``LEASE.MAX`` applies at once
-       to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
+       applies to the next ACT. ``DRAM.MON_LAT`` applies at once, and only
+       the reads in flight at the write are affected. Their counts can go to
+       the wrong point or column, and a read that a shorter latency leaves
+       behind is counted without being checked, so its point can be short
+       and the sweep discarded. Every read sent after the write is counted
+       for its own point and compared with its own column, and probe frames
+       that a shorter latency leaves behind their cycle go out at once, in
+       order. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
        clear is not counted.
    * - ``CTRL`` changes in mid-sweep
      - The sweep in force completes with its channels and pseudo-channel.

@@ -54,7 +54,9 @@ falls with it and rises only once the PHY side has seen the request low, so
 no request from before the reset is taken afterwards.
 
 The command registers are not reset. The DQ state memory and the error-count
-memories are not reset and keep their contents through a reset. What each
+memories are not reset and keep their contents through a reset, except that
+the DQ state memory takes back every main-code step that a reset kept from
+the PHY (see DQ state memory). What each
 port does in and after a reset is given in "Retrainer interface", Resets.
 
 Clock gating
@@ -126,16 +128,18 @@ Groups that never stop sit behind a gate whose functional enable is 1.
    * - Top configuration copies (one per partition)
      - The cycle after a register write
    * - Sequencer slots, DQ state path, delay-code serialiser
-     - Probing runs, results are pending or frames are queued. The
-       sequencer slots hold the sweep count.
+     - Probing runs, results are pending, frames are queued or the records
+       are restored after a reset. The sequencer slots hold the sweep count.
    * - Code step store (one per channel and DQ pair)
      - The pair's result is written
    * - DQ state RAMs
      - The RAM is accessed
 
 Every enable is forced to 1 while its domain's synchronised reset is
-asserted, so every flop sees the synchronous reset. Every gate's test enable
-is ``scan_en``.
+asserted, so every flop sees the synchronous reset. The code step stores are
+the exception: their flops have no reset and their gates stay shut in reset,
+so the steps of a code frame that a reset cut off are kept. Every gate's test
+enable is ``scan_en``.
 
 A register may sit behind a gate that is closed in cycles where its value
 would change, as long as nothing reads it there. Three rules of the design
@@ -144,9 +148,9 @@ and the gate is open in the cycle after any entry is valid, so the entry
 state, the lease bound and the fill candidates are current whenever a valid
 entry or flag reads them. A probe starts two cycles ahead of the point
 start that clears the read counter, and ``part_done`` is held low in
-between. A request follows ``LEASE.OPEN_WAIT`` cycles (at least 14) after
-the channel gate opens, which leaves time for the four-slot rest count of
-each entry to catch up.
+between. A request follows at least 14 cycles after the channel gate opens,
+which leaves time for the four-slot rest count of each entry and the tFAW
+history to catch up.
 
 Injector
 --------
@@ -173,7 +177,8 @@ compare against the slot's other part.
 Leases. The injector requests for pseudo-channel 0 first, the lowest bank
 that its shadow shows closed, leaving out the bank group of the partner
 entry. It requests only while its channel gate is enabled and
-``LEASE.OPEN_WAIT`` has elapsed. A bank's
+``LEASE.OPEN_WAIT`` has elapsed since the gate opened, or 14 cycles when the
+gate opened for the lease ahead of a sweep that the channel joins. A bank's
 timer starts at the request as if a PRE had been sent in the slot before.
 The lease bound and the release are kept as given in "Retrainer interface",
 Bank lease.
@@ -198,7 +203,12 @@ change them.
 The timers of the leased banks, which check the DRAM timing of the
 retrainer's own commands, stop while the channel's gate is closed. The wait
 of ``LEASE.OPEN_WAIT`` cycles (covering tRP, tRFC and tFAW) restarts every
-time the channel gate opens again after it was closed. A channel's gate stays
+time the channel gate opens again after it was closed. A channel that joins
+the probing set opens its gate only when the last eight points of the
+current sweep begin, which at the default dwell is shorter than the default
+wait, so its lease ahead waits 14 cycles instead. That covers the tFAW
+history and the rest counts, while tRP is counted from the request and tRFC
+is met by the controller's acknowledgement. A channel's gate stays
 open while any entry is valid or requested, reads are in flight or counts are
 waiting to be written.
 
@@ -214,7 +224,8 @@ The sequencer announces the end of every point to the partitions in a cycle
 is on ``dcb_data`` in cycle ``A + MON_LAT + 4``, so reads that leave on
 ``phy_cmd`` up to cycle ``A + 4`` belong to the ending point and the next
 point needs no gap. With every slot part granted, each checker checks one
-burst every cycle across point, sweep and lease boundaries. The one exception
+burst every cycle (every second cycle at ``CHECK_UIS`` 4) across point,
+sweep and lease boundaries. The one exception
 is a sweep that must wait for the code frames of the previous sweep of its
 pseudo-channel, which happens only when points are shorter than a code
 frame's share of the bus.
@@ -230,6 +241,10 @@ relies on the injector's columns advancing by one per read from 0 after
 reset. The partition tracks point boundaries once for its four channels, in
 a 64-stage delay line set by ``MON_LAT`` and a 16-entry queue of announced
 points. Monitor data reach the accumulators 2 cycles after ``mon_data``.
+An event leaves a delay line where it is counted, so a longer ``MON_LAT``
+never counts it twice. After a shorter ``MON_LAT``, events past the new tap
+are counted at the next of every seventh stage, within six cycles, without
+being checked, and their point changes close one point per cycle.
 
 Error counts are 8 bits per DQ and point, the number of UIs in error,
 saturating at 255. There is no second accumulator buffer: the counts of the
@@ -245,9 +260,9 @@ counts it.
 
 Checker width. The partition parameter ``CHECK_UIS`` is 8 by default and
 checks a burst in one cycle. At ``CHECK_UIS`` 4 the checker takes two passes
-per burst, the monitor data reach the accumulators one cycle later, and a
-read that returns in the cycle right after the previous checked return is
-not checked.
+per burst and the monitor data reach the accumulators one cycle later. The
+injector then fills a column part only if it sent no read in the cycle
+before, so every read is checked.
 
 Sequencing
 ----------
@@ -315,6 +330,18 @@ read-modify-write at a time in three cycles (read, update, write) and takes
 no other access between its read and its write. Each partition's result beat
 waits in a one-beat buffer at the top.
 
+A PHY-domain reset can fall after a result has moved a main code and before
+the last byte of the channel's code frame has gone out, so the PHY never
+applies that step. For each channel, registers without reset hold the last
+pair whose steps the PHY has not received. They follow every RAM write, and
+a code frame clears them once its last byte leaves outside reset. After
+every PHY-domain reset each RAM reads and writes back its 128 words once,
+from pair 15 down in each channel, and subtracts the unsent steps from the
+main codes. The scan takes about 260 cycles. Result beats wait until both
+scans end, and a window access waits for the scan of its RAM. A reset during
+the scan starts it again, which is safe because a written pair no longer
+counts as unsent.
+
 Error-count memory
 ------------------
 
@@ -330,7 +357,10 @@ Delay-code bus
 The serialiser queues the probe frame of each announced point for its fixed
 cycle and sends the mask frame in the three cycles before the first probe
 frame of every sweep. Probe frames have priority, and a code frame starts
-only where its 9 bytes end before the next queued mask or probe frame.
+only where its 9 bytes end before the next queued mask or probe frame. A
+frame that a shorter ``MON_LAT`` leaves behind its cycle goes out as soon as
+the bus is free, after its mask frame where it has one, so the frames keep
+their order.
 
 Floorplan
 ---------

@@ -73,19 +73,30 @@ Runs
        write refused in between and controller ACTs in its last cycles. Then
        an access in the first cycle after it ends, the controller precharging
        banks whose lease ended without a PRE, and acknowledgements held to
-       the allowed limit before and after the reset
+       the allowed limit before and after the reset. Then three resets that
+       fall 0 to 40 cycles after the first code frame of a sweep that moves
+       four channels' records, after each of which every such record must
+       equal the PHY model's code
    * - ``ahb_reset``
      - AHB-domain reset alone in each phase of a PHY-register write, an
        access in the first cycle after it ends, a walk of every writable
        register bit, and the reset bypass in test mode
    * - ``refresh``
-     - Refresh at tREFI during probing, release requests and their bound
+     - Refresh at tREFI during probing, release requests and their bound.
+       Then leases at ``LEASE.MAX`` 100 with row parts withheld while an
+       entry is 45 to 94 cycles old, so that PREs come near the bound
    * - ``contract``
      - A controller command to an acknowledged leased bank, and an ACT to a
-       bank that was just requested (a withdrawal, not a violation)
+       bank that was just requested (a withdrawal, not a violation). Then
+       PREab to a held pair in two consecutive slots, alone and with a RD to
+       each bank of the other pair, where ``EVENTS.VIOLATIONS`` must count
+       every entry hit in each slot
    * - ``gate_open``
      - Probing starts after the channel gates have closed: the first lease
-       request comes no earlier than ``OPEN_WAIT`` after the CTRL write
+       request comes no earlier than ``OPEN_WAIT`` after the CTRL write.
+       Then LOAD 1 with ``DWELL`` 32 bursts and a timeout of 100: from the
+       second sweep on, every joining channel must check a burst in every
+       cycle of points 0 to 30 and no sweep may be discarded
    * - ``window``
      - Window reads of every channel's error counts with no probing, and in
        the first cycle after each reset. PHY-domain reads started 0 to 12
@@ -95,7 +106,12 @@ Runs
        points of 8 cycles, where a code frame fits only between sweeps:
        sweeps shaped by starving channels so that a pseudo-channel 1 sweep
        waits for the code frame of one channel alone (channel 14, then
-       channel 6, then channel 0), and a ``PROBE_BASE`` change in mid-sweep
+       channel 6, then channel 0), and a ``PROBE_BASE`` change in mid-sweep.
+       Then ``DRAM.MON_LAT`` written 5 to 10 cycles after a stop has taken
+       effect, after which every error-count word must match its point, and
+       written at point 6 of a running sweep, first from 40 to a value
+       from 8 to 19 and then to a longer one, after which only the points
+       that reads in flight can reach are left out
    * - ``limits``
      - Closed eyes (counts of 255), probe offsets clamped at 0 and 255, moves
        refused at both ends of the code range, and ages at and next to 4,095
@@ -106,6 +122,22 @@ Runs
        and 14, and a pseudo-channel 1 sweep that every channel loses, so that
        short pulses arrive while both sweeps of a channel are owed. Probing
        must go on afterwards
+
+The PHY model also checks in every run that no retrainer command to a
+leased bank leaves on ``phy_cmd`` in cycles ``MAX`` - 3 to ``MAX`` of its
+entry. It accepts a delay-code frame that ends up to edge 2 of a PHY-domain
+reset, drops one still open at edge 3, and takes a probe frame sent as the
+reset falls as the end of the sweep that the reset stops.
+
+A second bench (``make check-uis4``, run by CI) builds one partition with
+``CHECK_UIS`` 4 and drives its ports as the top does: every slot part
+granted, prompt acknowledgements, a PHY model that returns the pattern row
+``MON_LAT`` cycles after each read with known errors, and four sweeps of all
+four channels. It fails on a ``part_short`` pulse, on a point with fewer
+than ``DWELL.BURSTS`` bursts checked (read through the error-count window),
+and on a wrong result beat. A second case grants column parts every second
+cycle. It needs its own bench because the signoff bench may not override
+parameters.
 
 The two counterexamples of the lease protocol model (an acknowledgement of a
 bank the controller opened itself, and two acknowledgements naming one bank)
@@ -136,71 +168,45 @@ You run the bench with ``signoff run signoff/brt_top.toml --only bench`` (or
 Results
 -------
 
-The figures come from ``signoff run`` (signoff 1.6d), before on commit
-ba9fb00 and now on the bench described here. The 12 runs take about 27 s of
-simulation in all.
+The figures come from ``signoff run --only lock,design,bench,mutants,coverage``
+(signoff 1.6d) at both levels on the bench and RTL described here, and from
+``make check-uis4``. The 12 runs simulate 165,187 cycles in all, which took
+77 s of wall time while layout runs loaded the machine.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Before
-     - Now
-   * - Bench at the top (12 runs)
-     - Pass, ``burst_rate_pct`` 100
-     - Fail in ``short`` and ``load_change`` (below), ``burst_rate_pct`` 100
-   * - Bench at the partition
-     - Pass
-     - Fail in the same two runs
-   * - Coverage at the top, lines and branches
-     - 98.9% (937 of 947), 98.0% (340 of 347)
-     - Not measured while a run fails. With the sequencer corrected: see
-       the next table
-   * - Coverage at the partition, lines and branches
-     - 100% (415 of 415), 98.7% (156 of 158)
-     - As above
-   * - Mutants at the top (bars 26 of 30, 14 of 20)
-     - 27 of 30, 17 of 20
-     - As above
-   * - Mutants at the partition (bars 26 of 30, 14 of 20)
-     - 27 of 30, 18 of 20
-     - As above
-   * - Lease protocol models (``make model``)
-     - Pass: three models, and two runs that must find a counterexample do
-     - Not rerun
-   * - Reset structure check
-     - Pass, and fails on a synchroniser with one plain stage
-       (``tests/cases/reset_sync_one_stage.sv``)
-     - Not rerun
-   * - Floorplan and scan check
-     - Pass on the placed partition, and fails on each of five damaged
-       databases (``tests/cases/floorplan_*.tcl``)
-     - Not rerun
-
-Signoff refuses coverage and mutants while a run fails. The figures below
-were measured by ``signoff run`` on a copy of the sources in which line 225
-of ``rtl/brt_seq.sv`` picks ``latest_pc`` instead of ``~latest_pc``, the
-change that the RTL freeze commit then made (it adds only a comment beside
-it). CI measures them again on every landing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check, sequencer corrected
      - Top
      - Partition
+   * - Bench (12 runs)
+     - Pass, ``burst_rate_pct`` 100
+     - Pass, ``burst_rate_pct`` 100
    * - Lines
-     - 99.6% (943 of 947)
-     - 100% (415 of 415)
+     - 99.6%
+     - 100%
    * - Branches
-     - 99.4% (341 of 343)
-     - 100% (154 of 154)
+     - 99.5%
+     - 100%
    * - Mutants, all (bar 26 of 30)
-     - 29 of 30
-     - 27 of 30
+     - 28 of 30
+     - 26 of 30
    * - Mutants, control (bar 14 of 20)
+     - 19 of 20
      - 18 of 20
-     - 18 of 20
+   * - Partition bench at ``CHECK_UIS`` 4 (two cases)
+     - 
+     - Pass
+
+Each case that the bench gained for the RTL repairs failed on the RTL
+before them: the records after a PHY-domain reset (``phy_reset``), the
+error counts after a ``DRAM.MON_LAT`` write with probing stopped and in
+mid-sweep (``load_change``), the joining channels' burst rate and
+discarded sweeps (``gate_open``), the commands in the last 4 cycles of a
+lease (``refresh``), the violation count (``contract``), and the
+``CHECK_UIS`` 4 bench under full grants. The cut from 40 to a value from 8
+to 19 in ``load_change`` also fails on the delay-code serialiser before its
+repair, whose late probe frames waited for its time count to wrap.
 
 Found by the bench
 ------------------
@@ -255,30 +261,37 @@ Mutants that no run catches:
    * - Level, number
      - Mutant
      - Why no run catches it
+   * - Top 5
+     - The reset term of the sent frame's clear of the unsent steps stuck at
+       0
+     - Not found. The same change written by hand into the RTL (the clear
+       never taken) fails ``phy_reset`` at its second reset, so the drawn
+       mutant changes something narrower than its description says.
+   * - Top 29
+     - A constant bit of the restore scan's partition select inverted
+     - It changes only pipeline fields that a restore does not use
    * - Top 97
      - Channel 0's ``latest_pc`` never updated
      - Channel 0's code frames always go first, so it never has both sweeps
        owed when its short pulse arrives
-   * - Top 100
-     - The enable of partition 2's configuration copy gate stuck at 1
-     - Only extra clock edges. The copies take the registers' values, which
-       change only in the cycle that the gate's enable marks. No output
-       changes.
    * - Partition 2, 7, 8
      - Checker gate enable forced, error-count RAM gate enable forced, edge
        finder gate test enable inverted
      - Only extra clock edges, on registers whose updates are qualified. No
        output changes.
+   * - Partition 28
+     - Bit 2 of the channel gate's hold count after the last read stuck at
+       0
+     - It shortens the hold by a few cycles, after every read has returned
    * - Partition 105
      - Lease entry rest counters not reset
      - ``LEASE.OPEN_WAIT`` of at least 14 cycles lets every counter reach its
        end before the first request
-   * - Partition 109
-     - The tFAW history of channel 3 not reset
-     - With a controller ACT in the last cycles of a PHY reset, channel 3
-       activates less often afterwards. The bench has no check that the
-       injector activates as soon as the timing allows, so this shows only
-       as a lower burst count.
+   * - Partition 108
+     - Channel 3's delayed lease-bound stop chain stuck at 1
+     - Not found. No run lets an entry of channel 3 reach its bound with its
+       PRE still waiting, which the ``refresh`` run's short leases do only
+       for other channels.
 
 Known weaknesses
 ----------------
@@ -300,6 +313,18 @@ Known weaknesses
 * The message model leaves out timing and the pseudo-channel change, and
   the two pipeline models leave out refresh, PHY reset and contract
   violations (see the lease protocol model document).
+* The running ``DRAM.MON_LAT`` case leaves out the points that reads in
+  flight can reach, and the PHY model drops a read sent before a shorter
+  latency's write that would return with a later one. It checks that later
+  sweeps are right, not what happens to the reads in flight.
+* After a PHY-domain reset the restore takes every unsent step out of the
+  record, also where firmware wrote the record between the result and the
+  reset. A written 0 or 255 can then wrap, and no run writes a record in
+  that window.
+* With the lease ahead of a joining channel 14 cycles after its gate opens,
+  the bank shadow has watched ``phy_cmd`` for only about 330 cycles before
+  that sweep at the default dwell, so it may know fewer closed banks. No run
+  measures how often that delays the first request.
 
 The four-state simulation (``make check-xprop``, Icarus, its own bench in
 ``tests/xcheck_tb.sv``) passes on the RTL: no control output is unknown

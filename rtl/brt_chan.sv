@@ -19,6 +19,8 @@ module brt_chan
   input  logic [7:0]            cfg_thresh,
   input  logic [15:0]           cfg_rsv_row,
   input  logic [5:0]            cfg_return_tap,
+  input  logic [62:0]           cfg_line_keep,
+  input  logic [63:0]           cfg_line_late,
   input  logic [11:0]           cfg_lease_max,
   input  logic [11:0]           cfg_open_wait,
 
@@ -125,7 +127,9 @@ module brt_chan
   logic       injector_busy;
   logic       violation;
 
-  brt_inj u_inj (
+  brt_inj #(
+    .CHECK_UIS (CHECK_UIS)
+  ) u_inj (
     .clock_on       (clock_on),
     .clock_shadow   (clock_shadow),
     .clock_channel  (clock_channel),
@@ -177,19 +181,43 @@ module brt_chan
 
   // Delay reads by the monitor latency. Columns advance by one for every
   // read, so a count of returned reads gives the column of each return.
+  // A read left past the tap by a shorter MON_LAT is counted late and not
+  // checked.
   logic [LATENCY_LINE-1:0] in_flight;
   logic               returning;
+  logic [3:0]         returned;
   logic [5:0]         return_column;
+  logic [6:0]         flight_wait;
 
   assign returning = in_flight[cfg_return_tap];
+
+  always_comb begin
+    returned = {3'd0, returning};
+    for (int s = 0; s < LATENCY_LINE; s += 7) begin
+      returned = returned + {3'd0, in_flight[s] & cfg_line_late[s]};
+    end
+  end
 
   always_ff @(posedge clock_channel) begin
     if (!reset_n) begin
       in_flight <= '0;
       return_column <= 6'd0;
     end else begin
-      in_flight <= {in_flight[LATENCY_LINE-2:0], read_sent};
-      return_column <= return_column + {5'd0, returning};
+      in_flight <= {in_flight[LATENCY_LINE-2:0] & cfg_line_keep, read_sent};
+      return_column <= return_column + 6'(returned);
+    end
+  end
+
+  // Hold the gate open for the length of the line after every read,
+  // whatever MON_LAT is, so that the lease wait after the gate opens does
+  // not depend on the latency
+  always_ff @(posedge clock_channel) begin
+    if (!reset_n) begin
+      flight_wait <= 7'd0;
+    end else if (read_sent) begin
+      flight_wait <= 7'(LATENCY_LINE);
+    end else if (flight_wait != 7'd0) begin
+      flight_wait <= flight_wait - 7'd1;
     end
   end
 
@@ -359,7 +387,7 @@ module brt_chan
   );
 
   // Keep the channel clock running while reads, leases or counts are pending
-  assign channel_enable = ~reset_n | probe | ahead | injector_busy | read_sent | (|in_flight)
+  assign channel_enable = ~reset_n | probe | ahead | injector_busy | read_sent | (flight_wait != 7'd0)
                         | monitor_valid | second_pass | burst_valid | acc_probe | edge_busy;
 
   // Clock the checker while a burst is in flight or a point ends, and the

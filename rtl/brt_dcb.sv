@@ -50,6 +50,9 @@ module brt_dcb (
 
   logic       head_valid;
   logic [6:0] head_until;
+  logic       head_late;
+  logic       head_held;
+  logic       mask_done;
   logic       probe_now;
   logic       mask_now;
   logic       code_fits;
@@ -77,11 +80,17 @@ module brt_dcb (
 
   assign head_valid = (write_ptr != read_ptr);
   assign head_until = due[read_ptr] - now;
-  assign probe_now = head_valid & (head_until == 7'd0);
-  assign mask_now = head_valid & mask[read_ptr] & (head_until == MASK_LEAD);
+
+  // Send a frame that is overdue as soon as the bus is free. A shorter
+  // MON_LAT can leave queued frames behind their time, and waiting for the
+  // count to wrap would hold every later frame back by 128 cycles.
+  assign head_late = head_until > 7'd63 + LEAD;
+  assign head_held = code_active | mask_active;
+  assign probe_now = head_valid & ((head_until == 7'd0) | head_late) & (~mask[read_ptr] | mask_done) & ~head_held;
+  assign mask_now = head_valid & mask[read_ptr] & ~mask_done & ((head_until <= MASK_LEAD) | head_late) & ~head_held;
 
   // Start a code frame only where it ends before the next probe or mask frame
-  assign code_fits = ~head_valid | (head_until >= (mask[read_ptr] ? MASK_ROOM : CODE_ROOM));
+  assign code_fits = ~head_valid | (~head_late & (head_until >= (mask[read_ptr] ? MASK_ROOM : CODE_ROOM)));
   assign code_start = (frame_ready != 16'd0) & ~code_active & ~mask_active & ~probe_now & ~mask_now & code_fits;
   assign code_sent = code_active & (code_index == 3'd7);
   assign busy = head_valid | mask_active | code_active | dcb_valid;
@@ -104,6 +113,7 @@ module brt_dcb (
       mask_active <= 1'b0;
       mask_left <= 2'd0;
       code_active <= 1'b0;
+      mask_done <= 1'b0;
       code_channel <= 4'd0;
       code_index <= 3'd0;
       dcb_valid <= 1'b0;
@@ -116,6 +126,7 @@ module brt_dcb (
       dcb_valid <= 1'b1;
       if (probe_now) begin
         read_ptr <= read_ptr + 4'd1;
+        mask_done <= 1'b0;
         dcb_data <= {brt_pkg::FRAME_PROBE, point[read_ptr]};
       end else if (mask_active) begin
         dcb_data <= {probe[read_ptr], probe[read_ptr]};
@@ -123,6 +134,7 @@ module brt_dcb (
         mask_active <= (mask_left != 2'd1);
       end else if (mask_now) begin
         dcb_data <= {brt_pkg::FRAME_MASK[7:4], probe_base};
+        mask_done <= 1'b1;
         mask_active <= 1'b1;
         mask_left <= 2'd2;
       end else if (code_active) begin

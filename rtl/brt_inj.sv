@@ -1,7 +1,9 @@
 // Command injector
 module brt_inj
   import brt_pkg::*;
-(
+#(
+  parameter int CHECK_UIS = 8
+) (
   input  logic                 clock_on,
   input  logic                 clock_shadow,
   input  logic                 clock_channel,
@@ -39,6 +41,14 @@ module brt_inj
   // This keeps a late acknowledgement of the old request from being taken
   // for the new one.
   localparam logic [2:0] REST_SLOTS = 3'd4;
+
+  // Wait after the gate opens for a lease ahead of a sweep that the channel
+  // joins. The last eight points can be shorter than LEASE.OPEN_WAIT, so
+  // only the stopped timers' catch-up (the least legal OPEN_WAIT) is kept.
+  localparam logic [11:0] JOIN_WAIT = 12'd14;
+
+  // A checker that takes two passes a burst needs a free cycle between reads
+  localparam bit READ_GAP = CHECK_UIS != UIS;
 
   // Command register and the slot it holds
   logic [SLOT_BITS-1:0] c1;
@@ -84,11 +94,14 @@ module brt_inj
   logic [11:0]        age [ENTRIES];
   logic [ENTRIES-1:0] aged;
   logic [ENTRIES-1:0] near_end;
+  logic [2:0]         stopped [ENTRIES];
   logic [ENTRIES-1:0] bank_open;
   logic [31:0]        open;
   logic [11:0]        limit_close;
-  logic [11:0]        limit_end;
+  logic [11:0]        limit_stop;
+  logic               bound_short;
   logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] pending_second;
   logic [1:0]         pair_pc;
   logic [1:0]         held;
 
@@ -108,6 +121,7 @@ module brt_inj
   logic               settled;
   logic               counting;
   logic               waited;
+  logic               joining;
 
   logic [FAW_SLOTS-1:0] act_history;
   logic [3:0]           act_count;
@@ -306,7 +320,7 @@ module brt_inj
 
   assign col_second = col_use[1] & (~col_use[0] | ~last_second);
   assign col_sel_bank = col_second ? col_bank[1] : col_bank[0];
-  assign col_ready = rst_n & (|col_use) & ~c1_release;
+  assign col_ready = rst_n & (|col_use) & ~c1_release & ~(READ_GAP & rd_valid);
 
   // Compare both banks with the incoming row part and select late
   logic [1:0] col_late_hit;
@@ -380,11 +394,21 @@ module brt_inj
     col_bank[1] <= bank[{read_pair, 1'b1}];
   end
 
+  // Hits still to report, at most two per entry (slots t and t + 1)
+  logic [ENTRIES-1:0] hit_once;
+  logic [ENTRIES-1:0] hit_twice;
+  logic [ENTRIES-1:0] report;
+
+  assign hit_once = pending | violate;
+  assign hit_twice = pending_second | (pending & violate);
+  assign report = hit_once & ~(hit_once - 4'd1);
+
   // Lease entries and violations
   always_ff @(posedge clock_on) begin
     if (!rst_n) begin
       valid <= '0;
       pending <= '0;
+      pending_second <= '0;
       viol <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -396,15 +420,16 @@ module brt_inj
       end
 
       // Report violations one per cycle
-      viol <= |(pending | violate);
-      pending <= (pending | violate) & ((pending | violate) - 4'd1);
+      viol <= |hit_once;
+      pending <= (hit_once & ~report) | (hit_twice & report);
+      pending_second <= hit_twice & ~report;
     end
   end
 
   // Entry state. It changes only with a request or a valid entry, and the
   // channel clock runs in the cycle after either. A closed bank's flag and
   // the rest count drift while the gate is shut, but neither is read before
-  // the next request, which waits OPEN_WAIT cycles after the gate opens.
+  // the next request, which waits at least 14 cycles after the gate opens.
   always_ff @(posedge clock_channel) begin
     if (!rst_n) begin
       valid_slot <= '0;
@@ -430,7 +455,7 @@ module brt_inj
           end
           owned[i] <= owned[i] | (valid[i] & c1_ack[i]);
           closing[i] <= valid[i] & ending[i];
-          expire[i] <= valid[i] & near_end[i];
+          expire[i] <= valid[i] & (stopped[i][2] | (bound_short & near_end[i]));
         end
         if (valid[i] | c1_ack[i]) begin
           rest[i] <= 3'd0;
@@ -448,11 +473,15 @@ module brt_inj
     end
   end
 
-  // Lease bound, ending 48 cycles ahead and stopping commands shortly before.
-  // Only the channel's timers read it.
+  // Lease bound, ending 48 cycles ahead. Candidates stop 7 cycles before
+  // it, because one formed in cycle n leaves on phy_cmd in n + 2 and the
+  // last 4 cycles must stay clear. An entry that is still valid is dropped
+  // 4 cycles after its candidates stop (at once for a bound below 8), so it
+  // clears 2 cycles before the bound. Only the channel's timers read these.
   always_ff @(posedge clock_channel) begin
     limit_close <= (cfg_lease_max > 12'(LEASE_MARGIN)) ? cfg_lease_max - 12'(LEASE_MARGIN) : 12'd0;
-    limit_end <= (cfg_lease_max > 12'd4) ? cfg_lease_max - 12'd4 : 12'd0;
+    limit_stop <= (cfg_lease_max > 12'd7) ? cfg_lease_max - 12'd7 : 12'd0;
+    bound_short <= cfg_lease_max < 12'd8;
   end
 
   // Keep the channel gate open while leases are held or requested
@@ -481,12 +510,14 @@ module brt_inj
         age[i] <= 12'd0;
         aged[i] <= 1'b0;
         near_end[i] <= 1'b0;
+        stopped[i] <= 3'd0;
       end else begin
         if (valid[i] & (age[i] != 12'hFFF)) begin
           age[i] <= age[i] + 12'd1;
         end
         aged[i] <= age[i] >= limit_close;
-        near_end[i] <= age[i] >= limit_end;
+        near_end[i] <= age[i] >= limit_stop;
+        stopped[i] <= {stopped[i][1:0], near_end[i]};
       end
     end
   end
@@ -501,6 +532,7 @@ module brt_inj
       faw_ok <= 1'b1;
       wait_count <= 12'd0;
       waited <= 1'b0;
+      joining <= 1'b0;
       column <= 6'd0;
     end else begin
       act_history <= {act_history[FAW_SLOTS-2:0], c1_row_act};
@@ -509,11 +541,12 @@ module brt_inj
       if (gate_missed) begin
         wait_count <= 12'd0;
         waited <= 1'b0;
+        joining <= ahead;
       end else begin
         if (counting) begin
           wait_count <= wait_count + 12'd1;
         end
-        waited <= wait_count >= cfg_open_wait;
+        waited <= wait_count >= (joining ? JOIN_WAIT : cfg_open_wait);
       end
       if (fill_col) begin
         column <= column + 6'd1;

@@ -182,21 +182,54 @@ module brt_part
   logic [3:0]               queue_write;
   logic [3:0]               queue_read;
 
+  // Stages where the latency lines drop an event once it is counted: the
+  // tap, and every seventh stage past it. An event is past the tap only
+  // after MON_LAT has been made shorter. It is then counted within six
+  // cycles, before the first read sent after the change returns.
+  logic [LATENCY_LINE-1:0] line_past;
+  logic [LATENCY_LINE-1:0] line_late;
+  logic [LATENCY_LINE-2:0] line_keep;
+
+  assign line_past = {LATENCY_LINE{1'b1}} << (7'(return_tap_q) + 7'd1);
+
+  for (genvar s = 0; s < LATENCY_LINE; s++) begin : g_late
+    assign line_late[s] = (s % 7 == 0) && line_past[s];
+  end
+
+  for (genvar s = 0; s < LATENCY_LINE - 1; s++) begin : g_keep
+    assign line_keep[s] = (6'(s) != return_tap_q) && !line_late[s];
+  end
+
   // Delay the point change by the monitor latency and the check pipeline
   logic                     clock_line;
   logic                     line_busy;
   logic [LATENCY_LINE-1:0]  change_line;
+  logic [3:0]               changes_seen;
+  logic [3:0]               changes_owed;
+  logic [3:0]               changes_due;
   logic [ACC_STAGES-1:0]    change_stage;
   logic                     acc_restart;
   logic [5:0]               acc_point;
   logic [PART_CHANNELS-1:0] acc_probe;
 
+  always_comb begin
+    changes_seen = {3'd0, change_line[return_tap_q]};
+    for (int s = 0; s < LATENCY_LINE; s += 7) begin
+      changes_seen = changes_seen + {3'd0, change_line[s] & line_late[s]};
+    end
+  end
+
+  // Pass one point change a cycle to the accumulators. Late changes can be
+  // counted several at once, and each must still close its point, so the
+  // rest are owed to the following cycles.
+  assign changes_due = changes_owed + changes_seen;
   assign acc_restart = change_stage[ACC_STAGES-1];
 
   always_ff @(posedge clock_on) begin
     if (!reset_n) begin
       queue_write <= 4'd0;
       queue_read <= 4'd0;
+      changes_owed <= 4'd0;
       change_stage <= '0;
       acc_point <= 6'd0;
       acc_probe <= '0;
@@ -204,7 +237,8 @@ module brt_part
       if (end_q) begin
         queue_write <= queue_write + 4'd1;
       end
-      change_stage <= {change_stage[ACC_STAGES-2:0], change_line[return_tap_q]};
+      changes_owed <= changes_due - {3'd0, changes_due != 4'd0};
+      change_stage <= {change_stage[ACC_STAGES-2:0], changes_due != 4'd0};
       if (acc_restart) begin
         queue_read <= queue_read + 4'd1;
         acc_point <= queue_point[queue_read];
@@ -227,7 +261,7 @@ module brt_part
     if (!reset_n) begin
       change_line <= '0;
     end else begin
-      change_line <= {change_line[LATENCY_LINE-2:0], point_start};
+      change_line <= {change_line[LATENCY_LINE-2:0] & line_keep, point_start};
     end
   end
 
@@ -280,6 +314,8 @@ module brt_part
       .cfg_thresh     (thresh_q),
       .cfg_rsv_row    (rsv_row_q),
       .cfg_return_tap (return_tap_q),
+      .cfg_line_keep  (line_keep),
+      .cfg_line_late  (line_late),
       .cfg_lease_max  (lease_max_q),
       .cfg_open_wait  (open_wait_q),
       .probe          (read_probe[c]),
@@ -338,8 +374,9 @@ module brt_part
     end
   end
 
-  // Clock the beat while one is shown or offered. The pins then hold the
-  // last beat while res_valid is low, where they followed channel 3.
+  // Clock the beat while one is shown or offered. Taking the last beat
+  // loads the pins from channel 3's beat register, and they keep that value
+  // while res_valid is low.
   logic clock_result;
 
   brt_clkgate u_gate_result (

@@ -224,11 +224,12 @@ module brt_seq (
     end
   end
 
-  // Track owed code frames. A short pulse settles the channel's oldest
-  // sweep still owed results, or the running sweep when none is owed yet.
-  // With both pseudo-channels owed, the earlier sweep's results have come
-  // already, since results and short pulses come in sweep order, so the
-  // pulse belongs to the later sweep.
+  // Track owed code frames. A short pulse settles one sweep of its channel,
+  // the only one owed, or the running sweep when none is owed yet. Short
+  // pulses and results do not always come in sweep order, because a short
+  // pulse can come before the held results of the channel's earlier sweep.
+  // A short pulse always follows the end of its own sweep, so with both
+  // pseudo-channels owed it settles the later one.
   always_ff @(posedge event_clock) begin
     if (!rst_n) begin
       pending <= 32'd0;

@@ -605,6 +605,9 @@ module brt_tb;
     $display("[%0d] %0d records compared", u_phy.cycle, checked);
   endtask
 
+  // Added to a count mismatch to name the case under test
+  string count_note = "";
+
   task automatic check_count_word(input int c, input int word, input int lane);
     logic [31:0] data;
     logic [31:0] expected;
@@ -612,8 +615,8 @@ module brt_tb;
     if (!u_phy.exp_known[c][word]) return;
     /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) expected[8 * i +: 8] = u_phy.exp_mem[c][word][4 * lane + i];
     if (data !== expected)
-      fail($sformatf("error counts of channel %0d word %0d lane %0d: read %h, model %h", c, word, lane, data,
-                     expected));
+      fail($sformatf("error counts of channel %0d word %0d lane %0d: read %h, model %h%s", c, word, lane, data,
+                     expected, count_note));
   endtask
 
   task automatic check_word_lanes(input bit [CHANNELS-1:0] channels, input int word);
@@ -665,8 +668,10 @@ module brt_tb;
     reg_read(A_SWEEPS, sweeps);
     if (events[15:0] != u_phy.viol_expected[15:0])
       fail($sformatf("EVENTS.VIOLATIONS %0d, model %0d", events[15:0], u_phy.viol_expected));
-    if (events[31:16] != u_phy.short_expected[15:0])
-      fail($sformatf("EVENTS.SHORT %0d, model %0d", events[31:16], u_phy.short_expected));
+    // Sweeps measured across a DRAM.MON_LAT write may be discarded or not
+    if (events[31:16] < u_phy.short_expected || events[31:16] > u_phy.short_expected + u_phy.short_slack)
+      fail($sformatf("EVENTS.SHORT %0d, model %0d%s", events[31:16], u_phy.short_expected,
+                     u_phy.short_slack > 0 ? $sformatf(" to %0d", u_phy.short_expected + u_phy.short_slack) : ""));
     if (sweeps != u_phy.sweeps_seen)
       fail($sformatf("SWEEPS %0d, model %0d", sweeps, u_phy.sweeps_seen));
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
@@ -848,6 +853,91 @@ module brt_tb;
     check_records();
     check_counts('1, 1);
     check_events();
+    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++) reset_owing_frames(round);
+  endtask
+
+  // Channels 3, 7, 11 and 15 (two on each DQ state RAM) move every DQ of
+  // pc 0 in the first pc 0 sweep, and the PHY domain is reset 0 to 40 cycles
+  // after the first of their code frames starts. A step that never reached
+  // the PHY must not stay in the record, and one that did must stay.
+  task automatic reset_owing_frames(input int round);
+    int moving [4] = '{3, 7, 11, 15};
+    int start;
+    int lag;
+    int frames;
+    int checked;
+    int wrong;
+    cfg_bursts = 8;
+    cfg_timeout = 512;
+    cfg_thresh = 16;
+    cfg_base = 2;
+    cfg_mon_lat = 16;
+    cfg_lease_max = 3000;
+    cfg_open_wait = 40;
+    controllers(1, 0);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      u_ctl.refresh_on[c] = 0;
+      centre_eyes(c, 0);
+      centre_eyes(c, 1);
+    end
+    configure();
+
+    // Write the records that are read back, with votes toward each eye
+    foreach (moving[i]) begin
+      int c;
+      c = moving[i];
+      offset_eyes(c, 0, 2);
+      votes_toward_centre(c, 0);
+      /*verilator unroll_disable*/ for (int d = round % 4; d < DQS; d += 4) begin
+        int id;
+        ahb_post(1, A_RECORDS + 16'(4 * (64 * c + d)),
+                 make_record(u_phy.main_code[c][0][d], 0, 0, u_phy.init_vote[c][0][d], 0), 3'd2, 1, id);
+      end
+    end
+    ahb_drain();
+
+    // Reset the PHY domain while the code frames go out
+    start = u_phy.cycle;
+    set_probe(1, 4);
+    while (u_phy.code_frame_start < start && u_phy.cycle - start < 3000) @(posedge phy_clk);
+    if (u_phy.code_frame_start < start) begin
+      fail("no code frame within 3000 cycles of a sweep that moves every DQ of pc 0 in four channels");
+      return;
+    end
+    lag = $urandom % 41;
+    frames = u_phy.code_frames;
+    wait_phy_until(u_phy.code_frame_start + lag);
+    @(negedge phy_clk);
+    phy_rst_n <= 1'b0;
+    u_phy.reset_fall = u_phy.cycle;
+    $display("[%0d] PHY reset %0d cycles after channel %0d's code frame started", u_phy.cycle,
+             u_phy.cycle - u_phy.code_frame_start, u_phy.code_frame_channel);
+    phy_cycles(10);
+    @(negedge phy_clk);
+    phy_rst_n <= 1'b1;
+    u_phy.reset_rise = u_phy.cycle;
+    wait_phy_ready();
+    precharge_all();
+    $display("[%0d] %0d code frames completed before the reset", u_phy.cycle, u_phy.code_frames - frames);
+
+    // Compare each record's main code with the PHY's
+    checked = 0;
+    wrong = 0;
+    foreach (moving[i]) begin
+      int c;
+      c = moving[i];
+      /*verilator unroll_disable*/ for (int d = round % 4; d < DQS; d += 4) begin
+        logic [31:0] data;
+        reg_read(A_RECORDS + 16'(4 * (64 * c + d)), data);
+        checked++;
+        if (int'(data[7:0]) != u_phy.main_code[c][0][d]) begin
+          wrong++;
+          fail($sformatf("record of channel %0d pc 0 DQ %0d holds code %0d after a PHY-domain reset, the PHY holds %0d",
+                         c, d, data[7:0], u_phy.main_code[c][0][d]));
+        end
+      end
+    end
+    $display("[%0d] %0d records compared with the PHY's codes after the reset, %0d differ", u_phy.cycle, checked, wrong);
   endtask
 
   // AHB reset in one phase of a PHY-register write
@@ -1024,6 +1114,44 @@ module brt_tb;
     check_records();
     check_counts('1, 1);
     check_events();
+    short_leases();
+  endtask
+
+  // Leases of 100 cycles whose row parts are withheld from before the entry
+  // starts to end until just before its last 4 cycles, so that every PRE
+  // that is not dropped leaves there
+  task automatic short_leases();
+    int bound_before;
+    int late_before;
+    cfg_lease_max = 100;
+    cfg_open_wait = 20;
+    cfg_bursts = 8;
+    cfg_timeout = 100;
+    controllers(1, 0);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      u_ctl.refresh_on[c] = 0;
+      u_ctl.late_hold_from[c] = 45;
+      u_ctl.late_hold_until[c] = 94;
+      u_ctl.ack_fast[c] = 1;
+      u_phy.want_bank_state[c] = 1;
+    end
+    configure();
+    bound_before = u_phy.bound_clears;
+    late_before = u_phy.late_pres;
+    set_probe(1, 4);
+    $display("[%0d] LEASE.MAX 100, row parts withheld while an entry is 45 to 94 cycles old", u_phy.cycle);
+    phy_cycles(1500);
+    stop_and_drain();
+    $display("%0d entries cleared at the bound with the bank open, %0d PREs in the 8 cycles before the last 4",
+             u_phy.bound_clears - bound_before, u_phy.late_pres - late_before);
+    if (u_phy.bound_clears - bound_before + u_phy.late_pres - late_before == 0)
+      fail("no lease ended near its bound with LEASE.MAX 100");
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      u_ctl.late_hold_until[c] = 0;
+      u_ctl.ack_fast[c] = 0;
+    end
+    check_counts('1, 1);
+    check_events();
   endtask
 
   task automatic run_contract();
@@ -1067,6 +1195,54 @@ module brt_tb;
     // Clear the events by writing ones
     reg_write(A_EVENTS, 32'hFFFF_FFFF);
     reg_check(A_EVENTS, 32'h0, "EVENTS after write 1 to clear");
+    u_phy.viol_expected = 0;
+    u_phy.short_expected = 0;
+    double_hits();
+  endtask
+
+  // PREab to an acknowledged pair in two consecutive slots, on channel 0
+  // alone and then on channel 8 with a RD to each bank of the other pair
+  task automatic double_hits();
+    cfg_bursts = 32;
+    configure();
+    set_probe(1, 4);
+    double_hit(0, 0, 4);
+    double_hit(8, 1, 6);
+    stop_and_drain();
+    check_counts('1, 1);
+    check_events();
+  endtask
+
+  task automatic double_hit(input int c, input bit reads, input int planned);
+    logic [31:0] events_before;
+    logic [31:0] events_after;
+    int hits;
+    int start;
+    string with_reads;
+    with_reads = "";
+    if (reads) with_reads = " with a RD to each bank of the other pair";
+    reg_read(A_EVENTS, events_before);
+    hits = u_phy.viol_by_channel[c];
+    u_phy.want_bank_state[c] = 1;
+    u_ctl.double_hit_reads[c] = reads;
+    u_ctl.double_hit_req[c] = 1;
+    start = u_phy.cycle;
+    while (u_ctl.double_hit_req[c] && u_phy.cycle - start < 4000) @(posedge phy_clk);
+    phy_cycles(20);
+    hits = u_phy.viol_by_channel[c] - hits;
+    reg_read(A_EVENTS, events_after);
+    if (u_ctl.double_hit_req[c]) begin
+      fail($sformatf("channel %0d: both lease pairs never held long enough for the PREab case", c));
+      u_ctl.double_hit_req[c] = 0;
+    end else if (hits != planned) begin
+      fail($sformatf("channel %0d: the PREab case hit %0d entries, planned %0d", c, hits, planned));
+    end else if (events_after[15:0] - events_before[15:0] != 16'(hits)) begin
+      fail($sformatf("channel %0d: EVENTS.VIOLATIONS rose by %0d after PREabs to an acknowledged pair in slots t and t + 1%s, expected %0d, one per entry hit",
+                     c, events_after[15:0] - events_before[15:0],
+                     with_reads, hits));
+    end
+    $display("[%0d] channel %0d: EVENTS.VIOLATIONS rose by %0d, %0d entries hit", u_phy.cycle, c,
+             events_after[15:0] - events_before[15:0], hits);
   endtask
 
   task automatic run_gate_open();
@@ -1101,6 +1277,32 @@ module brt_tb;
     phy_cycles(200);
     restart_wait();
     stop_and_drain();
+    check_counts('1, 1);
+    check_events();
+    joining_sets();
+  endtask
+
+  // LOAD 1 with points that time out after 100 cycles. A channel that joins
+  // the probing set at a set change has leased ahead, so it checks a burst
+  // in every cycle of its first sweep and loses none. The first sweep after
+  // the start is left out, since its channels wait OPEN_WAIT.
+  task automatic joining_sets();
+    int first;
+    cfg_bursts = 32;
+    cfg_timeout = 100;
+    controllers(1, 0);
+    configure();
+    set_probe(1, 1);
+    first = u_phy.sweeps_seen;
+    wait_sweeps(first + 1, 6000);
+    u_phy.every_cycle = 1;
+    $display("[%0d] LOAD 1, DWELL.TIMEOUT 100: bursts checked in every cycle from the next sweep on", u_phy.cycle);
+    wait_sweeps(first + 4, 6000);
+    u_phy.every_cycle = 0;
+    stop_and_drain();
+    $display("%0d sweeps of a channel checked for a burst in every cycle", u_phy.spans_checked);
+    if (u_phy.spans_checked < 12) fail($sformatf("only %0d sweeps of a channel checked for a burst in every cycle",
+                                                 u_phy.spans_checked));
     check_counts('1, 1);
     check_events();
   endtask
@@ -1220,6 +1422,100 @@ module brt_tb;
     late_frames(14);
     late_frames(6);
     late_frames(0);
+    latency_stopped();
+    latency_running();
+  endtask
+
+  // Every lane of word 0 in one channel of each partition, and one lane of
+  // every channel
+  task automatic check_latency_counts(input string note);
+    count_note = note;
+    check_word_lanes(16'h1111, point_word(0, 0, 0));
+    check_counts('1, 1);
+    count_note = "";
+  endtask
+
+  // DRAM.MON_LAT written 5 to 10 cycles after SWEEPS shows that the stop has
+  // taken effect. The error counts of later sweeps must belong to their
+  // points.
+  task automatic latency_stopped();
+    logic [31:0] sweeps;
+    int in_flight;
+    int tries;
+    cfg_bursts = 8;
+    cfg_timeout = 200;
+    cfg_thresh = 16;
+    cfg_base = 4;
+    cfg_mon_lat = 20;
+    cfg_open_wait = 30;
+    cfg_lease_max = 3000;
+    // Leave the records out, since counts of the wrong point would move them
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      centre_eyes(c, 1);
+      offset_eyes(c, 0, 3);
+      u_phy.tracked[c] = '{0, 0};
+    end
+    configure();
+    set_probe(1, 4);
+    wait_sweeps(u_phy.sweeps_seen + 2, 6000);
+    set_probe(0, 0);
+
+    // Read SWEEPS until it counts the sweep in force
+    tries = 0;
+    do begin
+      reg_read(A_SWEEPS, sweeps);
+      tries++;
+    end while (!(u_phy.probe_last_idx == 31 && sweeps == u_phy.sweeps_seen) && tries < 400);
+    phy_cycles(5 + $urandom % 6);
+    in_flight = 0;
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      /*verilator unroll_disable*/ for (int slot = 0; slot < 64; slot++) in_flight += u_phy.rt_valid[c][slot];
+    end
+    cfg_mon_lat = 50;
+    u_phy.cfg_mon_lat = cfg_mon_lat;
+    reg_write(A_DRAM, {10'h0, cfg_mon_lat[5:0], DEF_RSV_ROW});
+    $display("[%0d] DRAM.MON_LAT 50 written once SWEEPS read %0d, %0d reads in flight", u_phy.cycle, sweeps,
+             in_flight);
+
+    // Start again once the leases have ended
+    while (ctl_lease != '0) @(posedge phy_clk);
+    set_probe(1, 4);
+    wait_sweeps(u_phy.sweeps_seen + 3, 6000);
+    stop_and_drain();
+    check_latency_counts(", after DRAM.MON_LAT was written with probing stopped");
+    check_events();
+  endtask
+
+  // DRAM.MON_LAT written at point 6 of a sweep, first shorter and then
+  // longer. The points and sweeps that the reads in flight can reach are
+  // left out, and the later sweeps must have the right counts.
+  task automatic latency_running();
+    int start;
+    int new_lat;
+    cfg_mon_lat = 40;
+    configure();
+    /*verilator unroll_disable*/ for (int round = 0; round < 2; round++) begin
+      while (ctl_lease != '0) @(posedge phy_clk);
+      set_probe(1, 4);
+      start = u_phy.cycle;
+      while (!(u_phy.probe_last_idx == 6 && u_phy.probe_last > start) && u_phy.cycle - start < 4000)
+        @(posedge phy_clk);
+      // A cut past the gap between points, then a longer latency
+      new_lat = (round == 0) ? 8 + $urandom % 12 : cfg_mon_lat + 1 + $urandom % (63 - cfg_mon_lat);
+      u_phy.lat_fuzzy_from = u_phy.cycle;
+      u_phy.lat_fuzzy_until = u_phy.cycle + 10000;
+      u_phy.cfg_mon_lat = new_lat;
+      reg_write(A_DRAM, {10'h0, new_lat[5:0], DEF_RSV_ROW});
+      u_phy.lat_fuzzy_until = u_phy.cycle + 130;
+      u_phy.cfg_changed = u_phy.lat_fuzzy_until;
+      $display("[%0d] DRAM.MON_LAT %0d written at point %0d, MON_LAT was %0d", u_phy.cycle, new_lat,
+               u_phy.probe_last_idx, cfg_mon_lat);
+      cfg_mon_lat = new_lat;
+      wait_sweeps(u_phy.sweeps_seen + 3, 6000);
+      stop_and_drain();
+      check_latency_counts($sformatf(", in a sweep after DRAM.MON_LAT was written in mid-sweep (now %0d)", new_lat));
+    end
+    check_events();
   endtask
 
   // Withhold the column parts of some channels for a while

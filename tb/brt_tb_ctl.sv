@@ -21,6 +21,8 @@ module brt_tb_ctl
   bit run [CHANNELS];
   bit grant_row [CHANNELS];
   bit grant_col [CHANNELS];
+  int late_hold_from [CHANNELS];
+  int late_hold_until [CHANNELS];
   int traffic [CHANNELS];
   bit refresh_on [CHANNELS];
   int refresh_at [CHANNELS];
@@ -37,9 +39,12 @@ module brt_tb_ctl
   bit release_req [CHANNELS];
   bit preab_req [CHANNELS][2];
   bit ack_hold [CHANNELS];
+  bit ack_fast [CHANNELS];
   bit trap_req [CHANNELS];
   bit act_request [CHANNELS];
   int trap_pc [CHANNELS];
+  bit double_hit_req [CHANNELS];
+  bit double_hit_reads [CHANNELS];
   bit zero_payload = 0;
 
   // Results
@@ -50,6 +55,8 @@ module brt_tb_ctl
   int traps_done [CHANNELS];
   int traps_missed [CHANNELS];
   int holds_done [CHANNELS];
+  int double_hits_done [CHANNELS];
+  int double_hit_pc [CHANNELS];
   int same_bank_waits [CHANNELS];
   int errors = 0;
 
@@ -76,6 +83,9 @@ module brt_tb_ctl
   int trap_state [CHANNELS];
   int withdraw_entry [CHANNELS];
   int withdraw_last [CHANNELS];
+  int double_hit_state [CHANNELS];
+  int double_hit_wait [CHANNELS];
+  int double_hit_target [CHANNELS][2];
 
   // Refresh and column sequencing
   int refresh_state [CHANNELS];
@@ -239,6 +249,79 @@ module brt_tb_ctl
   endtask
 
   // ---------------------------------------------------------------------
+  // PREab to the pseudo-channel of the pair that was acknowledged first, in
+  // two consecutive slots while both pairs are held, and with double_hit_reads
+  // a RD to each bank of the other pair in the column parts of those slots.
+  // The column parts are withheld for 6 slots before, so the PREab meets
+  // tRTP after the retrainer's reads and the RDs meet tCCDL.
+  task automatic double_hit_step(input int c, inout slot_t s, inout bit row_used, inout bit col_used,
+                                 inout bit hold_col_grant);
+    bit ready;
+    int older;
+    int younger;
+    if (!double_hit_req[c] && double_hit_state[c] == 0) return;
+
+    // Check that all four entries are held and acknowledged
+    ready = 1;
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
+      if (!lease_seen[c][6 * i + 5] || !ack[c][i] || ack_ending[c][i]) ready = 0;
+    end
+    older = (stable[c][0] > stable[c][2]) ? 0 : 2;
+    younger = 2 - older;
+    if (ready) begin
+      ready = stable[c][older] >= 80 && stable[c][older + 1] >= 80;
+      /*verilator unroll_disable*/ for (int i = younger; i < younger + 2; i++) begin
+        if (!bank_rd_ok[c * 32 + entry_bank[c][i][4] * 16 + entry_bank[c][i][3:0]]) ready = 0;
+      end
+    end
+
+    case (double_hit_state[c])
+      0: if (ready) begin
+           double_hit_state[c] = 1;
+           double_hit_wait[c] = 0;
+         end
+      1: if (!ready) double_hit_state[c] = 0;
+         else if (++double_hit_wait[c] >= 6) double_hit_state[c] = 2;
+      default: ;
+    endcase
+    if (double_hit_state[c] == 0) return;
+    hold_col_grant = 1;
+    if (double_hit_state[c] == 1 || row_used) return;
+
+    // Hit slots t and t + 1
+    if (double_hit_state[c] == 2) begin
+      double_hit_pc[c] = entry_bank[c][older][4];
+      double_hit_target[c][0] = younger;
+      double_hit_target[c][1] = younger + 1;
+    end
+    s = row_command(s, OP_PREAB, double_hit_pc[c], 0, 0);
+    row_used = 1;
+    /*verilator unroll_disable*/ for (int b = 0; b < BANKS; b++) begin
+      if (own_open[c][double_hit_pc[c] * 16 + b]) t_pre[c][double_hit_pc[c]][b] = cycle;
+      own_open[c][double_hit_pc[c] * 16 + b] = 0;
+    end
+    if (double_hit_reads[c]) begin
+      int i;
+      i = double_hit_target[c][double_hit_state[c] - 2];
+      s[COL_LSB +: 6] = $urandom;
+      s[COL_BANK_LSB +: 4] = entry_bank[c][i][3:0];
+      s[COL_PC] = entry_bank[c][i][4];
+      s[COL_OP] = OP_RD;
+      s[COL_VALID] = 1'b1;
+      col_used = 1;
+    end
+    $display("[%0d] channel %0d: PREab to pc %0d in slot %0d of 2%s", cycle, c, double_hit_pc[c],
+             double_hit_state[c] - 1, double_hit_reads[c] ? $sformatf(", RD to bank %0d/%0d", s[COL_PC], s[COL_BANK_LSB +: 4]) : "");
+    if (double_hit_state[c] == 2) begin
+      double_hit_state[c] = 3;
+    end else begin
+      double_hit_state[c] = 0;
+      double_hit_req[c] = 0;
+      double_hits_done[c]++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Slot of one channel
   task automatic make_slot(input int c, output slot_t s);
     bit row_used;
@@ -289,6 +372,8 @@ module brt_tb_ctl
     end
 
     if (refreshing) refresh_step(c, s, row_used);
+
+    double_hit_step(c, s, row_used, col_used, hold_col_grant);
 
     // Trap: PREab, then an ACT to the first bank requested afterwards
     case (trap_state[c])
@@ -350,6 +435,10 @@ module brt_tb_ctl
       p = entry_bank[c][i][4];
       b = entry_bank[c][i][3:0];
       if (lease_seen[c][6 * i + 5] && !ack[c][i]) begin
+        // With ack_fast a bank that the DRAM model shows closed and ready
+        // needs no PRE of its own first
+        if (ack_fast[c] && dirty[c][p * 16 + b] && !own_open[c][p * 16 + b] && bank_act_ok[c * 32 + p * 16 + b])
+          dirty[c][p * 16 + b] = 0;
         // Take each withdrawal from another entry than the last one
         if (withdraw_req[c] > 0 && withdraw_entry[c] < 0 && withdraw_mask[c][i] && withdraw_last[c] != i &&
             !own_open[c][p * 16 + b])
@@ -379,8 +468,9 @@ module brt_tb_ctl
             t_pre[c][p][b] = cycle;
             t_used[c][p][b] = cycle;
           end
-        end else if (!refreshing && !release_req[c] && stable[c][i] >= 2 && cycle - t_used[c][p][b] >= 8 &&
-                     cycle - t_pre[c][p][b] > T_RP + 1 && cycle - t_ref[c][p] > T_RFC + 1) begin
+        end else if (!refreshing && !release_req[c] && stable[c][i] >= 2 && cycle - t_ref[c][p] > T_RFC + 1 &&
+                     (ack_fast[c] ? bank_act_ok[c * 32 + p * 16 + b] :
+                      cycle - t_used[c][p][b] >= 8 && cycle - t_pre[c][p][b] > T_RP + 1)) begin
           // Acknowledge only while no other held acknowledgement names the bank
           bit named_twice;
           named_twice = 0;
@@ -454,7 +544,14 @@ module brt_tb_ctl
       act_wait[c] = 0;
     end
 
-    // Row grant
+    // Row grant, withheld while an entry is late_hold_from to late_hold_until
+    // cycles old when these are set
+    if (late_hold_until[c] > 0) begin
+      /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
+        if (lease_seen[c][6 * i + 5] && stable[c][i] >= late_hold_from[c] && stable[c][i] <= late_hold_until[c])
+          hold_row_grant = 1;
+      end
+    end
     if (run[c] && grant_row[c] && !row_used && !hold_row_grant &&
         !(cycle >= row_block_from[c] && cycle < row_block_until[c]))
       s[ROW_GRANT] = 1'b1;
@@ -462,7 +559,8 @@ module brt_tb_ctl
     if (row_used) own_commands[c]++;
 
     // Column part: an own command is framed by two slots without a grant
-    case (col_state[c])
+    if (col_used) own_commands[c]++;
+    else case (col_state[c])
       1: begin
         hold_col_grant = 1;
         col_state[c] = 2;

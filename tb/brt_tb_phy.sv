@@ -107,8 +107,10 @@ module brt_tb_phy
   int ack_low_run [CHANNELS][4];
   int rerequests_checked = 0;
   int bound_clears = 0;
+  int late_pres = 0;
   int same_bank_requests = 0;
   int viol_expected = 0;
+  int viol_by_channel [CHANNELS];
   int withdrawals = 0;
   int short_expected = 0;
   int sweeps_seen = 0;
@@ -177,6 +179,26 @@ module brt_tb_phy
   int sweeps_valid [CHANNELS][2];
   int sweeps_short [CHANNELS];
 
+  // Bursts checked in every cycle of a sweep's points
+  bit every_cycle = 0;
+  bit sw_every_cycle [CHANNELS];
+  int span_from [CHANNELS];
+  int span_cycles [CHANNELS];
+  int span_missing [CHANNELS];
+  int span_first_gap [CHANNELS];
+  int spans_checked = 0;
+
+  // Points and sweeps that reads in flight at a DRAM.MON_LAT write may reach
+  int lat_fuzzy_from = NEVER;
+  int lat_fuzzy_until = NEVER;
+  int visit_from [CHANNELS];
+  bit sw_fuzzy [CHANNELS];
+  int short_slack = 0;
+
+  // First byte of the latest code frame
+  int code_frame_start = NEVER;
+  int code_frame_channel = -1;
+
   // Records and expected code frames
   logic [31:0] rec [CHANNELS][2][DQS];
   bit tracked [CHANNELS][2];
@@ -210,6 +232,7 @@ module brt_tb_phy
       end
       rel_first[c] = -1;
       first_request[c] = -1;
+      span_from[c] = -1;
       shadow_open[c] = '1;
       shadow_prev[c] = '1;
       shadow_prev2[c] = '1;
@@ -289,6 +312,16 @@ module brt_tb_phy
     bit moved;
     p = sw_pc[c];
     sw_done[c][p] = cycle;
+    if (sw_fuzzy[c]) begin
+      short_slack++;
+      if (tracked[c][p]) $display("[%0d] channel %0d pc %0d: sweep measured across a DRAM.MON_LAT write, records no longer tracked",
+                                  cycle, c, p);
+      tracked[c][p] = 0;
+      exq_count[c][p] = 0;
+      return;
+    end
+    if (sw_short[c] && sw_every_cycle[c])
+      fail($sformatf("channel %0d pc %0d: sweep discarded although every slot part was granted", c, p));
     if (sw_short[c]) begin
       short_expected++;
       sweeps_short[c]++;
@@ -352,6 +385,10 @@ module brt_tb_phy
     word = point_word(mon_pc[c], mon_side[c], mon_k[c]);
     /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) exp_mem[c][word][d] = cur_counts[c][d];
     exp_known[c][word] = 1;
+    if (visit_from[c] <= lat_fuzzy_until && cycle >= lat_fuzzy_from) begin
+      exp_known[c][word] = 0;
+      sw_fuzzy[c] = 1;
+    end
     if (cur_bursts[c] < ((cfg_bursts == 0) ? 1 : cfg_bursts)) sw_short[c] = 1;
     if (sw_valid[c] && sw_pc[c] == mon_pc[c] && sw_next[c] == idx) begin
       /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) sw_counts[c][idx][d] = cur_counts[c][d];
@@ -373,9 +410,21 @@ module brt_tb_phy
     end
   endtask
 
+  // Close the check of a sweep's points 0 to 30
+  task automatic finish_span(input int c);
+    if (span_from[c] < 0) return;
+    spans_checked++;
+    if (span_missing[c] != 0)
+      fail($sformatf("channel %0d pc %0d: no burst checked in %0d of the %0d cycles of points 0 to 30, first in cycle %0d, %0d cycles after point 0 began, with every slot part granted",
+                     c, mon_pc[c], span_missing[c], span_cycles[c], span_first_gap[c],
+                     span_first_gap[c] - span_from[c]));
+    span_from[c] = -1;
+  endtask
+
   task automatic start_visit(input int c, input int p, input int side, input int k);
     int idx;
     idx = side * 16 + k;
+    if (idx == 31) finish_span(c);
     if (mon_on[c] && !seq_fresh[c]) begin
       int prev;
       prev = mon_side[c] * 16 + mon_k[c];
@@ -394,6 +443,7 @@ module brt_tb_phy
     mon_k[c] = k;
     visit_open[c] = 1;
     visit_closed[c] = 0;
+    visit_from[c] = cycle;
     cur_bursts[c] = 0;
     /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) cur_counts[c][d] = '0;
     if (idx == 0) begin
@@ -401,6 +451,12 @@ module brt_tb_phy
       sw_pc[c] = p;
       sw_next[c] = 0;
       sw_short[c] = 0;
+      sw_fuzzy[c] = 0;
+      sw_every_cycle[c] = every_cycle;
+      span_from[c] = every_cycle ? cycle + 1 : -1;
+      span_cycles[c] = 0;
+      span_missing[c] = 0;
+      span_first_gap[c] = -1;
     end
   endtask
 
@@ -457,6 +513,7 @@ module brt_tb_phy
       end else if (mon_on[c]) begin
         end_visit(c);
         mon_on[c] = 0;
+        span_from[c] = -1;
       end
     end
   endtask
@@ -499,7 +556,8 @@ module brt_tb_phy
   task automatic receive_byte(input bit valid, input logic [7:0] value);
     if (frame_kind != 0) begin
       if (!valid) begin
-        fail($sformatf("delay-code bus: gap in a frame after byte %0d", frame_pos));
+        // The domain may stop a frame anywhere once its reset has fallen
+        if (!reset_low) fail($sformatf("delay-code bus: gap in a frame after byte %0d", frame_pos));
         frame_kind = 0;
         return;
       end
@@ -530,8 +588,15 @@ module brt_tb_phy
     frame[0] = value;
     frame_pos = 1;
     if (value[7:4] == FRAME_MASK[7:4]) frame_kind = 1;
-    else if (value[7:6] == FRAME_PROBE) apply_probe(value);
-    else if (value[7:6] == FRAME_CODE && value[4] == 1'b0) frame_kind = 2;
+    else if (value[7:6] == FRAME_PROBE) begin
+      // A probe frame sent as the domain enters reset ends the sweep the reset stops
+      if (!reset_low) apply_probe(value);
+    end
+    else if (value[7:6] == FRAME_CODE && value[4] == 1'b0) begin
+      frame_kind = 2;
+      code_frame_start = cycle;
+      code_frame_channel = value[3:0];
+    end
     else fail($sformatf("delay-code bus: bad frame header %h", value));
   endtask
 
@@ -657,6 +722,7 @@ module brt_tb_phy
     int p;
     int b;
     int i;
+    int age;
     bit act_or_read;
     logic [23:0] held;
     held = lease_prev[c];
@@ -689,6 +755,17 @@ module brt_tb_phy
     end
     if (ent_ack[c][i] < 0 || ent_ack[c][i] > cycle - 2)
       fail($sformatf("channel %0d: retrainer command to bank %0d/%0d before the acknowledgement was seen", c, p, b));
+
+    // Allow no command to the bank in the last 4 cycles of the lease bound
+    age = cycle - ent_since[c][i] + 1;
+    if (age > cfg_lease_max - 4) begin
+      string command;
+      command = "RD";
+      if (row_part) command = (s[ROW_OP_LSB +: 2] == OP_PRE) ? "PRE" : "ACT";
+      fail($sformatf("channel %0d: retrainer %s to bank %0d/%0d in cycle %0d of its lease entry %0d, LEASE.MAX %0d allows no command after cycle %0d",
+                     c, command, p, b, age, i, cfg_lease_max, cfg_lease_max - 4));
+    end else if (row_part && s[ROW_OP_LSB +: 2] == OP_PRE && age > cfg_lease_max - 12)
+      late_pres++;
     if (ent_viol[c][i] >= 0 && ent_viol[c][i] <= cycle - 1)
       fail($sformatf("channel %0d: retrainer command to bank %0d/%0d after a contract violation", c, p, b));
     // Count tRP from the request, the cycle before the entry shows valid
@@ -710,13 +787,15 @@ module brt_tb_phy
     /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
       if (held[6 * i + 5] && int'(held[6 * i + 4]) == p && (all_banks || int'(held[6 * i +: 4]) == b)) begin
         if (ent_ack[c][i] >= 0 || s[LEASE_ACK_LSB + i]) begin
+          // Count every hit, also a second one before the entry reads invalid
+          viol_expected++;
+          viol_by_channel[c]++;
           if (ent_viol[c][i] < 0) begin
-            viol_expected++;
             ent_viol[c][i] = cycle - 1;
             ent_viol_deadline[c][i] = cycle;
-            $display("[%0d] channel %0d: contract violation on bank %0d/%0d (entry %0d)", cycle, c, p,
-                     held[6 * i +: 4], i);
           end
+          $display("[%0d] channel %0d: contract violation on bank %0d/%0d (entry %0d)", cycle, c, p,
+                   held[6 * i +: 4], i);
         end else if (is_act) begin
           withdrawals++;
           ent_viol_deadline[c][i] = cycle;
@@ -773,7 +852,10 @@ module brt_tb_phy
     if (col_injected && out[COL_OP] == OP_RD) begin
       int slot;
       slot = (cycle + cfg_mon_lat) % 64;
-      if (rt_valid[c][slot]) fail($sformatf("channel %0d: two reads return in one cycle", c));
+      // A shorter DRAM.MON_LAT brings a new read back with one sent before
+      // the write, which is lost
+      if (rt_valid[c][slot] && !(cycle >= lat_fuzzy_from && cycle <= lat_fuzzy_until))
+        fail($sformatf("channel %0d: two reads return in one cycle", c));
       rt_valid[c][slot] = 1;
       rt_pc[c][slot] = out[COL_PC];
       rt_col[c][slot] = out[COL_LSB +: 6];
@@ -966,6 +1048,16 @@ module brt_tb_phy
   task automatic drive_monitor(input int c, output logic [MON_BITS-1:0] data);
     int slot;
     slot = cycle % 64;
+
+    // Count the cycles of the sweep's points without a burst
+    if (span_from[c] >= 0 && cycle >= span_from[c]) begin
+      span_cycles[c]++;
+      if (!rt_valid[c][slot]) begin
+        span_missing[c]++;
+        if (span_first_gap[c] < 0) span_first_gap[c] = cycle;
+      end
+    end
+
     if (!rt_valid[c][slot]) begin
       /*verilator unroll_disable*/ for (int w = 0; w < MON_BITS / 32; w++) data[32 * w +: 32] = $urandom;
       if (hold_monitor) data = mon_data[c * MON_BITS +: MON_BITS];
@@ -974,6 +1066,10 @@ module brt_tb_phy
     rt_valid[c][slot] = 0;
     data = pattern[rt_col[c][slot]];
     if (rt_sent[c][slot] < reset_fall + CMD_QUIET_EDGE || (rt_sent[c][slot] <= reset_rise + 4 && reset_rise >= reset_fall))
+      return;
+    // Drop a read in flight at a DRAM.MON_LAT write that comes back outside its sweep
+    if (rt_sent[c][slot] >= lat_fuzzy_from && rt_sent[c][slot] <= lat_fuzzy_until &&
+        (!mon_on[c] || int'(rt_pc[c][slot]) != mon_pc[c] || visit_closed[c] || !visit_open[c]))
       return;
     if (!mon_on[c]) begin
       fail($sformatf("channel %0d: read returns while the monitor does not sample the channel", c));
@@ -1004,13 +1100,13 @@ module brt_tb_phy
   // ---------------------------------------------------------------------
   // Reset of the PHY domain as the model sees it
   task automatic phy_reset_seen();
-    frame_kind = 0;
     mask_waiting = 0;
     probe_last_idx = -1;
     base_expected = DEF_PROBE_BASE;
     base_changing = 0;
     sweeps_seen = 0;
     short_expected = 0;
+    short_slack = 0;
     viol_expected = 0;
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
       if (visit_open[c]) begin
@@ -1019,6 +1115,7 @@ module brt_tb_phy
       end
       seq_fresh[c] = 1;
       sw_valid[c] = 0;
+      span_from[c] = -1;
       /*verilator unroll_disable*/ for (int p = 0; p < 2; p++) begin
         if (exq_count[c][p] != 0 || cycle - sw_done[c][p] < 600) begin
           if (tracked[c][p]) $display("[%0d] channel %0d pc %0d: results in flight at reset, records no longer tracked",
@@ -1050,9 +1147,13 @@ module brt_tb_phy
     mon_data <= data;
 
     if (checks_on) begin
-      if (in_reset(DCB_QUIET_EDGE) && dcb_valid === 1'b1)
-        fail("dcb_valid high while the PHY domain is in reset");
-      else receive_byte(dcb_valid === 1'b1, dcb_data);
+      // A frame may go on up to edge 2 of a reset, and one cut there is lost
+      if (in_reset(DCB_QUIET_EDGE)) begin
+        if (dcb_valid === 1'b1) fail("dcb_valid high while the PHY domain is in reset");
+        frame_kind = 0;
+      end else begin
+        receive_byte(dcb_valid === 1'b1, dcb_data);
+      end
       /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
         check_slot(c);
         check_lease(c);

@@ -55,6 +55,7 @@ flow_job=$!
 check lock signoff lock
 check top-function signoff run signoff/brt_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function
 check part-function signoff run signoff/brt_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part-function
+check uis4 make check-uis4
 check reset-structure python3 tests/reset_check.py brt_top brt_rst_sync $RTL_FILES rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
 check_fails reset-structure-bad-input python3 tests/reset_check.py brt_rst_sync brt_rst_sync tests/cases/reset_sync_one_stage.sv
 

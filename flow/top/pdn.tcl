@@ -12,10 +12,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
 
-# M8 and M9 mesh under the bumps. Each rail's bumps stand 50 um apart, VDD
-# at (2.8 + 50 i, 2.8 + 50 j) um and VSS at (34.05 + 50 i, 34.05 + 50 j) um,
-# and the 12.5 um strap pitch puts a strap of the bump's rail under every
-# bump in both directions.
+# M8 and M9 mesh under the bumps. The bumps form one 50 um array with VDD
+# and VSS alternating in both directions. Each rail has a strap every
+# 12.5 um on both layers, so every 16 um bump pad covers straps of its own
+# rail in both directions.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
