@@ -24,7 +24,16 @@ partition in `runs/part_placed.png`.
 
 ## Status
 
-Nothing is signed off. The top's figures below, and the partition's
+Nothing is signed off. Commit 8fc0c4b repaired the RTL (a PHY-domain
+reset that cut a code frame left records one tap from the PHY's code, a
+`DRAM.MON_LAT` write put the latency lines and the delay-code queue out of
+step for good, channels joining the probing set leased late, `CHECK_UIS` 4
+discarded every sweep under full grants, commands left in the last 4
+cycles of a lease, and repeated contract hits were undercounted). No
+layout of the repaired RTL has been signed off yet: every layout figure
+below comes from the RTL before that commit, and the repaired design needs
+a new `make signoff` of both levels. Its function checks pass (the
+coverage and mutants row). The top's figures below, and the partition's
 where a row names run part-23, come from the second `make
 signoff` (commit 0579fd4, moved to f61a0a9 before the top's repair stage,
 whose inputs alone differ; runs part-23, top-24 and top-24e; see
@@ -112,7 +121,7 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 | Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
 | DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-27 and top-24e |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | pass at both levels | `signoff run`, runs part-23 and top-24e |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 28 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`, commit 8fc0c4b |
 
 Cells and power by class (`make report-classes`, runs part-23 and
 top-24e, full load; the top's class report ran again with its rule for a
@@ -198,7 +207,11 @@ configuration copies); the bench, coverage and mutants pass on it at both
 levels (`runs/idle-power.rst`); the partition is laid out with it in run
 part-25. Commit f146f30 gives each link's configuration gate its enable
 from a register beside it, a cycle later for the reset term; the top's
-bench, coverage, mutants and X check pass on it. CI runs coverage from the freeze on.
+bench, coverage, mutants and X check pass on it. Commit 8fc0c4b repairs
+six RTL defects found by directed cases at both levels' ports, each with a
+bench case that failed before it ("Verification", Runs); bench,
+coverage, mutants and the X check pass on it, and it is not yet laid out.
+CI runs coverage from the freeze on.
 
 ## Using the repository
 
@@ -209,7 +222,8 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
+| `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the partition bench at `CHECK_UIS` 4, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
+| `make check-uis4` | The partition bench at `CHECK_UIS` 4 (Verilator), under full and alternate column grants |
 | `make part-place`, `part-cts`, `part-route`, `part-final` | The partition through each stage under `build/part` |
 | `make part-eco` | Repair of the tree database on the routed partition's extracted wires, then the route and finishing stages again, under `build/part-eco`; the partition that the top and sign-off take |
 | `make top-eco` | Setup and hold repair of the top's tree database on its routed extraction, then the route and final stages again, under `build/top-eco`; the top that sign-off and hand-off take |
