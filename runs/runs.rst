@@ -672,6 +672,19 @@ the RAMs.
      - not routed
      - not measured
      - Partition IR drop and RAM pin edges
+   * - part-28
+     - brt_part
+     - Fifth ``make signoff``: the repaired RTL of commit 8fc0c4b from
+       synthesis, ``ctl_cmd`` buffers under their pins at placement and
+       after the tree stage's repair; routed, repaired, routed again,
+       signed off
+     - -0.029 (``ctl_cmd[183]``)
+     - -0.77
+     - +0.004 (FF)
+     - 0
+     - 0 (router), LVS passes, DRC passes
+     - 5,651.2 (the command's cell area)
+     - Fifth make signoff
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

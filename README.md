@@ -31,9 +31,17 @@ step for good, channels joining the probing set leased late, `CHECK_UIS` 4
 discarded every sweep under full grants, commands left in the last 4
 cycles of a lease, and repeated contract hits were undercounted). No
 layout of the repaired RTL has been signed off yet: every layout figure
-below comes from the RTL before that commit, and the repaired design needs
-a new `make signoff` of both levels. Its function checks pass (the
-coverage and mutants row). The top's figures below, and the partition's
+below comes from the RTL before that commit, except the partition rows
+that name run part-28. A fifth `make signoff` built the repaired partition
+from synthesis on a new machine (run part-28, `runs/make-signoff-28.rst`):
+0 router violations after both routes, LVS, DRC, IR and slew pass, and
+setup misses by 28.7 ps at SS on `ctl_cmd` into the injector, so its own
+`signoff run --record` leaves slack open (it read FAIL only because the
+routing and LVS rows still stood in `signoff/pending`; they are removed).
+Its top (run top-28) was at global route when these figures were written,
+so the top rows still come from run top-24e, on the RTL before the
+repairs. The function checks of the repaired RTL pass (the coverage and
+mutants row). The top's figures below, and the partition's
 where a row names run part-23, come from the second `make
 signoff` (commit 0579fd4, moved to f61a0a9 before the top's repair stage,
 whose inputs alone differ; runs part-23, top-24 and top-24e; see
@@ -81,7 +89,8 @@ hold +10.0 ps after it (`runs/make-signoff-27.rst`). Its second route,
 the top's sign-off and the project's checks were still running when
 these figures were written, so the top rows below still come from run
 top-24e. The partition's `ctl_cmd` input buffers now go below the RAM
-row (commit 3b8f758, not yet laid out in full). The top's changes
+row, and the tree stage moves the hold buffers ahead of them there too
+(commits 3b8f758 and d40bca4, laid out in run part-28). The top's changes
 since then (its own gate and buffered run for through-bus stage 2, each
 link's gate enable from a register beside it, global route with the
 always-on gates open and M2 held back over the partitions' pin margins,
@@ -93,9 +102,9 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | -31.4 ps at SS (46 endpoints, -0.64 ns: `ctl_cmd` to the injector's `phy_cmd` registers), +86.9 ps at TT, +150.8 ps at FF | `signoff run`, run part-27 |
-| Hold, partition | 8 ps uncertainty, SS and FF | +24.1 ps at SS, +11.0 ps at TT, +4.5 ps at FF | `signoff run`, run part-27 |
-| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-27 |
+| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | -28.7 ps at SS (44 endpoints, -0.77 ns: `ctl_cmd` to the injector's `phy_cmd` registers), +73.5 ps at TT, +128.4 ps at FF | `signoff run`, run part-28 |
+| Hold, partition | 8 ps uncertainty, SS and FF | +20.5 ps at SS, +11.2 ps at TT, +3.8 ps at FF | `signoff run`, run part-28 |
+| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-28 |
 | PHY clock, setup, top | 1.0 GHz | -132.5 ps at SS (49 endpoints, -1.41 ns): the through-bus middle hop -132.5 ps, `res_ready_q[3]` into partition 3 -104.7 ps, links back from partition 3 -86.1 ps, the input hop -48.2 ps; -33.7 ps at TT (2), +36.8 ps at FF; outputs +30.1 ps at SS | `signoff run`, run top-24e |
 | Hold, top | 8 ps uncertainty | +4.8 ps at SS, +9.5 ps at TT, -1.1 ps at FF (2 scan inputs of the DQ state memory) | `signoff run`, run top-24e |
 | Shift mode, top | 100 MHz | setup +0.8 ps at SS; hold as in `func` | `signoff run`, run top-24e |
@@ -111,15 +120,15 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
 | Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-24e |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-24e |
-| Static IR drop, partition share | 0.5% at full load | 0.37% on VDD and VSS (pass) | `signoff run`, run part-27 |
+| Static IR drop, partition share | 0.5% at full load | 0.37% on VDD and VSS (pass) | `signoff run`, run part-28 |
 | Static IR drop, top share | 1.9% | 1.64% on VDD, 1.73% on VSS (pass) | `signoff run`, run top-24e |
 | Static IR drop, combined | 3% at 1.25 times full load | 2.83% on VDD and 2.78% on VSS at a partition's worst cell, 2.17% at the top's own cells | `make check-ir`, runs part-23 and top-24e |
 | Idle standard-cell power | at most 15% of full load | 24.4% (18.76 against 76.92 mW, the through-bus left out of both) | `make check-power-ratios`, runs part-23 and top-24e |
 | One channel per partition | at most 40% of full load | 45.5% of standard-cell power, 41.1% of total power | `make check-power-ratios`, runs part-23 and top-24e |
 | No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-24e |
-| Routing and LVS, partition | clean | 35 routing violations (14 at channel 2's RAM pin edge, 13 at channel 3's, 5 at channel 0's, 3 at channel 1's; 24 M4 shorts); 6 LVS shorts | `signoff run`, run part-27 |
+| Routing and LVS, partition | clean | 0 routing violations, LVS passes | `signoff run`, run part-28 |
 | Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
-| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-27 and top-24e |
+| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-28 and top-24e |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
 | Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 28 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`, commit 8fc0c4b |
 
