@@ -77,14 +77,34 @@ the clock side costs 45 ps of the path. The project's own checks beside
 the top: scan shift passes (4 chains), the layout targets pass (7), and
 the four-state simulation passes.
 
-A second ``signoff run`` on the same databases with the corrected rows
-was started for the verdict (``so-part28``); its result is given in the
-README when it ended before this was written.
+A second ``signoff run`` on the same databases with those rows removed
+gives SIGNOFF OPEN (27 passed; open: slack).
 
 Top (run top-28)
 ----------------
 
 The top's synthesis, floorplan, placement and tree stage ran against run
-part-28's views; its global route was in its extra iterations at 10:00.
-Its detailed routes, repair stage, sign-off, power runs and the project's
-checks had not run when this was written.
+part-28's views. Its global route took the extra iterations and left no
+overflow. The route stage's own report on it, with the always-on gates
+open, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run top-28, global route
+     - Slack
+   * - Setup WNS
+     - -26.6 ps (``ctl_cmd[183]`` into ``u_part0``, the partition's own
+       input arc)
+   * - Setup TNS
+     - -163.4 ps
+   * - Hold WNS
+     - +2.7 ps
+   * - ``u_cdc.phy_addr[0]`` into ``win_addr_q[33]``
+     - -6.9 ps
+   * - ``u_wdb.stage1[323]`` into ``u_wdb.wdb_out[323]``
+     - +78.2 ps
+
+Its first detailed route had started at 10:25. The detailed routes,
+repair stage, sign-off, power runs and the project's checks had not ended
+when this was written.

@@ -685,6 +685,18 @@ the RAMs.
      - 0 (router), LVS passes, DRC passes
      - 5,651.2 (the command's cell area)
      - Fifth make signoff
+   * - top-28
+     - brt_top
+     - Fifth ``make signoff``: the repaired RTL against run part-28's
+       views; global route, then its first detailed route started
+     - -0.027 (global route, gates open, ``ctl_cmd[183]`` into
+       ``u_part0``)
+     - -0.16
+     - +0.003 (SS, global route)
+     - 0
+     - not routed when recorded
+     - not measured
+     - Fifth make signoff
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

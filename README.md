@@ -19,7 +19,7 @@ two DQ state RAMs and through-bus stage 1 east of them, the four
 partitions as blocks with 8.3 um channels between them, the through-bus on
 M6 across the band over the partitions' RAM row, stage 2 in the east
 strip, and the north strip that carries the other long wires. The routed
-partition (run part-14) is in `runs/part_routed.png`, and the placed
+partition (run part-28, the flow's final routing picture) is in `runs/part_routed.png`, and the placed
 partition in `runs/part_placed.png`.
 
 ## Status
@@ -38,9 +38,13 @@ from synthesis on a new machine (run part-28, `runs/make-signoff-28.rst`):
 setup misses by 28.7 ps at SS on `ctl_cmd` into the injector, so its own
 `signoff run --record` leaves slack open (it read FAIL only because the
 routing and LVS rows still stood in `signoff/pending`; they are removed).
-Its top (run top-28) was at global route when these figures were written,
-so the top rows still come from run top-24e, on the RTL before the
-repairs. The function checks of the repaired RTL pass (the coverage and
+A second `signoff run` with those rows removed gives SIGNOFF OPEN
+(27 passed; open: slack). Its top (run top-28) reached its first detailed
+route: on its global route (no overflow) the route stage's own report read
+setup -26.6 ps at SS (the partitions' `ctl_cmd` arc), TNS -163.4 ps and
+hold +2.7 ps with the gates open. Its sign-off had not run when these
+figures were written, so the top rows still come from run top-24e, on the
+RTL before the repairs. The function checks of the repaired RTL pass (the coverage and
 mutants row). The top's figures below, and the partition's
 where a row names run part-23, come from the second `make
 signoff` (commit 0579fd4, moved to f61a0a9 before the top's repair stage,
