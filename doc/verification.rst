@@ -73,10 +73,11 @@ Runs
        write refused in between and controller ACTs in its last cycles. Then
        an access in the first cycle after it ends, the controller precharging
        banks whose lease ended without a PRE, and acknowledgements held to
-       the allowed limit before and after the reset. Then three resets that
-       fall 0 to 40 cycles after the first code frame of a sweep that moves
-       four channels' records, after each of which every such record must
-       equal the PHY model's code
+       the allowed limit before and after the reset. Then three resets while
+       the code frames of a sweep that moves four channels' records go out,
+       the first inside channel 0's frame and the others 9 to 40 cycles
+       after it starts, when that frame is complete. After each of them every
+       such record must equal the PHY model's code
    * - ``ahb_reset``
      - AHB-domain reset alone in each phase of a PHY-register write, an
        access in the first cycle after it ends, a walk of every writable
@@ -170,8 +171,9 @@ Results
 
 The figures come from ``signoff run --only lock,design,bench,mutants,coverage``
 (signoff 1.6d) at both levels on the bench and RTL described here, and from
-``make check-uis4``. The 12 runs simulate 165,187 cycles in all, which took
-77 s of wall time while layout runs loaded the machine.
+``make check-uis4``. The 12 runs simulate 164,582 cycles in all, which took
+32 s of simulation time with one layout run beside them (the bench's own
+guideline is 40 s).
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +191,7 @@ The figures come from ``signoff run --only lock,design,bench,mutants,coverage``
      - 99.5%
      - 100%
    * - Mutants, all (bar 26 of 30)
-     - 28 of 30
+     - 29 of 30
      - 26 of 30
    * - Mutants, control (bar 14 of 20)
      - 19 of 20
@@ -261,15 +263,10 @@ Mutants that no run catches:
    * - Level, number
      - Mutant
      - Why no run catches it
-   * - Top 5
-     - The reset term of the sent frame's clear of the unsent steps stuck at
-       0
-     - Not found. The same change written by hand into the RTL (the clear
-       never taken) fails ``phy_reset`` at its second reset, so the drawn
-       mutant changes something narrower than its description says.
    * - Top 29
      - A constant bit of the restore scan's partition select inverted
-     - It changes only pipeline fields that a restore does not use
+     - Equivalent. The select differs only where a RAM issues the second
+       partition's beat, and no beat is issued while either RAM is restored
    * - Top 97
      - Channel 0's ``latest_pc`` never updated
      - Channel 0's code frames always go first, so it never has both sweeps
@@ -288,10 +285,14 @@ Mutants that no run catches:
      - ``LEASE.OPEN_WAIT`` of at least 14 cycles lets every counter reach its
        end before the first request
    * - Partition 108
-     - Channel 3's delayed lease-bound stop chain stuck at 1
-     - Not found. No run lets an entry of channel 3 reach its bound with its
-       PRE still waiting, which the ``refresh`` run's short leases do only
-       for other channels.
+     - The request of channel 3's entry 3 does not clear its lease-bound
+       stop chain
+     - The first request of the entry after a lease that reached its bound
+       (as in ``refresh``) clears two cycles after it shows, before any
+       acknowledgement, and is made again after the four-slot rest, so the
+       lease and the sweeps after it come later. The interface lets the
+       injector clear an unacknowledged request at any time, and it sets no
+       bound on that delay.
 
 Known weaknesses
 ----------------

@@ -856,12 +856,14 @@ module brt_tb;
     /*verilator unroll_disable*/ for (int round = 0; round < 3; round++) reset_owing_frames(round);
   endtask
 
-  // Channels 3, 7, 11 and 15 (two on each DQ state RAM) move every DQ of
-  // pc 0 in the first pc 0 sweep, and the PHY domain is reset 0 to 40 cycles
-  // after the first of their code frames starts. A step that never reached
-  // the PHY must not stay in the record, and one that did must stay.
+  // Channels 0, 7, 11 and 15 (two on each DQ state RAM) move every DQ of
+  // pc 0 in the first pc 0 sweep. The first round resets the PHY domain
+  // inside the first of their code frames, which goes to channel 0, and the
+  // later rounds 9 to 40 cycles after it starts, once that frame is out. A
+  // step that never reached the PHY must not stay in the record, and one
+  // that did must stay.
   task automatic reset_owing_frames(input int round);
-    int moving [4] = '{3, 7, 11, 15};
+    int moving [4] = '{0, 7, 11, 15};
     int start;
     int lag;
     int frames;
@@ -904,7 +906,7 @@ module brt_tb;
       fail("no code frame within 3000 cycles of a sweep that moves every DQ of pc 0 in four channels");
       return;
     end
-    lag = $urandom % 41;
+    lag = (round == 0) ? $urandom % 9 : 9 + $urandom % 32;
     frames = u_phy.code_frames;
     wait_phy_until(u_phy.code_frame_start + lag);
     @(negedge phy_clk);
