@@ -17,6 +17,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/open_gates.tcl
 open_always_on_gates
 
+# Read the first route's parasitics ahead of the constraints
+# The port budgets take as reference the register nearest the clock's
+# mean arrival, measured when the SDC is read. Measured without wires, the
+# pick gave ctl_cmd 5 ps more setup slack than sign-off's (run part-28).
+read_spef $::env(ECO_SPEF)
+
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC_FILE)
@@ -154,7 +160,10 @@ proc eco_report { label } {
 eco_report "Before the repair"
 
 # Repair setup
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+# The margin is what the second route and legalisation took off the
+# repair's own setup figure on ctl_cmd in run part-28 (24 ps).
+set setup_margin 25
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 # Delay the command register's short branches
 # The ctl_cmd bits that reach the command register through little more
@@ -224,7 +233,7 @@ repair_timing -hold -hold_margin 5 -verbose
 # BUFx10's 128 loads read 273 ps before it and 329 ps after it (run
 # part-21).
 repair_design -slew_margin 20 -verbose
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 eco_report "After the repair"
 report_checks -path_delay min -from [get_ports ctl_cmd*] -group_path_count 12 -endpoint_path_count 1 \
