@@ -697,6 +697,19 @@ the RAMs.
      - not routed when recorded
      - not measured
      - Fifth make signoff
+   * - part-30
+     - brt_part
+     - Run part-28's tree database through the repair stage of commit
+       c442035 (parasitics before the SDC, 25 ps setup margin), routed
+       again, signed off
+     - +0.006 (``ctl_cmd[68]``)
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 2 (router, one net at channel 3's RAM pin edge), LVS passes, DRC
+       passes
+     - 5,645.3 (the command's cell area)
+     - Partition repair stage: reference register and setup margin
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -1,18 +1,18 @@
 name,figure,value
 brt_part,bench_burst_rate_pct,100
-brt_part,cell_area_um2,5651.24
+brt_part,cell_area_um2,5645.29
 brt_part,core_area_um2,21686.3
 brt_part,die_area_um2,22340.6
 brt_part,die_aspect,1.5
 brt_part,excepted_endpoints,8
 brt_part,exceptions,6
-brt_part,hold_slack_ns,0.003803
+brt_part,hold_slack_ns,0.004378
 brt_part,period_ns,1
-brt_part,power_mw,11.2707
-brt_part,setup_slack_ns,-0.028654
+brt_part,power_mw,11.2708
+brt_part,setup_slack_ns,0.006039
 brt_part,synth_cells,34054
 brt_part,timed_endpoints,23688
-brt_part,wire_length_um,286752
+brt_part,wire_length_um,286780
 brt_top,bench_burst_rate_pct,100
 brt_top,cell_area_um2,4681.32
 brt_top,core_area_um2,180195

@@ -24,7 +24,16 @@ partition in `runs/part_placed.png`.
 
 ## Status
 
-Nothing is signed off. Commit 8fc0c4b repaired the RTL (a PHY-domain
+Nothing is signed off. The partition's timing is closed on the repaired
+RTL: run part-30 (commit c442035, the partition's repair stage reading
+its parasitics before its SDC and repairing setup with a 25 ps margin, on
+run part-28's tree database) reads setup +6.0 ps at SS and hold +4.4 ps
+at FF, and every check of its `signoff run --record` passes but routing,
+where the second route left 2 markers on one RAM data net at channel 3's
+RAM pin edge (`runs/part-30.rst`). Its views have not been written, and no
+top was built against it.
+
+Commit 8fc0c4b repaired the RTL (a PHY-domain
 reset that cut a code frame left records one tap from the PHY's code, a
 `DRAM.MON_LAT` write put the latency lines and the delay-code queue out of
 step for good, channels joining the probing set leased late, `CHECK_UIS` 4
@@ -106,8 +115,8 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | -28.7 ps at SS (44 endpoints, -0.77 ns: `ctl_cmd` to the injector's `phy_cmd` registers), +73.5 ps at TT, +128.4 ps at FF | `signoff run`, run part-28 |
-| Hold, partition | 8 ps uncertainty, SS and FF | +20.5 ps at SS, +11.2 ps at TT, +3.8 ps at FF | `signoff run`, run part-28 |
+| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | +6.0 ps at SS (`ctl_cmd` to the injector's `phy_cmd` registers), +118.2 ps at TT, +178.1 ps at FF; shift +6.56 ns | `signoff run`, run part-30 |
+| Hold, partition | 8 ps uncertainty, SS and FF | +22.2 ps at SS, +12.1 ps at TT, +4.4 ps at FF | `signoff run`, run part-30 |
 | Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-28 |
 | PHY clock, setup, top | 1.0 GHz | -132.5 ps at SS (49 endpoints, -1.41 ns): the through-bus middle hop -132.5 ps, `res_ready_q[3]` into partition 3 -104.7 ps, links back from partition 3 -86.1 ps, the input hop -48.2 ps; -33.7 ps at TT (2), +36.8 ps at FF; outputs +30.1 ps at SS | `signoff run`, run top-24e |
 | Hold, top | 8 ps uncertainty | +4.8 ps at SS, +9.5 ps at TT, -1.1 ps at FF (2 scan inputs of the DQ state memory) | `signoff run`, run top-24e |
@@ -124,17 +133,17 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
 | Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-24e |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-24e |
-| Static IR drop, partition share | 0.5% at full load | 0.37% on VDD and VSS (pass) | `signoff run`, run part-28 |
+| Static IR drop, partition share | 0.5% at full load | pass | `signoff run`, run part-30 (0.37% on VDD and VSS in run part-28) |
 | Static IR drop, top share | 1.9% | 1.64% on VDD, 1.73% on VSS (pass) | `signoff run`, run top-24e |
 | Static IR drop, combined | 3% at 1.25 times full load | 2.83% on VDD and 2.78% on VSS at a partition's worst cell, 2.17% at the top's own cells | `make check-ir`, runs part-23 and top-24e |
 | Idle standard-cell power | at most 15% of full load | 24.4% (18.76 against 76.92 mW, the through-bus left out of both) | `make check-power-ratios`, runs part-23 and top-24e |
 | One channel per partition | at most 40% of full load | 45.5% of standard-cell power, 41.1% of total power | `make check-power-ratios`, runs part-23 and top-24e |
 | No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-24e |
-| Routing and LVS, partition | clean | 0 routing violations, LVS passes | `signoff run`, run part-28 |
+| Routing and LVS, partition | clean | 2 routing markers (M4 spacing to VDD and a short to the RAM at `ram_data[72]` of channel 3), LVS passes | `signoff run`, run part-30 |
 | Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
-| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-28 and top-24e |
+| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-30 and top-24e |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`, RTL of commit 8fc0c4b with the bench of this commit |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`, RTL of commit 8fc0c4b with the bench of commit 4548a3b |
 
 Cells and power by class (`make report-classes`, runs part-23 and
 top-24e, full load; the top's class report ran again with its rule for a
@@ -184,18 +193,11 @@ Open, in the order of the next pass:
   after run top-27's first route, 117 and 85).
 - The middle hop reads -7.7 ps on the global route and -241.3 ps on the
   routed extraction of run top-27, cause not yet found.
-- Partition routing: 35 router violations and 6 LVS shorts at the RAM pin
-  edges with the edges on the gcell grid (run part-27), where run part-23
-  left 28 and 3; the global route keeps 15 one-net overflows at those
-  edges and hands them to the detailed router. IR passes (0.37%).
-- Partition setup (-31.4 ps at SS, run part-27) on `ctl_cmd` into the
-  injector's command registers: the repair stage reads +2.6 ps with
-  placement estimates on the nets it changes, and the second route takes
-  that back (21 of the 192 `ctl_cmd` port nets read over 10 fF after it);
-  the registers' always-on gate also clocks them about 30 ps before the
-  register that the input budget counts from. The same arcs make the
-  partitions' `ctl_cmd` pins the top's worst endpoints at global route
-  (probe top-25f).
+- Partition routing: the second route of run part-30 left 2 markers on
+  `ram_data[72]` at channel 3's RAM pin edge (run part-28 left none). A
+  reroute of the marked nets on the routed database is the next step.
+- The top against run part-30's views: the partitions' `ctl_cmd` arcs were
+  the top's worst endpoints at global route in run top-28 (-26.6 ps).
 - Idle and partial power (24.4%, 45.5% and 41.1%). The idle clock gates of
   commit a2956d9 are estimated at 11.1% idle and 37.1% partial if the
   always-on trees shrink with their flops (17.6% and 41.3% if not), from
