@@ -116,3 +116,17 @@ it is not a short between nets). The row is removed. Figures of that run:
 Shift mode reads setup +6.56 ns at SS. DRC, IR, electrical, slew,
 capacitance, gate-level simulation, equivalence and the rest pass. Cell
 area is 5,645.3 um2 and power 11.271 mW, as in run part-28.
+
+Reroute probe
+-------------
+
+``flow/part/reroute.tcl`` takes the nets named in the detailed router's
+report, destroys their wires, routes them again with an incremental global
+route and ``detailed_route``, and writes ``5_route.odb``. It is not hooked
+into the flow. It ran through ORFS's ``run`` target (8 threads) on a copy of
+run part-30's repair folder, on ``5_route.odb``, which already holds the
+fill cells. It found the one signal net, ``ram_data[72]`` of channel 3.
+Pin access took about 10 minutes, and the router's first pass over the
+whole design found 248 violations where the first routes had left 2. The
+run was stopped in its second pass, so no result of it is recorded. The
+next try starts from ``5_2_route.odb``, before fill, and fills again.
