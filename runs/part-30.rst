@@ -95,7 +95,9 @@ Sign-off
 checks, left routing open under its pending row, and failed on lvs alone,
 because a pending row written for an LVS short at the marker stood while
 LVS passed (the RAM is a black box taken as its LEF pins, so the short to
-it is not a short between nets). The row is removed. Figures of that run:
+it is not a short between nets). The row is removed, and a second
+``signoff run --record`` on the same databases gives SIGNOFF OPEN (27
+passed; open: routing) with the same figures:
 
 .. list-table::
    :header-rows: 1

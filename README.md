@@ -28,9 +28,9 @@ Nothing is signed off. The partition's timing is closed on the repaired
 RTL: run part-30 (commit c442035, the partition's repair stage reading
 its parasitics before its SDC and repairing setup with a 25 ps margin, on
 run part-28's tree database) reads setup +6.0 ps at SS and hold +4.4 ps
-at FF, and every check of its `signoff run --record` passes but routing,
-where the second route left 2 markers on one RAM data net at channel 3's
-RAM pin edge (`runs/part-30.rst`). Its views have not been written, and no
+at FF. Its `signoff run --record` gives SIGNOFF OPEN (27 passed; open:
+routing), because the second route left 2 markers on one RAM data net at
+channel 3's RAM pin edge (`runs/part-30.rst`). Its views have not been written, and no
 top was built against it.
 
 Commit 8fc0c4b repaired the RTL (a PHY-domain
