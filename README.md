@@ -19,7 +19,7 @@ two DQ state RAMs and through-bus stage 1 east of them, the four
 partitions as blocks with 8.3 um channels between them, the through-bus on
 M6 across the band over the partitions' RAM row, stage 2 in the east
 strip, and the north strip that carries the other long wires. The routed
-partition (run part-28, the flow's final routing picture) is in `runs/part_routed.png`, and the placed
+partition (run part-30, the flow's final routing picture) is in `runs/part_routed.png`, and the placed
 partition in `runs/part_placed.png`.
 
 ## Status
