@@ -738,9 +738,9 @@ Requests that meet on one resource
        the wrong point or column, and a read that a shorter latency leaves
        behind is counted without being checked, so its point can be short
        and the sweep discarded. Every read sent after the write is counted
-       for its own point and compared with its own column, and probe frames
-       that a shorter latency leaves behind their cycle go out at once, in
-       order. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
+       for its own point and compared with its own column. Probe frames
+       that a shorter latency leaves behind their cycle go out in order,
+       each at least 8 cycles after the probe byte before it. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
        clear is not counted.
    * - ``CTRL`` changes in mid-sweep
      - The sweep in force completes with its channels and pseudo-channel.

@@ -359,8 +359,10 @@ cycle and sends the mask frame in the three cycles before the first probe
 frame of every sweep. Probe frames have priority, and a code frame starts
 only where its 9 bytes end before the next queued mask or probe frame. A
 frame that a shorter ``MON_LAT`` leaves behind its cycle goes out as soon as
-the bus is free, after its mask frame where it has one, so the frames keep
-their order.
+the bus is free and the probe byte before it is 8 cycles back, after its
+mask frame where it has one, so the frames keep their order. A mask frame
+starts only where the probe byte after it keeps that spacing, so the
+probe bytes are at least 8 cycles apart after any write.
 
 Floorplan
 ---------

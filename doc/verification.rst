@@ -27,8 +27,9 @@ The bench's models and checks are:
        every retrainer read from the pattern row and an eye model per DQ
        (off-centre and partial eyes)
    * - Delay-code bus receiver
-     - Checks the frame formats, consecutive bytes, the mask frame before
-       every sweep and the ``PROBE_BASE`` it carries, the probe frame's cycle
+     - Checks the frame formats, consecutive bytes, that consecutive probe
+       bytes are 8 cycles apart at least after any register write, the mask
+       frame before every sweep and the ``PROBE_BASE`` it carries, the probe frame's cycle
        against the returning reads, and that no sweep of a channel and
        pseudo-channel starts before the code frame of its previous sweep is
        out. It applies probe offsets and code steps to the PHY model
@@ -112,7 +113,10 @@ Runs
        effect, after which every error-count word must match its point, and
        written at point 6 of a running sweep, first from 40 to a value
        from 8 to 19 and then to a longer one, after which only the points
-       that reads in flight can reach are left out
+       that reads in flight can reach are left out. Then, with points of 8
+       reads 17 cycles apart, ``DRAM.MON_LAT`` lowered at point 10 of a
+       pseudo-channel 1 sweep, from 33 to 12, 63 to 40, 45 to 21, 30 to 21
+       and 20 to 8
    * - ``limits``
      - Closed eyes (counts of 255), probe offsets clamped at 0 and 255, moves
        refused at both ends of the code range, and ages at and next to 4,095
@@ -208,7 +212,10 @@ discarded sweeps (``gate_open``), the commands in the last 4 cycles of a
 lease (``refresh``), the violation count (``contract``), and the
 ``CHECK_UIS`` 4 bench under full grants. The cut from 40 to a value from 8
 to 19 in ``load_change`` also fails on the delay-code serialiser before its
-repair, whose late probe frames waited for its time count to wrap.
+repair, whose late probe frames waited for its time count to wrap. The
+probe byte spacing check fails in ``load_change`` on the serialiser that
+sent late probe frames right after the one before (1 cycle apart after
+the cut from 33 to 12).
 
 Found by the bench
 ------------------

@@ -32,6 +32,9 @@ module brt_dcb (
   localparam logic [6:0] CODE_ROOM = 7'd9;
   localparam logic [6:0] MASK_ROOM = 7'd12;
   localparam logic [6:0] MASK_LEAD = 7'd3;
+  // Cycles after a probe byte in which no other may start: consecutive
+  // probe bytes are at least 8 cycles apart
+  localparam logic [2:0] PROBE_SPACE_LEFT = 3'd7;
 
   logic bus_clock;
 
@@ -52,6 +55,9 @@ module brt_dcb (
   logic [6:0] head_until;
   logic       head_late;
   logic       head_held;
+  logic [2:0] space_left;
+  logic       probe_spaced;
+  logic       mask_spaced;
   logic       mask_done;
   logic       probe_now;
   logic       mask_now;
@@ -81,13 +87,19 @@ module brt_dcb (
   assign head_valid = (write_ptr != read_ptr);
   assign head_until = due[read_ptr] - now;
 
-  // Send a frame that is overdue as soon as the bus is free. A shorter
-  // MON_LAT can leave queued frames behind their time, and waiting for the
-  // count to wrap would hold every later frame back by 128 cycles.
+  // Send a frame that is overdue once the bus is free and the probe byte
+  // before it is 8 cycles back. A shorter MON_LAT can leave queued frames
+  // behind their time, and waiting for the count to wrap would hold every
+  // later frame back by 128 cycles. A mask frame starts only where the
+  // probe byte right after it keeps that spacing.
   assign head_late = head_until > 7'd63 + LEAD;
   assign head_held = code_active | mask_active;
-  assign probe_now = head_valid & ((head_until == 7'd0) | head_late) & (~mask[read_ptr] | mask_done) & ~head_held;
-  assign mask_now = head_valid & mask[read_ptr] & ~mask_done & ((head_until <= MASK_LEAD) | head_late) & ~head_held;
+  assign probe_spaced = (space_left == 3'd0);
+  assign mask_spaced = (space_left <= 3'(MASK_LEAD));
+  assign probe_now = head_valid & ((head_until == 7'd0) | head_late) & (~mask[read_ptr] | mask_done) & ~head_held &
+                     probe_spaced;
+  assign mask_now = head_valid & mask[read_ptr] & ~mask_done & ((head_until <= MASK_LEAD) | head_late) & ~head_held &
+                    mask_spaced;
 
   // Start a code frame only where it ends before the next probe or mask frame
   assign code_fits = ~head_valid | (~head_late & (head_until >= (mask[read_ptr] ? MASK_ROOM : CODE_ROOM)));
@@ -114,12 +126,18 @@ module brt_dcb (
       mask_left <= 2'd0;
       code_active <= 1'b0;
       mask_done <= 1'b0;
+      space_left <= 3'd0;
       code_channel <= 4'd0;
       code_index <= 3'd0;
       dcb_valid <= 1'b0;
       dcb_data <= 8'd0;
     end else begin
       now <= now + 7'd1;
+      if (probe_now) begin
+        space_left <= PROBE_SPACE_LEFT;
+      end else if (space_left != 3'd0) begin
+        space_left <= space_left - 3'd1;
+      end
       if (announce && (next_probe != 4'd0)) begin
         write_ptr <= write_ptr + 4'd1;
       end

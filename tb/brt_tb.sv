@@ -1426,6 +1426,7 @@ module brt_tb;
     late_frames(0);
     latency_stopped();
     latency_running();
+    latency_cut();
   endtask
 
   // Every lane of word 0 in one channel of each partition, and one lane of
@@ -1517,6 +1518,46 @@ module brt_tb;
       stop_and_drain();
       check_latency_counts($sformatf(", in a sweep after DRAM.MON_LAT was written in mid-sweep (now %0d)", new_lat));
     end
+    check_events();
+  endtask
+
+  // DRAM.MON_LAT lowered in the eleventh point of a pseudo-channel 1 sweep,
+  // with points of BURSTS reads, 17 cycles apart. The probe frames queued
+  // under the old latency and the first ones under the new must still go
+  // out 8 cycles apart at least (the probe byte check of the PHY model).
+  task automatic latency_cut();
+    int start;
+    int lat_from [5] = '{33, 63, 45, 30, 20};
+    int lat_to [5] = '{12, 40, 21, 21, 8};
+    cfg_bursts = 8;
+    cfg_timeout = 200;
+    cfg_thresh = 16;
+    cfg_base = 4;
+    cfg_open_wait = 30;
+    cfg_lease_max = 3000;
+    /*verilator unroll_disable*/ for (int round = 0; round < 5; round++) begin
+      while (ctl_lease != '0) @(posedge phy_clk);
+      cfg_mon_lat = lat_from[round];
+      configure();
+      set_probe(1, 4);
+      start = u_phy.cycle;
+      while (!(u_phy.probe_last_idx == 10 && u_phy.probe_last > start && u_phy.mon_pc[0] == 1) &&
+             u_phy.cycle - start < 6000)
+        @(posedge phy_clk);
+      if (u_phy.cycle - start >= 6000) fail("no pseudo-channel 1 sweep reached its eleventh point");
+      u_phy.lat_fuzzy_from = u_phy.cycle;
+      u_phy.lat_fuzzy_until = u_phy.cycle + 10000;
+      u_phy.cfg_mon_lat = lat_to[round];
+      reg_write(A_DRAM, {10'h0, 6'(lat_to[round]), DEF_RSV_ROW});
+      u_phy.lat_fuzzy_until = u_phy.cycle + 130;
+      u_phy.cfg_changed = u_phy.lat_fuzzy_until;
+      $display("[%0d] DRAM.MON_LAT %0d written at point %0d, MON_LAT was %0d", u_phy.cycle, lat_to[round],
+               u_phy.probe_last_idx, lat_from[round]);
+      cfg_mon_lat = lat_to[round];
+      wait_sweeps(u_phy.sweeps_seen + 2, 6000);
+      stop_and_drain();
+    end
+    check_latency_counts(", in a sweep after DRAM.MON_LAT was lowered in mid-sweep");
     check_events();
   endtask
 
@@ -1755,7 +1796,7 @@ module brt_tb;
   // Watchdog
   initial begin
     int limit;
-    if (!$value$plusargs("watchdog=%d", limit)) limit = $test$plusargs("test=workload") ? 90000 : watchdog_cycles;
+    if (!$value$plusargs("watchdog=%d", limit)) limit = ($test$plusargs("test=workload") || $test$plusargs("test=load_change")) ? 90000 : watchdog_cycles;
     #(phy_period * limit);
     $display("BENCH FAIL watchdog: run did not end within %0d cycles", limit);
     $finish;
@@ -1810,8 +1851,8 @@ module brt_tb;
              u_phy.code_frames_checked, u_phy.moves_seen);
     $display("summary: %0d through-bus words checked, longest lease %0d cycles, contract violations %0d",
              u_wdb.checked, u_phy.lease_max_seen, u_phy.viol_expected);
-    $display("summary: %0d point lengths checked (%0d timed out), %0d acknowledgements checked, %0d withdrawals",
-             u_phy.probe_gaps_checked, u_phy.timed_out_points, u_phy.ack_checks, u_phy.withdrawals);
+    $display("summary: %0d probe byte spacings checked, %0d point lengths checked (%0d timed out), %0d acknowledgements checked, %0d withdrawals",
+             u_phy.probe_spacings_checked, u_phy.probe_gaps_checked, u_phy.timed_out_points, u_phy.ack_checks, u_phy.withdrawals);
     $display("summary: %0d lease requests checked against the acknowledgement rest, %0d entries cleared at the bound",
              u_phy.rerequests_checked, u_phy.bound_clears);
     if (total_errors() == 0) $display("BENCH PASS");

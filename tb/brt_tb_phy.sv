@@ -151,6 +151,7 @@ module brt_tb_phy
   int probe_last = NEVER;
   int probe_last_idx = -1;
   int probe_gaps_checked = 0;
+  int probe_spacings_checked = 0;
   int code_frames_at_probe = 0;
   int sweeps_after_frames = 0;
   int timed_out_points = 0;
@@ -485,6 +486,13 @@ module brt_tb_phy
       phy_base = base_pending;
       mask_waiting = 0;
     end
+
+    // Consecutive probe bytes are 8 cycles apart at least, whatever was
+    // written to the registers
+    if (probe_last != NEVER && cycle - probe_last < 8)
+      fail($sformatf("delay-code bus: probe frame %h %0d cycles after the probe byte before", value,
+                     cycle - probe_last));
+    probe_spacings_checked++;
 
     // Check the point length against the reads that returned for it
     if (probe_last_idx >= 0 && side * 16 + k == probe_last_idx + 1 && probe_last > cfg_changed) begin
