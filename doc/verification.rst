@@ -175,9 +175,9 @@ Results
 
 The figures come from ``signoff run --only lock,design,bench,mutants,coverage``
 (signoff 1.6d) at both levels on the bench and RTL described here, and from
-``make check-uis4``. The 12 runs simulate 164,582 cycles in all, which took
-32 s of simulation time with one layout run beside them (the bench's own
-guideline is 40 s).
+``make check-uis4``. The 12 top runs simulate 180,527 cycles in all, which
+took 38.9 s of simulation time with two layout runs beside them (the
+bench's own guideline is 40 s).
 
 .. list-table::
    :header-rows: 1
