@@ -83,7 +83,9 @@ part-route: part-cts
 
 # Repair on the routed partition's extracted parasitics, in a work folder
 # of its own. The repair edits the tree database, and the flow's own route
-# and finishing stages then run on it unchanged. Run part-16 repaired the
+# and finishing stages then run on it unchanged, with one stage between
+# the detailed route and the fill cells that moves a via the router left
+# on a RAM pin out of the RAM (flow/part/pin_via.tcl). Run part-16 repaired the
 # routed database and routed it again in the same session, which left
 # thousands of minimum-area and corner-spacing markers that the router
 # never reported.
@@ -91,7 +93,7 @@ PART_ECO_WORK = build/part-eco
 PART_ECO_RESULTS = $(PART_ECO_WORK)/results/asap7/brt_part/base
 PART_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(subst WORK_HOME=$(PART_WORK),WORK_HOME=$(PART_ECO_WORK),$(PART_ORFS_ARGS))
-PART_ECO_INPUTS = $(PART_FINAL_INPUTS) flow/part/eco.tcl flow/common/open_gates.tcl $(PART_SDC) \
+PART_ECO_INPUTS = $(PART_FINAL_INPUTS) flow/part/eco.tcl flow/part/pin_via.tcl flow/common/open_gates.tcl $(PART_SDC) \
   $(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/6_final.spef
 
 .PHONY: part-eco
@@ -107,7 +109,10 @@ part-eco: part-final
 	  ECO_SPEF=$(CURDIR)/$(PART_RESULTS)/6_final.spef $(PART_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/eco.tcl \
 	    RUN_LOG_NAME_STEM=4_2_eco > /dev/null; \
 	  [ -f $(PART_ECO_RESULTS)/4_cts.odb ] || { echo "part: the ECO wrote no database"; exit 1; }; \
-	  $(PART_ECO_ORFS) do-route do-finish do-gds || exit 1; \
+	  $(PART_ECO_ORFS) do-5_1_grt do-5_2_route || exit 1; \
+	  $(PART_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/pin_via.tcl RUN_LOG_NAME_STEM=5_2_pin_via > /dev/null \
+	    || { echo "part: the pin via stage failed, see $(PART_ECO_WORK)/logs"; exit 1; }; \
+	  $(PART_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds || exit 1; \
 	  if [ "$$sum" = "$$($(call part_sum,$(PART_ECO_INPUTS)))" ]; then echo $$sum > $(PART_STAMPS)/eco; fi; \
 	else \
 	  echo "part: the repaired partition is up to date"; \

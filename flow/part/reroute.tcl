@@ -1,14 +1,26 @@
 # Route again the nets at the detailed router's last markers
+#
+# Not in the flow. On run part-30's detailed route it ended with the same
+# 2 markers at channel 3's RAM pin that it set out to remove, which the
+# pin via stage (pin_via.tcl) now mends (runs/part-31.rst).
+#
+# Runs between the detailed route and the fill cells, on 5_2_route.odb,
+# and writes it back. The first route's report is kept as
+# 5_route_drc_first.rpt, and the router's report after the reroute takes
+# the name 5_route_drc.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_2_route.odb 4_cts.sdc
 set block [ord::get_db_block]
 
 # Collect the signal nets named in the router's report
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set first $::env(REPORTS_DIR)/5_route_drc_first.rpt
 if { ![file exists $report] } {
   utl::error FLW 970 "No detailed route report $report."
 }
+file copy -force $report $first
+set report $first
 set input [open $report]
 set text [read $input]
 close $input
@@ -33,7 +45,6 @@ if { [dict size $nets] == 0 } {
   if { $markers > 0 } {
     utl::error FLW 972 "The router left $markers markers on supply nets alone."
   }
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -50,6 +61,17 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_reroute.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The detailed route stage's own settings
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+  OR_SEED -or_seed OR_K -or_k dbProcessNode -db_process_node} {
+  if { [env_var_exists_and_non_empty $var] } {
+    lappend arguments $flag $::env($var)
+  }
+}
+detailed_route {*}$arguments
+if { ![design_is_routed] } {
+  utl::error FLW 973 "The reroute left unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
