@@ -710,6 +710,17 @@ the RAMs.
        passes
      - 5,645.3 (the command's cell area)
      - Partition repair stage: reference register and setup margin
+   * - part-31
+     - brt_part
+     - Run part-30's detailed route through the pin via stage of commit
+       8ddfd90, fill, final and GDS, signed off (SIGNOFF PASS)
+     - +0.006 (``ctl_cmd[68]``)
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), LVS and DRC pass
+     - 5,645.3 (the command's cell area)
+     - Partition pin via stage
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

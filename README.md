@@ -19,57 +19,41 @@ two DQ state RAMs and through-bus stage 1 east of them, the four
 partitions as blocks with 8.3 um channels between them, the through-bus on
 M6 across the band over the partitions' RAM row, stage 2 in the east
 strip, and the north strip that carries the other long wires. The routed
-partition (run part-30, the flow's final routing picture) is in `runs/part_routed.png`, and the placed
+partition (run part-31, the flow's final routing picture) is in `runs/part_routed.png`, and the placed
 partition in `runs/part_placed.png`.
 
 ## Status
 
-Nothing is signed off. The partition's timing is closed on the repaired
-RTL: run part-30 (commit c442035, the partition's repair stage reading
-its parasitics before its SDC and repairing setup with a 25 ps margin, on
-run part-28's tree database) reads setup +6.0 ps at SS and hold +4.4 ps
-at FF. Its `signoff run --record` gives SIGNOFF OPEN (27 passed; open:
-routing), because the second route left 2 markers on one RAM data net at
-channel 3's RAM pin edge (`runs/part-30.rst`). Its views have not been written, and no
-top was built against it.
+The partition `brt_part` is signed off: run part-31 gives SIGNOFF PASS
+(28 passed) on the repaired RTL. It is run part-30 (commit c442035, the
+partition's repair stage reading its parasitics before its SDC and
+repairing setup with a 25 ps margin, on run part-28's tree database)
+taken through the pin via stage of commit 8ddfd90, which moves the one
+via that the router had left on a RAM pin out of the RAM, and the flow's
+fill, final and GDS stages (`runs/part-31.rst`, `runs/part-30.rst`).
+Setup +6.0 ps at SS, hold +4.4 ps at FF, no router marker. The top
+`brt_top` is not signed off.
 
-Commit 8fc0c4b repaired the RTL (a PHY-domain
-reset that cut a code frame left records one tap from the PHY's code, a
-`DRAM.MON_LAT` write put the latency lines and the delay-code queue out of
-step for good, channels joining the probing set leased late, `CHECK_UIS` 4
-discarded every sweep under full grants, commands left in the last 4
-cycles of a lease, and repeated contract hits were undercounted). No
-layout of the repaired RTL has been signed off yet: every layout figure
-below comes from the RTL before that commit, except the partition rows
-that name run part-28. A fifth `make signoff` built the repaired partition
-from synthesis on a new machine (run part-28, `runs/make-signoff-28.rst`):
-0 router violations after both routes, LVS, DRC, IR and slew pass, and
-setup misses by 28.7 ps at SS on `ctl_cmd` into the injector, so its own
-`signoff run --record` leaves slack open (it read FAIL only because the
-routing and LVS rows still stood in `signoff/pending`; they are removed).
-A second `signoff run` with those rows removed gives SIGNOFF OPEN
-(27 passed; open: slack). Its top (run top-28) reached its first detailed
-route: on its global route (no overflow) the route stage's own report read
-setup -26.6 ps at SS (the partitions' `ctl_cmd` arc), TNS -163.4 ps and
-hold +2.7 ps with the gates open. Its sign-off had not run when these
-figures were written, so the top rows still come from run top-24e, on the
-RTL before the repairs. The function checks of the repaired RTL pass (the coverage and
-mutants row). The top's figures below, and the partition's
-where a row names run part-23, come from the second `make
-signoff` (commit 0579fd4, moved to f61a0a9 before the top's repair stage,
-whose inputs alone differ; runs part-23, top-24 and top-24e; see
-`runs/make-signoff-24.rst`). It ran in a clean checkout whose unchanged
-partition stages were taken by their content stamps, so its partition
-was run part-23. Run part-23 was SIGNOFF OPEN (24 checks pass;
-open: routing, ir, lvs). The top's own run read SIGNOFF FAIL only because
-its IR drop and port-register skew now pass while their rows still stood
-in `signoff/pending`. Repeated on the same databases with those rows
-removed, it gives 22 passed; open: routing, drc, lvs, slack, electrical,
-levels; and FAIL on `record` alone, because that checkout's
-`runs/signoff.csv` still held run top-23's figures (the repository's copy
-now holds run top-24e's). Every miss has its row in
-`signoff/pending`. No `signoff run --release` was made, because neither
-level passes, and no release is tagged.
+Commit 8fc0c4b repaired the RTL (a PHY-domain reset that cut a code
+frame left records one tap from the PHY's code, a `DRAM.MON_LAT` write
+put the latency lines and the delay-code queue out of step for good,
+channels joining the probing set leased late, `CHECK_UIS` 4 discarded
+every sweep under full grants, commands left in the last 4 cycles of a
+lease, and repeated contract hits were undercounted), and commit 4074477
+holds each probe byte 8 cycles after the one before, also after a
+shorter `DRAM.MON_LAT` written in mid-sweep. The partition rows that name
+run part-31 are the layout of that RTL (the partition's RTL did not
+change in commit 4074477). A layout of the top on it, against run
+part-31's views, was running when these figures were written; the top
+rows still come from run top-24e, on the RTL before the repairs. The
+function checks of the repaired RTL pass (the coverage and mutants row).
+The top's figures below, and the partition's where a row names run
+part-23, come from the second `make signoff` (commit 0579fd4, moved to
+f61a0a9 before the top's repair stage, whose inputs alone differ; runs
+part-23, top-24 and top-24e; see `runs/make-signoff-24.rst`). There the
+top gave 22 passed; open: routing, drc, lvs, slack, electrical, levels.
+Every miss has its row in `signoff/pending`. No `signoff run --release`
+was made, because the top does not pass, and no release is tagged.
 
 `make handoff` then built the views for chip integration from the same
 databases in 504 s (GDS, abstract LEF, Liberty at three corners in both
@@ -115,9 +99,9 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | +6.0 ps at SS (`ctl_cmd` to the injector's `phy_cmd` registers), +118.2 ps at TT, +178.1 ps at FF; shift +6.56 ns | `signoff run`, run part-30 |
-| Hold, partition | 8 ps uncertainty, SS and FF | +22.2 ps at SS, +12.1 ps at TT, +4.4 ps at FF | `signoff run`, run part-30 |
-| Slew and capacitance, partition | Liberty's 320 ps | pass | `signoff run`, run part-28 |
+| PHY clock, setup, partition | 1.0 GHz, 30 ps uncertainty | +6.0 ps at SS (`ctl_cmd` to the injector's `phy_cmd` registers), +118.2 ps at TT, +178.1 ps at FF; shift +6.56 ns | `signoff run`, run part-31 |
+| Hold, partition | 8 ps uncertainty, SS and FF | +22.2 ps at SS, +12.1 ps at TT, +4.4 ps at FF | `signoff run`, run part-31 |
+| Slew and capacitance, partition | Liberty's 320 ps | pass, worst 0.3145 ns at SS, 15.3 fF at FF (23.04 allowed) | `signoff run`, run part-31 |
 | PHY clock, setup, top | 1.0 GHz | -132.5 ps at SS (49 endpoints, -1.41 ns): the through-bus middle hop -132.5 ps, `res_ready_q[3]` into partition 3 -104.7 ps, links back from partition 3 -86.1 ps, the input hop -48.2 ps; -33.7 ps at TT (2), +36.8 ps at FF; outputs +30.1 ps at SS | `signoff run`, run top-24e |
 | Hold, top | 8 ps uncertainty | +4.8 ps at SS, +9.5 ps at TT, -1.1 ps at FF (2 scan inputs of the DQ state memory) | `signoff run`, run top-24e |
 | Shift mode, top | 100 MHz | setup +0.8 ps at SS; hold as in `func` | `signoff run`, run top-24e |
@@ -133,15 +117,15 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 | Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
 | Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-24e |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-23 and top-24e |
-| Static IR drop, partition share | 0.5% at full load | pass | `signoff run`, run part-30 (0.37% on VDD and VSS in run part-28) |
+| Static IR drop, partition share | 0.5% at full load | 0.372% on VDD, 0.370% on VSS | `signoff run`, run part-31 |
 | Static IR drop, top share | 1.9% | 1.64% on VDD, 1.73% on VSS (pass) | `signoff run`, run top-24e |
 | Static IR drop, combined | 3% at 1.25 times full load | 2.83% on VDD and 2.78% on VSS at a partition's worst cell, 2.17% at the top's own cells | `make check-ir`, runs part-23 and top-24e |
 | Idle standard-cell power | at most 15% of full load | 24.4% (18.76 against 76.92 mW, the through-bus left out of both) | `make check-power-ratios`, runs part-23 and top-24e |
 | One channel per partition | at most 40% of full load | 45.5% of standard-cell power, 41.1% of total power | `make check-power-ratios`, runs part-23 and top-24e |
 | No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-24e |
-| Routing and LVS, partition | clean | 2 routing markers (M4 spacing to VDD and a short to the RAM at `ram_data[72]` of channel 3), LVS passes | `signoff run`, run part-30 |
+| Routing and LVS, partition | clean | clean: 0 router violations, opens and shorts; LVS passes (the RAM as a black box) | `signoff run`, run part-31 |
 | Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
-| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-30 and top-24e |
+| DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-31 and top-24e |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
 | Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`: top on the RTL and bench of commit 4074477, partition on the RTL of commit 8fc0c4b (unchanged since) with the bench of commit 4548a3b |
 
@@ -193,9 +177,6 @@ Open, in the order of the next pass:
   after run top-27's first route, 117 and 85).
 - The middle hop reads -7.7 ps on the global route and -241.3 ps on the
   routed extraction of run top-27, cause not yet found.
-- Partition routing: the second route of run part-30 left 2 markers on
-  `ram_data[72]` at channel 3's RAM pin edge (run part-28 left none). A
-  reroute of the marked nets on the routed database is the next step.
 - The top against run part-30's views: the partitions' `ctl_cmd` arcs were
   the top's worst endpoints at global route in run top-28 (-26.6 ps).
 - Idle and partial power (24.4%, 45.5% and 41.1%). The idle clock gates of
