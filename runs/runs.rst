@@ -721,6 +721,17 @@ the RAMs.
      - 0 (router), LVS and DRC pass
      - 5,645.3 (the command's cell area)
      - Partition pin via stage
+   * - top-31
+     - brt_top
+     - First route on the RTL of commit 4074477 against run part-31's
+       views, final stage; stopped before the repair stage
+     - -0.204 (SS, ``signoff run --only slack``, middle hop)
+     - -5.841
+     - -0.022 (FF; -0.040 at SS)
+     - 0
+     - 116 (router, all at the partitions' west pins)
+     - not measured
+     - Top on the repaired RTL, first route
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

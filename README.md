@@ -43,9 +43,16 @@ lease, and repeated contract hits were undercounted), and commit 4074477
 holds each probe byte 8 cycles after the one before, also after a
 shorter `DRAM.MON_LAT` written in mid-sweep. The partition rows that name
 run part-31 are the layout of that RTL (the partition's RTL did not
-change in commit 4074477). A layout of the top on it, against run
-part-31's views, was running when these figures were written; the top
-rows still come from run top-24e, on the RTL before the repairs. The
+change in commit 4074477). The top on it, against run part-31's views,
+reached its first route (run top-31, `runs/top-31.rst`): no global-route
+overflow, 116 router violations after the 6th iteration, all at the
+partitions' west pins and none at the DQ state RAMs' pin edge, and
+`signoff run --only slack,electrical` before the repair stage reads setup
+-204.1 ps at SS on the through-bus middle hop (122 endpoints), hold
+-39.6 ps at SS and -22.1 ps at FF on `wdb_in` into stage 1, and 738 slew
+pins. Its repair stage, second route and full sign-off have not run, so
+the top rows below still come from run top-24e, on the RTL before the
+repairs. The
 function checks of the repaired RTL pass (the coverage and mutants row).
 The top's figures below, and the partition's where a row names run
 part-23, come from the second `make signoff` (commit 0579fd4, moved to
@@ -177,8 +184,10 @@ Open, in the order of the next pass:
   after run top-27's first route, 117 and 85).
 - The middle hop reads -7.7 ps on the global route and -241.3 ps on the
   routed extraction of run top-27, cause not yet found.
-- The top against run part-30's views: the partitions' `ctl_cmd` arcs were
-  the top's worst endpoints at global route in run top-28 (-26.6 ps).
+- The top on the repaired RTL: run top-31's repair stage, second route and
+  sign-off. Against run part-31's views its global route reads -20.2 ps at
+  SS (`u_dcb.code_channel[0]` into the DQ state memory), and the
+  partitions' `ctl_cmd` arcs are no longer the worst endpoints.
 - Idle and partial power (24.4%, 45.5% and 41.1%). The idle clock gates of
   commit a2956d9 are estimated at 11.1% idle and 37.1% partial if the
   always-on trees shrink with their flops (17.6% and 41.3% if not), from
