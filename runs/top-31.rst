@@ -12,9 +12,10 @@ was built against, and the top's final stage read run part-31's GDS.
 
 ``make signoff`` was stopped when the top's first route was finished,
 before the repair stage, because the repair stage and the second detailed
-route could not end within the session. Two ``signoff run --only``
-(slack, electrical and clocks; routing) then ran on the first route's
-final database. No full ``signoff run`` of the top was made.
+route could not end within the session. Two ``signoff run --only`` then
+ran on the first route's final database: slack, electrical and clocks
+(the clocks check was stopped unfinished after 40 min), and routing. No
+full ``signoff run`` of the top was made.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,12 @@ These are figures before the repair stage. In run top-24 that stage's own
 view went from -167.2 to -131.3 ps setup and from -54.6 to -9.1 ps hold
 at SS, and sign-off of its second route (run top-24e) read -132.5 ps.
 The repair stage and the second route of run top-31 have not run.
+
+``signoff run --only routing`` on the same database (32 min): 116 rule
+markers and 8 shorts, wire length 1,066,800 um. By rule: 48 end-of-line
+keep-out on M4, 40 cut spacing on V4, 8 metal spacing and 8 end-of-line
+spacing on M4, 3 shorts on M4 (two of them to partition 3's obstruction)
+and 7 on M5, all at the partitions' west pins between configuration and
+window wires (``cfg_lease_max_q``, ``cfg_bursts_q``, ``part_win_rdata``,
+``win_addr_q``), and 2 M3 spacing markers between VSS and two nets at
+x 250.5 um, y 76.7 to 77.8 um in the top's own region.

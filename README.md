@@ -45,8 +45,9 @@ shorter `DRAM.MON_LAT` written in mid-sweep. The partition rows that name
 run part-31 are the layout of that RTL (the partition's RTL did not
 change in commit 4074477). The top on it, against run part-31's views,
 reached its first route (run top-31, `runs/top-31.rst`): no global-route
-overflow, 116 router violations after the 6th iteration, all at the
-partitions' west pins and none at the DQ state RAMs' pin edge, and
+overflow; 116 router violations after the 6th iteration, and `signoff run
+--only routing` reads 116 rule markers and 8 shorts, all but 2 at the
+partitions' west pins and none at the DQ state RAMs' pin edge; and
 `signoff run --only slack,electrical` before the repair stage reads setup
 -204.1 ps at SS on the through-bus middle hop (122 endpoints), hold
 -39.6 ps at SS and -22.1 ps at FF on `wdb_in` into stage 1, and 738 slew
