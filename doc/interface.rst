@@ -435,7 +435,10 @@ to 15 and then ``edge`` 1 with ``k`` = 0 to 15. A mask frame goes out right
 before the first probe frame of every sweep, in cycles ``P - 3`` to
 ``P - 1``. No probe frame follows the last point when probing stops, and a
 sweep that must wait for earlier code frames leaves a gap in the probe
-frames.
+frames. After a shorter ``DRAM.MON_LAT`` written while a sweep runs, the
+probe frames of points whose reads were all in flight at the write can be
+left out (see Requests that meet on one resource); the mask frame then goes
+out before the next probe frame that is sent.
 
 Code frames. After a sweep whose results move at least one DQ of a channel,
 the channel gets one code frame for that pseudo-channel. A code frame starts
@@ -707,10 +710,11 @@ Requests that meet on one resource
        read, because a sweep of a pseudo-channel starts only after the
        earlier sweep's code frames are out.
    * - Delay-code bus: probe, mask and code frames
-     - Probe frames go out at their fixed cycle, and each sweep's mask frame
-       in the three cycles before its first probe frame. A code frame starts
-       only where it ends before the next scheduled mask or probe frame.
-       Frames never interleave.
+     - Probe frames go out at their cycle, ``MON_LAT`` + 4 cycles after the
+       point's announcement with the ``MON_LAT`` in force, and each sweep's
+       mask frame in the three cycles before its first probe frame. A code
+       frame starts only where it ends before the next scheduled mask or
+       probe frame. Frames never interleave.
    * - A slot part: controller and injector
      - A part with its valid bit 1 is the controller's and leaves unchanged.
        The injector fills only granted empty parts. A controller command to
@@ -738,9 +742,15 @@ Requests that meet on one resource
        the wrong point or column, and a read that a shorter latency leaves
        behind is counted without being checked, so its point can be short
        and the sweep discarded. Every read sent after the write is counted
-       for its own point and compared with its own column. Probe frames
-       that a shorter latency leaves behind their cycle go out in order,
-       each at least 8 cycles after the probe byte before it. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
+       for its own point and compared with its own column, returns after
+       its point's probe byte and while its sweep's mask frame is in force.
+       Queued probe frames take the new latency. A frame that a shorter
+       latency leaves behind its cycle goes out at least 8 cycles after the
+       probe byte before it, or is left out where the next frame's cycle
+       leaves no room for it: its point's reads were all in flight. The
+       next point waits until no queued frame is behind its cycle. The
+       points and sweeps that the reads in flight reach can have wrong
+       counts, and a sweep that loses probe frames has wrong results. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
        clear is not counted.
    * - ``CTRL`` changes in mid-sweep
      - The sweep in force completes with its channels and pseudo-channel.

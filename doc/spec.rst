@@ -354,15 +354,23 @@ because it was not granted in that cycle.
 Delay-code bus
 --------------
 
-The serialiser queues the probe frame of each announced point for its fixed
-cycle and sends the mask frame in the three cycles before the first probe
-frame of every sweep. Probe frames have priority, and a code frame starts
-only where its 9 bytes end before the next queued mask or probe frame. A
-frame that a shorter ``MON_LAT`` leaves behind its cycle goes out as soon as
-the bus is free and the probe byte before it is 8 cycles back, after its
-mask frame where it has one, so the frames keep their order. A mask frame
-starts only where the probe byte after it keeps that spacing, so the
-probe bytes are at least 8 cycles apart after any write.
+The serialiser queues the probe frame of each announced point with its
+announcement cycle ``A``, and sends it in cycle ``A + MON_LAT + 4`` with the
+``MON_LAT`` in force then, so that a ``DRAM.MON_LAT`` write moves the queued
+frames with the reads. It sends the mask frame in the three cycles before
+the first probe frame of every sweep, and the probe byte right after the
+mask frame. Probe frames have priority, and a code frame starts only where
+its 9 bytes end before the next queued mask or probe frame. A frame that a
+shorter ``MON_LAT`` leaves behind its cycle goes out as soon as the bus is
+free and the probe byte before it is 8 cycles back, after its mask frame
+where it has one, so the frames keep their order. Such a frame is dropped
+instead where its probe byte would come less than 8 cycles before the next
+queued frame's cycle (11 with its own mask frame still to send), and hands
+its mask frame on to that frame; every read of its point left before the
+write. While a queued frame is behind its cycle, the sequencer ends no
+point and starts no sweep, so the next point's probe frame keeps its own
+cycle. A mask frame starts only where the probe byte after it keeps that
+spacing, so the probe bytes are at least 8 cycles apart after any write.
 
 Floorplan
 ---------

@@ -116,7 +116,14 @@ Runs
        that reads in flight can reach are left out. Then, with points of 8
        reads 17 cycles apart, ``DRAM.MON_LAT`` lowered at point 10 of a
        pseudo-channel 1 sweep, from 33 to 12, 63 to 40, 45 to 21, 30 to 21
-       and 20 to 8
+       and 20 to 8. Last, ``DRAM.MON_LAT`` lowered to 8 from 58 after the
+       probe byte of edge 1, k 7 of a pseudo-channel 1 sweep with such
+       points, and from 59 in a pseudo-channel 0 sweep whose points all last
+       8 cycles (``DWELL.TIMEOUT`` 8, ``BURSTS`` 32). In each write only the
+       reads sent up to its OKAY are in flight; every later read must return
+       after its point's probe byte and within its own sweep, and every
+       point that begins more than the old latency and 8 cycles after the
+       OKAY must have its own counts and length
    * - ``limits``
      - Closed eyes (counts of 255), probe offsets clamped at 0 and 255, moves
        refused at both ends of the code range, and ages at and next to 4,095
@@ -215,7 +222,11 @@ to 19 in ``load_change`` also fails on the delay-code serialiser before its
 repair, whose late probe frames waited for its time count to wrap. The
 probe byte spacing check fails in ``load_change`` on the serialiser that
 sent late probe frames right after the one before (1 cycle apart after
-the cut from 33 to 12).
+the cut from 33 to 12). The two cuts to 8 fail on the serialiser that kept
+each queued frame at its cycle under the old latency: a pseudo-channel 0
+read returns while the monitor samples pseudo-channel 1 after the cut from
+58, and a pseudo-channel 1 read while it samples pseudo-channel 0 after
+the cut from 59.
 
 Found by the bench
 ------------------
@@ -321,10 +332,19 @@ Known weaknesses
 * The message model leaves out timing and the pseudo-channel change, and
   the two pipeline models leave out refresh, PHY reset and contract
   violations (see the lease protocol model document).
-* The running ``DRAM.MON_LAT`` case leaves out the points that reads in
-  flight can reach, and the PHY model drops a read sent before a shorter
-  latency's write that would return with a later one. It checks that later
-  sweeps are right, not what happens to the reads in flight.
+* The running ``DRAM.MON_LAT`` cases leave out the points that reads in
+  flight can reach, up to the old latency and 8 cycles after the write's
+  OKAY, and the PHY model drops a read sent before a shorter latency's
+  write that would return with a later one. Inside that window the PHY
+  model accepts probe frames that skip points, and stops predicting the
+  results of the sweeps that lose them. It checks the reads sent after the
+  write and the later sweeps, not what happens to the reads in flight.
+* A shorter ``DRAM.MON_LAT`` of 8 to 10 written while a code frame is on
+  the bus and the point in force is the first of its sweep, with its probe
+  frame already behind its cycle, sends that frame's mask and probe byte up
+  to 11 cycles after the write, later than the first reads sent after the
+  write return. This follows from the serialiser's rules; no run was
+  shaped to reach it.
 * After a PHY-domain reset the restore takes every unsent step out of the
   record, also where firmware wrote the record between the result and the
   reset. A written 0 or 255 can then wrap, and no run writes a record in

@@ -8,6 +8,10 @@ module brt_dcb (
   input  logic        active,
   output logic        busy,
 
+  // A queued probe frame is past its cycle: the sequencer holds the next
+  // point until it has gone out
+  output logic        late,
+
   // Announcements from the sequencer
   input  logic        announce,
   input  logic [5:0]  next_point,
@@ -38,8 +42,8 @@ module brt_dcb (
 
   logic bus_clock;
 
-  // Scheduled probe frames, in order
-  logic [6:0] due [DEPTH];
+  // Announced probe frames, in order, by announcement cycle
+  logic [6:0] when [DEPTH];
   logic [5:0] point [DEPTH];
   logic       mask [DEPTH];
   logic [3:0] probe [DEPTH];
@@ -55,6 +59,12 @@ module brt_dcb (
   logic [6:0] head_until;
   logic       head_late;
   logic       head_held;
+  logic [3:0] second_ptr;
+  logic       second_valid;
+  logic [6:0] second_until;
+  logic       second_late;
+  logic [6:0] head_room;
+  logic       head_drop;
   logic [2:0] space_left;
   logic       probe_spaced;
   logic       mask_spaced;
@@ -72,37 +82,54 @@ module brt_dcb (
     .gated_clock (bus_clock)
   );
 
-  // Queue a probe frame for MON_LAT + 4 cycles after the partitions see the
-  // announcement, which is one cycle after this block does. The first point
-  // of every sweep also takes a mask frame.
+  // Queue a probe frame for its announcement. The first point of every sweep
+  // also takes a mask frame.
   always_ff @(posedge bus_clock) begin
+    if (head_drop) begin
+      mask[second_ptr] <= mask[second_ptr] | mask[read_ptr];
+    end
     if (announce && (next_probe != 4'd0)) begin
-      due[write_ptr] <= now + 7'(mon_lat) + LEAD;
+      when[write_ptr] <= now;
       point[write_ptr] <= next_point;
       mask[write_ptr] <= (next_point[4:0] == 5'd0);
       probe[write_ptr] <= next_probe;
     end
   end
 
+  // A frame's cycle is MON_LAT + 4 cycles after the partitions see its
+  // announcement, which is one cycle after this block does, with the MON_LAT
+  // in force, so that the reads sent after a DRAM.MON_LAT write meet their
+  // probe byte. A cycle more than 63 + LEAD ahead has passed.
   assign head_valid = (write_ptr != read_ptr);
-  assign head_until = due[read_ptr] - now;
-
-  // Send a frame that is overdue once the bus is free and the probe byte
-  // before it is 8 cycles back. A shorter MON_LAT can leave queued frames
-  // behind their time, and waiting for the count to wrap would hold every
-  // later frame back by 128 cycles. A mask frame starts only where the
-  // probe byte right after it keeps that spacing.
+  assign head_until = when[read_ptr] + 7'(mon_lat) + LEAD - now;
   assign head_late = head_until > 7'd63 + LEAD;
+  assign second_ptr = read_ptr + 4'd1;
+  assign second_valid = head_valid & (write_ptr != second_ptr);
+  assign second_until = when[second_ptr] + 7'(mon_lat) + LEAD - now;
+  assign second_late = second_until > 7'd63 + LEAD;
+  assign late = head_valid & head_late;
+
+  // A shorter MON_LAT leaves queued frames behind their cycle. Such a frame
+  // goes out once the bus is free and the probe byte before it is 8 cycles
+  // back. It is dropped, unsent, where its probe byte would then come less
+  // than 8 cycles before the next frame's cycle: every read of its point was
+  // sent before the write, and the next frame must keep its own cycle. A
+  // dropped frame hands its mask frame on to the next. A frame whose mask
+  // frame has gone out is never dropped, and its probe byte follows the mask
+  // frame at once.
+  assign head_room = (mask[read_ptr] & ~mask_done) ? (7'(PROBE_SPACE_LEFT) + 7'd1 + MASK_LEAD) :
+                                                     (7'(PROBE_SPACE_LEFT) + 7'd1);
+  assign head_drop = head_late & second_valid & (second_late | (second_until < head_room)) & ~mask_done & ~mask_active;
   assign head_held = code_active | mask_active;
   assign probe_spaced = (space_left == 3'd0);
   assign mask_spaced = (space_left <= 3'(MASK_LEAD));
-  assign probe_now = head_valid & ((head_until == 7'd0) | head_late) & (~mask[read_ptr] | mask_done) & ~head_held &
-                     probe_spaced;
-  assign mask_now = head_valid & mask[read_ptr] & ~mask_done & ((head_until <= MASK_LEAD) | head_late) & ~head_held &
-                    mask_spaced;
+  assign probe_now = head_valid & ~head_drop & ~head_held & probe_spaced &
+                     (mask[read_ptr] ? mask_done : ((head_until == 7'd0) | head_late));
+  assign mask_now = head_valid & ~head_drop & mask[read_ptr] & ~mask_done & ((head_until <= MASK_LEAD) | head_late) &
+                    ~head_held & mask_spaced;
 
   // Start a code frame only where it ends before the next probe or mask frame
-  assign code_fits = ~head_valid | (~head_late & (head_until >= (mask[read_ptr] ? MASK_ROOM : CODE_ROOM)));
+  assign code_fits = ~head_valid | (~head_late & ~mask_done & (head_until >= (mask[read_ptr] ? MASK_ROOM : CODE_ROOM)));
   assign code_start = (frame_ready != 16'd0) & ~code_active & ~mask_active & ~probe_now & ~mask_now & code_fits;
   assign code_sent = code_active & (code_index == 3'd7);
   assign busy = head_valid | mask_active | code_active | dcb_valid;
@@ -140,6 +167,9 @@ module brt_dcb (
       end
       if (announce && (next_probe != 4'd0)) begin
         write_ptr <= write_ptr + 4'd1;
+      end
+      if (head_drop) begin
+        read_ptr <= read_ptr + 4'd1;
       end
       dcb_valid <= 1'b1;
       if (probe_now) begin

@@ -20,6 +20,9 @@ module brt_seq (
   // Sweeps whose code frames are out, {pc 1, pc 0} by channel
   input  logic [31:0] resolved,
 
+  // A probe frame is past its cycle in the serialiser
+  input  logic        frames_late,
+
   // Announcements
   output logic        announce,
   output logic [5:0]  next_point,
@@ -142,12 +145,15 @@ module brt_seq (
 
   // Decide when the point ends. The settle count keeps every point at least
   // eight cycles long, which the done read-back and the mask frames need.
+  // A point also waits while a probe frame that a shorter DRAM.MON_LAT left
+  // behind its cycle is still queued, so that the next point's probe frame
+  // keeps its own cycle.
   assign settled = (settle == SETTLED);
   assign expired = (remaining[15:1] == 15'd0);
-  assign point_end = running & settled & (all_done | expired);
+  assign point_end = running & settled & (all_done | expired) & ~frames_late;
   assign last_point = (index == 5'd31);
   assign sweep_end = point_end & last_point;
-  assign start_sweep = ~running & settled & upcoming_ok & upcoming_clear;
+  assign start_sweep = ~running & settled & upcoming_ok & upcoming_clear & ~frames_late;
   assign continue_sweep = sweep_end & upcoming_ok & upcoming_clear;
   assign begin_sweep = start_sweep | continue_sweep;
   assign fire = point_end | start_sweep;

@@ -72,6 +72,7 @@ module brt_top (
   logic        state_busy;
   logic        bus_busy;
   logic        announce;
+  logic        frames_late;
   logic [5:0]  next_point;
   logic [3:0]  next_probe;
   logic [3:0]  sweep_probe;
@@ -256,6 +257,7 @@ module brt_top (
     .done        (done_q),
     .short       (short_q),
     .resolved    (resolved),
+    .frames_late (frames_late),
     .announce    (announce),
     .next_point  (next_point),
     .next_probe  (next_probe),
@@ -300,6 +302,7 @@ module brt_top (
     .test_enable  (scan_en),
     .active       (active),
     .busy         (bus_busy),
+    .late         (frames_late),
     .announce     (announce),
     .next_point   (next_point),
     .next_probe   (next_probe),

@@ -1427,6 +1427,7 @@ module brt_tb;
     latency_stopped();
     latency_running();
     latency_cut();
+    latency_lag();
   endtask
 
   // Every lane of word 0 in one channel of each partition, and one lane of
@@ -1489,6 +1490,25 @@ module brt_tb;
     check_events();
   endtask
 
+  // DRAM.MON_LAT written while a sweep runs. Only the reads sent from the old
+  // latency before the write up to its OKAY are in flight: their returns,
+  // and the points that they can reach up to the old latency and 8 cycles
+  // after the OKAY, are left out of the model. Every read sent after the OKAY must return after the probe
+  // byte of its own point, while the monitor samples its pseudo-channel, and
+  // every point that begins after that window must have its own counts.
+  task automatic latency_write(input int new_lat);
+    u_phy.lat_fuzzy_from = u_phy.cycle - cfg_mon_lat;
+    u_phy.lat_fuzzy_until = u_phy.cycle + 10000;
+    u_phy.lat_fuzzy_tail = cfg_mon_lat + 8;
+    u_phy.cfg_mon_lat = new_lat;
+    reg_write(A_DRAM, {10'h0, 6'(new_lat), DEF_RSV_ROW});
+    u_phy.lat_fuzzy_until = u_phy.cycle;
+    u_phy.cfg_changed = u_phy.lat_fuzzy_until + u_phy.lat_fuzzy_tail;
+    $display("[%0d] DRAM.MON_LAT %0d written at point %0d of pc %0d, MON_LAT was %0d", u_phy.cycle, new_lat,
+             u_phy.probe_last_idx, u_phy.mon_pc[0], cfg_mon_lat);
+    cfg_mon_lat = new_lat;
+  endtask
+
   // DRAM.MON_LAT written at point 6 of a sweep, first shorter and then
   // longer. The points and sweeps that the reads in flight can reach are
   // left out, and the later sweeps must have the right counts.
@@ -1505,15 +1525,7 @@ module brt_tb;
         @(posedge phy_clk);
       // A cut past the gap between points, then a longer latency
       new_lat = (round == 0) ? 8 + $urandom % 12 : cfg_mon_lat + 1 + $urandom % (63 - cfg_mon_lat);
-      u_phy.lat_fuzzy_from = u_phy.cycle;
-      u_phy.lat_fuzzy_until = u_phy.cycle + 10000;
-      u_phy.cfg_mon_lat = new_lat;
-      reg_write(A_DRAM, {10'h0, new_lat[5:0], DEF_RSV_ROW});
-      u_phy.lat_fuzzy_until = u_phy.cycle + 130;
-      u_phy.cfg_changed = u_phy.lat_fuzzy_until;
-      $display("[%0d] DRAM.MON_LAT %0d written at point %0d, MON_LAT was %0d", u_phy.cycle, new_lat,
-               u_phy.probe_last_idx, cfg_mon_lat);
-      cfg_mon_lat = new_lat;
+      latency_write(new_lat);
       wait_sweeps(u_phy.sweeps_seen + 3, 6000);
       stop_and_drain();
       check_latency_counts($sformatf(", in a sweep after DRAM.MON_LAT was written in mid-sweep (now %0d)", new_lat));
@@ -1545,19 +1557,51 @@ module brt_tb;
              u_phy.cycle - start < 6000)
         @(posedge phy_clk);
       if (u_phy.cycle - start >= 6000) fail("no pseudo-channel 1 sweep reached its eleventh point");
-      u_phy.lat_fuzzy_from = u_phy.cycle;
-      u_phy.lat_fuzzy_until = u_phy.cycle + 10000;
-      u_phy.cfg_mon_lat = lat_to[round];
-      reg_write(A_DRAM, {10'h0, 6'(lat_to[round]), DEF_RSV_ROW});
-      u_phy.lat_fuzzy_until = u_phy.cycle + 130;
-      u_phy.cfg_changed = u_phy.lat_fuzzy_until;
-      $display("[%0d] DRAM.MON_LAT %0d written at point %0d, MON_LAT was %0d", u_phy.cycle, lat_to[round],
-               u_phy.probe_last_idx, lat_from[round]);
-      cfg_mon_lat = lat_to[round];
+      latency_write(lat_to[round]);
       wait_sweeps(u_phy.sweeps_seen + 2, 6000);
       stop_and_drain();
     end
     check_latency_counts(", in a sweep after DRAM.MON_LAT was lowered in mid-sweep");
+    check_events();
+  endtask
+
+  // DRAM.MON_LAT lowered to 8 from far above it: once after the probe byte
+  // of edge 1, k 7 of a pseudo-channel 1 sweep with points of BURSTS reads,
+  // 17 cycles apart, and once in a pseudo-channel 0 sweep whose points all
+  // last 8 cycles (DWELL.TIMEOUT 8, BURSTS 32). The reads sent after the
+  // write must return after the probe byte of their point and within their
+  // own sweep, and the later sweeps must have the right counts.
+  task automatic latency_lag();
+    int start;
+    int lat_from [2] = '{58, 59};
+    int bursts [2] = '{8, 32};
+    int timeout [2] = '{200, 8};
+    int at_pc [2] = '{1, 0};
+    int at_point [2] = '{23, 12};
+    cfg_thresh = 16;
+    cfg_base = 4;
+    cfg_open_wait = 30;
+    cfg_lease_max = 3000;
+    /*verilator unroll_disable*/ for (int round = 0; round < 2; round++) begin
+      while (ctl_lease != '0) @(posedge phy_clk);
+      cfg_bursts = bursts[round];
+      cfg_timeout = timeout[round];
+      cfg_mon_lat = lat_from[round];
+      configure();
+      set_probe(1, 4);
+      start = u_phy.cycle;
+      while (!(u_phy.probe_last_idx == at_point[round] && u_phy.probe_last > start &&
+               u_phy.mon_pc[0] == at_pc[round]) && u_phy.cycle - start < 8000)
+        @(posedge phy_clk);
+      if (u_phy.cycle - start >= 8000)
+        fail($sformatf("no pseudo-channel %0d sweep reached point %0d", at_pc[round], at_point[round]));
+      phy_cycles(4);
+      latency_write(8);
+      wait_sweeps(u_phy.sweeps_seen + 3, 8000);
+      stop_and_drain();
+      check_latency_counts($sformatf(", in a sweep after DRAM.MON_LAT was lowered from %0d to 8 (round %0d)",
+                                     lat_from[round], round));
+    end
     check_events();
   endtask
 
@@ -1851,8 +1895,9 @@ module brt_tb;
              u_phy.code_frames_checked, u_phy.moves_seen);
     $display("summary: %0d through-bus words checked, longest lease %0d cycles, contract violations %0d",
              u_wdb.checked, u_phy.lease_max_seen, u_phy.viol_expected);
-    $display("summary: %0d probe byte spacings checked, %0d point lengths checked (%0d timed out), %0d acknowledgements checked, %0d withdrawals",
-             u_phy.probe_spacings_checked, u_phy.probe_gaps_checked, u_phy.timed_out_points, u_phy.ack_checks, u_phy.withdrawals);
+    $display("summary: %0d probe byte spacings checked, %0d point lengths checked (%0d timed out), %0d channel points left out after DRAM.MON_LAT writes, %0d acknowledgements checked, %0d withdrawals",
+             u_phy.probe_spacings_checked, u_phy.probe_gaps_checked, u_phy.timed_out_points, u_phy.dropped_points,
+             u_phy.ack_checks, u_phy.withdrawals);
     $display("summary: %0d lease requests checked against the acknowledgement rest, %0d entries cleared at the bound",
              u_phy.rerequests_checked, u_phy.bound_clears);
     if (total_errors() == 0) $display("BENCH PASS");

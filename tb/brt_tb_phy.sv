@@ -152,6 +152,7 @@ module brt_tb_phy
   int probe_last_idx = -1;
   int probe_gaps_checked = 0;
   int probe_spacings_checked = 0;
+  int dropped_points = 0;
   int code_frames_at_probe = 0;
   int sweeps_after_frames = 0;
   int timed_out_points = 0;
@@ -192,6 +193,8 @@ module brt_tb_phy
   // Points and sweeps that reads in flight at a DRAM.MON_LAT write may reach
   int lat_fuzzy_from = NEVER;
   int lat_fuzzy_until = NEVER;
+  // Cycles after lat_fuzzy_until in which reads in flight can still return
+  int lat_fuzzy_tail = 0;
   int visit_from [CHANNELS];
   bit sw_fuzzy [CHANNELS];
   int short_slack = 0;
@@ -386,7 +389,7 @@ module brt_tb_phy
     word = point_word(mon_pc[c], mon_side[c], mon_k[c]);
     /*verilator unroll_disable*/ for (int d = 0; d < DQS; d++) exp_mem[c][word][d] = cur_counts[c][d];
     exp_known[c][word] = 1;
-    if (visit_from[c] <= lat_fuzzy_until && cycle >= lat_fuzzy_from) begin
+    if (visit_from[c] <= lat_fuzzy_until + lat_fuzzy_tail && cycle >= lat_fuzzy_from) begin
       exp_known[c][word] = 0;
       sw_fuzzy[c] = 1;
     end
@@ -422,6 +425,30 @@ module brt_tb_phy
     span_from[c] = -1;
   endtask
 
+  // Cycles in which reads in flight at a DRAM.MON_LAT write can return
+  function automatic bit lat_window();
+    return cycle >= lat_fuzzy_from && cycle <= lat_fuzzy_until + lat_fuzzy_tail;
+  endfunction
+
+  // A mask frame ended in the cycle before this probe frame
+  function automatic bit mask_just_sent();
+    return mask_end == cycle - 1;
+  endfunction
+
+  // Probe frames left out: the sweeps of the channel that they reach have no
+  // results that the model can predict
+  task automatic skip_points(input int c, input int p);
+    dropped_points++;
+    if (sw_valid[c]) short_slack++;
+    sw_valid[c] = 0;
+    /*verilator unroll_disable*/ for (int q = 0; q < 2; q++) begin
+      if (tracked[c][q]) $display("[%0d] channel %0d pc %0d: probe frames left out after a DRAM.MON_LAT write, records no longer tracked",
+                                  cycle, c, q);
+      tracked[c][q] = 0;
+      exq_count[c][q] = 0;
+    end
+  endtask
+
   task automatic start_visit(input int c, input int p, input int side, input int k);
     int idx;
     idx = side * 16 + k;
@@ -429,11 +456,19 @@ module brt_tb_phy
     if (mon_on[c] && !seq_fresh[c]) begin
       int prev;
       prev = mon_side[c] * 16 + mon_k[c];
-      if (!((prev == 31 && idx == 0) || (prev != 31 && idx == prev + 1 && p == mon_pc[c])))
-        fail($sformatf("channel %0d: probe point {%0d,%0d,%0d} does not follow {%0d,%0d,%0d}",
-                       c, p, side, k, mon_pc[c], mon_side[c], mon_k[c]));
+      if (!((prev == 31 && idx == 0) || (prev != 31 && idx == prev + 1 && p == mon_pc[c]))) begin
+        // After a shorter DRAM.MON_LAT the probe frames of points whose reads
+        // were all in flight may be left out, so the sweeps there lose points
+        if (lat_window() && ((p == mon_pc[c] && idx > prev) || (p != mon_pc[c] && mask_just_sent()))) begin
+          skip_points(c, p);
+        end else begin
+          fail($sformatf("channel %0d: probe point {%0d,%0d,%0d} does not follow {%0d,%0d,%0d}",
+                         c, p, side, k, mon_pc[c], mon_side[c], mon_k[c]));
+        end
+      end
     end else if (idx != 0) begin
-      fail($sformatf("channel %0d: first probe point of a sweep is {%0d,%0d,%0d}", c, p, side, k));
+      if (lat_window() && mask_just_sent()) skip_points(c, p);
+      else fail($sformatf("channel %0d: first probe point of a sweep is {%0d,%0d,%0d}", c, p, side, k));
     end
     if (idx == 0 && exq_count[c][p] != 0)
       fail($sformatf("channel %0d pc %0d: sweep starts before the previous sweep's code frame was sent", c, p));
@@ -862,7 +897,7 @@ module brt_tb_phy
       slot = (cycle + cfg_mon_lat) % 64;
       // A shorter DRAM.MON_LAT brings a new read back with one sent before
       // the write, which is lost
-      if (rt_valid[c][slot] && !(cycle >= lat_fuzzy_from && cycle <= lat_fuzzy_until))
+      if (rt_valid[c][slot] && !(rt_sent[c][slot] >= lat_fuzzy_from && rt_sent[c][slot] <= lat_fuzzy_until))
         fail($sformatf("channel %0d: two reads return in one cycle", c));
       rt_valid[c][slot] = 1;
       rt_pc[c][slot] = out[COL_PC];
