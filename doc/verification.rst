@@ -108,7 +108,11 @@ Runs
        points of 8 cycles, where a code frame fits only between sweeps:
        sweeps shaped by starving channels so that a pseudo-channel 1 sweep
        waits for the code frame of one channel alone (channel 14, then
-       channel 6, then channel 0), and a ``PROBE_BASE`` change in mid-sweep.
+       channel 6, then channel 0, then channel 1 at ``MON_LAT`` 8 with the
+       pseudo-channel 0 sweep also measured by it alone), then
+       for those of channels 1 and 14 at ``MON_LAT`` 8, where the gap before
+       the mask frame holds only one,
+       and a ``PROBE_BASE`` change in mid-sweep.
        Then ``DRAM.MON_LAT`` written 5 to 10 cycles after a stop has taken
        effect, after which every error-count word must match its point, and
        written at point 6 of a running sweep, first from 40 to a value
@@ -174,7 +178,10 @@ choices of a run, and the cycles at which its sweeps fall, are the same
 either way.
 
 You run the bench with ``signoff run signoff/brt_top.toml --only bench`` (or
-``signoff/brt_part.toml``). Coverage and mutants use ``--only coverage`` and
+``signoff/brt_part.toml``). The plusarg ``+latency_stress=N`` adds N rounds to
+``load_change``, each with a random ``MON_LAT`` before and after a write at a
+random moment of a sweep, and random ``BURSTS`` and ``TIMEOUT``; the later
+sweeps' counts must match. No run of the bench sets it. Coverage and mutants use ``--only coverage`` and
 ``--only mutants``, each taking 2 to 10 minutes.
 
 Results

@@ -1421,13 +1421,16 @@ module brt_tb;
     stop_and_drain();
     check_counts('1, 1);
     check_events();
-    late_frames(14);
-    late_frames(6);
-    late_frames(0);
+    late_frames(CHANNELS'(1) << 14, 0, 0);
+    late_frames(CHANNELS'(1) << 6, 0, 0);
+    late_frames(CHANNELS'(1) << 0, 0, 0);
+    late_frames(CHANNELS'(1) << 1, 8, 1);
+    late_frames((CHANNELS'(1) << 1) | (CHANNELS'(1) << 14), 8, 0);
     latency_stopped();
     latency_running();
     latency_cut();
     latency_lag();
+    latency_stress();
   endtask
 
   // Every lane of word 0 in one channel of each partition, and one lane of
@@ -1500,6 +1503,7 @@ module brt_tb;
     u_phy.lat_fuzzy_from = u_phy.cycle - cfg_mon_lat;
     u_phy.lat_fuzzy_until = u_phy.cycle + 10000;
     u_phy.lat_fuzzy_tail = cfg_mon_lat + 8;
+    u_phy.cfg_changed = u_phy.cycle + 10000;
     u_phy.cfg_mon_lat = new_lat;
     reg_write(A_DRAM, {10'h0, 6'(new_lat), DEF_RSV_ROW});
     u_phy.lat_fuzzy_until = u_phy.cycle;
@@ -1605,6 +1609,34 @@ module brt_tb;
     check_events();
   endtask
 
+  // Random DRAM.MON_LAT writes in mid-sweep, with +latency_stress=N rounds
+  // (none by default). Each round draws the latencies, the point length and
+  // the write's moment, and checks the later sweeps' counts.
+  task automatic latency_stress();
+    int rounds;
+    int bursts [3] = '{8, 16, 32};
+    int timeout [5] = '{8, 12, 17, 30, 200};
+    if (!$value$plusargs("latency_stress=%d", rounds)) rounds = 0;
+    /*verilator unroll_disable*/ for (int round = 0; round < rounds; round++) begin
+      int new_lat;
+      while (ctl_lease != '0) @(posedge phy_clk);
+      cfg_bursts = bursts[$urandom % 3];
+      cfg_timeout = timeout[$urandom % 5];
+      cfg_mon_lat = 8 + $urandom % 56;
+      new_lat = 8 + $urandom % 56;
+      configure();
+      set_probe(1, 4);
+      wait_first_return(4000);
+      phy_cycles($urandom % 1500);
+      $display("[%0d] stress round %0d: BURSTS %0d, TIMEOUT %0d", u_phy.cycle, round, cfg_bursts, cfg_timeout);
+      latency_write(new_lat);
+      wait_sweeps(u_phy.sweeps_seen + 4, 16000);
+      stop_and_drain();
+      check_latency_counts($sformatf(", after stress round %0d", round));
+    end
+    if (rounds > 0) check_events();
+  endtask
+
   // Withhold the column parts of some channels for a while
   task automatic starve(input bit [CHANNELS-1:0] channels, input int length);
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
@@ -1616,8 +1648,9 @@ module brt_tb;
 
   // Shape three sweeps as they begin: a pc 1 sweep that every channel
   // loses, a pc 0 sweep that follows it without a gap, and a pc 1 sweep in
-  // which the given channels are starved
-  task automatic shape_sweeps(input bit [CHANNELS-1:0] last_starved, output int sweep_start);
+  // which the given channels are starved. With both set, they are starved
+  // in the pc 0 sweep too.
+  task automatic shape_sweeps(input bit [CHANNELS-1:0] last_starved, input bit both, output int sweep_start);
     int step;
     int start;
     step = 0;
@@ -1628,7 +1661,10 @@ module brt_tb;
       if (u_phy.probe_last_idx != 0 || u_phy.probe_last == sweep_start) continue;
       sweep_start = u_phy.probe_last;
       if (u_phy.mon_pc[14] == 0) begin
-        if (step == 1) step = 2;
+        if (step == 1) begin
+          if (both) starve(last_starved, 30);
+          step = 2;
+        end
       end else if (step == 2) begin
         starve(last_starved, 30);
         step = 3;
@@ -1645,12 +1681,15 @@ module brt_tb;
   // Points of 8 cycles leave no room for a code frame between probe frames,
   // so a code frame waits for the gap before the next sweep of its
   // pseudo-channel, which must wait for it. The sweeps are shaped so that
-  // the given channel's pc 1 frame is the last thing that sweep waits for:
-  // pc 1 lost everywhere, pc 0 measured everywhere with moves only in that
-  // channel, then pc 1 measured by that channel alone, which moves. The pc 0
-  // frame goes out while the pc 1 sweep is still owed. PROBE_BASE changes in
-  // mid-sweep.
-  task automatic late_frames(input int channel);
+  // the movers' pc 1 frames are the last thing that sweep waits for: pc 1
+  // lost everywhere, pc 0 measured everywhere with moves only in the movers,
+  // then pc 1 measured by the movers alone, which move. The pc 0 frames go
+  // out while the pc 1 sweep is still owed. PROBE_BASE changes in mid-sweep.
+  // With two movers at MON_LAT 8 the gap before the next sweep's mask frame
+  // holds one code frame only, so that sweep must also wait for the second.
+  // With alone set the pc 0 sweep is measured by the movers alone, so that
+  // the next pc 0 sweep waits for their frames and nothing else.
+  task automatic late_frames(input bit [CHANNELS-1:0] movers, input int lat, input bit alone);
     int start;
     int sweep_start;
     int new_base;
@@ -1659,26 +1698,34 @@ module brt_tb;
     cfg_bursts = 1;
     cfg_timeout = 8;
     cfg_thresh = 4;
+    if (lat != 0) cfg_mon_lat = lat;
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
-      if (c == channel) continue;
+      if (movers[c]) continue;
       centre_eyes(c, 0);
       centre_eyes(c, 1);
     end
-    offset_eyes(channel, 0, 3);
-    offset_eyes(channel, 1, 3);
-    votes_toward_centre(channel, 0);
-    votes_toward_centre(channel, 1);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (!movers[c]) continue;
+      offset_eyes(c, 0, 3);
+      offset_eyes(c, 1, 3);
+      votes_toward_centre(c, 0);
+      votes_toward_centre(c, 1);
+    end
     configure();
-    init_records(channel, 0);
-    init_records(channel, 1);
+    /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
+      if (!movers[c]) continue;
+      init_records(c, 0);
+      init_records(c, 1);
+    end
     ahb_drain();
     waited = u_phy.sweeps_after_frames;
     compared = u_phy.code_frames_checked;
     set_probe(1, 4);
-    $display("[%0d] points of 8 cycles, channel %0d moves on both pseudo-channels", u_phy.cycle, channel);
+    $display("[%0d] points of 8 cycles, MON_LAT %0d, channels %h move on both pseudo-channels", u_phy.cycle, cfg_mon_lat,
+             movers);
 
     start = u_phy.cycle;
-    shape_sweeps(~(CHANNELS'(1) << channel), sweep_start);
+    shape_sweeps(~movers, alone, sweep_start);
 
     // Change PROBE_BASE at point 4 of the next sweep
     while (!(u_phy.probe_last_idx == 4 && u_phy.probe_last > sweep_start) && u_phy.cycle - start < 6000)
@@ -1700,8 +1747,8 @@ module brt_tb;
     $display("%0d sweeps began after code frames filled the gap before them, %0d code frames compared", waited,
              compared);
     if (waited == 0) fail("no sweep waited for the code frames of an earlier sweep");
-    if (compared < 2) fail($sformatf("channel %0d sent %0d code frames, expected one for each pseudo-channel", channel,
-                                     compared));
+    if (compared < 2 * $countones(movers))
+      fail($sformatf("channels %h sent %0d code frames, expected one each for each pseudo-channel", movers, compared));
     check_records();
     check_counts('1, 1);
     check_events();
@@ -1812,7 +1859,7 @@ module brt_tb;
     $display("[%0d] points of 8 cycles, channels 3, 4, 12 and 14 move on pseudo-channel 0", u_phy.cycle);
 
     start = u_phy.cycle;
-    shape_sweeps('1, sweep_start);
+    shape_sweeps('1, 0, sweep_start);
 
     // Lengthen the points from the last point on, so the sweeps that follow
     // a wait are measured again and every owed flag must clear by itself

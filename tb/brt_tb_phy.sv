@@ -150,6 +150,7 @@ module brt_tb_phy
   int mask_end = NEVER;
   int probe_last = NEVER;
   int probe_last_idx = -1;
+  int probe_last_pc = -1;
   int probe_gaps_checked = 0;
   int probe_spacings_checked = 0;
   int dropped_points = 0;
@@ -507,6 +508,11 @@ module brt_tb_phy
     k = value[3:0];
     probe_frames++;
     if (side == 1 && k == 15) sweeps_seen++;
+    // A sweep that lost its last probe frame after a DRAM.MON_LAT write
+    // still ended
+    else if (lat_window() && probe_last_idx >= 0 && probe_last_idx != 31 && probe_last_pc >= 0 &&
+             (p != probe_last_pc || side * 16 + k <= probe_last_idx))
+      sweeps_seen++;
 
     // Check the mask frame right before a sweep's first probe frame
     if (side == 0 && k == 0 && !(mask_waiting && mask_end == cycle - 1))
@@ -549,6 +555,7 @@ module brt_tb_phy
     end
     probe_last = cycle;
     probe_last_idx = side * 16 + k;
+    probe_last_pc = p;
     /*verilator unroll_disable*/ for (int c = 0; c < CHANNELS; c++) begin
       if (mask_stored[c]) begin
         end_visit(c);
