@@ -109,10 +109,8 @@ Runs
        sweeps shaped by starving channels so that a pseudo-channel 1 sweep
        waits for the code frame of one channel alone (channel 14, then
        channel 6, then channel 0, then channel 1 at ``MON_LAT`` 8 with the
-       pseudo-channel 0 sweep also measured by it alone), then
-       for those of channels 1 and 14 at ``MON_LAT`` 8, where the gap before
-       the mask frame holds only one,
-       and a ``PROBE_BASE`` change in mid-sweep.
+       pseudo-channel 0 sweep also measured by it alone), and a
+       ``PROBE_BASE`` change in mid-sweep.
        Then ``DRAM.MON_LAT`` written 5 to 10 cycles after a stop has taken
        effect, after which every error-count word must match its point, and
        written at point 6 of a running sweep, first from 40 to a value

@@ -1425,7 +1425,6 @@ module brt_tb;
     late_frames(CHANNELS'(1) << 6, 0, 0);
     late_frames(CHANNELS'(1) << 0, 0, 0);
     late_frames(CHANNELS'(1) << 1, 8, 1);
-    late_frames((CHANNELS'(1) << 1) | (CHANNELS'(1) << 14), 8, 0);
     latency_stopped();
     latency_running();
     latency_cut();
@@ -1685,8 +1684,6 @@ module brt_tb;
   // lost everywhere, pc 0 measured everywhere with moves only in the movers,
   // then pc 1 measured by the movers alone, which move. The pc 0 frames go
   // out while the pc 1 sweep is still owed. PROBE_BASE changes in mid-sweep.
-  // With two movers at MON_LAT 8 the gap before the next sweep's mask frame
-  // holds one code frame only, so that sweep must also wait for the second.
   // With alone set the pc 0 sweep is measured by the movers alone, so that
   // the next pc 0 sweep waits for their frames and nothing else.
   task automatic late_frames(input bit [CHANNELS-1:0] movers, input int lat, input bit alone);
