@@ -187,9 +187,9 @@ Results
 
 The figures come from ``signoff run --only lock,design,bench,mutants,coverage``
 (signoff 1.6d) at both levels on the bench and RTL described here, and from
-``make check-uis4``. The 12 top runs simulate 180,527 cycles in all, which
-took 38.9 s of simulation time with two layout runs beside them (the
-bench's own guideline is 40 s).
+``make check-uis4``. The 12 top runs simulate 197,547 cycles in all, which
+took 47.5 s of simulation time with a layout run beside them, over the
+bench's own guideline of 40 s.
 
 .. list-table::
    :header-rows: 1

@@ -39,12 +39,17 @@ frame left records one tap from the PHY's code, a `DRAM.MON_LAT` write
 put the latency lines and the delay-code queue out of step for good,
 channels joining the probing set leased late, `CHECK_UIS` 4 discarded
 every sweep under full grants, commands left in the last 4 cycles of a
-lease, and repeated contract hits were undercounted), and commit 4074477
+lease, and repeated contract hits were undercounted), commit 4074477
 holds each probe byte 8 cycles after the one before, also after a
-shorter `DRAM.MON_LAT` written in mid-sweep. The partition rows that name
-run part-31 are the layout of that RTL (the partition's RTL did not
-change in commit 4074477). The top on it, against run part-31's views,
-reached its first route (run top-31, `runs/top-31.rst`): no global-route
+shorter `DRAM.MON_LAT` written in mid-sweep, and commit 8ba26ba sends
+each queued probe frame with the `DRAM.MON_LAT` in force, drops a frame
+that a shorter latency leaves behind where it would crowd the next, and
+holds the next point while a frame is late, so that every read sent
+after a write meets its own probe byte and sweep. The partition rows
+that name run part-31 are the layout of that RTL (the partition's RTL
+did not change after commit 8fc0c4b). The top of commit 8ba26ba, against
+run part-31's views, is run top-32 (`runs/top-32.rst`). The top of commit
+4074477 reached its first route (run top-31, `runs/top-31.rst`): no global-route
 overflow; 116 router violations after the 6th iteration, and `signoff run
 --only routing` reads 116 rule markers and 8 shorts, all but 2 at the
 partitions' west pins and none at the DQ state RAMs' pin edge; and
@@ -135,7 +140,7 @@ signoff`'s top tree, probe f read setup -26.3 ps (the partitions'
 | Routing and LVS, top | clean | 119 routing violations (115 markers), 82 at the partitions' west pins in the channels and the rest at the DQ state RAMs' pin edge; 10 LVS shorts | `signoff run`, run top-24e |
 | DRC | the kit's deck | partition passes; top: 18 markers (6 M4 and 9 V4 spacing at the partitions' west pins, 3 V6 at grid vias at x 906.5 um) | `signoff run`, runs part-31 and top-24e |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-23 and top-24e |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`: top on the RTL and bench of commit 4074477, partition on the RTL of commit 8fc0c4b (unchanged since) with the bench of commit 4548a3b |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`: top on the RTL of commit 8ba26ba and the bench of commit c38ea64, partition on the RTL of commit 8fc0c4b (unchanged since) with the bench of commit 4548a3b |
 
 Cells and power by class (`make report-classes`, runs part-23 and
 top-24e, full load; the top's class report ran again with its rule for a
@@ -216,8 +221,10 @@ from a register beside it, a cycle later for the reset term; the top's
 bench, coverage, mutants and X check pass on it. Commit 8fc0c4b repairs
 six RTL defects found by directed cases at both levels' ports, each with a
 bench case that failed before it ("Verification", Runs); bench,
-coverage, mutants and the X check pass on it, and it is not yet laid out.
-CI runs coverage from the freeze on.
+coverage, mutants and the X check pass on it. Commits 4074477 and
+8ba26ba repair the delay-code serialiser after a `DRAM.MON_LAT` write in
+mid-sweep, each with bench cases that failed before it; bench, coverage
+and mutants pass on them. CI runs coverage from the freeze on.
 
 ## Using the repository
 
