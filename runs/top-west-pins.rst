@@ -67,8 +67,8 @@ database, which took more than 12 GB within a minute, and a detailed
 route of the routed database started again from track assignment of
 every wire, so neither stands in for the router's own report.
 
-The lasting fix is at the partition: a west pin pitch of six M4 tracks
-(about 51 um for the 177 pins, within the 122 um edge) gives every pin a
-middle track of its own, or an abstract without the obstruction on the
-pin's track. Either means new partition pins and views, and a new layout
-of both levels.
+The cause points to a fix at the partition, not yet tried: a west pin
+pitch of six M4 tracks (about 51 um for the 177 pins, within the 122 um
+edge) would give every pin a middle track of its own, as would an
+abstract without the obstruction on the pin's track. Either means new
+partition pins and views, and a new layout of both levels.
