@@ -732,6 +732,17 @@ the RAMs.
      - 116 (router, all at the partitions' west pins)
      - not measured
      - Top on the repaired RTL, first route
+   * - top-32
+     - brt_top
+     - First route on the RTL of commit 8ba26ba against run part-31's
+       views, final stage; stopped before the repair stage
+     - -0.227 (SS, ``signoff run --only slack``, middle hop)
+     - -9.837
+     - -0.017 (FF; -0.036 at SS)
+     - 0
+     - 142 (router, 141 at the partitions' west pins)
+     - not measured
+     - Top on the serialiser repair, first route
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -48,18 +48,25 @@ holds the next point while a frame is late, so that every read sent
 after a write meets its own probe byte and sweep. The partition rows
 that name run part-31 are the layout of that RTL (the partition's RTL
 did not change after commit 8fc0c4b). The top of commit 8ba26ba, against
-run part-31's views, is run top-32 (`runs/top-32.rst`). The top of commit
-4074477 reached its first route (run top-31, `runs/top-31.rst`): no global-route
-overflow; 116 router violations after the 6th iteration, and `signoff run
---only routing` reads 116 rule markers and 8 shorts, all but 2 at the
-partitions' west pins and none at the DQ state RAMs' pin edge; and
-`signoff run --only slack,electrical` before the repair stage reads setup
--204.1 ps at SS on the through-bus middle hop (122 endpoints), hold
--39.6 ps at SS and -22.1 ps at FF on `wdb_in` into stage 1, and 738 slew
-pins. Its repair stage, second route and full sign-off have not run, so
-the top rows below still come from run top-24e, on the RTL before the
-repairs. The
-function checks of the repaired RTL pass (the coverage and mutants row).
+run part-31's views, reached its first route (run top-32,
+`runs/top-32.rst`, picture in `runs/top32_routed.png`): no global-route
+overflow; 142 router violations after the 6th iteration, 141 of them at
+the partitions' west pins; and `signoff run --only slack,electrical`
+before the repair stage reads setup -226.8 ps at SS on the through-bus
+middle hop (140 endpoints), -85.4 ps at TT, hold -36.2 ps at SS and
+-17.0 ps at FF on `wdb_in` into stage 1, shift setup -30.4 ps, 662 slew
+pins and one capacitance pin. Its repair stage, second route and full
+sign-off have not run, so the top rows below still come from run
+top-24e, on the RTL before the repairs. The top of commit 4074477
+reached the same point in run top-31 (`runs/top-31.rst`). The cause of
+the west pin markers is read in `runs/top-west-pins.rst`: the pins stand
+on every fourth M4 track, and the router's M5 detours find one free
+track per gap; a local repair script outside the flow
+(`flow/top/pin_repair.tcl`, run at commit 51e8e6b on run top-31's route)
+cleared 88 of 123 markers. `flow/part/reroute.tcl`, also outside the
+flow, ran at commit 4c89931 on run part-30's route, which the pin via
+stage now mends. The function checks of the repaired RTL pass (the
+coverage and mutants row).
 The top's figures below, and the partition's where a row names run
 part-23, come from the second `make signoff` (commit 0579fd4, moved to
 f61a0a9 before the top's repair stage, whose inputs alone differ; runs
@@ -190,10 +197,14 @@ Open, in the order of the next pass:
   after run top-27's first route, 117 and 85).
 - The middle hop reads -7.7 ps on the global route and -241.3 ps on the
   routed extraction of run top-27, cause not yet found.
-- The top on the repaired RTL: run top-31's repair stage, second route and
-  sign-off. Against run part-31's views its global route reads -20.2 ps at
-  SS (`u_dcb.code_channel[0]` into the DQ state memory), and the
-  partitions' `ctl_cmd` arcs are no longer the worst endpoints.
+- The top on the repaired RTL (commit 8ba26ba): run top-32's repair
+  stage, second route and full sign-off, then the top's rows here and in
+  `signoff/pending` from its figures. Its first route reads -226.8 ps at
+  SS before repair; the serialiser's new paths into the sequencer meet
+  setup (+6.8 ps at SS).
+- The partitions' west pins: a pin pitch of six M4 tracks, or an abstract
+  without the obstruction on the pin's track, in a new layout of both
+  levels (`runs/top-west-pins.rst`).
 - Idle and partial power (24.4%, 45.5% and 41.1%). The idle clock gates of
   commit a2956d9 are estimated at 11.1% idle and 37.1% partial if the
   always-on trees shrink with their flops (17.6% and 41.3% if not), from
@@ -223,8 +234,8 @@ six RTL defects found by directed cases at both levels' ports, each with a
 bench case that failed before it ("Verification", Runs); bench,
 coverage, mutants and the X check pass on it. Commits 4074477 and
 8ba26ba repair the delay-code serialiser after a `DRAM.MON_LAT` write in
-mid-sweep, each with bench cases that failed before it; bench, coverage
-and mutants pass on them. CI runs coverage from the freeze on.
+mid-sweep, each with bench cases that failed before it; bench, coverage,
+mutants and the X check pass on them. CI runs coverage from the freeze on.
 
 ## Using the repository
 
