@@ -6,8 +6,8 @@ delay-code serialiser and sequencer repair of that commit) against the
 partition views of run part-31. It was built by ``make top-final`` in a
 clean clone of commit 8ba26ba from synthesis, in a build folder holding
 run part-31's partition stages, which stood by their content stamps. The
-make stopped, as asked, at the first route's final stage: the repair
-stage, the second route and a full sign-off have not run. The picture of
+make stopped, as asked, at the first route's final stage. The second
+route and a full sign-off have not run. The picture of
 the routed top is ``runs/top32_routed.png``.
 
 .. list-table::
@@ -70,5 +70,18 @@ into the sequencer, meet setup at SS on the routed extraction: +6.8 ps
 from ``_25653_`` and +58.1 ps from the serialiser's cycle count into
 ``u_seq.sweeps[25]`` (``report_checks`` in a copy of the slack check's own
 STA session). In run top-24 the repair stage took the middle hop from
--167.2 to -131.3 ps at SS, and in run top-27 from -241.3 to -45.2 ps; here
-it has not run.
+-167.2 to -131.3 ps at SS, and in run top-27 from -241.3 to -45.2 ps.
+
+Repair stage
+------------
+
+The repair stage's own step (``flow/top/eco.tcl``) then ran on run top-32
+by ``make top-eco`` in the same build folder, in 8 min: setup -226.8 ps before it,
+-113.7 ps after the setup repair and -99.3 ps at its end, hold -22.6 ps
+before and +10.0 ps after it, 1,580 new or resized cells, each figure the
+stage's own view with the changed nets on placement estimates. Its slew
+list still leads with DQ state RAM 1's clock gate output (786.7 ps on
+49 fF from an ``ICGx1``), input buffers of ``wdb_in`` (up to 621 ps) and
+stage 2's data pins (579 ps). The second route was stopped in its pin
+access, because it could not end within the session; the repair stage
+runs again in full when ``make top-eco`` next runs.

@@ -55,9 +55,10 @@ the partitions' west pins; and `signoff run --only slack,electrical`
 before the repair stage reads setup -226.8 ps at SS on the through-bus
 middle hop (140 endpoints), -85.4 ps at TT, hold -36.2 ps at SS and
 -17.0 ps at FF on `wdb_in` into stage 1, shift setup -30.4 ps, 662 slew
-pins and one capacitance pin. Its repair stage, second route and full
-sign-off have not run, so the top rows below still come from run
-top-24e, on the RTL before the repairs. The top of commit 4074477
+pins and one capacitance pin. The repair stage's own step then read
+-99.3 ps setup and +10.0 ps hold on its own view, but the second route
+and a full sign-off have not run, so the top rows below still come from
+run top-24e, on the RTL before the repairs. The top of commit 4074477
 reached the same point in run top-31 (`runs/top-31.rst`). The cause of
 the west pin markers is read in `runs/top-west-pins.rst`: the pins stand
 on every fourth M4 track, and the router's M5 detours find one free
