@@ -65,6 +65,16 @@ database, before the repair stage (223 s):
      - the same
      - the same
 
+``signoff run --only routing`` on the same database (36 min): 142 rule
+markers and 4 shorts, no open, wire length 1,070,600 um. By rule: 59
+end-of-line keep-out on M4, 36 cut spacing on V4, 15 metal spacing and 15
+end-of-line spacing on M4, 6 end-of-line keep-out on M5, 3 shorts each on
+M4 and M5 (one of them to partition 3's obstruction), one short on M6 to
+partition 1's obstruction, one V4 cut short, and single M5 spacing
+markers, all at the partitions' west pins between configuration, window
+and link wires, and one M3 spacing marker between VSS and a net at
+x 164.2 um, y 71.3 um in the top's own region.
+
 The paths that the repair of commit 8ba26ba added, from the serialiser
 into the sequencer, meet setup at SS on the routed extraction: +6.8 ps
 from ``_25653_`` and +58.1 ps from the serialiser's cycle count into
@@ -83,5 +93,17 @@ stage's own view with the changed nets on placement estimates. Its slew
 list still leads with DQ state RAM 1's clock gate output (786.7 ps on
 49 fF from an ``ICGx1``), input buffers of ``wdb_in`` (up to 621 ps) and
 stage 2's data pins (579 ps). The second route was stopped in its pin
-access, because it could not end within the session; the repair stage
-runs again in full when ``make top-eco`` next runs.
+access, because it could not end within the session.
+
+The DQ state RAMs' clock gates are ``ICGx1`` cells that the placer put
+about 20 um from the RAMs' clock pins; the pin's 25 fF and the wire's
+24 fF exceed the gate's 46 fF limit. The partition's RAM gates have been
+``ICGx4`` since run part-15 for the same reason. Commit 21f3ae4 gives the
+repair stage the same swap for the top's two RAM gates, ahead of its
+timing set-up, because a swap after the parasitics are read stops the
+repair with EST-0104. Its own step on run top-32 (a second ``make
+top-eco`` with that stage script in the clone, again stopped before the
+second route) then lists neither RAM gate among the slew violators,
+with the same setup (-99.3 ps) and hold (+10.0 ps) and 1,640 new or
+resized cells. The repair stage runs again in full, with that change,
+when ``make top-eco`` next runs.

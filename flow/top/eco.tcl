@@ -22,6 +22,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Take the final stage's names, which the extraction carries
 source [file join $eco_dir final_names.tcl]
 
+# Record every cell's master before the repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Strengthen the DQ state RAMs' clock gates. An ICGx1 placed away from the
+# RAM drove its 25 fF clock pin through 24 fF of wire, 49 fF against its
+# 46 fF limit, with 787 ps of slew at the slow corner (run top-32). The
+# swap comes before the parasitics, which a later swap leaves inconsistent
+# for the repair.
+set ram_gates {}
+foreach inst [$block getInsts] {
+  if { [string match "u_dqstate.g_ram*u_ram.u_gate.u_icg" [string map {\\ ""} [$inst getName]]] } {
+    lappend ram_gates $inst
+  }
+}
+if { [llength $ram_gates] != 2 } {
+  utl::error FLW 977 "Found [llength $ram_gates] DQ state RAM clock gates, expected 2."
+}
+set icg_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst $ram_gates {
+  $inst swapMaster $icg_x4
+}
+
 # Open the always-on gates, so that their registers are timed
 source [file join $eco_dir .. common open_gates.tcl]
 open_always_on_gates
@@ -44,12 +69,6 @@ puts "ECO: before the repair"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
-
-# Record every cell's master before the repair
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 
 # Repair setup on the routed wires first, since no stage after the tree
 # stage repairs it. A net that the repair changes loses its extracted
