@@ -98,7 +98,7 @@ access, because it could not end within the session.
 The DQ state RAMs' clock gates are ``ICGx1`` cells that the placer put
 about 20 um from the RAMs' clock pins; the pin's 25 fF and the wire's
 24 fF exceed the gate's 46 fF limit. The partition's RAM gates have been
-``ICGx4`` since run part-15 for the same reason. Commit 21f3ae4 gives the
+``ICGx4`` since run part-15 for the same reason. Commit 3ff3a20 gives the
 repair stage the same swap for the top's two RAM gates, ahead of its
 timing set-up, because a swap after the parasitics are read stops the
 repair with EST-0104. Its own step on run top-32 (a second ``make
