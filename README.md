@@ -51,7 +51,9 @@ did not change after commit 8fc0c4b). The top of commit 8ba26ba, against
 run part-31's views, reached its first route (run top-32,
 `runs/top-32.rst`, picture in `runs/top32_routed.png`): no global-route
 overflow; 142 router violations after the 6th iteration, 141 of them at
-the partitions' west pins; and `signoff run --only slack,electrical`
+the partitions' west pins, which `signoff run --only routing` reads as
+142 rule markers and 4 shorts with no open; and `signoff run --only
+slack,electrical`
 before the repair stage reads setup -226.8 ps at SS on the through-bus
 middle hop (140 endpoints), -85.4 ps at TT, hold -36.2 ps at SS and
 -17.0 ps at FF on `wdb_in` into stage 1, shift setup -30.4 ps, 662 slew
@@ -203,6 +205,9 @@ Open, in the order of the next pass:
   `signoff/pending` from its figures. Its first route reads -226.8 ps at
   SS before repair; the serialiser's new paths into the sequencer meet
   setup (+6.8 ps at SS).
+- The DQ state RAMs' clock gates: the repair stage of commit 3ff3a20
+  gives them ICGx4 cells, which takes them off its slew list on run
+  top-32 (787 and 569 ps before); not yet routed.
 - The partitions' west pins: a pin pitch of six M4 tracks, or an abstract
   without the obstruction on the pin's track, in a new layout of both
   levels (`runs/top-west-pins.rst`).
