@@ -179,7 +179,9 @@ You run the bench with ``signoff run signoff/brt_top.toml --only bench`` (or
 ``signoff/brt_part.toml``). The plusarg ``+latency_stress=N`` adds N rounds to
 ``load_change``, each with a random ``MON_LAT`` before and after a write at a
 random moment of a sweep, and random ``BURSTS`` and ``TIMEOUT``; the later
-sweeps' counts must match. No run of the bench sets it. Coverage and mutants use ``--only coverage`` and
+sweeps' counts must match. No run of the bench sets it. On the RTL of
+commit 8ba26ba, ``load_change`` passed with 16 rounds on seeds 1 to 6 and
+with 24 rounds on seeds 7 to 22, 480 writes in all. Coverage and mutants use ``--only coverage`` and
 ``--only mutants``, each taking 2 to 10 minutes.
 
 Results
