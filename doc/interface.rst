@@ -750,7 +750,11 @@ Requests that meet on one resource
        leaves no room for it: its point's reads were all in flight. The
        next point waits until no queued frame is behind its cycle. The
        points and sweeps that the reads in flight reach can have wrong
-       counts, and a sweep that loses probe frames has wrong results. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
+       counts, and a sweep that loses probe frames has wrong results. One
+       case is left: a write of ``MON_LAT`` 8 to 10 while a code frame is
+       on the bus and the late frame is the first of its sweep sends that
+       frame's mask and probe byte up to 11 cycles after the write, after
+       the first reads sent after the write have returned. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
        clear is not counted.
    * - ``CTRL`` changes in mid-sweep
      - The sweep in force completes with its channels and pseudo-channel.
