@@ -436,7 +436,7 @@ before the first probe frame of every sweep, in cycles ``P - 3`` to
 ``P - 1``. No probe frame follows the last point when probing stops, and a
 sweep that must wait for earlier code frames leaves a gap in the probe
 frames. After a shorter ``DRAM.MON_LAT`` written while a sweep runs, the
-probe frames of points whose reads were all in flight at the write can be
+probe frames of points whose reads were all in flight can be
 left out (see Requests that meet on one resource); the mask frame then goes
 out before the next probe frame that is sent.
 
@@ -542,7 +542,9 @@ Field notes:
   end of the sweep in force.
 * ``BURSTS`` is the number of reads per channel and point. A written 0 acts
   as 1. A point that times out lasts exactly ``TIMEOUT`` cycles, so its probe
-  byte and the next are ``TIMEOUT`` cycles apart, but never less than 8.
+  byte and the next are ``TIMEOUT`` cycles apart, but never less than 8,
+  while ``DRAM.MON_LAT`` is unchanged (for a write while a sweep runs, see
+  Requests that meet on one resource).
 * ``THRESH`` is the error count at which a point counts as outside the eye.
   ``PROBE_BASE`` is the offset of the first point from the main code.
 * ``MON_LAT`` values below 8 act as 8, so the effective range is 8 to 63.
@@ -738,24 +740,23 @@ Requests that meet on one resource
        applies to every count the edge finder reads after the write.
        ``EDGE.PROBE_BASE`` applies from the next mask frame. ``DRAM.RSV_ROW``
        applies to the next ACT. ``DRAM.MON_LAT`` applies at once, and only
-       the reads in flight at the write are affected. Their counts can go to
-       the wrong point or column, and a read that a shorter latency leaves
-       behind is counted without being checked, so its point can be short
-       and the sweep discarded. Every read sent after the write is counted
-       for its own point and compared with its own column, returns after
-       its point's probe byte and while its sweep's mask frame is in force.
-       Queued probe frames take the new latency. A frame that a shorter
+       the reads in flight are affected: those that leave on ``phy_cmd``
+       before the write's OKAY response. Their counts can go to the wrong
+       point or column, and a read that a shorter latency leaves behind is
+       counted without being checked, so its point can be short and the
+       sweep discarded. Every read that leaves on ``phy_cmd`` after the
+       write's OKAY response is counted for its own point and compared with
+       its own column, and returns after its point's probe byte and while
+       its sweep's mask frame is in force. Queued probe frames take the new
+       latency. A frame that a shorter
        latency leaves behind its cycle goes out at least 8 cycles after the
        probe byte before it, or is left out where the next frame's cycle
        leaves no room for it: its point's reads were all in flight. The
        next point waits until no queued frame is behind its cycle. The
        points and sweeps that the reads in flight reach can have wrong
-       counts, and a sweep that loses probe frames has wrong results. One
-       case is left: a write of ``MON_LAT`` 8 to 10 while a code frame is
-       on the bus and the late frame is the first of its sweep sends that
-       frame's mask and probe byte up to 11 cycles after the write, after
-       the first reads sent after the write have returned. ``LEASE.MAX`` applies at once to held entries. A pulse that reaches ``EVENTS`` in the cycle of a
-       clear is not counted.
+       counts, and a sweep that loses probe frames has wrong results.
+       ``LEASE.MAX`` applies at once to held entries. A pulse that reaches
+       ``EVENTS`` in the cycle of a clear is not counted.
    * - ``CTRL`` changes in mid-sweep
      - The sweep in force completes with its channels and pseudo-channel.
        ``ENABLE`` and ``LOAD`` are taken when the next sweep starts, including

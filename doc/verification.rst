@@ -349,9 +349,12 @@ Known weaknesses
 * A shorter ``DRAM.MON_LAT`` of 8 to 10 written while a code frame is on
   the bus and the point in force is the first of its sweep, with its probe
   frame already behind its cycle, sends that frame's mask and probe byte up
-  to 11 cycles after the write, later than the first reads sent after the
-  write return. This follows from the serialiser's rules; no run was
-  shaped to reach it.
+  to 11 cycles after the write applies in the PHY domain. The OKAY comes at
+  least 6 PHY cycles after that (one cycle to the acknowledgement, two
+  ``ahb_clk`` flops and the ``HREADYOUT`` register), so a read that leaves
+  after it returns 15 or more cycles after the write applies, and only
+  reads in flight meet the late frame. This follows from the serialiser's
+  and the crossing's rules; no run was shaped to reach it.
 * After a PHY-domain reset the restore takes every unsent step out of the
   record, also where firmware wrote the record between the result and the
   reset. A written 0 or 255 can then wrap, and no run writes a record in
