@@ -721,6 +721,17 @@ the RAMs.
      - 0 (router), LVS and DRC pass
      - 5,645.3 (the command's cell area)
      - Partition pin via stage
+   * - part-32
+     - brt_part
+     - The flow of commit 21b3304 from synthesis on a new machine, signed
+       off (SIGNOFF PASS)
+     - +0.006 (``ctl_cmd[68]``)
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), LVS and DRC pass
+     - 5,645.3 (the command's cell area)
+     - Partition rebuilt on a new machine
    * - top-31
      - brt_top
      - First route on the RTL of commit 4074477 against run part-31's
