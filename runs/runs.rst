@@ -754,6 +754,20 @@ the RAMs.
      - 142 (router, 141 at the partitions' west pins)
      - not measured
      - Top on the serialiser repair, first route
+   * - top-33
+     - brt_top
+     - The RTL of commit 8ba26ba against run part-32's views, from
+       synthesis through the first route, the repair stage, the second
+       route and final, signed off (SIGNOFF FAIL: clocks and a stale
+       levels row; open: routing, drc, lvs, slack, electrical)
+     - -0.187 (SS, middle hop)
+     - -7.533
+     - -0.022 (FF; -0.035 at SS)
+     - 0
+     - 132 (router, 128 at the partitions' west pins), 10 LVS shorts,
+       3,183 DRC markers
+     - 5,056.7 (the command's cell area)
+     - Top of the repaired RTL through sign-off
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

@@ -14,17 +14,17 @@ brt_part,synth_cells,34054
 brt_part,timed_endpoints,23688
 brt_part,wire_length_um,286780
 brt_top,bench_burst_rate_pct,100
-brt_top,cell_area_um2,4681.32
+brt_top,cell_area_um2,5056.71
 brt_top,core_area_um2,180195
 brt_top,die_area_um2,182939
 brt_top,die_aspect,6.7
-brt_top,excepted_endpoints,3508
+brt_top,excepted_endpoints,3118
 brt_top,exceptions,13
-brt_top,hold_slack_ns,-0.001149
+brt_top,hold_slack_ns,-0.034672
 brt_top,max_delays_ns,8
 brt_top,period_ns,1
-brt_top,power_mw,87.2242
-brt_top,setup_slack_ns,-0.132473
-brt_top,synth_cells,14871
-brt_top,timed_endpoints,30515
-brt_top,wire_length_um,1.05785e+06
+brt_top,power_mw,78.0016
+brt_top,setup_slack_ns,-0.186953
+brt_top,synth_cells,16126
+brt_top,timed_endpoints,30978
+brt_top,wire_length_um,1.07138e+06
