@@ -67,11 +67,11 @@ no release is tagged.
 | Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 722.9 ps at SS (skew 164.9 ps), 449.1 ps at FF; port registers up to 50.045 ps from the mean (4 of 1,033 over, fail); clock slew 40.3 ps | `signoff run`, run top-33; the partitions' clock pins and the flat figures by `make check-clock-latency`, run top-24e |
 | Slew and capacitance, top | Liberty's 320 ps | 595 pins over at SS, worst 0.716 ns at stage 2's data pins; capacitance passes | `signoff run`, run top-33 |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload`, `signoff run`, runs part-32 and top-33 |
-| Partition cells | at most 52,000 | 42,822 routed (32,750 synthesised), taps, fill and decap aside | `signoff run` and `make report-classes`, run part-23 |
+| Partition cells | at most 52,000 | 44,158 placed by the command's count, 34,054 synthesised | `signoff run`, run part-32 |
 | Top own cells | at most 24,000 synthesised | 16,126 synthesised, 33,647 placed | `signoff run`, run top-33 |
 | SRAM macros | 16 x 64x256, 2 x 256x64 | 16 and 2 | synthesis |
 | SLVT share | at most 25% of cells | 14.3% in the partition, 14.9% at the top | `make check-targets-part` and `-top`, runs part-32 and top-33 |
-| Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50) | `signoff run`, run part-23 |
+| Partition outline | 3:2, long side south, 54% routed | 183.06 x 122.04 um (22,341 um2, 1.50), 55.0% utilisation | `signoff run`, run part-32 |
 | Top outline | about 7:1, channels at most 10 um | 1107.11 x 165.24 um (182,939 um2, 6.7:1), channels 8.32 um | `signoff run` and `make check-targets-top`, run top-33 |
 | Layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | no signal above M6 in the partition or above M7 at the top | `signoff run` and `make check-targets-*`, runs part-32 and top-33 |
 | Static IR drop, partition share | 0.5% at full load | 0.372% on VDD, 0.370% on VSS | `signoff run`, runs part-31 and part-32 |
