@@ -113,3 +113,25 @@ reads its SDC before the first route's parasitics, so it may pick another
 reference register than sign-off does; the partition's repair stage had
 that fault and now reads its parasitics first. This is not yet tried at
 the top.
+
+Project checks
+--------------
+
+On runs part-32 and top-33 (commit 21b3304):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-scan-part``, ``check-scan-top``
+     - pass, 4 and 18 chains
+   * - ``make check-targets-part``, ``check-targets-top``
+     - pass, 7 and 6 targets (SLVT 14.3% and 14.9%)
+   * - ``make check-flat-timing``
+     - fail. ``func``: setup -187.0 ps at SS (TNS -15.60 ns, the middle
+       hop), +39.9 ps at FF; hold -43.9 ps at SS (TNS -1.33 ns) and
+       -37.5 ps at FF (TNS -1.79 ns), worst on ``wdb_in`` into stage 1,
+       and down to -4.8 ps at FF on ``mon_data`` into partition 2.
+       ``shift``: setup +79.9 ps at SS, +325.7 ps at FF; hold as in
+       ``func``
