@@ -135,3 +135,10 @@ On runs part-32 and top-33 (commit 21b3304):
        and down to -4.8 ps at FF on ``mon_data`` into partition 2.
        ``shift``: setup +79.9 ps at SS, +325.7 ps at FF; hold as in
        ``func``
+   * - ``make check-clock-latency``
+     - pass in both modes at SS and FF; top registers' mean 715.7 ps at
+       SS (skew 164.9 ps); partitions' clock pins 459.8 to 480.1 ps and
+       240.0 to 240.3 ps inside them at SS
+
+With the pending rows written from this run, ``signoff run --only
+clocks,levels`` reads clocks open on its new row and levels passing.

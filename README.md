@@ -38,9 +38,8 @@ run signoff/brt_top.toml --record` (`runs/top-33.rst`, picture in
 `runs/top33_routed.png`). It reads SIGNOFF FAIL, 22 passed; failed: clocks (a new miss, 4 port registers 50.045 ps from the mean against 50 ps) and levels (only because its pending row no longer had a miss under it, since the partition passes; the row is removed); open: routing, drc, lvs, slack, electrical. The rows below that name run top-33
 come from that run, and each miss has its row in `signoff/pending`.
 
-The top's own project checks for clock latency, combined IR drop, power
-ratios, through-bus layers and the class report have not run in full on
-run top-33. Their rows below still name run top-24e (commit
+The top's own project checks for combined IR drop, power ratios,
+through-bus layers and the class report have not run on run top-33. Their rows below still name run top-24e (commit
 f61a0a9), the last top taken through them, which does not carry the RTL
 repairs of commits 8fc0c4b, 4074477 and 8ba26ba. The hand-off views
 (`make handoff`) were last built from runs part-23 and top-24e.
@@ -63,8 +62,8 @@ no release is tagged.
 | Hold, top | 8 ps uncertainty | -34.7 ps at SS (65 endpoints), -24.4 ps at TT, -21.9 ps at FF, all on `wdb_in` into through-bus stage 1 | `signoff run`, run top-33 |
 | Shift mode, top | 100 MHz | setup +79.9 ps at SS; hold as in `func` | `signoff run`, run top-33 |
 | Flat timing, both levels | as above | `func`: setup -187.0 ps at SS (TNS -15.60 ns, the middle hop), +39.9 ps at FF; hold -43.9 ps at SS and -37.5 ps at FF on `wdb_in` into stage 1, down to -4.8 ps at FF on `mon_data` into partition 2; `shift`: setup +79.9 ps at SS | `make check-flat-timing`, runs part-32 and top-33 |
-| Clock, partition | | 230.7 to 231.0 ps from the clock pin to the registers' mean at SS, skew 93.9 ps | `make check-clock-latency`, runs part-23 and top-24e |
-| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 722.9 ps at SS (skew 164.9 ps), 449.1 ps at FF; port registers up to 50.045 ps from the mean (4 of 1,033 over, fail); clock slew 40.3 ps | `signoff run`, run top-33; the partitions' clock pins and the flat figures by `make check-clock-latency`, run top-24e |
+| Clock, partition | | 240.0 to 240.3 ps from the clock pin to the registers' mean at SS | `make check-clock-latency`, runs part-32 and top-33 |
+| Clock, top | port registers within 50 ps of the mean, clock slew 60 ps at TT | top registers' mean 722.9 ps at SS (skew 164.9 ps), 449.1 ps at FF; partitions' clock pins 459.8 to 480.1 ps at SS; port registers up to 50.045 ps from the mean (4 of 1,033 over, fail); clock slew 40.3 ps | `signoff run` and `make check-clock-latency` (passes in both modes at SS and FF), run top-33 |
 | Slew and capacitance, top | Liberty's 320 ps | 595 pins over at SS, worst 0.716 ns at stage 2's data pins; capacitance passes | `signoff run`, run top-33 |
 | Checker throughput | `burst_rate_pct` at least 100 | 100 | bench `workload`, `signoff run`, runs part-32 and top-33 |
 | Partition cells | at most 52,000 | 44,158 placed by the command's count, 34,054 synthesised | `signoff run`, run part-32 |
@@ -104,15 +103,17 @@ repair buffer named `split`, see below):
 | Standard cells | 42,822 | 16.80 | 29,279 | 34.99 |
 
 Own checks in runs part-23 and top-24e: the four-state simulation
-passes, the clock latency check and the combined IR drop pass. The
+passes and the combined IR drop passes. The
 through-bus layer check (513 of 2,560 nets over 10% off M4 and M6,
 34.36 mm on M2, the last segments into stage 2) and the power ratios
 fail, and each has its row in `signoff/pending`. The class report failed
 in that run on one repair buffer named `split` without a number; with the
 rule widened it passes on the same runs (`runs/make-signoff-24.rst`, the
 through-bus in `runs/top-split.rst`). On runs part-32 and top-33, scan
-shift (4 and 18 chains) and the layout targets pass at both levels, and
-flat timing fails (its row in `signoff/pending`).
+shift (4 and 18 chains), the layout targets and the clock latency check
+pass, and flat timing fails (its row in `signoff/pending`). With the
+pending rows of that run, `signoff run --only clocks,levels` reads clocks
+open on its row and levels passing.
 
 Open, in the order of the next pass:
 
@@ -139,8 +140,8 @@ Open, in the order of the next pass:
 - Top DRC: 3,122 M4.W.3 markers from x 1087.4 um in the east strip and
   37 at the grid's vias at x 906.5 um (run top-33), cause not yet read;
   4 M3 spacing markers to VSS in the east strip.
-- The top's own project checks on run top-33: clock latency, combined IR
-  drop, power runs and ratios, bus layers, class report and hand-off.
+- The top's own project checks on run top-33: combined IR drop, power
+  runs and ratios, bus layers, class report and hand-off.
 - Idle and partial power (24.4%, 45.5% and 41.1% in runs part-23 and
   top-24e). The idle clock gates of commit a2956d9 are estimated at 11.1%
   idle and 37.1% partial if the always-on trees shrink with their flops
