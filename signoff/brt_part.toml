@@ -93,6 +93,12 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset arrives synchronised from the top, so no synchroniser bypass reads test_mode here; the port keeps the scan interface equal at both levels"
 
+# Metal spacing over the whole die, including gaps at wire ends and jogs,
+# which the flow's deck leaves out on M1 to M3 and checks only in sampled
+# windows
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]
+
 [power]
 workload = "test=workload"
 

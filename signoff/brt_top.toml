@@ -99,6 +99,12 @@ to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "a partition's scan input is captured only with scan_en high, which holds in shift mode alone"
 
+# Metal spacing over the whole die, including gaps at wire ends and jogs,
+# which the flow's deck leaves out on M1 to M3 and checks only in sampled
+# windows
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]
+
 [power]
 workload = "test=workload"
 

@@ -58,6 +58,7 @@ check part-function signoff run signoff/brt_part.toml --only lock,design,bench,m
 check uis4 make check-uis4
 check reset-structure python3 tests/reset_check.py brt_top brt_rst_sync $RTL_FILES rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
 check_fails reset-structure-bad-input python3 tests/reset_check.py brt_rst_sync brt_rst_sync tests/cases/reset_sync_one_stage.sv
+check drc-spacing python3 tests/drc_spacing_selftest.py
 
 # Partition flow, then its placed checks
 echo "ci: waiting for the partition flow"

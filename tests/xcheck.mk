@@ -6,3 +6,8 @@ check-xprop:
 # Each bad input in tests/cases/xcheck_*.sv must fail the check
 check-xprop-selftest:
 	python3 tests/xcheck.py --selftest --out build/xcheck
+
+# Metal spacing deck on its bad and clean layouts
+.PHONY: check-drc-spacing-selftest
+check-drc-spacing-selftest:
+	python3 tests/drc_spacing_selftest.py
