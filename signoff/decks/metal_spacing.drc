@@ -6,13 +6,17 @@ deep
 threads(($threads || 4).to_i)
 verbose(true)
 
+# Take drawn metal and pin shapes (datatype 2) together
+def metal(number)
+  input(number, 0) + input(number, 2)
+end
+
 # Measure M1 to M3 gaps at every pair of facing edges
 # The kit's tiers for these layers start at 18 nm, whatever the edges' lengths,
 # so any gap under 18 nm breaks a rule. Short edges (wire ends, jogs) are
 # measured here as well as long ones.
 [[1, 19], [2, 20], [3, 30]].each do |level, number|
-  metal = input(number, 0)
-  metal.space(18.nm, projection).output("M#{level}.S.1", "M#{level}.S.1 : Min. spacing between two M#{level} edges : 18nm")
+  metal(number).space(18.nm, projection).output("M#{level}.S.1", "M#{level}.S.1 : Min. spacing between two M#{level} edges : 18nm")
 end
 
 # Measure the side and end gaps of M4 to M7
@@ -20,9 +24,9 @@ end
 # edges along the track; an end gap lies between the ends of two wires on
 # one track.
 [[4, 40, 24, true], [5, 50, 24, false], [6, 60, 32, true], [7, 70, 32, false]].each do |level, number, side, horizontal|
-  metal = input(number, 0)
+  layer = metal(number)
   along = horizontal ? 0 : 90
   across = horizontal ? 90 : 0
-  metal.space(side.nm, projection).with_angle(along, both).output("M#{level}.S.1", "M#{level}.S.1 : Min. spacing between M#{level} wires on adjacent tracks : #{side}nm")
-  metal.space(40.nm, projection).with_angle(across, both).output("M#{level}.S.2", "M#{level}.S.2 : Min. end-to-end spacing between M#{level} wires : 40nm")
+  layer.space(side.nm, projection).with_angle(along, both).output("M#{level}.S.1", "M#{level}.S.1 : Min. spacing between M#{level} wires on adjacent tracks : #{side}nm")
+  layer.space(40.nm, projection).with_angle(across, both).output("M#{level}.S.2", "M#{level}.S.2 : Min. end-to-end spacing between M#{level} wires : 40nm")
 end
