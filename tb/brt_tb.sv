@@ -1428,6 +1428,7 @@ module brt_tb;
     latency_stopped();
     latency_running();
     latency_cut();
+    latency_spacing();
     latency_lag();
     latency_stress();
   endtask
@@ -1565,6 +1566,48 @@ module brt_tb;
       stop_and_drain();
     end
     check_latency_counts(", in a sweep after DRAM.MON_LAT was lowered in mid-sweep");
+    check_events();
+  endtask
+
+  // DRAM.MON_LAT lowered from 30 to 8 with points of exactly 20 cycles
+  // (DWELL.TIMEOUT 20, BURSTS 32), the write posted so that it applies a few
+  // cycles after the probe byte of point 7. Point 8's frame is then behind
+  // its cycle with no frame queued after it, and must still wait until 8
+  // cycles after the probe byte before it.
+  task automatic latency_spacing();
+    int start;
+    int on_time_gap;
+    int late_gap;
+    cfg_bursts = 32;
+    cfg_timeout = 20;
+    cfg_thresh = 16;
+    cfg_base = 4;
+    cfg_mon_lat = 30;
+    cfg_open_wait = 30;
+    cfg_lease_max = 3000;
+    while (ctl_lease != '0) @(posedge phy_clk);
+    configure();
+    set_probe(1, 4);
+    start = u_phy.cycle;
+    while (!(u_phy.probe_last_idx == 6 && u_phy.probe_last > start) && u_phy.cycle - start < 4000)
+      @(posedge phy_clk);
+    if (u_phy.cycle - start >= 4000) fail("no sweep reached its seventh point");
+
+    // Post the write 6 cycles ahead of point 7's probe byte. The crossing
+    // applies it 8 to 10 cycles later, on an AHB clock edge, which puts it
+    // 2 to 4 cycles after that byte.
+    phy_cycles(14);
+    latency_write(8);
+    while (u_phy.probe_last_idx < 8 && u_phy.cycle - start < 6000) @(posedge phy_clk);
+    on_time_gap = u_phy.probe_at[7] - u_phy.probe_at[6];
+    late_gap = u_phy.probe_at[8] - u_phy.probe_at[7];
+    $display("[%0d] probe bytes of points 6, 7 and 8 went out %0d and %0d cycles apart", u_phy.cycle, on_time_gap,
+             late_gap);
+    if (on_time_gap != 20 || late_gap > 8)
+      fail($sformatf("DRAM.MON_LAT write not applied within 7 cycles after point 7's probe byte (gaps %0d and %0d)",
+                     on_time_gap, late_gap));
+    wait_sweeps(u_phy.sweeps_seen + 2, 6000);
+    stop_and_drain();
     check_events();
   endtask
 

@@ -151,6 +151,7 @@ module brt_tb_phy
   int probe_last = NEVER;
   int probe_last_idx = -1;
   int probe_last_pc = -1;
+  int probe_at [POINTS * 2];
   int probe_gaps_checked = 0;
   int probe_spacings_checked = 0;
   int dropped_points = 0;
@@ -246,6 +247,7 @@ module brt_tb_phy
       lease_prev2[c] = '0;
       ack_prev[c] = '0;
     end
+    /*verilator unroll_disable*/ for (int i = 0; i < POINTS * 2; i++) probe_at[i] = NEVER;
     mon_data = '0;
   end
 
@@ -553,6 +555,10 @@ module brt_tb_phy
                        timed_out ? "a channel had too few reads returned for the point" : "every channel had its reads",
                        cfg_timeout));
     end
+    if (side == 0 && k == 0) begin
+      /*verilator unroll_disable*/ for (int i = 0; i < POINTS * 2; i++) probe_at[i] = NEVER;
+    end
+    probe_at[side * 16 + k] = cycle;
     probe_last = cycle;
     probe_last_idx = side * 16 + k;
     probe_last_pc = p;
