@@ -857,14 +857,19 @@ module brt_tb;
   endtask
 
   // Channels 0, 7, 11 and 15 (two on each DQ state RAM) move every DQ of
-  // pc 0 in the first pc 0 sweep. The first round resets the PHY domain
-  // inside the first of their code frames, which goes to channel 0, and the
-  // later rounds 9 to 40 cycles after it starts, once that frame is out. A
-  // step that never reached the PHY must not stay in the record, and one
-  // that did must stay.
+  // pc 0 in the first pc 0 sweep. Channel 0's results reach the records
+  // about 170 cycles ahead of the other three, so its code frame goes out
+  // first and theirs follow together. The first round resets the PHY domain
+  // 1 to 5 cycles into channel 0's frame, which cuts it. The second resets
+  // 1 to 5 cycles into the second frame, and the third 10 to 13 cycles after
+  // the second frame starts, once it is out, so that both RAMs hold steps
+  // that the PHY never received. A step that never reached the PHY must not
+  // stay in the record, and one that did must stay.
   task automatic reset_owing_frames(input int round);
     int moving [4] = '{0, 7, 11, 15};
     int start;
+    int wanted;
+    int seen;
     int lag;
     int frames;
     int checked;
@@ -898,16 +903,27 @@ module brt_tb;
     end
     ahb_drain();
 
-    // Reset the PHY domain while the code frames go out
+    // Wait for the first code frame, or the second
     start = u_phy.cycle;
+    frames = u_phy.code_frames;
     set_probe(1, 4);
-    while (u_phy.code_frame_start < start && u_phy.cycle - start < 3000) @(posedge phy_clk);
-    if (u_phy.code_frame_start < start) begin
-      fail("no code frame within 3000 cycles of a sweep that moves every DQ of pc 0 in four channels");
+    wanted = (round == 0) ? 1 : 2;
+    seen = 0;
+    while (seen < wanted && u_phy.cycle - start < 3000) begin
+      if (u_phy.code_frame_start > start) begin
+        seen++;
+        start = u_phy.code_frame_start;
+      end
+      @(posedge phy_clk);
+    end
+    if (seen < wanted) begin
+      fail($sformatf("%0d of %0d code frames within 3000 cycles of a sweep that moves every DQ of pc 0 in four channels",
+                     seen, wanted));
       return;
     end
-    lag = (round == 0) ? $urandom % 9 : 9 + $urandom % 32;
-    frames = u_phy.code_frames;
+
+    // Reset the PHY domain inside that frame, or once it is out
+    lag = (round < 2) ? $urandom % 5 : 9 + $urandom % 4;
     wait_phy_until(u_phy.code_frame_start + lag);
     @(negedge phy_clk);
     phy_rst_n <= 1'b0;
@@ -921,6 +937,9 @@ module brt_tb;
     wait_phy_ready();
     precharge_all();
     $display("[%0d] %0d code frames completed before the reset", u_phy.cycle, u_phy.code_frames - frames);
+    if (u_phy.code_frames - frames != round)
+      fail($sformatf("%0d code frames completed before the reset, where the round plans %0d",
+                     u_phy.code_frames - frames, round));
 
     // Compare each record's main code with the PHY's
     checked = 0;
