@@ -113,3 +113,12 @@ workload = "test=workload"
 module = "brt_part"
 text = ["bursts_q <= (cfg_bursts == 8'd0)", "return_tap_q <= (cfg_mon_lat < MIN_MON_LAT)"]
 reason = "the partition pins carry effective values, because the top's registers already replace DWELL.BURSTS 0 by 1 and DRAM.MON_LAT below 8 by 8, so no input reaches these arms"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/faults/dcb_spacing_up.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/restore_scan_idle.patch"
+fails = "bench"
