@@ -75,10 +75,14 @@ Runs
        an access in the first cycle after it ends, the controller precharging
        banks whose lease ended without a PRE, and acknowledgements held to
        the allowed limit before and after the reset. Then three resets while
-       the code frames of a sweep that moves four channels' records go out,
-       the first inside channel 0's frame and the others 9 to 40 cycles
-       after it starts, when that frame is complete. After each of them every
-       such record must equal the PHY model's code
+       the code frames of a sweep that moves four channels' records (0, 7,
+       11 and 15, two on each DQ state RAM) go out: 1 to 5 cycles into
+       channel 0's frame, 1 to 5 cycles into the second frame, and 10 to 13
+       cycles after the second frame starts, once it is out. Each leaves
+       steps unsent that the records must give back, and the run fails if
+       the number of frames completed before the reset is not the planned
+       0, 1 or 2. After each reset every such record must equal the PHY
+       model's code
    * - ``ahb_reset``
      - AHB-domain reset alone in each phase of a PHY-register write, an
        access in the first cycle after it ends, a walk of every writable
@@ -118,9 +122,15 @@ Runs
        that reads in flight can reach are left out. Then, with points of 8
        reads 17 cycles apart, ``DRAM.MON_LAT`` lowered at point 10 of a
        pseudo-channel 1 sweep, from 33 to 12, 63 to 40, 45 to 21, 30 to 21
-       and 20 to 8. Last, ``DRAM.MON_LAT`` lowered to 8 from 58 after the
-       probe byte of edge 1, k 7 of a pseudo-channel 1 sweep with such
-       points, and from 59 in a pseudo-channel 0 sweep whose points all last
+       and 20 to 8. Then ``DRAM.MON_LAT`` lowered from 30 to 8 with points
+       of exactly 20 cycles (``DWELL.TIMEOUT`` 20, ``BURSTS`` 32), the write
+       posted so that it applies 3 cycles after the probe byte of point 7.
+       Point 8's frame is then behind its cycle with no frame queued after
+       it, and its probe byte must come exactly 8 cycles after point 7's.
+       The run fails if the gaps show that the write missed that window.
+       Last, ``DRAM.MON_LAT`` lowered to 8 from 58 after the probe byte of
+       edge 1, k 7 of a pseudo-channel 1 sweep with points of 8 reads 17
+       cycles apart, and from 59 in a pseudo-channel 0 sweep whose points all last
        8 cycles (``DWELL.TIMEOUT`` 8, ``BURSTS`` 32). In each write only the
        reads sent up to its OKAY are in flight; every later read must return
        after its point's probe byte and within its own sweep, and every
@@ -189,9 +199,11 @@ Results
 
 The figures come from ``signoff run --only lock,design,bench,mutants,coverage``
 (signoff 1.6d) at both levels on the bench and RTL described here, and from
-``make check-uis4``. The 12 top runs simulate 197,547 cycles in all, which
-took 47.5 s of simulation time with a layout run beside them, over the
-bench's own guideline of 40 s.
+``make check-uis4``. On the bench of commit 25ca22b the 12 top runs
+simulate 200,047 cycles in all (197,547 before it). Two runs of it took
+19.3 and 23.3 s of simulation time, and two runs of the bench before it
+19.2 and 22.8 s. The spread comes from other jobs on the machine. The coverage and mutant figures below come from the
+bench of commit 25ca22b on the RTL of commit aa24771, at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +229,9 @@ bench's own guideline of 40 s.
    * - Partition bench at ``CHECK_UIS`` 4 (two cases)
      - 
      - Pass
+   * - Planted faults (two)
+     - Both caught
+     - 
 
 Each case that the bench gained for the RTL repairs failed on the RTL
 before them: the records after a PHY-domain reset (``phy_reset``), the
@@ -229,11 +244,47 @@ to 19 in ``load_change`` also fails on the delay-code serialiser before its
 repair, whose late probe frames waited for its time count to wrap. The
 probe byte spacing check fails in ``load_change`` on the serialiser that
 sent late probe frames right after the one before (1 cycle apart after
-the cut from 33 to 12). The two cuts to 8 fail on the serialiser that kept
-each queued frame at its cycle under the old latency: a pseudo-channel 0
-read returns while the monitor samples pseudo-channel 1 after the cut from
-58, and a pseudo-channel 1 read while it samples pseudo-channel 0 after
-the cut from 59.
+the cut from 33 to 12). The cuts to 8 from 58 and 59 fail on the
+serialiser that kept each queued frame at its cycle under the old latency:
+a pseudo-channel 0 read returns while the monitor samples pseudo-channel 1
+after the cut from 58, and a pseudo-channel 1 read while it samples
+pseudo-channel 0 after the cut from 59.
+
+Planted faults
+--------------
+
+The sign-off's faults check plants two faults in a copy of the project, each
+a one-line patch in ``tests/faults`` listed as a ``[[fault]]`` of
+``signoff/brt_top.toml``, and the bench must fail on each. Both passed every
+run before the ``load_change`` and ``phy_reset`` cases that now catch them.
+With ``signoff run signoff/brt_top.toml --only faults`` on commit d9b73b2 both
+are caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+     - Why no run caught it before
+   * - ``dcb_spacing_up``: the serialiser counts its probe byte spacing up
+       instead of down, so a late probe frame can follow the byte before it
+       after 2 cycles
+     - ``load_change``, the cut from 30 to 8 with 20-cycle points, at cycle
+       63,666: ``probe frame 88 4 cycles after the probe byte before``
+     - Only a frame that a shorter ``MON_LAT`` leaves behind its cycle waits
+       for the spacing. Every other cut applies 8 or more cycles after the
+       last probe byte, or, with the 8-cycle points of the cut from 59,
+       drops its late frames, so no late frame ever waited
+   * - ``restore_scan_idle``: the DQ state arbiter never issues the restore
+       scan's reads, so no record gives back a step that a reset kept from
+       the PHY
+     - ``phy_reset``, the first reset into a code frame, at cycle 8,098:
+       ``record of channel 0 pc 0 DQ 0 holds code 97 after a PHY-domain
+       reset, the PHY holds 96``, and again after the second
+     - The first reset fell 1 to 9 cycles into channel 0's frame, which is
+       complete from 6 cycles on, and the other two came while the other
+       movers' results were still about 170 cycles from the records, so
+       those resets left no step unsent
 
 Found by the bench
 ------------------
@@ -273,7 +324,7 @@ Not reached
 
 Coverage at the top leaves two branches, which are not excluded:
 ``EVENTS.VIOLATIONS`` and ``EVENTS.SHORT`` saturating at 0xFFFF
-(``brt_regs.sv`` line 165, ``brt_seq.sv`` line 282). Each takes 65,535
+(``brt_regs.sv`` line 165, ``brt_seq.sv`` line 289). Each takes 65,535
 events, far beyond the 40 s budget.
 
 The partition's own replacement of ``DWELL.BURSTS`` 0 and ``DRAM.MON_LAT``
@@ -359,6 +410,18 @@ Known weaknesses
   record, also where firmware wrote the record between the result and the
   reset. A written 0 or 255 can then wrap, and no run writes a record in
   that window.
+* The cut from 30 to 8 in ``load_change`` is timed against the crossing.
+  The write is posted 14 cycles after point 6's probe byte and applies 3
+  cycles after point 7's. The run fails when the gaps show that it missed
+  the 7 cycles after that byte, but a write that applies 7 cycles after it
+  also passes that test, and there a spacing count that ends one cycle
+  early would go unseen. A change of the crossing's latency calls for a new
+  delay.
+* The resets of ``phy_reset`` that leave steps unsent rely on channel 0's
+  results reaching the records about 170 cycles ahead of those of channels
+  7, 11 and 15, so that its frame goes out alone first. The run fails when
+  the count of frames completed before a reset differs from the plan, and
+  a change of the result path's timing calls for new reset points.
 * With the lease ahead of a joining channel 14 cycles after its gate opens,
   the bank shadow has watched ``phy_cmd`` for only about 330 cycles before
   that sweep at the default dwell, so it may know fewer closed banks. No run
