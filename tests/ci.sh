@@ -73,6 +73,9 @@ check part-abstract make part-abstract PART_ABSTRACT_SOURCE=3_place
 check top-synth make top-synth
 check top-early signoff run signoff/brt_top.toml --early build/top/results/asap7/brt_top/base/1_2_yosys.v --out build/ci/top-early
 
+# Planted faults, each in a copy of the project once the flow has stopped writing
+check top-faults signoff run signoff/brt_top.toml --only faults --out build/ci/top-faults
+
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -181,7 +181,7 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the partition bench at `CHECK_UIS` 4, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
+| `make ci` | The test command: `signoff lock`, function, mutants and coverage at both levels, the planted faults at the top, the metal spacing deck on its test layouts, the partition bench at `CHECK_UIS` 4, the reset structure check, the partition through global placement with the floorplan and scan check, early sign-off of both levels |
 | `make check-uis4` | The partition bench at `CHECK_UIS` 4 (Verilator), under full and alternate column grants |
 | `make part-place`, `part-cts`, `part-route`, `part-final` | The partition through each stage under `build/part` |
 | `make part-eco` | Repair of the tree database on the routed partition's extracted wires, then the route and finishing stages again, under `build/part-eco`; the partition that the top and sign-off take |
@@ -197,6 +197,7 @@ Verilator, Icarus, KLayout and Python 3. `make model` also needs Debian's
 | `make check-clock-latency` | Each clock's insertion delay and skew at the top's registers, each partition's and flat, in both modes at the slow and fast corners |
 | `make check-bus-layers` | The through-bus's length by layer, failing where a net runs off M4 and M6 |
 | `make report-classes` | Cells and power by class and unit at both levels, from the power runs |
+| `make check-drc-spacing-selftest` | The metal spacing deck that `signoff run` adds to the flow's at both levels, on a bad and a clean layout drawn by `tests/cases/drc_spacing_layouts.py` |
 | `make check-analysis-selftest` | The analysis checks on the bad inputs in `tests/cases/analysis_*` |
 | `make check-xprop`, `check-scan-part`, `check-scan-top`, `check-targets-part`, `check-targets-top` | The project's own checks; `check-xprop-selftest`, `check-scan-selftest` and `check-targets-selftest` run their bad inputs |
 | `make model` | The lease protocol models (Murphi), outside CI |
