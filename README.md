@@ -83,7 +83,8 @@ no release is tagged.
 | Routing and LVS, top | clean | 132 routing markers, 128 at the partitions' west pins and 4 M3 spacing markers to VSS in the east strip; 10 LVS shorts at the west pins | `signoff run`, run top-33 |
 | DRC | the kit's deck | partition passes; top: 3,183 markers in the windows drawn (3,122 M4.W.3 from x 1087.4 um, cause not yet read; 37 at the grid's vias at x 906.5 um; 24 at the west pins) | `signoff run`, runs part-32 and top-33 |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-32 and top-33 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`: top on the RTL of commit 8ba26ba and the bench of commit c38ea64, partition on the RTL of commit 8fc0c4b (unchanged since) with the bench of commit 4548a3b |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`: top on the RTL of commit 8ba26ba and the bench of commit 0c6bcd2 (200,047 cycles), partition on the RTL of commit 8fc0c4b (unchanged since) with the bench of commit 4548a3b |
+| Planted faults | each fault in `tests/faults` fails the bench | 2 of 2 caught: the serialiser's probe byte spacing counted up (`load_change`), the restore scan's reads never issued (`phy_reset`) | `signoff run --only faults`, commit b3cf16c, and in CI |
 
 Cells and power by class (`make report-classes`, runs part-23 and
 top-24e, full load; the top's class report ran again with its rule for a
