@@ -732,6 +732,17 @@ the RAMs.
      - 0 (router), LVS and DRC pass
      - 5,645.3 (the command's cell area)
      - Partition rebuilt on a new machine
+   * - part-33
+     - brt_part
+     - The flow of commit aa24771 from synthesis on a new machine, signed
+       off with the whole-die metal spacing deck (SIGNOFF PASS)
+     - +0.006 (``ctl_cmd[68]``)
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), LVS and DRC pass, 0 spacing markers on the whole die
+     - 5,645.3 (the command's cell area)
+     - Partition with the whole-die metal spacing deck
    * - top-31
      - brt_top
      - First route on the RTL of commit 4074477 against run part-31's
