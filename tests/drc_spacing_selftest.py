@@ -14,7 +14,7 @@ OUT = os.path.join(ROOT, "build", "drc_spacing_selftest")
 
 # Markers each layout must give, by rule
 EXPECTED = {
-    "bad": {"M3.S.1": 2, "M4.S.1": 1, "M5.S.2": 1},
+    "bad": {"M3.S.1": 3, "M4.S.1": 1, "M5.S.2": 1},
     "clean": {},
 }
 

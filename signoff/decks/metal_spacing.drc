@@ -6,9 +6,11 @@ deep
 threads(($threads || 4).to_i)
 verbose(true)
 
-# Take drawn metal and pin shapes (datatype 2) together
+# Take drawn metal and pin shapes (datatype 251) together
+# A partition's pin joins the top's wire to the partition's own wire, which
+# may start inside the pin, so a pin is metal like any other shape.
 def metal(number)
-  input(number, 0) + input(number, 2)
+  input(number, 0) + input(number, 251)
 end
 
 # Measure M1 to M3 gaps at every pair of facing edges
