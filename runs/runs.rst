@@ -779,6 +779,17 @@ the RAMs.
        3,183 DRC markers
      - 5,056.7 (the command's cell area)
      - Top of the repaired RTL through sign-off
+   * - top-34
+     - brt_top
+     - Run top-33's flow and RTL again from synthesis against run
+       part-33's views; the metal spacing deck on the whole die
+     - -0.187 (SS, middle hop)
+     - -7.533
+     - -0.022 (FF; -0.035 at SS)
+     - 0
+     - 132 (router), 19 spacing markers on the whole die
+     - not read
+     - Top with the whole-die metal spacing deck
 
 Top clock tree. Run top-5 was built against views written from the placed
 partition, whose clock tree path read 1,258 ps, and the tree builder put

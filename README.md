@@ -24,11 +24,23 @@ partition (run part-31, the flow's final routing picture) is in
 
 ## Status
 
-The partition `brt_part` is signed off. Run part-32, the flow of commit
-21b3304 rebuilt from synthesis on a new machine, gives SIGNOFF PASS with
-every figure of run part-31 (`runs/part-32.rst`, `runs/part-31.rst`):
-setup +6.0 ps at SS, hold +4.4 ps at FF, no router marker, LVS and DRC
-pass. The partition's RTL has not changed since commit 8fc0c4b.
+The partition `brt_part` is signed off. Run part-33, the flow of commit
+aa24771 rebuilt from synthesis on a new machine, gives SIGNOFF PASS with
+every figure of runs part-31 and part-32 (`runs/part-33.rst`), now with
+the metal spacing deck below: setup +6.0 ps at SS, hold +4.4 ps at FF, no
+router marker, LVS and DRC pass, and no spacing marker on the whole die.
+The partition's RTL has not changed since commit 8fc0c4b.
+
+DRC at both levels runs two decks. `signoff run` takes the flow's deck
+on sampled windows (50 of the partition's 247, 378 of the top's 1,887)
+and adds the project's own `signoff/decks/metal_spacing.drc` on the
+whole die. The flow's deck leaves out M1 to M3 spacing between any two
+polygons that have an edge of 36 nm or less, which every wire has at its
+ends, so the own deck measures each pair of facing M1 to M3 edges against
+the kit's 18 nm floor, and the side and end gaps of M4 to M7. It takes
+pin shapes (datatype 251) as metal, since a partition's pin joins the
+top's wire to the partition's own wire. `make
+check-drc-spacing-selftest` (in CI) holds it to a bad and a clean layout.
 
 The top `brt_top` is not signed off. Run top-33 is the top of the
 repaired RTL (the RTL of commit 8ba26ba, the flow of commit 21b3304)
@@ -37,6 +49,20 @@ first route, repair stage, second route and final stage, then `signoff
 run signoff/brt_top.toml --record` (`runs/top-33.rst`, picture in
 `runs/top33_routed.png`). It reads SIGNOFF FAIL, 22 passed; failed: clocks (a new miss, 4 port registers 50.045 ps from the mean against 50 ps) and levels (only because its pending row no longer had a miss under it, since the partition passes; the row is removed); open: routing, drc, lvs, slack, electrical. The rows below that name run top-33
 come from that run, and each miss has its row in `signoff/pending`.
+
+Run top-34 (`runs/top-34.rst`) is the same top built again from
+synthesis on this machine against run part-33's views, by `make top-eco`
+from a clean clone of commit aa24771; every stage gave run top-33's
+figures. `signoff run signoff/brt_top.toml --record` with the metal
+spacing deck had not ended at landing (it stopped in the flow's deck,
+207 of its windows drawn); the checks that had ended read run top-33's
+figures (slack, electrical and LVS open on their rows). On the whole die
+the deck
+reads 19 spacing markers, each at a router violation or at the grid's
+vias: 4 M3.S.1 (a signal's via pad or wire 14 to 17 nm from the M3 pad
+of a grid via stack, 3 at x 1098.2 um and 1 at x 715.0 um), 13 M4.S.2 and
+1 M5.S.2 (via pads 2 nm apart at the partitions' west pins) and 1 M4.S.1
+at the grid's vias at x 906.4 um.
 
 The top's own project checks for combined IR drop, power ratios,
 through-bus layers and the class report have not run on run top-33. Their rows below still name run top-24e (commit
@@ -81,7 +107,7 @@ no release is tagged.
 | No SRAM enabled while idle | none | none | `make check-power-ratios`, runs part-23 and top-24e |
 | Routing and LVS, partition | clean | clean: 0 router violations, opens and shorts; LVS passes (the RAM as a black box) | `signoff run`, runs part-31 and part-32 |
 | Routing and LVS, top | clean | 132 routing markers, 128 at the partitions' west pins and 4 M3 spacing markers to VSS in the east strip; 10 LVS shorts at the west pins | `signoff run`, run top-33 |
-| DRC | the kit's deck | partition passes; top: 3,183 markers in the windows drawn (3,122 M4.W.3 from x 1087.4 um, cause not yet read; 37 at the grid's vias at x 906.5 um; 24 at the west pins) | `signoff run`, runs part-32 and top-33 |
+| DRC | the kit's rules | flow's deck in sampled windows: partition passes; top: 3,183 markers in the windows drawn (3,122 M4.W.3 from x 1087.4 um, cause not yet read; 37 at the grid's vias at x 906.5 um; 24 at the west pins). Metal spacing deck on the whole die: partition none; top 19 (4 M3.S.1 by the grid's via stacks, 14 M4.S.2 and M5.S.2 at the west pins, 1 M4.S.1 at the grid's vias) | `signoff run`, runs part-33, top-33 and top-34 |
 | Gate-level simulation | bench on both netlists | passes at both levels | `signoff run`, runs part-32 and top-33 |
 | Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top: 99.6% of lines, 99.5% of branches, 29 of 30 and 19 of 20 mutants; partition: 100%, 100%, 26 of 30 and 18 of 20 | `signoff run --only lock,design,bench,mutants,coverage`: top on the RTL of commit 8ba26ba and the bench of commit 0c6bcd2 (200,047 cycles), partition on the RTL of commit 8fc0c4b (unchanged since) with the bench of commit 4548a3b |
 | Planted faults | each fault in `tests/faults` fails the bench | 2 of 2 caught: the serialiser's probe byte spacing counted up (`load_change`), the restore scan's reads never issued (`phy_reset`) | `signoff run --only faults`, commit b3cf16c, and in CI |
@@ -140,7 +166,15 @@ Open, in the order of the next pass:
   of both levels.
 - Top DRC: 3,122 M4.W.3 markers from x 1087.4 um in the east strip and
   37 at the grid's vias at x 906.5 um (run top-33), cause not yet read;
-  4 M3 spacing markers to VSS in the east strip.
+  on the whole die (run top-34) 4 M3.S.1 markers where the router passes
+  14 to 17 nm from the M3 pads of the grid's M2 to M7 via stacks (3 in
+  the east strip at x 1098.2 um, 1 by partition 3's west pins), and 14
+  end gaps at the west pins.
+- Every partition pin joins the top's wire and the partition's own wire
+  only through the pin shape (datatype 251): the drawn metal of the two
+  stops 38 nm apart. The spacing deck and sign-off's LVS take pins as
+  metal; a mask flow that dropped the pin datatype would leave those
+  pins open.
 - The top's own project checks on run top-33: combined IR drop, power
   runs and ratios, bus layers, class report and hand-off.
 - Idle and partial power (24.4%, 45.5% and 41.1% in runs part-23 and
