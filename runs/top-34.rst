@@ -55,13 +55,19 @@ partition's own wire starts 80 nm inside it. The pin box (datatype 251)
 closes each gap, and the deck takes pins as metal. A mask flow that
 dropped the pin datatype would leave each of those pins open.
 
-``signoff run signoff/brt_top.toml --record`` started on the final
-database at 02:43 UTC and had not ended at landing: it was stopped in the
-flow's deck, with 207 windows drawn, so no verdict and no record came from
-it. The checks that had ended by then read run top-33's figures: slack
-(setup -187.0 ps at SS, hold -34.7 ps at SS, -24.4 ps at TT, -21.9 ps at
-FF on ``wdb_in[363]`` into stage 1) and electrical open on their rows,
-LVS open (6 of 7 items), and bench, gate-level simulation, coverage,
-mutants, IR, grid, power and the rest passing. Its own run of the metal
-spacing deck (571 s on one thread) gave the same 19 markers as the table
-above.
+``signoff run signoff/brt_top.toml --record`` on the final database
+(02:43 to 03:28 UTC, 44 min): SIGNOFF OPEN, 24 passed; open: routing,
+drc, lvs, slack, clocks, electrical, each on its row in
+``signoff/pending``. It wrote run top-33's figures again, so
+``runs/signoff.csv`` is unchanged. Slack reads setup -187.0 ps at SS and
+hold -34.7 ps at SS, -24.4 ps at TT and -21.9 ps at FF on ``wdb_in[363]``
+into stage 1. The faults check catches both planted faults (127 s). The
+flow's deck on 378 of 1,887 windows gives run top-33's rule counts (3,122
+M4.W.3, 28 M5.AUX.3, 14 M4.S.2, 10 V4, 7 V6, 2 M4.S.1). Its own run of
+the metal spacing deck (571 s on one thread) gave the same 19 markers as
+the table above::
+
+    fail own/metal_spacing/M3.S.1: 4 of 'M3.S.1 : Min. spacing between two M3 edges : 18nm'
+      at (715.02, 60.50) in brt_top, (1098.19, 92.36) in brt_top, (1098.19, 102.04) in brt_top and 1 more
+    fail own/metal_spacing/M5.S.2: 1 of 'M5.S.2 : Min. end-to-end spacing between M5 wires : 40nm'
+      at (524.94, 54.23) in brt_top

@@ -54,10 +54,10 @@ Run top-34 (`runs/top-34.rst`) is the same top built again from
 synthesis on this machine against run part-33's views, by `make top-eco`
 from a clean clone of commit aa24771; every stage gave run top-33's
 figures. `signoff run signoff/brt_top.toml --record` with the metal
-spacing deck had not ended at landing (it stopped in the flow's deck,
-207 of its windows drawn); the checks that had ended read run top-33's
-figures (slack, electrical and LVS open on their rows). On the whole die
-the deck
+spacing deck reads SIGNOFF OPEN, 24 passed; open: routing, drc, lvs,
+slack, clocks, electrical, each on its row, with run top-33's figures
+(`runs/signoff.csv` unchanged), and the planted faults caught. On the
+whole die the deck
 reads 19 spacing markers, each at a router violation or at the grid's
 vias: 4 M3.S.1 (a signal's via pad or wire 14 to 17 nm from the M3 pad
 of a grid via stack, 3 at x 1098.2 um and 1 at x 715.0 um), 13 M4.S.2 and
